@@ -1,0 +1,441 @@
+Newtown-CHK interface
+=====================
+
+This page gives every port and register of ``chk_top`` and ``chk_lane`` as seen from outside, with the outcome wherever two requests can meet on one register or resource. The function behind the ports (hash, cut rules, descriptors, resets, BIST) is given in the specification, doc/plan.rst. Times are in core clock cycles (``clk``, 0.889 ns) unless a ring clock cycle (``ring_clk``, 10 ns) is named.
+
+Top ports
+---------
+
+All ingress and descriptor ports follow AXI4-Stream: a transfer happens at a rising edge of ``clk`` at which both ``tvalid`` and ``tready`` are high. The ring ports are sampled on the rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``s0_axis_tdata[63:0]`` to ``s3_axis_tdata[63:0]``
+     - in
+     - ``clk``
+     - ingress stream n, byte 1 in bits 7:0, byte 8 in bits 63:56
+   * - ``sN_axis_tkeep[7:0]``
+     - in
+     - ``clk``
+     - byte valid, bit k-1 for byte k
+   * - ``sN_axis_tlast``
+     - in
+     - ``clk``
+     - last beat of a file
+   * - ``sN_axis_tvalid``
+     - in
+     - ``clk``
+     - beat valid
+   * - ``sN_axis_tready``
+     - out
+     - ``clk``
+     - beat accepted; depends on ``sN_axis_tlast`` in the same cycle (see Ingress)
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - ``clk``
+     - chunk descriptor
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - descriptor valid
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - descriptor accepted
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low
+   * - ``ring_req_valid``, ``ring_req_write``, ``ring_req_addr[15:0]``, ``ring_req_wdata[31:0]``
+     - in
+     - ``ring_clk``
+     - register request
+   * - ``ring_req_ready``
+     - out
+     - ``ring_clk``
+     - request accepted
+   * - ``ring_rsp_valid``, ``ring_rsp_rdata[31:0]``, ``ring_rsp_error``
+     - out
+     - ``ring_clk``
+     - response, one ``ring_clk`` cycle, always accepted
+   * - ``test_mode``, ``mbist_mode``, ``scan_en``
+     - in
+     - static
+     - test controls
+   * - ``scan_in[47:0]``, ``scan_out[47:0]``
+     - in, out
+     -
+     - scan chains: bits 10l to 10l+9 are lane l's chains, bits 40 to 47 the top's
+
+Ingress
+~~~~~~~
+
+``sN_axis_tready`` is high when the stream's ingress stage can take a beat, the core domain is out of reset, ``mbist_mode`` is 0 and the file-end throttle allows the beat. The throttle refuses a beat with ``tlast`` high while a beat with ``tlast`` high was accepted on the same stream in any of the three previous cycles. So at most one file ends on each stream in any four cycles, and ``tready`` follows ``tlast`` within the cycle. A beat without ``tlast`` is never refused by the throttle, so files of 32 bytes or more run without gaps.
+
+``tkeep`` must be ``8'hFF`` on every beat without ``tlast``, and a run of ones from bit 0 (``8'h00``, ``8'h01``, ``8'h03`` to ``8'hFF``) on a beat with ``tlast``. Other patterns are accepted and handled as follows, and set the lane's sticky ``STATUS.PROTOCOL_ERROR`` bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - ``tkeep``
+     - Bytes taken
+   * - without ``tlast``
+     - anything but ``8'hFF``
+     - all eight, as if ``tkeep`` were ``8'hFF``
+   * - with ``tlast``
+     - ones from bit 0, then a zero, then any one
+     - the leading run of ones only; the bytes after the first zero are dropped
+
+``tvalid`` with ``tkeep`` equal to ``8'h00`` and ``tlast`` high is a legal empty last beat: it ends the file at the last byte of the previous beat, or makes an empty file when it is the file's only beat.
+
+Descriptor output
+~~~~~~~~~~~~~~~~~
+
+``m_axis_tdata`` carries one descriptor per transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - reserved
+     - 0
+   * - 60
+     - ``last``
+     - the chunk ends the file
+   * - 59
+     - ``forced``
+     - the cut was forced at ``MAX_SIZE``
+   * - 58:42
+     - ``length``
+     - chunk length in bytes, 0 to 131,071
+   * - 41:2
+     - ``end_offset``
+     - bytes from the start of the file to the end of the chunk (the offset of its last byte plus one)
+   * - 1:0
+     - ``stream``
+     - ingress stream, 0 to 3
+
+Descriptors of one stream leave in the order of their chunks. The order between streams is set by the round-robin arbiter and is not specified; a test compares each stream's sequence alone. ``m_axis_tvalid`` and ``m_axis_tdata`` come from registers, and hold while ``m_axis_tready`` is low.
+
+Register ring
+~~~~~~~~~~~~~
+
+A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring_req_ready`` are high. ``ring_req_ready`` then stays low until the response, so exactly one request is in flight. The response is one cycle of ``ring_rsp_valid`` with ``ring_rsp_rdata`` (0 for a write) and ``ring_rsp_error``. Its latency depends on the station and on the handshake into the core domain (about 10 ``ring_clk`` cycles for a lane register) and is not specified.
+
+``ring_req_addr[15:12]`` selects the station and ``ring_req_addr[11:0]`` a 32-bit register in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``addr[15:12]``
+     - Station
+   * - 0
+     - top
+   * - 1 to 4
+     - lane 0 to lane 3 (``u_lane0`` to ``u_lane3``)
+   * - 15
+     - all four lanes, writes only
+   * - 5 to 14
+     - none: the response has ``error`` set
+
+``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), and for a refused BIST start. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors.
+
+``ring_req_ready`` is low while ``ring_rst_n`` or its synchronised copy is asserted, and ``ring_rsp_valid`` stays low. A request in flight when ``ring_rst_n`` is asserted gets no response, and its write may or may not have taken effect.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``INFO``
+     - RO
+     - 
+     - 7:0 ``HASH_WIDTH``, 15:8 lane count (4)
+   * - 0x001
+     - ``BIST_CTRL``
+     - WO
+     - 
+     - writing 1 to bit 0 starts memory BIST; refused with ``error`` unless ``mbist_mode`` is 1 and no BIST is running
+   * - 0x002
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - 0 ``done``, 1 ``busy``, 2 ``fail`` (any fail bit set)
+   * - 0x003
+     - ``BIST_FAIL_LO``
+     - RO
+     - 0
+     - fail bits 31:0
+   * - 0x004
+     - ``BIST_FAIL_HI``
+     - RO
+     - 0
+     - fail bits 35:32 in 3:0
+   * - 0x005
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - 15:0 cycles from ``bist_start`` to the last lane's ``bist_done``, saturating
+   * - 0x010 + 8s
+     - ``BYTES_LO[s]``
+     - RO, W clears
+     - 0
+     - bytes accepted on stream s, bits 31:0; the read also copies bits 47:32 to ``BYTES_HI[s]``
+   * - 0x011 + 8s
+     - ``BYTES_HI[s]``
+     - RO
+     - 0
+     - 15:0 bits 47:32 as copied by the last read of ``BYTES_LO[s]``
+   * - 0x012 + 8s
+     - ``CHUNKS[s]``
+     - RO
+     - 0
+     - descriptors of stream s sent on ``m_axis``
+   * - 0x013 + 8s
+     - ``FORCED[s]``
+     - RO
+     - 0
+     - of those, descriptors with ``forced`` set
+   * - 0x014 + 8s
+     - ``FILES[s]``
+     - RO
+     - 0
+     - of those, descriptors with ``last`` set
+
+Fail bit 9l + m belongs to lane l, macro m: m = 0 to 7 are gear macros 1 to 8, m = 8 is the descriptor FIFO.
+
+A write of any value to ``BYTES_LO[s]`` clears the four counters of stream s. The counters wrap. A read samples a counter at one ``clk`` edge: it includes every beat accepted, or descriptor sent, before that edge, and none after it. A clear and an increment at the same edge give 0. The counters, the BIST registers and the ``BIST_CTRL`` write live in the core domain: while it is in reset they return ``error``.
+
+Lane registers
+--------------
+
+Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``MIN_SIZE``
+     - RW
+     - 2048
+     - 16:0
+   * - 0x001
+     - ``NORMAL_SIZE``
+     - RW
+     - 8192
+     - 16:0
+   * - 0x002
+     - ``MAX_SIZE``
+     - RW
+     - 65536
+     - 16:0
+   * - 0x004
+     - ``MASK_STRICT_LO``
+     - RW
+     - 0x0000_0000
+     - mask bits 31:0
+   * - 0x005
+     - ``MASK_STRICT_HI``
+     - RW
+     - 0x0000_FFFE
+     - mask bits 63:32; bits at and above ``HASH_WIDTH`` read 0
+   * - 0x006
+     - ``MASK_LOOSE_LO``
+     - RW
+     - 0x0000_0000
+     - mask bits 31:0
+   * - 0x007
+     - ``MASK_LOOSE_HI``
+     - RW
+     - 0x0000_FFE0
+     - mask bits 63:32; bits at and above ``HASH_WIDTH`` read 0
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 ``PROTOCOL_ERROR`` (sticky, write 1 to clear); 23:16 FIFO level, 0 to 128 (read only)
+   * - 0x00C
+     - ``GEAR_STAGE``
+     - RW
+     - 0
+     - low half of the next gear entry
+   * - 0x00D
+     - ``GEAR_READ_SEL``
+     - RW
+     - 0
+     - 2:0 gear macro (0 to 7 for macros 1 to 8), 3 half (0 low, 1 high) for gear reads
+   * - 0x100 + i
+     - ``GEAR[i]``
+     - RW
+     - 
+     - write: entry i of all eight gear macros becomes ``{wdata, GEAR_STAGE}``; read: the half of entry i of the macro that ``GEAR_READ_SEL`` selects
+
+The size and mask registers and ``GEAR_STAGE`` return to their reset values when the lane's core domain is reset. The gear tables are not cleared by any reset, and their contents after power-up are undefined until written.
+
+A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A test that changes sizes or masks under traffic must tolerate either value for the beats within a few cycles of the write, because the edge is not visible at the ports.
+
+A gear table access (read or write of ``GEAR[i]``) lowers ``in_tready`` of the lane for one cycle and uses the macros in the following cycle, when no beat is waiting for them. Every beat accepted by the lane before that cycle looks up the old entry, and every beat after it the new one. At the top ports, a beat accepted on ``sN_axis`` at least 16 cycles after the write's response sees the new entry, and a beat accepted before the request was sent sees the old one.
+
+BIST registers are not in the lane: each lane reports ``bist_done`` and ``bist_fail[8:0]`` to the top.
+
+Lane ports
+----------
+
+The lane ports are for integration only: the lane is tested where it stands, through the top. All ports lie on the lane's spine edge, in the 60 um nearest the middle of the strip. Every input is registered at the lane's edge and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     -
+     - clocks
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - ``clk``, ``ring_clk``
+     - resets, already synchronised by the top
+   * - ``in_tdata[63:0]``, ``in_tkeep[7:0]``, ``in_tlast``, ``in_tvalid``
+     - in
+     - ``clk``
+     - beat from the top's ingress stage
+   * - ``in_tready``
+     - out
+     - ``clk``
+     - AXI4-Stream ready, from a register
+   * - ``desc_tdata[63:0]``, ``desc_tvalid``
+     - out
+     - ``clk``
+     - descriptor, ``stream`` field 0
+   * - ``desc_tready``
+     - in
+     - ``clk``
+     - transfer of the descriptor shown in the previous cycle (ready latency one)
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - ``ring_clk``
+     - ring flits from the previous station
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - ``ring_clk``
+     - ring flits to the next station
+   * - ``bist_start``
+     - in
+     - ``clk``
+     - one-cycle pulse: start March C-
+   * - ``bist_done``, ``bist_fail[8:0]``
+     - out
+     - ``clk``
+     - BIST result, held until the next start or reset
+   * - ``test_mode``, ``mbist_mode``, ``scan_en``
+     - in
+     - static
+     - test controls
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     -
+     - chains 0 to 8 on ``clk``, chain 9 on ``ring_clk``
+
+Descriptor handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The descriptor port has a ready latency of one cycle. The lane shows a descriptor on ``desc_tdata`` with ``desc_tvalid`` high. When the top takes it into its own register at an edge, it drives ``desc_tready`` high in the cycle before that edge. The lane registers ``desc_tready`` at that edge and, at the next edge, treats the descriptor as transferred and shows the next one. So the lane shows the taken descriptor for one more cycle, and the top never drives ``desc_tready`` of one lane high in two consecutive cycles. Each lane therefore delivers at most one descriptor every two cycles.
+
+Ring frame
+~~~~~~~~~~
+
+The ring is a daisy chain of 16-bit flits on ``ring_clk``, from the top's root through the top's station and lanes 0 to 3 back to the root. A frame is four flits on four consecutive cycles with ``valid`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Bits
+     - Meaning
+   * - 0
+     - 15:14
+     - kind: 1 read request, 2 write request, 3 response
+   * - 0
+     - 13
+     - broadcast (address 15)
+   * - 0
+     - 12
+     - error
+   * - 0
+     - 11:8
+     - hops: stations still to pass before the target
+   * - 0
+     - 7:0
+     - 0
+   * - 1
+     - 15:0
+     - address
+   * - 2
+     - 15:0
+     - data bits 15:0
+   * - 3
+     - 15:0
+     - data bits 31:16
+
+The root sends a request with hops equal to ``addr[15:12]``. A station passes a frame on, one register per flit, and decrements hops in flit 0 of each request that is not for it. A station serves a request whose hops is 0 (a lane also serves every broadcast): it takes the whole frame, makes the access through its handshake into the core domain, and sends on a response frame (kind 3, read data in flits 2 and 3, error set as above). A lane sends a broadcast on as a request, with its own error ORed into bit 12. Only one frame is on the ring at a time. The root completes the request with the frame that comes back: a response gives its data and error; a broadcast request gives its error bit and data 0; any other request gives ``error``.
+
+Order of events on shared resources
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Two or more lanes offer a descriptor in one cycle
+     - round robin: the lane after the last granted lane wins; a lane granted in the previous cycle is passed over
+   * - Gear access and a beat's lookup
+     - the access waits one cycle with ``in_tready`` low, then owns the macros for one cycle; beats before use the old entry, beats after the new one
+   * - Register write and a beat in the resolve loop
+     - the write takes effect at one edge; beats are wholly before or after it
+   * - Counter read and increment in one cycle
+     - the read returns the value before that edge's increment
+   * - Counter clear and increment in one cycle
+     - the counter is 0
+   * - Ring access to a core domain in reset
+     - response with ``error``, no effect
+   * - ``BIST_CTRL`` start while BIST runs or with ``mbist_mode`` 0
+     - refused with ``error``
+   * - Cut and tail in one beat
+     - the cut's descriptor first, then the tail's, on consecutive places of the stream's queue

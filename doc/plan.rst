@@ -1,0 +1,265 @@
+Newtown-CHK specification
+=========================
+
+Newtown-CHK is the content-defined chunker of a storage dedup offload chip. It takes four independent file streams from the host DMA, one 64-bit AXI4-Stream beat per stream per cycle, and returns one 64-bit descriptor for each chunk boundary to the fingerprint engines on a single AXI4-Stream. Each stream is served by one lane partition, ``chk_lane``, hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top, ``chk_top``, holds what the lanes share: the ingress and descriptor spine, the descriptor arbiter, the per-stream counters, the memory BIST sequencer, the reset synchronisers and the root of the register ring.
+
+The process is ASAP7. The core clock ``clk`` runs at 1.125 GHz (0.889 ns) at the SS corner, 0.63 V and 100 C. Ports and registers are listed in doc/interface.rst.
+
+Chunking
+--------
+
+A file arrives on one stream as a sequence of beats, the last of which has ``tlast`` set. Byte k of a beat (k = 1 to 8) is ``tdata[8k-1:8k-8]``. The bytes of a file are numbered from 0 in the order of arrival.
+
+Gear hash
+~~~~~~~~~
+
+Each lane holds a gear table of 256 entries of 64 bits, in eight identical copies, one for each byte position of a beat. With W = ``HASH_WIDTH`` (48 to 64) and G(b) the low W bits of the entry for byte value b, the hash after each byte is
+
+    h := (2 h + G(b)) mod 2^W
+
+The hash is 0 before the first byte of each file, and runs on across chunk boundaries within a file. For the beat the lane forms h_k for k = 1 to 8 from h_0, the hash after the previous beat, as h_k = (h_0 << k) + T_k, where the prefix sum T_k = 2 T_(k-1) + G(byte k), T_0 = 0, depends on the beat's bytes only.
+
+Cut rules
+~~~~~~~~~
+
+The lane counts the bytes of the current chunk (``count``, the bytes since the last cut of the file) and of the file so far (``offset``). For the k-th valid byte of a beat the chunk length would be len_k = count + k. Byte k is a cut when
+
+- len_k >= ``MAX_SIZE`` (a forced cut), or
+- len_k >= ``MIN_SIZE`` and (h_k AND mask) = 0, where mask is ``MASK_STRICT`` while len_k < ``NORMAL_SIZE`` and ``MASK_LOOSE`` from there on.
+
+Only the first cut in a beat is taken. The bytes after it start the next chunk, and no second cut is sought in the same beat. A beat without ``tlast`` that makes a cut at byte k emits one descriptor with length len_k, end offset ``offset`` + k, ``forced`` as above and ``last`` clear, and the count restarts at 8 - k.
+
+A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in doc/interface.rst) ends the file. Only bytes 1 to n can be cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Descriptors, in order
+   * - no cut among bytes 1 to n
+     - one: length count + n, end offset ``offset`` + n, ``last`` set, ``forced`` clear
+   * - first cut at k = n
+     - one: length len_n, end offset ``offset`` + n, ``last`` set, ``forced`` as the cut
+   * - first cut at k < n
+     - two: the cut (length len_k, ``last`` clear), then the tail (length n - k, end offset ``offset`` + n, ``last`` set, ``forced`` clear)
+
+So every file ends with exactly one descriptor with ``last`` set. An empty file (a single beat with ``tlast`` and ``tkeep`` of 0) gives one descriptor of length 0 and end offset 0. A file whose last data byte was a cut, followed by an empty last beat, gives a final descriptor of length 0. After the ``tlast`` beat the count, the offset and the hash return to 0.
+
+The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. Because ``MIN_SIZE`` is at least 64, only a ``tlast`` beat can close two chunks. Other values are accepted and give the outcome of the rules above taken literally. The end offset wraps at 2^40 bytes.
+
+Descriptor stream
+~~~~~~~~~~~~~~~~~
+
+The top's arbiter writes the ``stream`` field and merges the four lanes' descriptors round robin onto ``m_axis``, one a cycle. Descriptors of one stream keep their order. The per-stream counters count bytes at the top's ingress and descriptors at ``m_axis``.
+
+Lane pipeline
+-------------
+
+Edges are counted from E0, the edge at which the top accepts a beat. Every stage runs in every cycle, so the pipeline never stalls; a beat that is not valid simply flows through as a bubble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - E0
+     - top ingress register, per stream
+     - port to register
+   * - E1
+     - lane input register
+     - spine into the lane port
+   * - E2
+     - gear macros (their own input registers)
+     - BIST collar mux, byte k to macro k
+   * - E3
+     - gear capture registers, in the pin channel of each macro
+     - macro read
+   * - E4
+     - carry-save prefix sums (S_k, C_k)
+     - one 3:2 row per byte, chained along the macro row
+   * - E5
+     - hashes h_k, hash state h_0
+     - 3:2 with h_0 << k, carry-select adder
+   * - E6
+     - cut decision and descriptors
+     - mask tests, resolve loop (count and offset)
+   * - E7
+     - lane output register, hold register, FIFO write
+     - bypass or queue
+   * - E8
+     - top ``m_axis`` register
+     - arbiter
+
+The resolve loop (count and offset) and the hash state loop (h_0 from h_8) each close in one cycle.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+A beat can make two descriptors while the FIFO macro has one write port, so the second goes to a hold register and writes the FIFO in the next cycle. A descriptor bypasses the FIFO into the output register only when the FIFO and the hold register are empty and the output register is empty or being emptied in that cycle. Otherwise it is written to the FIFO, which holds 128 descriptors, and the output register is refilled from the FIFO.
+
+The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register. It is low in a cycle when fewer than 8 places are free, counting as taken every place that holds a descriptor and every descriptor already decided at E6. The beats in flight when it falls can make at most 8 descriptors (seven beats, one of which may close two chunks), so no descriptor is ever lost, and a full FIFO stops the stream without a gap in the data.
+
+Gear table access
+~~~~~~~~~~~~~~~~~
+
+A gear write or read from the ring lowers ``in_tready`` for one cycle. In the following cycle the input register holds no beat, and the access owns the eight macros: a write sends ``{wdata, GEAR_STAGE}`` to entry i of all eight, a read sends address i to the macro that ``GEAR_READ_SEL`` selects and returns its data two cycles later. Beats taken before the access look up the old entry and beats after it the new one.
+
+Top
+---
+
+Ingress and throttle
+~~~~~~~~~~~~~~~~~~~~
+
+Each stream has an ingress register (E0) and a skid register, so that ``sN_axis_tready`` comes from a register and the lane's registered ``in_tready`` can fall without losing a beat. The throttle then gates ``tready`` for beats with ``tlast``: such a beat is refused while another beat with ``tlast`` was accepted on the stream in the three previous cycles. A refused beat is not accepted and waits at the port, so the time it waits is not latency.
+
+Latency
+~~~~~~~
+
+An uncontended beat reaches ``m_axis`` 8 cycles after E0: the cut latency, from the edge that accepts the beat holding a cut's last byte to the edge after which its descriptor is valid on ``m_axis``, is 8.
+
+The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk that is not the tail of a file has at least ``MIN_SIZE`` = 64 bytes, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. The output runs at one descriptor a cycle while the throttle admits at most one file end per stream per 4 cycles, so the queue does not grow and no descriptor waits more than 16 cycles in any traffic without backpressure.
+
+Without the throttle, four streams of one-beat files would make four descriptors a cycle against an output of one, and the queues would grow without bound. Holding the refused beat inside the top instead of refusing it would count its wait as latency, which is why the throttle acts on ``tready``.
+
+Throughput
+~~~~~~~~~~
+
+Each lane takes one beat a cycle, 8 bytes, so the subsystem takes 32 bytes a cycle, 36 GB/s at 1.125 GHz. The throttle does not slow files of 32 bytes or more, and the FIFO never fills while ``m_axis_tready`` stays high.
+
+Register ring
+-------------
+
+The ring root converts each request from the west-edge ports into a frame of four 16-bit flits on ``ring_clk`` (doc/interface.rst, Ring frame) and answers on ``ring_rsp_*`` when the frame comes back. Only one frame is on the ring at a time.
+
+Registers used by the core domain (sizes, masks, gear tables, counters, BIST) live in the core domain. A station reaches them through a four-phase request and acknowledge handshake: the request level crosses into ``clk`` through a two-flop synchroniser, the core side makes the access at one edge and raises the acknowledge, which crosses back the same way. The address, write data and read data are held stable while they cross, so they need no synchroniser of their own. Each station also synchronises the reset state of its core domain into ``ring_clk``: while the core domain is in reset, or if it enters reset before the acknowledge, the station answers with ``error``.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the top's ports. Every flip-flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. The top synchronises each reset with two flip-flops on its own clock, and ``test_mode`` bypasses the synchronisers so that scan controls every flop. The lanes receive the synchronised resets and register them once more at their edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Survives
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - ingress, lane pipelines, hash, counts, FIFO pointers, hold and output registers, arbiter, ``m_axis`` stage, per-stream counters, BIST sequencer and March engines, lane size, mask and staging registers, ``PROTOCOL_ERROR``, the core side of every ring handshake
+     - gear tables and the whole ring domain
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles and 16 ``clk`` cycles
+     - ring root, every station's ring side, the frame on the ring
+     - everything in the core domain
+
+The minimum lengths come from the slowest path that each reset must clear. A core reset must be seen by the ring side of every station through its synchroniser (three ``ring_clk`` cycles) so that a handshake in flight is abandoned, and the station's dropped request must reach the core side (three ``clk`` cycles) before the core domain leaves reset. A ring reset must clear the request level and then let the core side see it fall and drop its acknowledge.
+
+During ``rst_n``, and from at most three cycles after it falls, ``sN_axis_tready`` and ``m_axis_tvalid`` are low. Beats accepted in those first cycles, and every descriptor not yet sent, are discarded. A ring access to a core register returns ``error``. After ``rst_n`` rises, ``sN_axis_tready`` rises within 6 cycles, and a beat offered from the first cycle is accepted then and handled normally; its file starts a new file on the stream.
+
+During ``ring_rst_n``, and from at most three ``ring_clk`` cycles after it falls, ``ring_req_ready`` and ``ring_rsp_valid`` are low. A request in flight gets no response, and its write may or may not have taken effect. After ``ring_rst_n`` rises, ``ring_req_ready`` rises within 4 ``ring_clk`` cycles, and a request offered from the first cycle is served normally. Traffic on the streams is not affected.
+
+When both resets are asserted together, each clears what it clears alone, and the releases may come in either order.
+
+Test controls
+-------------
+
+In every mode the test controls are static:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``mbist_mode``
+     - ``scan_en``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+   * - ``bist``
+     - 0
+     - 1
+     - 0
+   * - ``shift``
+     - 1
+     - 0
+     - 1
+
+The controls change only while both ``rst_n`` and ``ring_rst_n`` are asserted, and each reset then stays asserted for its minimum length, because scan leaves arbitrary state in every flop, the reset synchronisers included. To leave scan, lower ``scan_en`` first and give each clock at least four edges with ``test_mode`` still high, so that the bypassed resets clear every flop, the synchronisers included. Then lower ``test_mode``. Before the resets end, no port accepts a transfer and no response or register write appears.
+
+Memory BIST
+-----------
+
+Each memory sits behind a wrapper that holds its BIST collar, a mux on address, write data, write enable and chip enable (and on the write mask of the FIFO macro), selected by ``mbist_mode``. While ``mbist_mode`` is 1 the lanes take no beats and the collars give the macros to the lane's March engine.
+
+A ring write of 1 to ``BIST_CTRL`` starts BIST. The top's sequencer pulses ``bist_start`` on all four lanes, and each lane's March engine runs March C- on its nine macros in parallel, with solid backgrounds (all zeros and all ones):
+
+    up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
+
+That is 10 operations an address, 2,560 cycles for a gear macro of 256 entries, while the FIFO's 128 entries take half as long. Each read is compared with its expected word from the capture register behind the macro, so the collar adds no load on the macro outputs. A lane raises ``bist_done`` when all nine macros are done, with ``bist_fail[m]`` set for each macro that gave a wrong word. The sequencer counts the cycles from ``bist_start`` to the last ``bist_done`` into ``BIST_CYCLES``, which must stay within 4,000. BIST leaves zeros in the gear tables, so they must be written again before traffic.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and its root buffer sits at the middle of the spine, with the four lane clock pins symmetric about it. Inside a lane the macros' clock pins join the register tree. ``ring_clk`` enters on the west edge and runs along the spine. It is asynchronous to ``clk``, and every crossing goes through a two-flop synchroniser (``chk_sync``) or is data held stable under a synchronised handshake. Clock gates are ASAP7 ICG cells behind the wrapper ``chk_clock_gate``, with the test enable tied to ``test_mode``.
+
+Scan
+----
+
+Scan is full scan with mux-D flops. Chains stay inside one lane or the top, on one clock domain each, with at most 400 flops. A lane has about 2,750 flops on ``clk``, so it has 10 chains, 9 on ``clk`` and 1 on ``ring_clk``; the top has 8. In shift mode both clocks run at 5 ns.
+
+Floorplan
+---------
+
+The subsystem is a 4:1 east-west strip between the host DMA to the north and the fingerprint cluster to the south. The lanes stand as two mirrored pairs on either side of a central spine that runs east to west: ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY), ``u_lane2`` (south-west, MX) and ``u_lane3`` (south-east, R180), so every lane's port corner faces the middle of the strip, where the ingress registers and the arbiter sit. The channel between the lanes of a pair is at most 12 um wide. Ingress ports are at the middle of the north edge, descriptor ports at the middle of the south edge, and the ring and test ports on the west edge.
+
+Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+   * - Lane standard-cell area, with scan
+     - about 2,900 um2
+   * - Lane macro area
+     - 8 x 16.72 x 42.0 + 8.36 x 33.6 = 5,899 um2
+   * - Lane macro row
+     - 8 x 16.72 + 4 pin channels x 8 = 166 um
+   * - Lane outline
+     - about 230 x 51.5 um
+   * - Spine height
+     - about 15 um
+   * - Strip
+     - about 471 x 118 um
+
+Lane utilization is the standard-cell area over the core area outside the macros and their keep-outs, and starts at 53%. Lanes route signals and supplies on M1 to M6, the top on M1 to M7 with supplies up to M9.
+
+Power
+-----
+
+The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7, M8 and M9 straps, fed from VDD and VSS bumps on a 50 um grid. The 2.5% static drop per rail is shared as 0.7% inside a lane and 1.8% in the top, because the two drops add. Each gear macro draws 2.0 mW and each FIFO macro 1.5 mW at full rate, so the 36 macros draw 70 mW.
+
+Sizes and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - Cells
+     - about 25,000 a lane and 10,000 at the top; ceilings 50,000 and 20,000
+   * - Throughput
+     - 8 bytes a cycle a lane, 32 a cycle (36 GB/s) for the subsystem
+   * - Cut latency
+     - 8 cycles uncontended, at most 16 in any traffic without backpressure
+   * - BIST
+     - at most 4,000 cycles
+   * - Vt
+     - LVT by default, SLVT at most 32% of the cells of each level and of the strip
+   * - Static drop
+     - 0.7% a lane, 1.8% the top, per rail

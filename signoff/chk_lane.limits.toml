@@ -1,0 +1,48 @@
+# Newtown-CHK lane partition (chk_lane): limits from the specification.
+# Port budgets of the lane are the implementation's and stand in its own configuration.
+kind = "block"
+kit = "asap7"
+
+# planned size 25,000 cells; the ceiling is twice that
+cells = 50000
+
+# the 2.5% static drop per rail is shared: 0.7% inside a lane, 1.8% in the top
+[limits]
+ir_drop_pct = 0.7
+
+# lanes use M1 to M6 for signals and supplies
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# full-rate macro power
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_128x64 = 1.5
+
+# core clock, 1.125 GHz in the functional and memory BIST modes
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift at 200 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# register ring clock, 100 MHz, asynchronous to clk
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
