@@ -1,0 +1,26 @@
+# Lane detailed placement
+
+source flow/lane_settings.tcl
+source flow/lane_procs.tcl
+set_thread_count $threads
+
+# Read the global placement
+read_kit
+read_db $build_dir/3_place.odb
+set_dont_use $dont_use
+read_constraints $layout_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Legalize and improve
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check and report
+estimate_parasitics -placement
+check_macros
+check_supplies
+check_constraints
+report_stage 4_detail
+save_stage 4_detail

@@ -1,0 +1,67 @@
+# Lane port placement
+
+# Order the ports west to east along the spine edge, following the data flow: the ingress
+# bytes spread west to the gear macros, the ring and test ports sit in the middle, and the
+# descriptors leave from the FIFO at the east end.
+set port_groups {
+    in_tdata[*] in_tkeep[*] in_tlast in_tvalid in_tready
+    bist_start bist_done bist_fail[*]
+    rst_n clk
+    test_mode mbist_mode scan_en scan_in[*] scan_out[*]
+    ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]
+    desc_tready desc_tvalid desc_tdata[*]
+}
+set ordered {}
+foreach pattern $port_groups {
+    set names [lmap port [get_ports $pattern] { get_full_name $port }]
+    if {![llength $names]} { stage_fail "no port matches $pattern" }
+    foreach name [lsort -dictionary $names] {
+        if {$name ni $ordered} { lappend ordered $name }
+    }
+}
+set all_ports [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]
+set missing [lmap name $all_ports { if {$name in $ordered} continue; set name }]
+if {[llength $missing]} { stage_fail "ports with no place in the order: $missing" }
+
+# Find the supply straps near the spine edge
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pin_length 0.3
+set blocked {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire yMin] > $pin_length * $dbu || [[$wire getTechLayer] getName] ni $port_layers} continue
+            lappend blocked [list [expr {[$wire xMin] / double($dbu) - 0.1}] [expr {[$wire xMax] / double($dbu) + 0.1}]]
+        }
+    }
+}
+
+# Place the ports on M3 and M5 in turn, on tracks, clear of the straps
+set track_offset {M3 0.009 M5 0.012}
+set track_pitch {M3 0.036 M5 0.048}
+set pin_width {M3 0.018 M5 0.024}
+set x [expr {$die_width - $port_window + $port_corner_gap}]
+set x_last [expr {$die_width - $port_corner_gap}]
+set turn 0
+foreach name $ordered {
+    while 1 {
+        set layer [lindex $port_layers [expr {$turn % [llength $port_layers]}]]
+        set offset [dict get $track_offset $layer]
+        set pitch [dict get $track_pitch $layer]
+        set track_x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+        set clear 1
+        foreach span $blocked {
+            if {$track_x > [lindex $span 0] && $track_x < [lindex $span 1]} { set clear 0 }
+        }
+        set x [expr {$x + $port_step}]
+        if {$clear} break
+        if {$x > $x_last} { stage_fail "the port window is full at $name" }
+    }
+    if {$track_x > $x_last} { stage_fail "the port window is full at $name" }
+    place_pin -pin_name $name -layer $layer -location [list $track_x [expr {$pin_length / 2}]] \
+        -pin_size [list [dict get $pin_width $layer] $pin_length]
+    incr turn
+}
+puts [format "pins: %d ports from x %.3f to %.3f on %s" [llength $ordered] \
+    [expr {$die_width - $port_window + $port_corner_gap}] $track_x [join $port_layers " and "]]
