@@ -1,0 +1,41 @@
+# Top global placement
+
+source flow/top_settings.tcl
+source flow/lane_procs.tcl
+source flow/top_procs.tcl
+set_thread_count $threads
+
+# Read the floorplan
+read_kit
+read_db $build_dir/2_floorplan.odb
+set_dont_use $dont_use
+read_top_constraints
+source $platform/setRC.tcl
+set_upper_layer_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the cells
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Stitch the scan chains
+stitch_top_chains
+global_connect
+
+# Repair slew, capacitance and fanout, scan_en's tree included
+estimate_parasitics -placement
+repair_design
+
+# Place the repair buffers
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+
+# Repair setup against ideal clocks
+repair_timing -setup
+
+# Check the placement
+check_macros
+check_supplies 0
+check_top_setup
+report_stage 3_place
+report_worst_paths 3_place 10
+save_stage 3_place

@@ -1,0 +1,28 @@
+# Top picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 4
+set def_file $::env(TOP_IMAGE_DEF)
+set image_file $::env(TOP_IMAGE_PNG)
+
+# Read the layout with the lane abstract
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef} {
+    read_lef $platform/lef/$lef
+}
+read_lef $::env(TOP_LANE_LEF)
+read_def $def_file
+
+# Draw cells, lanes and ports, without the supply grid, whose straps would hide the cells
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+save_image -area $area -width 3000 $image_file
+puts "image: $image_file"
