@@ -1,0 +1,28 @@
+// ASAP7 clock gate model
+
+module ICGx1_ASAP7_75t_L (
+    GCLK,
+    ENA,
+    SE,
+    CLK
+);
+
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+
+    reg enable_latch;
+
+    // Latch the enable while the clock is low
+    // verilator lint_off LATCH
+    always @(*) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+    // verilator lint_on LATCH
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule

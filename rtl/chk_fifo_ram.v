@@ -1,0 +1,41 @@
+// Descriptor FIFO memory with BIST collar
+
+module chk_fifo_ram (
+    input         clk,
+    input         mbist_mode,
+    input         func_ren,
+    input  [6:0]  func_raddr,
+    input         func_wen,
+    input  [6:0]  func_waddr,
+    input  [63:0] func_wdata,
+    input  [63:0] func_wmask,
+    input         bist_ren,
+    input  [6:0]  bist_raddr,
+    input         bist_wen,
+    input  [6:0]  bist_waddr,
+    input  [63:0] bist_wdata,
+    input  [63:0] bist_wmask,
+    output [63:0] rdata
+);
+
+    // Collar
+    wire        ren = mbist_mode ? bist_ren : func_ren;
+    wire [6:0]  raddr = mbist_mode ? bist_raddr : func_raddr;
+    wire        wen = mbist_mode ? bist_wen : func_wen;
+    wire [6:0]  waddr = mbist_mode ? bist_waddr : func_waddr;
+    wire [63:0] wdata = mbist_mode ? bist_wdata : func_wdata;
+    wire [63:0] wmask = mbist_mode ? bist_wmask : func_wmask;
+
+    fakeregfile_128x64 u_macro (
+        .rdata_out(rdata),
+        .raddr_in (raddr),
+        .waddr_in (waddr),
+        .wdata_in (wdata),
+        .wmask_in (wmask),
+        .wen_in   (wen),
+        .ren_in   (ren),
+        .wclk     (clk),
+        .rclk     (clk)
+    );
+
+endmodule
