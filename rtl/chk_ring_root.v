@@ -1,0 +1,102 @@
+// Register ring root
+
+module chk_ring_root (
+    input             ring_clk,
+    input             ring_rst_n,
+    input             req_valid,
+    input             req_write,
+    input      [15:0] req_addr,
+    input      [31:0] req_wdata,
+    output reg        req_ready,
+    output reg        rsp_valid,
+    output reg [31:0] rsp_rdata,
+    output reg        rsp_error,
+    output reg        out_valid,
+    output     [15:0] out_data,
+    input             in_valid,
+    input      [15:0] in_data
+);
+
+    localparam [1:0] KIND_READ = 2'd1;
+    localparam [1:0] KIND_WRITE = 2'd2;
+    localparam [1:0] KIND_RESPONSE = 2'd3;
+
+    reg        waiting;
+    reg [1:0]  flit;
+    reg [63:0] frame;
+    reg        write;
+
+    wire accept = req_valid & req_ready;
+    wire broadcast = req_addr[15:12] == 4'hF;
+    wire refuse = broadcast & ~req_write;
+    wire receive = waiting & in_valid;
+    wire [15:0] header = {req_write ? KIND_WRITE : KIND_READ, broadcast, 1'b0, req_addr[15:12], 8'h00};
+
+    // Send flit 0 first and shift the returning frame in behind it
+    wire [63:0] arrived = {in_data, frame[63:16]};
+    wire [1:0]  arrived_kind = arrived[15:14];
+    wire        arrived_broadcast = arrived[13];
+    wire        arrived_error = arrived[12];
+
+    assign out_data = frame[15:0];
+
+    // Sequence one request at a time
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            req_ready <= 1'b0;
+            rsp_valid <= 1'b0;
+            out_valid <= 1'b0;
+            waiting <= 1'b0;
+            flit <= 2'd0;
+        end else begin
+            rsp_valid <= 1'b0;
+            if (accept) begin
+                if (refuse) begin
+                    rsp_valid <= 1'b1;
+                end else begin
+                    req_ready <= 1'b0;
+                    out_valid <= 1'b1;
+                    flit <= 2'd0;
+                end
+            end else if (out_valid) begin
+                flit <= flit + 2'd1;
+                if (flit == 2'd3) begin
+                    out_valid <= 1'b0;
+                    waiting <= 1'b1;
+                end
+            end else if (receive) begin
+                flit <= flit + 2'd1;
+                if (flit == 2'd3) begin
+                    waiting <= 1'b0;
+                    rsp_valid <= 1'b1;
+                    req_ready <= 1'b1;
+                end
+            end else if (!waiting) begin
+                req_ready <= 1'b1;
+            end
+        end
+    end
+
+    // Build the frame and the response
+    // A read to address 15 is refused here at once, since no station answers it.
+    always @(posedge ring_clk) begin
+        if (accept) begin
+            frame <= {req_wdata, req_addr, header};
+            write <= req_write;
+            rsp_rdata <= 32'd0;
+            rsp_error <= 1'b1;
+        end else if (out_valid || receive) begin
+            frame <= arrived;
+        end
+        if (receive && flit == 2'd3) begin
+            if (arrived_kind == KIND_RESPONSE) begin
+                rsp_rdata <= write ? 32'd0 : arrived[63:32];
+                rsp_error <= arrived_error;
+            end else begin
+                rsp_rdata <= 32'd0;
+                rsp_error <= ~arrived_broadcast | arrived_error;
+            end
+        end
+    end
+
+endmodule
