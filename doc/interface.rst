@@ -159,7 +159,7 @@ A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring
    * - 5 to 14
      - none: the response has ``error`` set
 
-``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), and for a refused BIST start. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors.
+``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), and for a refused BIST start. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
 
 ``ring_req_ready`` is low while ``ring_rst_n`` or its synchronised copy is asserted, and ``ring_rsp_valid`` stays low. A request in flight when ``ring_rst_n`` is asserted gets no response, and its write may or may not have taken effect.
 
@@ -286,7 +286,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 ``PROTOCOL_ERROR`` (sticky, write 1 to clear); 23:16 FIFO level, 0 to 128 (read only)
+     - 0 ``PROTOCOL_ERROR`` (sticky, write 1 to clear; a new error at the same edge as the clear wins); 23:16 FIFO level, 0 to 129, counting the word read ahead into the macro's read register (read only)
    * - 0x00C
      - ``GEAR_STAGE``
      - RW

@@ -45,7 +45,7 @@ A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in 
 
 So every file ends with exactly one descriptor with ``last`` set. An empty file (a single beat with ``tlast`` and ``tkeep`` of 0) gives one descriptor of length 0 and end offset 0. A file whose last data byte was a cut, followed by an empty last beat, gives a final descriptor of length 0. After the ``tlast`` beat the count, the offset and the hash return to 0.
 
-The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. Because ``MIN_SIZE`` is at least 64, only a ``tlast`` beat can close two chunks. Other values are accepted and give the outcome of the rules above taken literally. The end offset wraps at 2^40 bytes.
+The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. Because ``MIN_SIZE`` is at least 64, only a ``tlast`` beat can close two chunks. Other values are accepted and give the outcome of the rules above taken literally, as long as ``MIN_SIZE`` and ``MAX_SIZE`` are both at least 9. Below that a lane can make more descriptors than its queue takes, and descriptors may be lost. The end offset wraps at 2^40 bytes.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
@@ -197,9 +197,9 @@ Each memory sits behind a wrapper that holds its BIST collar, a mux on address, 
 
 A ring write of 1 to ``BIST_CTRL`` starts BIST. The top's sequencer pulses ``bist_start`` on all four lanes, and each lane's March engine runs March C- on its nine macros in parallel, with solid backgrounds (all zeros and all ones):
 
-    up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
+    up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
 
-That is 10 operations an address, 2,560 cycles for a gear macro of 256 entries, while the FIFO's 128 entries take half as long. Each read is compared with its expected word from the capture register behind the macro, so the collar adds no load on the macro outputs. A lane raises ``bist_done`` when all nine macros are done, with ``bist_fail[m]`` set for each macro that gave a wrong word. The sequencer counts the cycles from ``bist_start`` to the last ``bist_done`` into ``BIST_CYCLES``, which must stay within 4,000. BIST leaves zeros in the gear tables, so they must be written again before traffic.
+That is 10 operations an address, 2,560 cycles for a gear macro of 256 entries. The engine steps all nine macros with one address counter, and the FIFO takes part only at addresses below 128. Each read is compared with its expected word from the capture register behind the macro (for the FIFO, the lane's output register), so the collar adds no load on the macro outputs. A lane raises ``bist_done`` when all nine macros are done, with ``bist_fail[m]`` set for each macro that gave a wrong word. The sequencer counts the cycles from ``bist_start`` to the last ``bist_done`` into ``BIST_CYCLES``, which must stay within 4,000. BIST leaves zeros in the gear tables, so they must be written again before traffic.
 
 Clocks
 ------
