@@ -26,3 +26,16 @@ equiv_job = sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(3)))|" $(1) > 
 equivalence = cd $$(readlink -f $(1)) && $(EQUIV_TOOL) --config equiv/job.yaml
 comma := ,
 space := $(subst x,,x x)
+
+# Simulation
+include tools/sim.mk
+
+# Check that every tool of the flow is installed
+TOOL_COMMANDS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	    echo "tools: $$tool found"; \
+	done
