@@ -1,0 +1,1705 @@
+// Newtown-CHK top-level testbench
+
+`timescale 1ns/1ps
+
+module chk_tb;
+
+  import chk_tb_pkg::*;
+
+  localparam int CASE_BEATS = 1 << 17;
+  localparam int CASE_DESCRIPTORS = 1 << 16;
+  localparam int UNCONTENDED_LATENCY = 8;
+  localparam int LATENCY_BOUND = 16;
+  localparam int FIFO_DEPTH = 128;
+  localparam int BIST_CYCLE_LIMIT = 4000;
+  localparam int WORKLOAD_BEATS = 16384;
+  // Runs that load or read back whole gear tables clock the ring at 1 ns to save time.
+  // The ring is asynchronous to clk, so the ratio is legal. The bist and resets runs use 10 ns.
+  localparam int FAST_RING_PS = 1000;
+  localparam int SLOW_RING_PS = 10000;
+
+  // Register map
+  localparam int ALL_LANES = -1;
+  localparam logic [11:0] INFO = 12'h000;
+  localparam logic [11:0] BIST_CTRL = 12'h001;
+  localparam logic [11:0] BIST_STATUS = 12'h002;
+  localparam logic [11:0] BIST_FAIL_LO = 12'h003;
+  localparam logic [11:0] BIST_FAIL_HI = 12'h004;
+  localparam logic [11:0] BIST_CYCLES = 12'h005;
+  localparam logic [11:0] BYTES_LO = 12'h010;
+  localparam logic [11:0] BYTES_HI = 12'h011;
+  localparam logic [11:0] CHUNKS = 12'h012;
+  localparam logic [11:0] FORCED = 12'h013;
+  localparam logic [11:0] FILES = 12'h014;
+  localparam logic [11:0] MIN_SIZE = 12'h000;
+  localparam logic [11:0] NORMAL_SIZE = 12'h001;
+  localparam logic [11:0] MAX_SIZE = 12'h002;
+  localparam logic [11:0] MASK_STRICT_LO = 12'h004;
+  localparam logic [11:0] MASK_STRICT_HI = 12'h005;
+  localparam logic [11:0] MASK_LOOSE_LO = 12'h006;
+  localparam logic [11:0] MASK_LOOSE_HI = 12'h007;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] GEAR_STAGE = 12'h00C;
+  localparam logic [11:0] GEAR_READ_SEL = 12'h00D;
+  localparam logic [11:0] GEAR_BASE = 12'h100;
+
+  // Ring access outcomes
+  localparam int RING_OK = 0;
+  localparam int RING_ERROR = 1;
+  localparam int RING_CUT = 2;
+  localparam int RING_TIMEOUT = 3;
+
+  // Ports
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [63:0] s_tdata [STREAMS];
+  logic [7:0] s_tkeep [STREAMS];
+  logic [STREAMS-1:0] s_tlast = '0;
+  logic [STREAMS-1:0] s_tvalid = '0;
+  wire [STREAMS-1:0] s_tready;
+  wire [63:0] m_tdata;
+  wire m_tvalid;
+  logic m_tready = 1'b0;
+  logic ring_req_valid = 1'b0;
+  logic ring_req_write = 1'b0;
+  logic [15:0] ring_req_addr = '0;
+  logic [31:0] ring_req_wdata = '0;
+  wire ring_req_ready;
+  wire ring_rsp_valid;
+  wire [31:0] ring_rsp_rdata;
+  wire ring_rsp_error;
+  logic test_mode = 1'b0;
+  logic mbist_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [47:0] scan_in = '0;
+  wire [47:0] scan_out;
+
+  chk_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s0_axis_tdata(s_tdata[0]),
+    .s0_axis_tkeep(s_tkeep[0]),
+    .s0_axis_tlast(s_tlast[0]),
+    .s0_axis_tvalid(s_tvalid[0]),
+    .s0_axis_tready(s_tready[0]),
+    .s1_axis_tdata(s_tdata[1]),
+    .s1_axis_tkeep(s_tkeep[1]),
+    .s1_axis_tlast(s_tlast[1]),
+    .s1_axis_tvalid(s_tvalid[1]),
+    .s1_axis_tready(s_tready[1]),
+    .s2_axis_tdata(s_tdata[2]),
+    .s2_axis_tkeep(s_tkeep[2]),
+    .s2_axis_tlast(s_tlast[2]),
+    .s2_axis_tvalid(s_tvalid[2]),
+    .s2_axis_tready(s_tready[2]),
+    .s3_axis_tdata(s_tdata[3]),
+    .s3_axis_tkeep(s_tkeep[3]),
+    .s3_axis_tlast(s_tlast[3]),
+    .s3_axis_tvalid(s_tvalid[3]),
+    .s3_axis_tready(s_tready[3]),
+    .m_axis_tdata(m_tdata),
+    .m_axis_tvalid(m_tvalid),
+    .m_axis_tready(m_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_req_valid(ring_req_valid),
+    .ring_req_write(ring_req_write),
+    .ring_req_addr(ring_req_addr),
+    .ring_req_wdata(ring_req_wdata),
+    .ring_req_ready(ring_req_ready),
+    .ring_rsp_valid(ring_rsp_valid),
+    .ring_rsp_rdata(ring_rsp_rdata),
+    .ring_rsp_error(ring_rsp_error),
+    .test_mode(test_mode),
+    .mbist_mode(mbist_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  int seed = 1;
+  int error_count = 0;
+  string first_error = "";
+  int clk_period_ps = 889;
+  int ring_period_ps = FAST_RING_PS;
+  realtime clk_high = 0.444;
+  realtime clk_low = 0.445;
+  realtime ring_high = 1.25;
+  realtime ring_low = 1.25;
+  random_source program_random;
+  random_source sink_random;
+  traffic_source traffic;
+  chunk_reference reference;
+
+  // Failures
+  function automatic void fail(string message);
+    error_count = error_count + 1;
+    if (error_count == 1)
+      first_error = message;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count >= 10)
+      $fatal(1, "BENCH FAIL: stopped after %0d errors, first: %s", error_count, first_error);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+  endtask
+
+  // Core-side monitors
+  int edge_count = 0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit in_power_up = 1'b1;
+  bit outputs_known = 1'b0;
+  bit strict_ready = 1'b0;
+  bit release_check = 1'b0;
+  int last_tlast_edge [STREAMS];
+  int refused_edges [STREAMS];
+  bit release_waiting [STREAMS];
+  bit beat_avoids [STREAMS];
+  longint beats_accepted = 0;
+  int first_beat_edge = -1;
+  int last_beat_edge = -1;
+  realtime first_beat_time = 0.0;
+  realtime last_beat_time = 0.0;
+  int max_latency = -1;
+  int exact_latency = 0;
+  bit latency_bound_on = 1'b0;
+  int ready_percent = 100;
+  bit sink_stall = 1'b0;
+  bit previous_valid = 1'b0;
+  bit previous_transfer = 1'b0;
+  logic [63:0] previous_data = '0;
+  int shown_edge = 0;
+  int descriptors_seen = 0;
+  bit compare_case = 1'b0;
+  logic [63:0] case_expect_q [STREAMS][$];
+  bit trace = 1'b0;
+
+  function automatic void flush_core();
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      reference.reset_lane(stream);
+      last_tlast_edge[stream] = -100;
+    end
+    previous_valid = 1'b0;
+    previous_transfer = 1'b0;
+  endfunction
+
+  function automatic void take_beat(int stream);
+    if (s_tlast[stream]) begin
+      if (edge_count - last_tlast_edge[stream] < 4)
+        fail($sformatf("stream %0d: a tlast beat was accepted %0d cycles after the previous one", stream, edge_count - last_tlast_edge[stream]));
+      last_tlast_edge[stream] = edge_count;
+    end
+    if (trace)
+      $display("edge %0d stream %0d beat data %h keep %h last %0d", edge_count, stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream]);
+    reference.predict(stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream], edge_count);
+    beats_accepted = beats_accepted + 1;
+    if (first_beat_edge < 0) begin
+      first_beat_edge = edge_count;
+      first_beat_time = $realtime;
+    end
+    last_beat_edge = edge_count;
+    last_beat_time = $realtime;
+  endfunction
+
+  function automatic void take_descriptor(logic [63:0] value);
+    int stream;
+    int latency;
+    expected_t entry;
+    logic [63:0] from_case;
+
+    stream = int'(value[1:0]);
+    descriptors_seen = descriptors_seen + 1;
+    if (trace)
+      $display("edge %0d descriptor %s", edge_count, describe(value));
+    if ($isunknown(value)) begin
+      fail($sformatf("m_axis_tdata has unknown bits: %h", value));
+      return;
+    end
+    if (reference.expected[stream].size() == 0) begin
+      fail($sformatf("unexpected descriptor %s", describe(value)));
+      return;
+    end
+    entry = reference.expected[stream].pop_front();
+    if (entry.descriptor !== value)
+      fail($sformatf("stream %0d: expected %s, got %s", stream, describe(entry.descriptor), describe(value)));
+
+    latency = shown_edge - entry.accepted_edge;
+    if (latency < UNCONTENDED_LATENCY)
+      fail($sformatf("stream %0d: descriptor %s after %0d cycles, under the pipeline's %0d", stream, describe(value), latency, UNCONTENDED_LATENCY));
+    if (latency_bound_on) begin
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("stream %0d: cut latency %0d cycles for %s", stream, latency, describe(value)));
+    end
+    if (exact_latency > 0 && latency != exact_latency)
+      fail($sformatf("stream %0d: uncontended cut latency %0d cycles, expected %0d", stream, latency, exact_latency));
+
+    if (compare_case) begin
+      if (case_expect_q[stream].size() == 0) begin
+        fail($sformatf("case file lists no more descriptors for %s", describe(value)));
+      end else begin
+        from_case = case_expect_q[stream].pop_front();
+        if (from_case !== value)
+          fail($sformatf("case file expects %s, got %s", describe(from_case), describe(value)));
+      end
+    end
+    reference.count_descriptor(value);
+  endfunction
+
+  function automatic bit sink_ready();
+    if (sink_stall)
+      return 1'b0;
+    if (ready_percent >= 100)
+      return 1'b1;
+    return sink_random.chance(ready_percent);
+  endfunction
+
+  always @(posedge clk) begin : core_side
+    beat_t beat;
+    bit accepted;
+    bit throttled;
+    bit transfer;
+
+    edge_count = edge_count + 1;
+
+    // Track the core reset
+    if (rst_n === 1'b0) begin
+      reset_edges = reset_edges + 1;
+      release_edges = 0;
+    end else if (reset_edges > 0) begin
+      reset_edges = 0;
+      release_edges = 1;
+    end else if (release_edges > 0 && release_edges < 1000000) begin
+      release_edges = release_edges + 1;
+    end
+
+    // Ingress streams
+    for (int s = 0; s < STREAMS; s++) begin
+      accepted = s_tvalid[s] && s_tready[s] === 1'b1;
+      throttled = s_tlast[s] && edge_count - last_tlast_edge[s] < 4;
+      if (reset_edges >= 4 && s_tready[s] !== 1'b0)
+        fail($sformatf("s%0d_axis_tready is %b while rst_n is asserted", s, s_tready[s]));
+      if (reset_edges == 0 && outputs_known && $isunknown(s_tready[s]))
+        fail($sformatf("s%0d_axis_tready is unknown", s));
+
+      if (release_edges == 1)
+        release_waiting[s] = s_tvalid[s] && release_check;
+      if (accepted) begin
+        release_waiting[s] = 1'b0;
+        if (reset_edges >= 4 || in_power_up)
+          fail($sformatf("stream %0d: beat accepted during reset", s));
+        else if (mbist_mode)
+          fail($sformatf("stream %0d: beat accepted with mbist_mode set", s));
+        else if (reset_edges == 0)
+          take_beat(s);
+      end else if (s_tvalid[s] && reset_edges == 0 && !throttled && !mbist_mode) begin
+        refused_edges[s] = refused_edges[s] + 1;
+        if (strict_ready && release_edges >= 8)
+          fail($sformatf("stream %0d: beat refused at edge %0d without backpressure or throttle", s, edge_count));
+      end
+      if (release_edges == 7 && release_waiting[s] && !mbist_mode) begin
+        fail($sformatf("stream %0d: beat offered from the first cycle after rst_n was not accepted within 6 cycles", s));
+        release_waiting[s] = 1'b0;
+      end
+
+      // Offer the next beat
+      if (!s_tvalid[s] || accepted) begin
+        if (accepted)
+          traffic.after_beat(s);
+        if (traffic.in_gap(s)) begin
+          s_tvalid[s] <= 1'b0;
+        end else if (traffic.next_beat(s, beat)) begin
+          s_tvalid[s] <= 1'b1;
+          s_tdata[s] <= beat.data;
+          s_tkeep[s] <= beat.keep;
+          s_tlast[s] <= beat.last;
+          beat_avoids[s] = traffic.avoid_on;
+        end else begin
+          s_tvalid[s] <= 1'b0;
+        end
+      end
+    end
+
+    // Descriptor output
+    transfer = m_tvalid === 1'b1 && m_tready;
+    if (reset_edges >= 4 && m_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid is %b while rst_n is asserted", m_tvalid));
+    if (reset_edges == 0 && outputs_known && $isunknown(m_tvalid))
+      fail("m_axis_tvalid is unknown");
+    if (m_tvalid === 1'b1 && !(previous_valid && !previous_transfer))
+      shown_edge = edge_count - 1;
+    if (previous_valid && !previous_transfer && reset_edges == 0 && (m_tvalid !== 1'b1 || m_tdata !== previous_data))
+      fail($sformatf("m_axis changed while m_axis_tready was low: %s became %s", describe(previous_data), describe(m_tdata)));
+    if (transfer && !in_power_up && reset_edges < 4)
+      take_descriptor(m_tdata);
+    previous_valid = m_tvalid === 1'b1 && reset_edges == 0;
+    previous_transfer = transfer;
+    previous_data = m_tdata;
+    m_tready <= sink_ready();
+
+    // Drop what the reset discards
+    if (reset_edges == 3)
+      flush_core();
+  end
+
+  // Ring master
+  localparam int RING_IDLE = 0;
+  localparam int RING_REQUEST = 1;
+  localparam int RING_WAIT = 2;
+  localparam int EITHER = -1;
+
+  ring_script ring_ops;
+  ring_op_t ring_op;
+  int ring_edge_count = 0;
+  int ring_reset_edges = 0;
+  int ring_release_edges = 0;
+  bit ring_checks_on = 1'b0;
+  int ring_state = RING_IDLE;
+  int ring_posted = 0;
+  int ring_completions = 0;
+  int ring_accepts = 0;
+  int ring_result = RING_OK;
+  logic [31:0] ring_result_rdata = '0;
+  int ring_accept_edge = 0;
+  int ring_latency = 0;
+  int ring_wait_edges = 0;
+  bit ring_offered_at_release = 1'b0;
+
+  function automatic string outcome(int result);
+    case (result)
+      RING_OK: return "ok";
+      RING_ERROR: return "error";
+      RING_CUT: return "no response";
+      default: return "time-out";
+    endcase
+  endfunction
+
+  // Check the finished access against what was posted
+  function automatic void ring_complete(int result, logic [31:0] rdata);
+    string access;
+    access = $sformatf("%s (%s of %h)", ring_op.label, ring_op.write ? "write" : "read", ring_op.addr);
+    if (ring_op.expect_result != EITHER && result != ring_op.expect_result)
+      fail($sformatf("%s: %s, expected %s", access, outcome(result), outcome(ring_op.expect_result)));
+    else if (result == RING_OK && ring_op.write && rdata !== 32'd0)
+      fail($sformatf("%s returned data %h", access, rdata));
+    else if (result == RING_OK && ring_op.check_data && (rdata & ring_op.mask) !== (ring_op.expected & ring_op.mask))
+      fail($sformatf("%s reads %h, expected %h", access, rdata & ring_op.mask, ring_op.expected & ring_op.mask));
+    ring_result = result;
+    ring_result_rdata = rdata;
+    ring_state = RING_IDLE;
+    ring_completions = ring_completions + 1;
+    void'(ring_ops.queue.pop_front());
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_master
+    ring_edge_count = ring_edge_count + 1;
+
+    // Track the ring reset
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges = ring_reset_edges + 1;
+      ring_release_edges = 0;
+    end else if (ring_reset_edges > 0) begin
+      ring_reset_edges = 0;
+      ring_release_edges = 1;
+    end else if (ring_release_edges > 0 && ring_release_edges < 1000000) begin
+      ring_release_edges = ring_release_edges + 1;
+    end
+
+    if (ring_reset_edges >= 4 && (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0))
+      fail($sformatf("ring_req_ready %b, ring_rsp_valid %b while ring_rst_n is asserted", ring_req_ready, ring_rsp_valid));
+    if (ring_checks_on && ring_reset_edges == 0 && ($isunknown(ring_req_ready) || $isunknown(ring_rsp_valid)))
+      fail("ring_req_ready or ring_rsp_valid is unknown");
+    if (ring_release_edges == 1)
+      ring_offered_at_release = ring_state == RING_REQUEST;
+
+    case (ring_state)
+      RING_IDLE: begin
+        if (ring_checks_on && ring_rsp_valid === 1'b1)
+          fail("ring response with no request in flight");
+        if (ring_ops.queue.size() > 0) begin
+          ring_op = ring_ops.queue[0];
+          ring_req_valid <= 1'b1;
+          ring_req_write <= ring_op.write;
+          ring_req_addr <= ring_op.addr;
+          ring_req_wdata <= ring_op.wdata;
+          ring_state = RING_REQUEST;
+          ring_wait_edges = 0;
+        end
+      end
+      RING_REQUEST: begin
+        if (ring_checks_on && ring_rsp_valid === 1'b1)
+          fail("ring response before the request was accepted");
+        if (ring_req_ready === 1'b1) begin
+          ring_req_valid <= 1'b0;
+          ring_state = RING_WAIT;
+          ring_accept_edge = ring_edge_count;
+          ring_accepts = ring_accepts + 1;
+          ring_wait_edges = 0;
+          ring_offered_at_release = 1'b0;
+        end else if (ring_reset_edges == 0) begin
+          ring_wait_edges = ring_wait_edges + 1;
+          if (ring_wait_edges > 2000) begin
+            fail($sformatf("%s: ring request to %h never accepted", ring_op.label, ring_op.addr));
+            ring_req_valid <= 1'b0;
+            ring_complete(RING_TIMEOUT, '0);
+          end
+        end
+        if (ring_release_edges == 5 && ring_offered_at_release && ring_state == RING_REQUEST) begin
+          fail("ring request offered from the first cycle after ring_rst_n was not accepted within 4 cycles");
+          ring_offered_at_release = 1'b0;
+        end
+      end
+      default: begin
+        if (ring_rsp_valid === 1'b1) begin
+          if ($isunknown(ring_rsp_error))
+            fail("ring_rsp_error is unknown");
+          ring_latency = ring_edge_count - ring_accept_edge;
+          ring_complete(ring_rsp_error === 1'b1 ? RING_ERROR : RING_OK, ring_rsp_rdata);
+        end else if (ring_reset_edges >= 4) begin
+          ring_complete(RING_CUT, '0);
+        end else begin
+          ring_wait_edges = ring_wait_edges + 1;
+          if (ring_wait_edges > 4000) begin
+            fail($sformatf("%s: no response to the ring request to %h", ring_op.label, ring_op.addr));
+            ring_complete(RING_TIMEOUT, '0);
+          end
+        end
+      end
+    endcase
+  end
+
+  // Ring access tasks
+  function automatic logic [15:0] lane_address(int lane, logic [11:0] offset);
+    return {lane < 0 ? 4'hF : 4'(lane + 1), offset};
+  endfunction
+
+  function automatic logic [15:0] top_address(logic [11:0] offset);
+    return {4'h0, offset};
+  endfunction
+
+  function automatic void ring_post(bit write, logic [15:0] addr, logic [31:0] wdata, int expect_result,
+                                    bit check_data, logic [31:0] expected, string label, logic [31:0] mask = '1);
+    ring_ops.post(write, addr, wdata, expect_result, check_data, expected, mask, label);
+    ring_posted = ring_posted + 1;
+  endfunction
+
+  // Wait for every posted access
+  task automatic ring_wait();
+    wait (ring_completions == ring_posted);
+  endtask
+
+  function automatic void ring_write(logic [15:0] addr, logic [31:0] wdata, string label = "register write");
+    ring_post(1'b1, addr, wdata, RING_OK, 1'b0, '0, label);
+  endfunction
+
+  function automatic void ring_expect(logic [15:0] addr, logic [31:0] expected, string label);
+    ring_post(1'b0, addr, '0, RING_OK, 1'b1, expected, label);
+  endfunction
+
+  function automatic void ring_expect_masked(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask, string label);
+    ring_post(1'b0, addr, '0, RING_OK, 1'b1, expected, label, mask);
+  endfunction
+
+  function automatic void ring_expect_error(bit write, logic [15:0] addr, string label);
+    ring_post(write, addr, 32'h5A5A_0001, RING_ERROR, 1'b0, '0, label);
+  endfunction
+
+  task automatic ring_start(bit write, logic [15:0] addr, logic [31:0] wdata);
+    ring_wait();
+    ring_post(write, addr, wdata, EITHER, 1'b0, '0, "access");
+  endtask
+
+  task automatic ring_finish(output int result, output logic [31:0] rdata);
+    ring_wait();
+    result = ring_result;
+    rdata = ring_result_rdata;
+  endtask
+
+  task automatic ring_read(logic [15:0] addr, output logic [31:0] rdata);
+    ring_wait();
+    ring_post(1'b0, addr, '0, RING_OK, 1'b0, '0, "register read");
+    ring_wait();
+    rdata = ring_result_rdata;
+  endtask
+
+  // Clock and reset waits
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  function automatic realtime core_reset_length();
+    realtime by_clk = 64.0 * clk_period_ps / 1000.0;
+    realtime by_ring = 4.0 * ring_period_ps / 1000.0;
+    return by_clk > by_ring ? by_clk : by_ring;
+  endfunction
+
+  function automatic realtime ring_reset_length();
+    realtime by_ring = 8.0 * ring_period_ps / 1000.0;
+    realtime by_clk = 16.0 * clk_period_ps / 1000.0;
+    return by_clk > by_ring ? by_clk : by_ring;
+  endfunction
+
+  task automatic wait_core_idle(string label, int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      bit busy;
+      busy = 1'b0;
+      for (int s = 0; s < STREAMS; s++)
+        if (s_tvalid[s] || traffic.queue[s].size() > 0 || reference.expected[s].size() > 0 || (traffic.enabled[s] && traffic.file_left[s] >= 0))
+          busy = 1'b1;
+      if (!busy)
+        break;
+      if (waited >= limit) begin
+        for (int s = 0; s < STREAMS; s++)
+          fail($sformatf("%s: stream %0d not drained after %0d cycles: %0d beats queued, %0d descriptors missing",
+                         label, s, limit, traffic.queue[s].size() + (s_tvalid[s] ? 1 : 0), reference.expected[s].size()));
+        break;
+      end
+      @(posedge clk);
+      waited = waited + 1;
+    end
+  endtask
+
+  // Finish every file, then wait for every descriptor
+  task automatic drain(string label, int limit = 20000);
+    traffic.finish_files = 1'b1;
+    wait_core_idle(label, limit);
+    clk_cycles(40);
+    for (int s = 0; s < STREAMS; s++)
+      traffic.enabled[s] = 1'b0;
+    traffic.finish_files = 1'b0;
+  endtask
+
+  task automatic power_up(bit bist);
+    in_power_up = 1'b1;
+    outputs_known = 1'b0;
+    ring_checks_on = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_mode = bist;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clk_cycles(70);
+    ring_cycles(10);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    clk_cycles(8);
+    ring_cycles(6);
+    in_power_up = 1'b0;
+    outputs_known = 1'b1;
+    ring_checks_on = 1'b1;
+    release_check = 1'b1;
+    read_info();
+  endtask
+
+  task automatic read_info();
+    logic [31:0] info;
+    int width;
+    ring_read(top_address(INFO), info);
+    width = int'(info[7:0]);
+    if (width < 48 || width > 64) begin
+      fail($sformatf("INFO gives HASH_WIDTH %0d", width));
+      width = 64;
+    end
+    if (info[15:8] != 8'd4)
+      fail($sformatf("INFO gives %0d lanes", info[15:8]));
+    reference.set_width(width);
+    $display("bench: INFO %h, HASH_WIDTH %0d", info, width);
+  endtask
+
+  // Lane configuration
+  task automatic program_sizes(int lane, int min_size, int normal_size, int max_size, logic [63:0] strict, logic [63:0] loose);
+    ring_write(lane_address(lane, MIN_SIZE), 32'(min_size));
+    ring_write(lane_address(lane, NORMAL_SIZE), 32'(normal_size));
+    ring_write(lane_address(lane, MAX_SIZE), 32'(max_size));
+    ring_write(lane_address(lane, MASK_STRICT_LO), strict[31:0]);
+    ring_write(lane_address(lane, MASK_STRICT_HI), strict[63:32]);
+    ring_write(lane_address(lane, MASK_LOOSE_LO), loose[31:0]);
+    ring_write(lane_address(lane, MASK_LOOSE_HI), loose[63:32]);
+    ring_wait();
+    for (int l = 0; l < STREAMS; l++)
+      if (lane < 0 || lane == l)
+        reference.set_sizes(l, min_size, normal_size, max_size, strict, loose);
+  endtask
+
+  // Mask with the given number of set bits, spread over bits 0 to 47
+  function automatic logic [63:0] random_mask(int bits);
+    logic [63:0] mask;
+    int position;
+    mask = '0;
+    while (bits > 0) begin
+      position = program_random.range(0, 47);
+      if (!mask[position]) begin
+        mask[position] = 1'b1;
+        bits = bits - 1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Gear tables
+  logic [63:0] gear_target [ENTRIES];
+  bit gear_wanted [ENTRIES];
+
+  function automatic void random_gear_target();
+    for (int i = 0; i < ENTRIES; i++) begin
+      gear_target[i] = program_random.next();
+      gear_wanted[i] = 1'b1;
+    end
+  endfunction
+
+  // Pick a byte alphabet and want only its entries
+  function automatic void random_alphabet(int size);
+    int value;
+    for (int i = 0; i < ENTRIES; i++) begin
+      gear_wanted[i] = 1'b0;
+      gear_target[i] = program_random.next();
+    end
+    traffic.alphabet.delete();
+    while (traffic.alphabet.size() < size) begin
+      value = program_random.range(0, 255);
+      if (!gear_wanted[value]) begin
+        gear_wanted[value] = 1'b1;
+        traffic.alphabet.push_back(8'(value));
+      end
+    end
+  endfunction
+
+  task automatic write_gear_entry(int lane, int index, logic [63:0] value);
+    bit stage_ok;
+    stage_ok = 1'b1;
+    for (int l = 0; l < STREAMS; l++)
+      if ((lane < 0 || lane == l) && (!reference.stage_known[l] || reference.stage_value[l] != value[31:0]))
+        stage_ok = 1'b0;
+    if (!stage_ok) begin
+      ring_write(lane_address(lane, GEAR_STAGE), value[31:0]);
+      for (int l = 0; l < STREAMS; l++)
+        if (lane < 0 || lane == l) begin
+          reference.stage_value[l] = value[31:0];
+          reference.stage_known[l] = 1'b1;
+        end
+    end
+    ring_write(lane_address(lane, GEAR_BASE + 12'(index)), value[63:32]);
+    for (int l = 0; l < STREAMS; l++)
+      if (lane < 0 || lane == l) begin
+        reference.gear[l][index] = value;
+        reference.gear_known[l][index] = 1'b1;
+      end
+  endtask
+
+  // Write the wanted entries that differ from what the lanes hold
+  task automatic load_gear(int lane);
+    bit needed;
+    int written;
+    written = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!gear_wanted[i])
+        continue;
+      needed = 1'b0;
+      for (int l = 0; l < STREAMS; l++)
+        if ((lane < 0 || lane == l) && (!reference.gear_known[l][i] || reference.gear[l][i] !== gear_target[i]))
+          needed = 1'b1;
+      if (needed) begin
+        write_gear_entry(lane, i, gear_target[i]);
+        written = written + 1;
+      end
+    end
+    ring_wait();
+    $display("bench: %0d gear entries written at %0.1f ns", written, $realtime);
+  endtask
+
+  // Per-stream counters and lane status
+  task automatic check_counters(string label);
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [11:0] base;
+      base = 12'(8 * s);
+      ring_expect(top_address(BYTES_LO + base), reference.bytes[s][31:0], $sformatf("%s: BYTES_LO[%0d]", label, s));
+      ring_expect(top_address(BYTES_HI + base), {16'd0, reference.bytes[s][47:32]}, $sformatf("%s: BYTES_HI[%0d]", label, s));
+      ring_expect(top_address(CHUNKS + base), reference.chunks[s], $sformatf("%s: CHUNKS[%0d]", label, s));
+      ring_expect(top_address(FORCED + base), reference.forced[s], $sformatf("%s: FORCED[%0d]", label, s));
+      ring_expect(top_address(FILES + base), reference.files[s], $sformatf("%s: FILES[%0d]", label, s));
+    end
+    ring_wait();
+    $display("bench: %s: counters read, chunks %0d %0d %0d %0d", label,
+             reference.chunks[0], reference.chunks[1], reference.chunks[2], reference.chunks[3]);
+  endtask
+
+  task automatic clear_counters();
+    for (int s = 0; s < STREAMS; s++) begin
+      ring_write(top_address(BYTES_LO + 12'(8 * s)), 32'hFFFF_FFFF, "counter clear");
+      reference.bytes[s] = '0;
+      reference.chunks[s] = '0;
+      reference.forced[s] = '0;
+      reference.files[s] = '0;
+    end
+    ring_wait();
+  endtask
+
+  // Compare PROTOCOL_ERROR and an empty FIFO, then clear the sticky bit
+  task automatic check_status(string label);
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      ring_expect(lane_address(lane, STATUS), 32'(reference.protocol_error[lane]), $sformatf("%s: lane %0d STATUS", label, lane));
+      if (reference.protocol_error[lane]) begin
+        ring_write(lane_address(lane, STATUS), 32'h1, "STATUS clear");
+        ring_expect(lane_address(lane, STATUS), 32'h0, $sformatf("%s: lane %0d STATUS after clearing", label, lane));
+      end
+      reference.protocol_error[lane] = 1'b0;
+    end
+    ring_wait();
+  endtask
+
+  task automatic print_latency();
+    if (max_latency >= 0)
+      $display("FIGURE cut_latency_cycles %0d", max_latency);
+    else
+      fail("no cut latency was measured");
+  endtask
+
+  function automatic void start_generators(bit [STREAMS-1:0] streams);
+    for (int s = 0; s < STREAMS; s++)
+      traffic.enabled[s] = streams[s];
+  endfunction
+
+  // Workload
+  function automatic void plan_workload(int beats_per_stream);
+    beat_t beat;
+    int remaining;
+    int file_beats;
+    int bytes;
+    for (int s = 0; s < STREAMS; s++) begin
+      remaining = beats_per_stream;
+      while (remaining > 0) begin
+        file_beats = program_random.range(513, remaining < 8192 ? remaining : 8192);
+        if (remaining - file_beats < 513)
+          file_beats = remaining <= 8192 ? remaining : remaining - 513;
+        bytes = 8 * (file_beats - 1) + program_random.range(1, 8);
+        remaining = remaining - file_beats;
+        for (int b = 0; b < file_beats; b++) begin
+          beat.data = program_random.next();
+          beat.last = b == file_beats - 1;
+          beat.keep = beat.last ? 8'hFF >> (8 * file_beats - bytes) : 8'hFF;
+          traffic.queue[s].push_back(beat);
+        end
+      end
+    end
+  endfunction
+
+  task automatic run_workload();
+    real bytes_per_cycle;
+    int cycles;
+    $display("bench: workload: %0d beats on each stream, files of 4 KiB to 64 KiB", WORKLOAD_BEATS);
+    power_up(1'b0);
+    latency_bound_on = 1'b1;
+    random_gear_target();
+    load_gear(ALL_LANES);
+    clk_cycles(20);
+    beats_accepted = 0;
+    first_beat_edge = -1;
+    strict_ready = 1'b1;
+    plan_workload(WORKLOAD_BEATS);
+    drain("workload", 4 * WORKLOAD_BEATS);
+    strict_ready = 1'b0;
+    cycles = last_beat_edge - first_beat_edge + 1;
+    bytes_per_cycle = 8.0 * beats_accepted / cycles;
+    $display("bench: workload: %0d beats in %0d cycles, %0d descriptors", beats_accepted, cycles, descriptors_seen);
+    $display("FIGURE bytes_per_cycle %0.3f", bytes_per_cycle);
+    $display("FIGURE workload_start_ns %0d", int'(first_beat_time));
+    $display("FIGURE workload_end_ns %0d", int'(last_beat_time));
+    if (beats_accepted != 4 * WORKLOAD_BEATS || bytes_per_cycle < 32.0)
+      fail($sformatf("workload accepted %0d beats at %0.3f bytes a cycle", beats_accepted, bytes_per_cycle));
+    check_counters("workload");
+    check_status("workload");
+    print_latency();
+  endtask
+
+  // Generated cases
+  string case_names [$];
+  logic [63:0] case_config [8];
+  logic [63:0] case_gear [ENTRIES];
+  logic [79:0] case_beats [CASE_BEATS];
+  logic [63:0] case_descriptors [CASE_DESCRIPTORS];
+
+  function automatic void require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      $fatal(1, "BENCH FAIL: cannot read %s", path);
+    $fclose(handle);
+  endfunction
+
+  task automatic run_case(string name);
+    string base;
+    int beats;
+    int descriptors;
+    beat_t beat;
+    int stream;
+
+    base = {"tests/cases/", name};
+    require_file({base, ".cfg.hex"});
+    require_file({base, ".gear.hex"});
+    require_file({base, ".in.hex"});
+    require_file({base, ".expect.hex"});
+    for (int i = 0; i < 8; i++)
+      case_config[i] = '1;
+    $readmemh({base, ".cfg.hex"}, case_config);
+    $readmemh({base, ".gear.hex"}, case_gear);
+    beats = int'(case_config[5]);
+    descriptors = int'(case_config[6]);
+    if (case_config[7] !== 64'd0 || case_config[5] > CASE_BEATS || case_config[6] > CASE_DESCRIPTORS)
+      $fatal(1, "BENCH FAIL: %s.cfg.hex is malformed", base);
+    for (int i = 0; i <= beats && i < CASE_BEATS; i++)
+      case_beats[i] = '1;
+    for (int i = 0; i <= descriptors && i < CASE_DESCRIPTORS; i++)
+      case_descriptors[i] = '1;
+    $readmemh({base, ".in.hex"}, case_beats);
+    $readmemh({base, ".expect.hex"}, case_descriptors);
+    if ((beats > 0 && case_beats[beats - 1][79:76] != 4'h0) || (beats < CASE_BEATS && case_beats[beats][79:76] != 4'hF))
+      $fatal(1, "BENCH FAIL: %s.in.hex does not hold %0d beats", base, beats);
+    if ((descriptors > 0 && case_descriptors[descriptors - 1][63:61] != 3'b000) ||
+        (descriptors < CASE_DESCRIPTORS && case_descriptors[descriptors][63:61] != 3'b111))
+      $fatal(1, "BENCH FAIL: %s.expect.hex does not hold %0d descriptors", base, descriptors);
+    $display("bench: case %s: %0d beats, %0d descriptors, sizes %0d %0d %0d, masks %h %h",
+             name, beats, descriptors, case_config[0], case_config[1], case_config[2], case_config[3], case_config[4]);
+
+    program_sizes(ALL_LANES, int'(case_config[0]), int'(case_config[1]), int'(case_config[2]), case_config[3], case_config[4]);
+    for (int i = 0; i < ENTRIES; i++) begin
+      gear_target[i] = case_gear[i];
+      gear_wanted[i] = 1'b1;
+    end
+    load_gear(ALL_LANES);
+    clear_counters();
+    for (int s = 0; s < STREAMS; s++)
+      case_expect_q[s].delete();
+    for (int i = 0; i < descriptors; i++)
+      case_expect_q[int'(case_descriptors[i][1:0])].push_back(case_descriptors[i]);
+    compare_case = 1'b1;
+
+    // Queue every beat in one step, so the streams start together
+    for (int i = 0; i < beats; i++) begin
+      stream = int'(case_beats[i][75:74]);
+      beat.data = case_beats[i][63:0];
+      beat.keep = case_beats[i][71:64];
+      beat.last = case_beats[i][73];
+      traffic.queue[stream].push_back(beat);
+    end
+    drain({"case ", name}, 4 * beats + 2000);
+    for (int s = 0; s < STREAMS; s++)
+      if (case_expect_q[s].size() != 0)
+        fail($sformatf("case %s: stream %0d lacks %0d descriptors of the case file, first %s",
+                       name, s, case_expect_q[s].size(), describe(case_expect_q[s][0])));
+    compare_case = 1'b0;
+    check_counters({"case ", name});
+    check_status({"case ", name});
+  endtask
+
+  task automatic run_cases();
+    case_names = '{"tkeep", "short_files", "cut_tail", "forced", "mixed"};
+    $display("bench: cases: %0d generated cases from tests/cases", case_names.size());
+    power_up(1'b0);
+    latency_bound_on = 1'b1;
+    foreach (case_names[i])
+      run_case(case_names[i]);
+    print_latency();
+  endtask
+
+  // Backpressure
+  task automatic run_backpressure();
+    logic [31:0] status;
+    int level;
+    $display("bench: backpressure: long m_axis stalls against cut-and-tail beats and one-beat files");
+    power_up(1'b0);
+    random_alphabet(16);
+    load_gear(ALL_LANES);
+    program_sizes(ALL_LANES, 64, 96, 160, random_mask(3), random_mask(1));
+    traffic.defaults();
+    traffic.size_low = 65;
+    traffic.size_high = 150;
+    traffic.short_percent = 40;
+    traffic.short_high = 8;
+    for (int s = 0; s < STREAMS; s++)
+      refused_edges[s] = 0;
+    start_generators('1);
+
+    for (int round = 0; round < 3; round++) begin
+      // Stall m_axis until the FIFOs stop the streams
+      sink_stall = 1'b1;
+      clk_cycles(1200);
+      for (int lane = 0; lane < STREAMS; lane++) begin
+        ring_read(lane_address(lane, STATUS), status);
+        level = int'(status[23:16]);
+        $display("bench: backpressure: round %0d, lane %0d FIFO level %0d", round, lane, level);
+        if (level < FIFO_DEPTH - 8 || level > FIFO_DEPTH)
+          fail($sformatf("lane %0d FIFO level %0d after a long stall", lane, level));
+      end
+
+      // Release in random bursts
+      sink_stall = 1'b0;
+      ready_percent = 30 + 20 * round;
+      clk_cycles(600);
+      for (int burst = 0; burst < 6; burst++) begin
+        sink_stall = 1'b1;
+        clk_cycles(program_random.range(20, 200));
+        sink_stall = 1'b0;
+        clk_cycles(program_random.range(20, 200));
+      end
+      ready_percent = 100;
+      clk_cycles(300);
+    end
+    ready_percent = 60;
+    drain("backpressure", 30000);
+    ready_percent = 100;
+    for (int s = 0; s < STREAMS; s++) begin
+      $display("bench: backpressure: stream %0d refused %0d beats", s, refused_edges[s]);
+      if (refused_edges[s] == 0)
+        fail($sformatf("s%0d_axis_tready never fell under backpressure", s));
+    end
+    check_counters("backpressure");
+    check_status("backpressure");
+  endtask
+
+  // Short files
+  task automatic contention_burst(int min_size, int max_size, int file_bytes, int stagger);
+    program_sizes(ALL_LANES, min_size, 131071, max_size, 64'd0, 64'd0);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int gap = 0; gap < stagger * s; gap++)
+        traffic.queue_file(s, 8);
+      traffic.queue_file(s, file_bytes);
+      for (int file = 0; file < 24; file++)
+        traffic.queue_file(s, 1 + 7 * (file % 2));
+    end
+    drain($sformatf("contention at %0d bytes", file_bytes), 2000);
+  endtask
+
+  task automatic run_short_files();
+    $display("bench: short_files: one-beat, 9- and 31-byte files, the eight-descriptor burst, single streams");
+    power_up(1'b0);
+    latency_bound_on = 1'b1;
+    random_alphabet(4);
+    load_gear(ALL_LANES);
+    program_sizes(ALL_LANES, 64, 128, 1024, random_mask(4), random_mask(2));
+    traffic.defaults();
+    strict_ready = 1'b1;
+
+    // Four streams of short files
+    $display("bench: short_files: four streams of 0- to 31-byte files");
+    traffic.size_choices = '{0, 1, 8, 9, 31, 1, 8, 5, 16, 24};
+    start_generators('1);
+    clk_cycles(2000);
+    drain("short files", 2000);
+    check_counters("short files");
+
+    // Cut and tail in the last beat on every stream at once
+    $display("bench: short_files: eight descriptors at one edge, then one-beat files");
+    contention_burst(67, 131071, 72, 0);
+    contention_burst(72, 131071, 72, 0);
+    contention_burst(200, 67, 72, 0);
+    contention_burst(67, 131071, 72, 1);
+    check_counters("contention");
+
+    // One stream alone
+    exact_latency = UNCONTENDED_LATENCY;
+    for (int s = 0; s < STREAMS; s++) begin
+      $display("bench: short_files: stream %0d alone", s);
+      traffic.defaults();
+      traffic.size_choices = '{0, 1, 8};
+      start_generators(4'(1 << s));
+      clk_cycles(400);
+      drain($sformatf("stream %0d alone", s), 1000);
+    end
+    exact_latency = 0;
+    strict_ready = 1'b0;
+    check_counters("single streams");
+    check_status("short files");
+    print_latency();
+  endtask
+
+  // Ring and registers
+  task automatic check_lane_reset_values(int lane, string label);
+    ring_expect(lane_address(lane, MIN_SIZE), RESET_MIN, {label, " MIN_SIZE"});
+    ring_expect(lane_address(lane, NORMAL_SIZE), RESET_NORMAL, {label, " NORMAL_SIZE"});
+    ring_expect(lane_address(lane, MAX_SIZE), RESET_MAX, {label, " MAX_SIZE"});
+    ring_expect(lane_address(lane, MASK_STRICT_LO), RESET_STRICT[31:0], {label, " MASK_STRICT_LO"});
+    ring_expect(lane_address(lane, MASK_STRICT_HI), (RESET_STRICT & reference.width_mask) >> 32, {label, " MASK_STRICT_HI"});
+    ring_expect(lane_address(lane, MASK_LOOSE_LO), RESET_LOOSE[31:0], {label, " MASK_LOOSE_LO"});
+    ring_expect(lane_address(lane, MASK_LOOSE_HI), (RESET_LOOSE & reference.width_mask) >> 32, {label, " MASK_LOOSE_HI"});
+    ring_expect_masked(lane_address(lane, STATUS), 32'd0, 32'hFF00_FFFF, {label, " STATUS"});
+    ring_expect(lane_address(lane, GEAR_STAGE), 32'd0, {label, " GEAR_STAGE"});
+    ring_expect(lane_address(lane, GEAR_READ_SEL), 32'd0, {label, " GEAR_READ_SEL"});
+    ring_wait();
+  endtask
+
+  task automatic check_lane_registers();
+    logic [31:0] value;
+    logic [31:0] high_mask;
+    high_mask = 32'(reference.width_mask >> 32);
+
+    // Distinct values in every lane
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      ring_write(lane_address(lane, MIN_SIZE), 32'h1_0000 + 32'(lane * 4099 + 64));
+      ring_write(lane_address(lane, NORMAL_SIZE), 32'h0_5555 + 32'(lane));
+      ring_write(lane_address(lane, MAX_SIZE), 32'h1_AAAA - 32'(lane));
+      ring_write(lane_address(lane, MASK_STRICT_LO), 32'hA5A5_0000 + 32'(lane));
+      ring_write(lane_address(lane, MASK_STRICT_HI), 32'hFFFF_FFFF);
+      ring_write(lane_address(lane, MASK_LOOSE_LO), 32'h0F0F_F0F0 ^ 32'(lane << 8));
+      ring_write(lane_address(lane, MASK_LOOSE_HI), 32'h0000_1234 + 32'(lane));
+      ring_write(lane_address(lane, GEAR_STAGE), 32'hDEAD_0000 + 32'(lane));
+      ring_write(lane_address(lane, GEAR_READ_SEL), 32'(lane + 9));
+    end
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      string label;
+      label = $sformatf("lane %0d", lane);
+      ring_expect(lane_address(lane, MIN_SIZE), 32'h1_0000 + 32'(lane * 4099 + 64), {label, " MIN_SIZE"});
+      ring_expect(lane_address(lane, NORMAL_SIZE), 32'h0_5555 + 32'(lane), {label, " NORMAL_SIZE"});
+      ring_expect(lane_address(lane, MAX_SIZE), 32'h1_AAAA - 32'(lane), {label, " MAX_SIZE"});
+      ring_expect(lane_address(lane, MASK_STRICT_LO), 32'hA5A5_0000 + 32'(lane), {label, " MASK_STRICT_LO"});
+      ring_expect(lane_address(lane, MASK_STRICT_HI), high_mask, {label, " MASK_STRICT_HI"});
+      ring_expect(lane_address(lane, MASK_LOOSE_LO), 32'h0F0F_F0F0 ^ 32'(lane << 8), {label, " MASK_LOOSE_LO"});
+      ring_expect(lane_address(lane, MASK_LOOSE_HI), (32'h0000_1234 + 32'(lane)) & high_mask, {label, " MASK_LOOSE_HI"});
+      ring_expect(lane_address(lane, GEAR_STAGE), 32'hDEAD_0000 + 32'(lane), {label, " GEAR_STAGE"});
+      ring_expect_masked(lane_address(lane, GEAR_READ_SEL), 32'(lane + 9), 32'hF, {label, " GEAR_READ_SEL"});
+      reference.stage_value[lane] = 32'hDEAD_0000 + 32'(lane);
+    end
+
+    // Size registers hold 17 bits
+    ring_write(lane_address(0, MIN_SIZE), 32'hFFFF_FFFF);
+    ring_expect_masked(lane_address(0, MIN_SIZE), 32'h1_FFFF, 32'h1_FFFF, "MIN_SIZE after writing all ones");
+
+    // Broadcast reaches every lane
+    ring_write(lane_address(ALL_LANES, NORMAL_SIZE), 32'h0_0777);
+    ring_write(lane_address(ALL_LANES, GEAR_STAGE), 32'h1357_9BDF);
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      ring_expect(lane_address(lane, NORMAL_SIZE), 32'h0_0777, $sformatf("lane %0d NORMAL_SIZE after broadcast", lane));
+      ring_expect(lane_address(lane, GEAR_STAGE), 32'h1357_9BDF, $sformatf("lane %0d GEAR_STAGE after broadcast", lane));
+      reference.stage_value[lane] = 32'h1357_9BDF;
+    end
+
+    // Unmapped offsets read 0 and ignore writes
+    ring_write(lane_address(2, 12'h003), 32'hFFFF_FFFF);
+    ring_expect(lane_address(2, 12'h003), 32'd0, "lane 2 offset 0x003");
+    ring_write(lane_address(3, 12'h0FF), 32'hFFFF_FFFF);
+    ring_expect(lane_address(3, 12'h0FF), 32'd0, "lane 3 offset 0x0FF");
+    ring_expect(lane_address(1, 12'h009), 32'd0, "lane 1 offset 0x009");
+    ring_write(top_address(12'h006), 32'hFFFF_FFFF);
+    ring_expect(top_address(12'h006), 32'd0, "top offset 0x006");
+    ring_expect(top_address(12'h030), 32'd0, "top offset 0x030");
+    ring_expect(top_address(12'hFFF), 32'd0, "top offset 0xFFF");
+    ring_wait();
+  endtask
+
+  task automatic check_ring_errors();
+    for (int station = 5; station <= 14; station++) begin
+      ring_expect_error(1'b0, {4'(station), 12'h000}, $sformatf("station %0d", station));
+      ring_expect_error(1'b1, {4'(station), 12'h001}, $sformatf("station %0d", station));
+    end
+    ring_expect_error(1'b0, lane_address(ALL_LANES, MIN_SIZE), "broadcast read");
+    ring_expect_error(1'b0, lane_address(ALL_LANES, GEAR_BASE), "broadcast gear read");
+    ring_expect_error(1'b1, top_address(BIST_CTRL), "BIST start with mbist_mode 0");
+    ring_expect(top_address(BIST_STATUS), 32'd0, "BIST_STATUS after a refused start");
+  endtask
+
+  task automatic check_top_registers();
+    ring_expect(top_address(BIST_STATUS), 32'd0, "BIST_STATUS");
+    ring_expect(top_address(BIST_FAIL_LO), 32'd0, "BIST_FAIL_LO");
+    ring_expect(top_address(BIST_FAIL_HI), 32'd0, "BIST_FAIL_HI");
+    ring_expect(top_address(BIST_CYCLES), 32'd0, "BIST_CYCLES");
+    check_counters("counters after reset");
+  endtask
+
+  // Every entry of every macro in every lane, the half alternating from macro to macro
+  task automatic check_gear_tables();
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      for (int i = 0; i < ENTRIES; i++)
+        gear_target[i] = program_random.next();
+      for (int i = 0; i < ENTRIES; i++)
+        write_gear_entry(lane, i, gear_target[i]);
+    end
+    ring_wait();
+    $display("bench: ring: gear tables written, reading back %0d words", STREAMS * 8 * ENTRIES);
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      for (int select = 0; select < 16; select++) begin
+        ring_write(lane_address(lane, GEAR_READ_SEL), 32'(select));
+        for (int i = (select % 8 + select / 8 + lane) % 2; i < ENTRIES; i += 2)
+          ring_expect(lane_address(lane, GEAR_BASE + 12'(i)), select >= 8 ? reference.gear[lane][i][63:32] : reference.gear[lane][i][31:0],
+                      $sformatf("lane %0d gear macro %0d entry %0d %s half", lane, select % 8 + 1, i, select >= 8 ? "high" : "low"));
+        ring_wait();
+      end
+    end
+  endtask
+
+  task automatic check_core_reset_errors();
+    $display("bench: ring: accesses while rst_n is asserted");
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(8);
+    ring_expect_error(1'b0, lane_address(0, MIN_SIZE), "lane read in core reset");
+    ring_expect_error(1'b1, lane_address(3, MAX_SIZE), "lane write in core reset");
+    ring_expect_error(1'b0, lane_address(1, GEAR_BASE + 12'd7), "gear read in core reset");
+    ring_expect_error(1'b1, lane_address(2, GEAR_BASE + 12'd7), "gear write in core reset");
+    ring_expect_error(1'b1, lane_address(ALL_LANES, NORMAL_SIZE), "broadcast write in core reset");
+    ring_expect_error(1'b0, top_address(CHUNKS), "counter read in core reset");
+    ring_expect_error(1'b1, top_address(BYTES_LO + 12'd8), "counter clear in core reset");
+    ring_expect_error(1'b0, top_address(BIST_STATUS), "BIST_STATUS in core reset");
+    ring_wait();
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_cycles(10);
+
+    // Gear tables survive, lane registers return to their reset values
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      check_lane_reset_values(lane, $sformatf("lane %0d after rst_n", lane));
+      ring_write(lane_address(lane, GEAR_READ_SEL), 32'(lane));
+      for (int i = 0; i < ENTRIES; i += 51)
+        ring_expect(lane_address(lane, GEAR_BASE + 12'(i)), reference.gear[lane][i][31:0], $sformatf("lane %0d gear entry %0d after rst_n", lane, i));
+    end
+    ring_write(lane_address(ALL_LANES, GEAR_READ_SEL), 32'd0);
+    ring_wait();
+  endtask
+
+  // Gear writes while the streams run, with the written byte kept out of the data near the write
+  task automatic gear_write_in_traffic(int lane, int index, logic [63:0] value);
+    int waited;
+    traffic.avoid_value = 8'(index);
+    traffic.avoid_on = 1'b1;
+    waited = 0;
+    forever begin
+      bit clean;
+      clean = 1'b1;
+      for (int s = 0; s < STREAMS; s++)
+        if (s_tvalid[s] && !beat_avoids[s])
+          clean = 1'b0;
+      if (clean && waited >= 2)
+        break;
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    write_gear_entry(lane, index, value);
+    ring_wait();
+    clk_cycles(20);
+    traffic.avoid_on = 1'b0;
+  endtask
+
+  task automatic gear_read_in_traffic(int lane, int select, int index);
+    logic [31:0] value;
+    logic [31:0] expected;
+    ring_write(lane_address(lane, GEAR_READ_SEL), 32'(select));
+    ring_read(lane_address(lane, GEAR_BASE + 12'(index)), value);
+    expected = select >= 8 ? reference.gear[lane][index][63:32] : reference.gear[lane][index][31:0];
+    if (value !== expected)
+      fail($sformatf("lane %0d gear macro %0d entry %0d reads %h in traffic, expected %h", lane, select % 8 + 1, index, value, expected));
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] value;
+    $display("bench: ring: registers, errors, gear tables and gear writes in traffic");
+    power_up(1'b0);
+    for (int lane = 0; lane < STREAMS; lane++)
+      check_lane_reset_values(lane, $sformatf("lane %0d", lane));
+    check_top_registers();
+    check_lane_registers();
+    check_ring_errors();
+
+    // PROTOCOL_ERROR is sticky and clears on a written 1
+    program_sizes(ALL_LANES, 64, 128, 256, 64'd0, 64'd0);
+    for (int i = 0; i < ENTRIES; i++)
+      gear_wanted[i] = 1'b0;
+    traffic.queue_file(0, 12);
+    traffic.queue_file(1, 20);
+    begin
+      beat_t bad;
+      bad = traffic.queue[1].pop_back();
+      bad.keep = 8'h0B;
+      traffic.queue[1].push_back(bad);
+    end
+    drain("protocol error", 200);
+    if (reference.chunks[0] != 1 || reference.chunks[1] != 1)
+      fail("the files on streams 0 and 1 did not end");
+    ring_expect(lane_address(1, STATUS), 32'h1, "lane 1 STATUS after a bad tkeep");
+    ring_expect(lane_address(0, STATUS), 32'h0, "lane 0 STATUS");
+    ring_write(lane_address(1, STATUS), 32'h0);
+    ring_expect(lane_address(1, STATUS), 32'h1, "lane 1 STATUS after writing 0");
+    ring_write(lane_address(1, STATUS), 32'h1);
+    ring_expect(lane_address(1, STATUS), 32'h0, "lane 1 STATUS after writing 1");
+    reference.protocol_error[1] = 1'b0;
+
+    // Counters clear per stream
+    ring_read(top_address(CHUNKS + 12'd8), value);
+    if (value !== reference.chunks[1] || value == 0)
+      fail($sformatf("CHUNKS[1] reads %0d, expected %0d", value, reference.chunks[1]));
+    ring_write(top_address(BYTES_LO + 12'd8), 32'd0);
+    reference.bytes[1] = '0;
+    reference.chunks[1] = '0;
+    reference.forced[1] = '0;
+    reference.files[1] = '0;
+    check_counters("counters after clearing stream 1");
+
+    check_gear_tables();
+    check_core_reset_errors();
+
+    // Gear writes and reads in traffic
+    $display("bench: ring: gear writes and reads while all streams run");
+    latency_bound_on = 1'b1;
+    clear_counters();
+    for (int i = 0; i < ENTRIES; i++)
+      gear_wanted[i] = 1'b0;
+    traffic.alphabet.delete();
+    program_sizes(ALL_LANES, 64, 256, 1024, random_mask(6), random_mask(3));
+    traffic.defaults();
+    traffic.size_low = 100;
+    traffic.size_high = 3000;
+    start_generators('1);
+    clk_cycles(200);
+    for (int round = 0; round < 12; round++) begin
+      int lane;
+      lane = round % 5 == 4 ? ALL_LANES : round % 4;
+      gear_write_in_traffic(lane, program_random.range(0, 255), program_random.next());
+      clk_cycles(program_random.range(10, 100));
+      gear_read_in_traffic(round % 4, program_random.range(0, 15), program_random.range(0, 255));
+    end
+    drain("gear writes in traffic", 5000);
+    check_counters("gear writes in traffic");
+    check_status("ring");
+    print_latency();
+  endtask
+
+  // Memory BIST
+  task automatic run_bist();
+    string fault;
+    int fault_bit;
+    int lane;
+    int macro;
+    logic [35:0] expected_fail;
+    logic [31:0] status;
+    logic [31:0] fail_low;
+    logic [31:0] fail_high;
+    logic [31:0] cycles;
+    logic [31:0] value;
+    int polls;
+
+    expected_fail = '0;
+    fault = "";
+    fault_bit = 0;
+    if ($value$plusargs("mem_fault=%s", fault) && fault != "") begin
+      void'($value$plusargs("mem_fault_bit=%d", fault_bit));
+      if ($sscanf(fault, "u_lane%d.u_gear_%d.u_macro", lane, macro) == 2 && macro >= 1 && macro <= 8)
+        expected_fail[9 * lane + macro - 1] = 1'b1;
+      else if ($sscanf(fault, "u_lane%d.u_fifo.u_macro", lane) == 1)
+        expected_fail[9 * lane + 8] = 1'b1;
+      else
+        $fatal(1, "BENCH FAIL: cannot place the fault %s", fault);
+      $display("bench: bist: read bit %0d of %s stuck at 1, expecting fail bit %0d", fault_bit, fault, 9 * lane + (expected_fail[9 * lane + 8] ? 8 : macro - 1));
+    end
+
+    $display("bench: bist: March C- on all 36 macros");
+    power_up(1'b1);
+
+    // No beat is taken in BIST mode
+    traffic.defaults();
+    start_generators('1);
+    ring_expect(top_address(BIST_STATUS), 32'd0, "BIST_STATUS before the start");
+    ring_write(top_address(BIST_CTRL), 32'd1);
+    ring_read(top_address(BIST_STATUS), status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0)
+      fail($sformatf("BIST_STATUS reads %h while BIST runs", status));
+    ring_expect_error(1'b1, top_address(BIST_CTRL), "BIST start while BIST runs");
+    polls = 0;
+    do begin
+      ring_read(top_address(BIST_STATUS), status);
+      polls = polls + 1;
+    end while (status[0] !== 1'b1 && polls < 200);
+    if (status[0] !== 1'b1)
+      fail("BIST did not finish");
+    for (int s = 0; s < STREAMS; s++)
+      traffic.enabled[s] = 1'b0;
+
+    ring_read(top_address(BIST_FAIL_LO), fail_low);
+    ring_read(top_address(BIST_FAIL_HI), fail_high);
+    ring_read(top_address(BIST_CYCLES), cycles);
+    $display("bench: bist: status %h, fail bits %h_%h, %0d cycles", status, fail_high, fail_low, cycles);
+    if ({fail_high[3:0], fail_low} !== expected_fail || fail_high[31:4] !== '0)
+      fail($sformatf("BIST fail bits %h_%h, expected %h", fail_high, fail_low, expected_fail));
+    if (status[2] !== (expected_fail != 0) || status[1] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h at the end", status));
+    if (cycles < 32'd2560 || cycles > BIST_CYCLE_LIMIT)
+      fail($sformatf("BIST_CYCLES %0d", cycles));
+    $display("FIGURE bist_cycles %0d", cycles);
+
+    // Back to functional mode under both resets
+    $display("bench: bist: functional traffic on the zeroed gear tables");
+    for (int l = 0; l < STREAMS; l++)
+      for (int i = 0; i < ENTRIES; i++) begin
+        reference.gear[l][i] = '0;
+        reference.gear_known[l][i] = 1'b1;
+      end
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #1;
+    mbist_mode = 1'b0;
+    #(ring_reset_length());
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    clk_cycles(10);
+    ring_cycles(6);
+    for (int l = 0; l < STREAMS; l++) begin
+      logic [31:0] expected;
+      expected = expected_fail[9 * l + l * 2] && fault_bit < 32 ? 32'd1 << fault_bit : 32'd0;
+      ring_write(lane_address(l, GEAR_READ_SEL), 32'(l * 2));
+      ring_read(lane_address(l, GEAR_BASE + 12'(l * 60)), value);
+      if (value !== expected)
+        fail($sformatf("lane %0d gear macro %0d entry %0d reads %h after BIST, expected %h", l, l * 2 + 1, l * 60, value, expected));
+    end
+
+    // A faulty lane is left out of the traffic
+    latency_bound_on = 1'b1;
+    program_sizes(ALL_LANES, 64, 100, 200, random_mask(2), random_mask(1));
+    traffic.defaults();
+    traffic.size_low = 1;
+    traffic.size_high = 600;
+    for (int l = 0; l < STREAMS; l++)
+      traffic.enabled[l] = expected_fail[9 * l +: 9] == '0;
+    clk_cycles(1500);
+    drain("after BIST", 3000);
+    check_counters("after BIST");
+    print_latency();
+  endtask
+
+  // Resets
+  task automatic core_reset_in_traffic(string label);
+    $display("bench: resets: %s", label);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(core_reset_length());
+    rst_n = 1'b1;
+  endtask
+
+  // Step the ring reset through a ring access, one ring cycle further each time
+  task automatic step_ring_reset(logic [15:0] addr, logic [15:0] read_addr, string label);
+    int result;
+    logic [31:0] rdata;
+    logic [31:0] written;
+    logic [31:0] old_value;
+    realtime asserted;
+    int cut_count;
+    int served;
+    int steps;
+    cut_count = 0;
+    served = 0;
+    ring_read(read_addr, old_value);
+    ring_write(addr, old_value, label);
+    ring_wait();
+    steps = ring_latency + 2;
+    for (int step = 0; step < steps; step++) begin
+      written = 32'hC0DE_0000 + 32'(step);
+      ring_start(1'b1, addr, written);
+      wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+      ring_cycles(step);
+      #(ring_period_ps / 2000.0);
+      ring_rst_n = 1'b0;
+      asserted = $realtime;
+      ring_finish(result, rdata);
+      if (result == RING_CUT)
+        cut_count = cut_count + 1;
+      else if (result == RING_OK)
+        served = served + 1;
+      else
+        fail($sformatf("%s step %0d: %s", label, step, outcome(result)));
+
+      // Offer the next request once the reset has taken hold
+      wait (ring_reset_edges >= 4);
+      ring_start(1'b0, read_addr, 32'd0);
+      #(asserted + ring_reset_length() - $realtime);
+      ring_rst_n = 1'b1;
+      ring_finish(result, rdata);
+      if (result != RING_OK)
+        fail($sformatf("%s step %0d: request after ring reset: %s", label, step, outcome(result)));
+      else if (rdata !== written && rdata !== old_value)
+        fail($sformatf("%s step %0d: register reads %h, expected %h or %h", label, step, rdata, written, old_value));
+      old_value = rdata;
+      ring_cycles(program_random.range(0, 3));
+    end
+    for (int lane = 0; lane < STREAMS; lane++)
+      reference.stage_known[lane] = 1'b0;
+    $display("bench: resets: %s: %0d steps, %0d requests cut, %0d served", label, steps, cut_count, served);
+  endtask
+
+  // Step rst_n through a ring access, a few core cycles further each time
+  task automatic step_core_reset(logic [15:0] addr, int stride, bit check_reset_min, string label);
+    int result;
+    logic [31:0] rdata;
+    int errors;
+    int steps;
+    errors = 0;
+    ring_read(addr, rdata);
+    steps = ring_latency * ring_period_ps / (stride * clk_period_ps) + 2;
+    for (int step = 0; step < steps; step++) begin
+      ring_start(1'b0, addr, 32'd0);
+      wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+      clk_cycles(step * stride);
+      @(negedge clk);
+      rst_n = 1'b0;
+      fork
+        begin
+          #(core_reset_length());
+          rst_n = 1'b1;
+        end
+      join_none
+      ring_finish(result, rdata);
+      if (result == RING_ERROR)
+        errors = errors + 1;
+      else if (result != RING_OK)
+        fail($sformatf("%s step %0d: %s", label, step, outcome(result)));
+      wait (rst_n === 1'b1);
+      clk_cycles(8);
+      ring_read(addr, rdata);
+      if (check_reset_min && rdata !== RESET_MIN)
+        fail($sformatf("%s step %0d: MIN_SIZE reads %h after rst_n", label, step, rdata));
+    end
+    $display("bench: resets: %s: %0d steps, %0d answered with error", label, steps, errors);
+  endtask
+
+  task automatic restart_traffic();
+    drain("before reprogramming", 20000);
+    program_sizes(ALL_LANES, 64, 200, 600, random_mask(4), random_mask(2));
+    traffic.defaults();
+    traffic.size_low = 1;
+    traffic.size_high = 400;
+    start_generators('1);
+  endtask
+
+  task automatic run_resets();
+    int result;
+    logic [31:0] rdata;
+    realtime asserted;
+    $display("bench: resets: each reset alone and both together at their minimum lengths");
+    power_up(1'b0);
+    latency_bound_on = 1'b1;
+    random_alphabet(12);
+    load_gear(ALL_LANES);
+    restart_traffic();
+    clk_cycles(300);
+
+    // Core reset in mid-traffic, with a ring request in the first ring cycle after it
+    for (int round = 0; round < 3; round++) begin
+      core_reset_in_traffic($sformatf("rst_n alone in traffic, round %0d", round));
+      ring_start(1'b0, lane_address(round, MIN_SIZE), 32'd0);
+      ring_finish(result, rdata);
+      if (result == RING_OK && rdata !== RESET_MIN)
+        fail($sformatf("MIN_SIZE reads %h after rst_n", rdata));
+      if (result == RING_CUT || result == RING_TIMEOUT)
+        fail($sformatf("ring request after rst_n: %s", outcome(result)));
+      clk_cycles(program_random.range(100, 400));
+      check_lane_reset_values(round, "after rst_n");
+    end
+    restart_traffic();
+    clk_cycles(200);
+
+    // Ring reset through every cycle of an access, traffic running
+    step_ring_reset(lane_address(3, GEAR_STAGE), lane_address(3, GEAR_STAGE), "ring_rst_n in a lane 3 write");
+    step_ring_reset(top_address(12'h007), top_address(12'h007), "ring_rst_n in a top access");
+    step_ring_reset(lane_address(ALL_LANES, GEAR_STAGE), lane_address(0, GEAR_STAGE), "ring_rst_n in a broadcast write");
+
+    // Core reset through every cycle of an access
+    step_core_reset(lane_address(3, MIN_SIZE), 5, 1'b1, "rst_n in a lane 3 read");
+    step_core_reset(top_address(CHUNKS), 4, 1'b0, "rst_n in a counter read");
+    restart_traffic();
+    clk_cycles(200);
+
+    // Both together, released in either order
+    for (int order = 0; order < 2; order++) begin
+      if (order == 0)
+        $display("bench: resets: both resets, rst_n released first");
+      else
+        $display("bench: resets: both resets, ring_rst_n released first");
+      ring_start(1'b1, lane_address(1, GEAR_STAGE), 32'h0BAD_F00D);
+      wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+      ring_cycles(2);
+      @(negedge clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      asserted = $realtime;
+      ring_finish(result, rdata);
+      if (result == RING_TIMEOUT)
+        fail("request in flight when both resets were asserted timed out");
+      wait (ring_reset_edges >= 4);
+      ring_start(1'b0, lane_address(2, GEAR_STAGE), 32'd0);
+      if (order == 0) begin
+        #(asserted + core_reset_length() - $realtime);
+        rst_n = 1'b1;
+        #(asserted + ring_reset_length() - $realtime);
+        ring_rst_n = 1'b1;
+      end else begin
+        #(asserted + ring_reset_length() - $realtime);
+        ring_rst_n = 1'b1;
+        #(asserted + 1.5 * core_reset_length() - $realtime);
+        rst_n = 1'b1;
+      end
+      ring_finish(result, rdata);
+      if (result == RING_OK && rdata !== 32'd0)
+        fail($sformatf("GEAR_STAGE reads %h after both resets", rdata));
+      else if (result == RING_CUT || result == RING_TIMEOUT)
+        fail($sformatf("request after both resets: %s", outcome(result)));
+      clk_cycles(300);
+    end
+    drain("resets", 20000);
+    check_counters("resets");
+    check_status("resets");
+    print_latency();
+  endtask
+
+  // Random traffic, sizes and backpressure
+  task automatic run_random();
+    int lanes_alike;
+    $display("bench: random: seed %0d", seed);
+    power_up(1'b0);
+    for (int phase = 0; phase < 6; phase++) begin
+      random_alphabet(program_random.range(2, 24));
+      load_gear(ALL_LANES);
+      lanes_alike = program_random.range(0, 1);
+      for (int lane = (lanes_alike ? ALL_LANES : 0); lane < (lanes_alike ? 0 : STREAMS); lane++) begin
+        int min_size;
+        int normal_size;
+        int max_size;
+        // Odd sizes stay at 16 or more, because shorter chunks could outrun the FIFO headroom
+        if (program_random.chance(15)) begin
+          min_size = program_random.range(16, 80);
+          normal_size = program_random.range(0, 200);
+          max_size = program_random.range(16, 300);
+        end else begin
+          min_size = program_random.range(64, 400);
+          normal_size = min_size + program_random.range(0, 400);
+          max_size = normal_size + program_random.range(0, 1000);
+        end
+        program_sizes(lane, min_size, normal_size, max_size,
+                      random_mask(program_random.range(0, 8)), random_mask(program_random.range(0, 4)));
+      end
+      traffic.defaults();
+      traffic.size_low = program_random.range(1, 200);
+      traffic.size_high = traffic.size_low + program_random.range(0, 2000);
+      traffic.short_percent = program_random.range(0, 40);
+      traffic.short_high = 40;
+      traffic.idle_percent = program_random.range(0, 30);
+      traffic.idle_high = program_random.range(1, 12);
+      traffic.keep_error_percent = program_random.range(0, 6);
+      traffic.empty_end_percent = program_random.range(0, 50);
+      ready_percent = program_random.range(20, 100);
+      $display("bench: random: phase %0d, files %0d to %0d bytes, %0d%% short, %0d%% idle, ready %0d%%",
+               phase, traffic.size_low, traffic.size_high, traffic.short_percent, traffic.idle_percent, ready_percent);
+      start_generators(4'(program_random.range(1, 15)));
+      for (int step = 0; step < 6; step++) begin
+        clk_cycles(program_random.range(100, 500));
+        if (program_random.chance(30)) begin
+          sink_stall = 1'b1;
+          clk_cycles(program_random.range(50, 600));
+          sink_stall = 1'b0;
+        end
+        if (program_random.chance(30))
+          gear_write_in_traffic(program_random.range(-1, 3), int'(traffic.alphabet[program_random.range(0, traffic.alphabet.size() - 1)]), program_random.next());
+      end
+      ready_percent = 100;
+      drain($sformatf("random phase %0d", phase), 40000);
+      check_counters($sformatf("random phase %0d", phase));
+      check_status($sformatf("random phase %0d", phase));
+      clear_counters();
+    end
+  endtask
+
+  // Main sequence
+  initial begin : main
+    real period_ns;
+    int watchdog_us;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("trace=%d", trace));
+    program_random = new(seed, 0);
+    sink_random = new(seed, 2);
+    traffic = new(seed);
+    reference = new();
+    ring_ops = new();
+    clk_period_ps = int'(period_ns * 1000.0);
+    ring_period_ps = test_name == "bist" || test_name == "resets" ? SLOW_RING_PS : FAST_RING_PS;
+    clk_high = (clk_period_ps / 2) / 1000.0;
+    clk_low = (clk_period_ps - clk_period_ps / 2) / 1000.0;
+    ring_high = (ring_period_ps / 2) / 1000.0;
+    ring_low = (ring_period_ps - ring_period_ps / 2) / 1000.0;
+    $display("bench: test %s, clk %0d ps, ring_clk %0d ps, seed %0d", test_name, clk_period_ps, ring_period_ps, seed);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      s_tdata[s] = '0;
+      s_tkeep[s] = '0;
+      last_tlast_edge[s] = -100;
+      refused_edges[s] = 0;
+      release_waiting[s] = 1'b0;
+      beat_avoids[s] = 1'b0;
+    end
+
+    // Clocks
+    fork
+      forever begin
+        #clk_low clk = 1'b1;
+        #clk_high clk = 1'b0;
+      end
+      begin
+        #0.317;
+        forever begin
+          ring_clk = 1'b1;
+          #ring_high ring_clk = 1'b0;
+          #ring_low;
+        end
+      end
+    join_none
+
+    // Watchdog, at about three times the run's own length
+    case (test_name)
+      "ring", "cases": watchdog_us = 1500;
+      "resets", "random": watchdog_us = 800;
+      default: watchdog_us = 300;
+    endcase
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL: watchdog after %0d us in test %s", watchdog_us, test_name);
+        $fatal(1, "BENCH FAIL: watchdog");
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "cases": run_cases();
+      "backpressure": run_backpressure();
+      "short_files": run_short_files();
+      "ring": run_ring();
+      "bist": run_bist();
+      "resets": run_resets();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("bench: %0d beats, %0d descriptors, %0d ring accesses, %0.1f us", beats_accepted, descriptors_seen, ring_accepts, $realtime / 1000.0);
+    finish_run();
+  end
+
+endmodule
