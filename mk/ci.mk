@@ -1,0 +1,34 @@
+# Continuous integration
+
+CI_OUT := $(BUILD)/ci
+SIGNOFF ?= signoff -j $(THREADS)
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_STEPS := lint model-check ci-bench lane-ci top-place top-check ci-early-lane ci-early-top
+
+.PHONY: ci ci-bench ci-early-lane ci-early-top
+
+# Run every step, then report the count of passes and failures
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -n 40 $(CI_OUT)/$$step.log; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bench, design and lock at the top, then the mutants
+ci-bench:
+	$(SIGNOFF) run signoff/chk_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
+
+# Constraints and taps of each level before routing
+ci-early-lane: $(BUILD)/lane/3_place.def
+	$(SIGNOFF) run signoff/chk_lane.toml --early $< --out $(CI_OUT)/early_lane
+
+ci-early-top: $(BUILD)/top/4_detail.def
+	$(SIGNOFF) run signoff/chk_top.toml --early $< --out $(CI_OUT)/early_top
