@@ -20,6 +20,7 @@ module fakeram_256x64 (
     reg [63:0]       fault_mask;
     reg [8*128-1:0]  fault_path;
     reg [8*256-1:0]  own_path;
+    reg [8*256-1:0]  raw_path;
     integer          fault_bit;
     integer          length;
     integer          i;
@@ -34,7 +35,17 @@ module fakeram_256x64 (
             if (!$value$plusargs("mem_fault_bit=%d", fault_bit)) begin
                 fault_bit = 0;
             end
-            $sformat(own_path, "%m");
+            $sformat(raw_path, "%m");
+
+            // Drop the escapes of a netlist's flattened names, such as "\u_gear_5.u_macro "
+            own_path = {8*256{1'b0}};
+            length = 0;
+            for (i = 0; i < 256; i = i + 1) begin
+                if (raw_path[8*i +: 8] != "\\" && raw_path[8*i +: 8] != " ") begin
+                    own_path[8*length +: 8] = raw_path[8*i +: 8];
+                    length = length + 1;
+                end
+            end
             length = 0;
             for (i = 0; i < 128; i = i + 1) begin
                 if (fault_path[8*i +: 8] != 8'd0) begin
