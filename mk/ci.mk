@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff -j $(THREADS)
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lint model-check ci-bench lane-ci top-place top-check ci-early-lane ci-early-top
 
 .PHONY: ci ci-bench ci-early-lane ci-early-top

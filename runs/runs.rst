@@ -1,0 +1,89 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - before c67a0a6
+     - lane
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 1,950
+     - `hash_width.rst`_
+   * - D1
+     - before 39a0e81
+     - lane
+     - global placement
+     - -224
+     -
+     -
+     -
+     -
+     -
+     - `first_placement.rst`_
+   * - D2
+     - before 39a0e81
+     - lane
+     - global placement
+     - -101
+     -
+     -
+     -
+     -
+     -
+     - `first_placement.rst`_
+   * - P1
+     - b94b78a
+     - lane
+     - detailed placement
+     - 0 (slack +38.7)
+     - 0
+     - -10.2
+     - not routed
+     - not routed
+     - 2,323
+     - `first_placement.rst`_
+   * - P1
+     - b94b78a
+     - top
+     - detailed placement
+     - 0 (slack +53.1)
+     - 0
+     - -11.4
+     - not routed
+     - not routed
+     - 1,446
+     - `first_placement.rst`_
+   * - B1
+     - b94b78a
+     - top
+     - sign-off lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_b1.rst`_
+
+.. _hash_width.rst: hash_width.rst
+.. _first_placement.rst: first_placement.rst
+.. _bench_b1.rst: bench_b1.rst
