@@ -40,6 +40,12 @@ module chk_arbiter (
 
     assign desc_tready = grant;
 
+    // Check the descriptor port's ready latency
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ((desc_tready & granted) == 4'b0000);
+    end
+
     // Select the granted descriptor and write its stream field
     reg [63:0] granted_tdata;
     integer    lane;
