@@ -1,7 +1,8 @@
 # Continuous integration
 
 CI_OUT := $(BUILD)/ci
-SIGNOFF ?= signoff -j $(THREADS)
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= $(THREADS)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lint model-check ci-bench lane-ci top-place top-check ci-early-lane ci-early-top
 
@@ -24,11 +25,11 @@ ci:
 
 # Bench, design and lock at the top, then the mutants
 ci-bench:
-	$(SIGNOFF) run signoff/chk_top.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
+	$(SIGNOFF) run signoff/chk_top.toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff_top
 
 # Constraints and taps of each level before routing
 ci-early-lane: $(BUILD)/lane/3_place.def
-	$(SIGNOFF) run signoff/chk_lane.toml --early $< --out $(CI_OUT)/early_lane
+	$(SIGNOFF) run signoff/chk_lane.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/early_lane
 
 ci-early-top: $(BUILD)/top/4_detail.def
-	$(SIGNOFF) run signoff/chk_top.toml --early $< --out $(CI_OUT)/early_top
+	$(SIGNOFF) run signoff/chk_top.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/early_top

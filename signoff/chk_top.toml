@@ -33,9 +33,9 @@ model = ["models/fakeregfile_128x64.v"]
 # The hardened lane, placed four times
 [[macro]]
 name = "chk_lane"
-lef = "build/lane/views/chk_lane.lef"
+lef = "build/top/views/chk_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/chk_lane_ss.lib", typical = "build/lane/views/chk_lane_tt.lib", fast = "build/lane/views/chk_lane_ff.lib" }
+lib = { slow = "build/top/views/chk_lane_SS.lib", typical = "build/top/views/chk_lane_TT.lib", fast = "build/top/views/chk_lane_FF.lib" }
 
 # Scan ports are static outside shift; the budget keeps them timed
 [[timing.port]]
