@@ -83,6 +83,17 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      -
      -
      - `bench_b1.rst`_
+   * - B2
+     - 7994be2 and the bench of the next commit
+     - top
+     - sign-off design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `bench_b1.rst`_
 
 .. _hash_width.rst: hash_width.rst
 .. _first_placement.rst: first_placement.rst

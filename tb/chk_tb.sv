@@ -132,6 +132,7 @@ module chk_tb;
   realtime ring_low = 1.25;
   random_source program_random;
   random_source sink_random;
+  random_source mask_random;
   traffic_source traffic;
   chunk_reference reference;
 
@@ -161,6 +162,8 @@ module chk_tb;
   bit in_power_up = 1'b1;
   bit outputs_known = 1'b0;
   bit strict_ready = 1'b0;
+  // test_mode bypasses the two-flop reset synchronisers, so every reset acts two cycles sooner
+  int sync_edges = 2;
   bit release_check = 1'b0;
   int last_tlast_edge [STREAMS];
   int refused_edges [STREAMS];
@@ -289,7 +292,7 @@ module chk_tb;
     for (int s = 0; s < STREAMS; s++) begin
       accepted = s_tvalid[s] && s_tready[s] === 1'b1;
       throttled = s_tlast[s] && edge_count - last_tlast_edge[s] < 4;
-      if (reset_edges >= 4 && s_tready[s] !== 1'b0)
+      if (reset_edges >= 2 + sync_edges && s_tready[s] !== 1'b0)
         fail($sformatf("s%0d_axis_tready is %b while rst_n is asserted", s, s_tready[s]));
       if (reset_edges == 0 && outputs_known && $isunknown(s_tready[s]))
         fail($sformatf("s%0d_axis_tready is unknown", s));
@@ -298,7 +301,7 @@ module chk_tb;
         release_waiting[s] = s_tvalid[s] && release_check;
       if (accepted) begin
         release_waiting[s] = 1'b0;
-        if (reset_edges >= 4 || in_power_up)
+        if (reset_edges >= 2 + sync_edges || in_power_up)
           fail($sformatf("stream %0d: beat accepted during reset", s));
         else if (mbist_mode)
           fail($sformatf("stream %0d: beat accepted with mbist_mode set", s));
@@ -309,8 +312,8 @@ module chk_tb;
         if (strict_ready && release_edges >= 8)
           fail($sformatf("stream %0d: beat refused at edge %0d without backpressure or throttle", s, edge_count));
       end
-      if (release_edges == 7 && release_waiting[s] && !mbist_mode) begin
-        fail($sformatf("stream %0d: beat offered from the first cycle after rst_n was not accepted within 6 cycles", s));
+      if (release_edges == 5 + sync_edges && release_waiting[s] && !mbist_mode) begin
+        fail($sformatf("stream %0d: beat offered from the first cycle after rst_n was not accepted within %0d cycles", s, 4 + sync_edges));
         release_waiting[s] = 1'b0;
       end
 
@@ -334,7 +337,7 @@ module chk_tb;
 
     // Descriptor output
     transfer = m_tvalid === 1'b1 && m_tready;
-    if (reset_edges >= 4 && m_tvalid !== 1'b0)
+    if (reset_edges >= 2 + sync_edges && m_tvalid !== 1'b0)
       fail($sformatf("m_axis_tvalid is %b while rst_n is asserted", m_tvalid));
     if (reset_edges == 0 && outputs_known && $isunknown(m_tvalid))
       fail("m_axis_tvalid is unknown");
@@ -417,7 +420,7 @@ module chk_tb;
       ring_release_edges = ring_release_edges + 1;
     end
 
-    if (ring_reset_edges >= 4 && (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0))
+    if (ring_reset_edges >= 2 + sync_edges && (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0))
       fail($sformatf("ring_req_ready %b, ring_rsp_valid %b while ring_rst_n is asserted", ring_req_ready, ring_rsp_valid));
     if (ring_checks_on && ring_reset_edges == 0 && ($isunknown(ring_req_ready) || $isunknown(ring_rsp_valid)))
       fail("ring_req_ready or ring_rsp_valid is unknown");
@@ -456,8 +459,8 @@ module chk_tb;
             ring_complete(RING_TIMEOUT, '0);
           end
         end
-        if (ring_release_edges == 5 && ring_offered_at_release && ring_state == RING_REQUEST) begin
-          fail("ring request offered from the first cycle after ring_rst_n was not accepted within 4 cycles");
+        if (ring_release_edges == 3 + sync_edges && ring_offered_at_release && ring_state == RING_REQUEST) begin
+          fail($sformatf("ring request offered from the first cycle after ring_rst_n was not accepted within %0d cycles", 2 + sync_edges));
           ring_offered_at_release = 1'b0;
         end
       end
@@ -654,6 +657,14 @@ module chk_tb;
         bits = bits - 1;
       end
     end
+    return mask;
+  endfunction
+
+  // Add one bit at or above 48, within HASH_WIDTH, to half of the masks
+  // The bit comes from its own generator, so that every other draw of a seed stays as it was.
+  function automatic logic [63:0] add_high_bit(logic [63:0] mask);
+    if (reference.hash_width > 48 && mask_random.chance(50))
+      mask[mask_random.range(48, reference.hash_width - 1)] = 1'b1;
     return mask;
   endfunction
 
@@ -990,8 +1001,63 @@ module chk_tb;
     drain($sformatf("contention at %0d bytes", file_bytes), 2000);
   endtask
 
+  // Every stream under one set of sizes and masks until its files end
+  task automatic sweep_sizes(string label, int min_size, int normal_size, int max_size,
+                             logic [63:0] strict, logic [63:0] loose, int idle_percent, int cycles);
+    program_sizes(ALL_LANES, min_size, normal_size, max_size, strict, loose);
+    traffic.defaults();
+    traffic.size_low = 200;
+    traffic.size_high = 900;
+    traffic.idle_percent = idle_percent;
+    traffic.idle_high = 3;
+    start_generators('1);
+    clk_cycles(cycles);
+    drain(label, 5000);
+  endtask
+
+  // Size boundaries at every byte position, the smallest MAX_SIZE and the hash bits above 47
+  task automatic size_corners();
+    logic [63:0] ones;
+    int width;
+    width = reference.hash_width;
+    ones = reference.width_mask;
+    random_alphabet(32);
+    load_gear(ALL_LANES);
+
+    // Odd sizes move the cut through all eight byte positions from one chunk to the next
+    $display("bench: short_files: NORMAL_SIZE, MIN_SIZE and MAX_SIZE boundaries");
+    sweep_sizes("NORMAL_SIZE boundary", 64, 67, 4000, ones, 64'd0, 0, 800);
+    sweep_sizes("NORMAL_SIZE boundary with gaps", 64, 67, 4000, ones, 64'd0, 30, 800);
+    sweep_sizes("MIN_SIZE boundary", 69, 4000, 4000, 64'd0, 64'd0, 0, 600);
+    sweep_sizes("MIN_SIZE boundary with gaps", 69, 4000, 4000, 64'd0, 64'd0, 30, 600);
+    sweep_sizes("MAX_SIZE boundary", 64, 64, 75, ones, ones, 0, 600);
+    sweep_sizes("MAX_SIZE boundary with gaps", 64, 64, 75, ones, ones, 30, 600);
+
+    // MAX_SIZE of 8 cuts every full beat at byte 8
+    // A size below 9 can outrun the descriptor queue, so the files are short and each
+    // round waits for its descriptors. The latency bound assumes MIN_SIZE of 64 and is off.
+    $display("bench: short_files: MAX_SIZE 8, a forced cut in every beat");
+    latency_bound_on = 1'b0;
+    program_sizes(ALL_LANES, 64, 64, 8, ones, ones);
+    for (int round = 0; round < 16; round++) begin
+      for (int s = 0; s < STREAMS; s++)
+        traffic.queue_file(s, 9 + (7 * round + 5 * s) % 32);
+      wait_core_idle($sformatf("MAX_SIZE 8, round %0d", round), 500);
+      clk_cycles(4);
+    end
+    latency_bound_on = 1'b1;
+
+    // One hash bit at a time, first in the loose mask, then in the strict one
+    $display("bench: short_files: single-bit masks on hash bits 48 to %0d", width - 1);
+    for (int bit_index = 48; bit_index < width; bit_index++)
+      sweep_sizes($sformatf("loose mask bit %0d", bit_index), 64, 64, 4000, ones, 64'd1 << bit_index, 0, 150);
+    for (int bit_index = 48; bit_index < width; bit_index++)
+      sweep_sizes($sformatf("strict mask bit %0d", bit_index), 64, 4000, 4000, 64'd1 << bit_index, ones, 0, 150);
+    check_counters("size corners");
+  endtask
+
   task automatic run_short_files();
-    $display("bench: short_files: one-beat, 9- and 31-byte files, the eight-descriptor burst, single streams");
+    $display("bench: short_files: one-beat, 9- and 31-byte files, the eight-descriptor burst, single streams, size corners");
     power_up(1'b0);
     latency_bound_on = 1'b1;
     random_alphabet(4);
@@ -1029,6 +1095,8 @@ module chk_tb;
     exact_latency = 0;
     strict_ready = 1'b0;
     check_counters("single streams");
+
+    size_corners();
     check_status("short files");
     print_latency();
   endtask
@@ -1486,6 +1554,74 @@ module chk_tb;
     start_generators('1);
   endtask
 
+  // Capture mode, test_mode high and scan_en low, entered and left under both resets
+  task automatic test_mode_segment();
+    int result;
+    logic [31:0] rdata;
+    realtime asserted;
+    $display("bench: resets: test_mode 1 with scan_en 0, traffic and ring on bypassed resets");
+
+    // Raise test_mode under both resets
+    ring_wait();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b1;
+    sync_edges = 0;
+    asserted = $realtime;
+    #(asserted + ring_reset_length() + core_reset_length() - $realtime);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // Registers and traffic in test mode
+    check_lane_reset_values(2, "lane 2 in test mode");
+    restart_traffic();
+    clk_cycles(300);
+    ring_write(lane_address(1, GEAR_STAGE), 32'h7E57_0001);
+    ring_expect(lane_address(1, GEAR_STAGE), 32'h7E57_0001, "lane 1 GEAR_STAGE in test mode");
+    reference.stage_value[1] = 32'h7E57_0001;
+    gear_write_in_traffic(ALL_LANES, int'(traffic.alphabet[0]), program_random.next());
+    drain("test mode", 20000);
+    check_counters("test mode");
+
+    // Each reset alone, with a request offered in its first cycle
+    restart_traffic();
+    clk_cycles(100);
+    core_reset_in_traffic("rst_n alone in test mode");
+    clk_cycles(200);
+    ring_wait();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    asserted = $realtime;
+    wait (ring_reset_edges >= 2);
+    ring_start(1'b0, lane_address(0, MIN_SIZE), 32'd0);
+    #(asserted + ring_reset_length() - $realtime);
+    ring_rst_n = 1'b1;
+    ring_finish(result, rdata);
+    if (result != RING_OK || rdata !== RESET_MIN)
+      fail($sformatf("MIN_SIZE after ring_rst_n in test mode: %s, %h", outcome(result), rdata));
+    clk_cycles(300);
+
+    // Leave test mode after four edges of each clock under both resets
+    ring_wait();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clk_cycles(4);
+    ring_cycles(4);
+    #0.1;
+    test_mode = 1'b0;
+    sync_edges = 2;
+    asserted = $realtime;
+    #(asserted + ring_reset_length() + core_reset_length() - $realtime);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_expect(lane_address(3, GEAR_STAGE), 32'd0, "lane 3 GEAR_STAGE after test mode");
+    ring_wait();
+    clk_cycles(300);
+  endtask
+
   task automatic run_resets();
     int result;
     logic [31:0] rdata;
@@ -1560,6 +1696,8 @@ module chk_tb;
         fail($sformatf("request after both resets: %s", outcome(result)));
       clk_cycles(300);
     end
+
+    test_mode_segment();
     drain("resets", 20000);
     check_counters("resets");
     check_status("resets");
@@ -1590,7 +1728,7 @@ module chk_tb;
           max_size = normal_size + program_random.range(0, 1000);
         end
         program_sizes(lane, min_size, normal_size, max_size,
-                      random_mask(program_random.range(0, 8)), random_mask(program_random.range(0, 4)));
+                      add_high_bit(random_mask(program_random.range(0, 8))), add_high_bit(random_mask(program_random.range(0, 4))));
       end
       traffic.defaults();
       traffic.size_low = program_random.range(1, 200);
@@ -1637,6 +1775,7 @@ module chk_tb;
     void'($value$plusargs("trace=%d", trace));
     program_random = new(seed, 0);
     sink_random = new(seed, 2);
+    mask_random = new(seed, 3);
     traffic = new(seed);
     reference = new();
     ring_ops = new();
