@@ -18,49 +18,50 @@ module fakeram_256x64 (
 
     reg [63:0]       mem [0:255];
     reg [63:0]       fault_mask;
-    reg [8*128-1:0]  fault_path;
-    reg [8*256-1:0]  own_path;
-    reg [8*256-1:0]  raw_path;
     integer          fault_bit;
-    integer          length;
     integer          i;
-    reg              matched;
+    string           fault_path;
+    string           own_path;
+
+    // Drop escapes, spaces and the "u_" that starts an instance name
+    // Netlists flatten and rename instances, as "\u_u_gear_5.u_macro ", so the path is
+    // compared without them.
+    function automatic string plain_path(input string path);
+        string result;
+        int    index;
+        bit    name_start;
+        result = "";
+        name_start = 1'b1;
+        index = 0;
+        while (index < path.len()) begin
+            if (path[index] == "\\" || path[index] == " ") begin
+                index = index + 1;
+            end else if (name_start && index + 1 < path.len() && path[index] == "u" && path[index + 1] == "_") begin
+                index = index + 2;
+            end else begin
+                result = {result, path.substr(index, index)};
+                name_start = (path[index] == ".");
+                index = index + 1;
+            end
+        end
+        return result;
+    endfunction
 
     // Set a stuck-at-1 read bit when +mem_fault names the end of this instance's path
     initial begin
         fault_mask = 64'd0;
-        fault_path = {8*128{1'b0}};
         fault_bit = 0;
         if ($value$plusargs("mem_fault=%s", fault_path)) begin
             if (!$value$plusargs("mem_fault_bit=%d", fault_bit)) begin
                 fault_bit = 0;
             end
-            $sformat(raw_path, "%m");
-
-            // Drop the escapes of a netlist's flattened names, such as "\u_gear_5.u_macro "
-            own_path = {8*256{1'b0}};
-            length = 0;
-            for (i = 0; i < 256; i = i + 1) begin
-                if (raw_path[8*i +: 8] != "\\" && raw_path[8*i +: 8] != " ") begin
-                    own_path[8*length +: 8] = raw_path[8*i +: 8];
-                    length = length + 1;
-                end
-            end
-            length = 0;
-            for (i = 0; i < 128; i = i + 1) begin
-                if (fault_path[8*i +: 8] != 8'd0) begin
-                    length = i + 1;
-                end
-            end
-            matched = (length > 0);
-            for (i = 0; i < 128; i = i + 1) begin
-                if (i < length && own_path[8*i +: 8] != fault_path[8*i +: 8]) begin
-                    matched = 1'b0;
-                end
-            end
-            if (matched && (own_path[8*length +: 8] == 8'd0 || own_path[8*length +: 8] == ".")) begin
+            fault_path = plain_path(fault_path);
+            own_path = plain_path($sformatf("%m"));
+            if (fault_path.len() > 0 && own_path.len() >= fault_path.len()
+                && own_path.substr(own_path.len() - fault_path.len(), own_path.len() - 1) == fault_path
+                && (own_path.len() == fault_path.len() || own_path[own_path.len() - fault_path.len() - 1] == ".")) begin
                 fault_mask[fault_bit] = 1'b1;
-                $display("fakeram_256x64: %m reads bit %0d stuck at 1", fault_bit);
+                $display("%s: %m reads bit %0d stuck at 1", "fakeram_256x64", fault_bit);
             end
         end
     end
