@@ -84,18 +84,30 @@ module chk_ring_root (
             frame <= {req_wdata, req_addr, header};
             write <= req_write;
             rsp_rdata <= 32'd0;
-            rsp_error <= 1'b1;
         end else if (out_valid || receive) begin
             frame <= arrived;
         end
         if (receive && flit == 2'd3) begin
             if (arrived_kind == KIND_RESPONSE) begin
                 rsp_rdata <= write ? 32'd0 : arrived[63:32];
-                rsp_error <= arrived_error;
             end else begin
                 rsp_rdata <= 32'd0;
-                rsp_error <= ~arrived_broadcast | arrived_error;
             end
+        end
+    end
+
+    // Keep the response's error flag known from reset
+    // A refused request answers with the error set at acceptance.
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            rsp_error <= 1'b0;
+        end else if (accept) begin
+            rsp_error <= 1'b1;
+        end else if (receive && flit == 2'd3) begin
+            if (arrived_kind == KIND_RESPONSE)
+                rsp_error <= arrived_error;
+            else
+                rsp_error <= ~arrived_broadcast | arrived_error;
         end
     end
 
