@@ -46,10 +46,10 @@ $(SCAN)/lane.v $(SCAN)/lane_chains.txt &: $(SCAN_LANE_DEF) checks/scan_netlist.t
 		|| { tail -n 5 $(SCAN)/lane_netlist.log; echo "scan_shift: 0 passed, 1 failed"; exit 1; }
 	@grep '^netlist: [0-9]' $(SCAN)/lane_netlist.log
 
-$(SCAN)/top.v $(SCAN)/top_chains.txt &: $(SCAN_TOP_DEF) $(CHECK_LANE)/views/chk_lane.lef checks/scan_netlist.tcl
+$(SCAN)/top.v $(SCAN)/top_chains.txt &: $(SCAN_TOP_DEF) $(CHECK_TOP)/views/chk_lane.lef checks/scan_netlist.tcl
 	@mkdir -p $(@D)
 	@NETLIST_DEF=$(SCAN_TOP_DEF) NETLIST_OUT=$(SCAN)/top.v NETLIST_CHAINS=$(SCAN)/top_chains.txt \
-	NETLIST_LEFS=$(CHECK_LANE)/views/chk_lane.lef \
+	NETLIST_LEFS=$(CHECK_TOP)/views/chk_lane.lef \
 	timeout $(CHECK_NETLIST_SECONDS) openroad -exit -no_splash checks/scan_netlist.tcl > $(SCAN)/top_netlist.log 2>&1 \
 		|| { tail -n 5 $(SCAN)/top_netlist.log; echo "scan_shift: 0 passed, 1 failed"; exit 1; }
 	@grep '^netlist: [0-9]' $(SCAN)/top_netlist.log
