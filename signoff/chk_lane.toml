@@ -101,3 +101,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains"
+
+# Power over the sustained workload at the ring's own period, without the gear table loading
+[power]
+workload = "test=workload +ring_period_ns=10"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

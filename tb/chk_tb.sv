@@ -126,6 +126,8 @@ module chk_tb;
   string first_error = "";
   int clk_period_ps = 889;
   int ring_period_ps = FAST_RING_PS;
+  real ring_period_ns;
+  bit  ring_period_given;
   realtime clk_high = 0.444;
   realtime clk_low = 0.445;
   realtime ring_high = 1.25;
@@ -1781,6 +1783,12 @@ module chk_tb;
     ring_ops = new();
     clk_period_ps = int'(period_ns * 1000.0);
     ring_period_ps = test_name == "bist" || test_name == "resets" ? SLOW_RING_PS : FAST_RING_PS;
+
+    // Take the ring clock's period from the plusargs where a run names it
+    // Power is judged with ring_clk at its own period, not the fast one that loads the tables.
+    ring_period_given = $value$plusargs("ring_period_ns=%f", ring_period_ns);
+    if (ring_period_given)
+      ring_period_ps = int'(ring_period_ns * 1000.0);
     clk_high = (clk_period_ps / 2) / 1000.0;
     clk_low = (clk_period_ps - clk_period_ps / 2) / 1000.0;
     ring_high = (ring_period_ps / 2) / 1000.0;
@@ -1818,6 +1826,9 @@ module chk_tb;
       "resets", "random": watchdog_us = 800;
       default: watchdog_us = 300;
     endcase
+    // Allow for a slow ring clock, since loading the gear tables takes most of a run
+    if (ring_period_given && ring_period_ps > FAST_RING_PS)
+      watchdog_us = watchdog_us * (ring_period_ps / FAST_RING_PS);
     fork
       begin
         #(watchdog_us * 1000.0);
