@@ -19,6 +19,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl
 global_connect
 
+# Buffer every signal port
+# Sign-off wants a buffer at each port that switches, and the input buffers also start the
+# hold delay that the port budgets ask for.
+buffer_ports
+
 # Repair slew, capacitance and fanout, scan_en's tree included
 estimate_parasitics -placement
 repair_design

@@ -21,6 +21,13 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
+
+# Show the signal and clock wires of a routed lane
+if {[info exists ::env(LANE_IMAGE_WIRES)] && $::env(LANE_IMAGE_WIRES)} {
+    gui::set_display_controls "Layers/M2" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false

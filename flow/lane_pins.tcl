@@ -31,25 +31,19 @@ set blocked {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire yMin] > $pin_length * $dbu || [[$wire getTechLayer] getName] ni $port_layers} continue
+            if {[$wire isVia] || [$wire yMin] > $pin_length * $dbu || [[$wire getTechLayer] getName] ne $port_layer} continue
             lappend blocked [list [expr {[$wire xMin] / double($dbu) - 0.1}] [expr {[$wire xMax] / double($dbu) + 0.1}]]
         }
     }
 }
 
-# Place the ports on M3 and M5 in turn, on tracks, clear of the straps
-set track_offset {M3 0.009 M5 0.012}
-set track_pitch {M3 0.036 M5 0.048}
-set pin_width {M3 0.018 M5 0.024}
+# Place the ports on M5 tracks, clear of the straps
+# Only M5 keeps its tracks in step in every orientation of the lane at the top.
 set x [expr {$die_width - $port_window + $port_corner_gap}]
 set x_last [expr {$die_width - $port_corner_gap}]
-set turn 0
 foreach name $ordered {
     while 1 {
-        set layer [lindex $port_layers [expr {$turn % [llength $port_layers]}]]
-        set offset [dict get $track_offset $layer]
-        set pitch [dict get $track_pitch $layer]
-        set track_x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+        set track_x [expr {$port_track_offset + round(($x - $port_track_offset) / $port_track_pitch) * $port_track_pitch}]
         set clear 1
         foreach span $blocked {
             if {$track_x > [lindex $span 0] && $track_x < [lindex $span 1]} { set clear 0 }
@@ -59,9 +53,8 @@ foreach name $ordered {
         if {$x > $x_last} { stage_fail "the port window is full at $name" }
     }
     if {$track_x > $x_last} { stage_fail "the port window is full at $name" }
-    place_pin -pin_name $name -layer $layer -location [list $track_x [expr {$pin_length / 2}]] \
-        -pin_size [list [dict get $pin_width $layer] $pin_length]
-    incr turn
+    place_pin -pin_name $name -layer $port_layer -location [list $track_x [expr {$pin_length / 2}]] \
+        -pin_size [list $port_pin_width $pin_length]
 }
 puts [format "pins: %d ports from x %.3f to %.3f on %s" [llength $ordered] \
-    [expr {$die_width - $port_window + $port_corner_gap}] $track_x [join $port_layers " and "]]
+    [expr {$die_width - $port_window + $port_corner_gap}] $track_x $port_layer]

@@ -48,8 +48,13 @@ set channel_width 8.0
 set macro_halo 1.0
 set port_window 60.0
 set port_corner_gap 1.0
-set port_step 0.216
-set port_layers {M3 M5}
+# Three M5 tracks a port leave two free tracks between pins, and the 213 ports then fit
+# between the straps within the window.
+set port_step 0.144
+set port_layer M5
+set port_track_offset 0.012
+set port_track_pitch 0.048
+set port_pin_width 0.024
 # Taps 20 um apart keep every cell within 30 um of one along both of its wells.
 set tap_distance 20
 
@@ -57,12 +62,16 @@ set tap_distance 20
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
-# This offset keeps every M5 strap pair at least 0.26 um from a macro edge.
-set m5_strap_offset 4.42
+# The rails reach M5 through via stacks at every strap, and M5 reaches the M6 supply pins
+# through two cuts at every crossing. With both pitches at 5.4 um these cuts carried enough
+# current to drop 3.5% of the supply at an estimated 80 mW. M5 straps every 1.8 um and M6
+# straps every 2.7 um bring the estimate to 0.6%.
+set m5_strap_pitch 1.8
+# This offset keeps every M5 strap pair at least 0.15 um from a macro edge.
+set m5_strap_offset 0.822
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_pitch 5.4
+set m6_strap_pitch 2.7
 set m6_strap_offset 0.5
 
 # Routing layers
@@ -73,7 +82,40 @@ set clock_layers M4-M6
 set place_density 0.62
 set place_seed 1
 
+# Clock tree
+# The tree's wires are priced on M5, where the router lays them, rather than by the
+# platform's estimate for clock wires, which is nearly three times as resistive.
+set clock_rc_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_slew 60
+set macro_clock_pins {clk wclk rclk}
+
+# Abstract
+set abstract_layers {M1 M2 M3 M4 M5 M6}
+
+# Global route
+# The platform keeps a quarter of every layer back for detailed routing, which overflows the
+# pin channels and the band under the macros here. With no layer held back the global route
+# has no overflow, and detailed routing still closes within a few passes.
+set route_adjustments {M2-M6 0.0}
+set route_congestion_iterations 100
+
+# Detailed route
+set route_bottom_layer M2
+set route_top_layer M6
+set route_iterations 64
+set route_seed 0
+set physical_only_masters {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Timing repair
+set setup_margin 25
+set hold_margin 10
+set scan_enable_fanout 100
+
 # Scan
 set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_chains {clk 9 ring_clk 1}
+set scan_first_port 0
 set scan_max_length 400

@@ -1,20 +1,20 @@
-# Lane abstract and timing view
+# Lane abstract and timing views
 
 source flow/lane_settings.tcl
 source flow/lane_procs.tcl
 set_thread_count $threads
 set corner $::env(LANE_VIEW_CORNER)
 if {$corner ni {SS TT FF}} { stage_fail "LANE_VIEW_CORNER must be SS, TT or FF, not $corner" }
-set view_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/top"}]/views
+set view_dir [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "$build_dir/views"}]
 file mkdir $view_dir
 
-# Read the placed lane at this corner alone
+# Read the routed lane at this corner alone
 # With several corners loaded, every view would take the slow corner's clock-to-output.
-set corner_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
-set slow_libs $corner_libs
+set slow_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
 read_kit
-read_db $build_dir/4_detail.odb
-puts "views: $build_dir/4_detail.odb at $corner, [llength $corner_libs] Liberty files"
+read_db $build_dir/7_route.odb
+read_spef $build_dir/final.spef
+puts "views: $build_dir/7_route.odb and final.spef at $corner, [llength $slow_libs] Liberty files"
 
 # Read the functional constraints without the port drivers
 # A driving cell on the clock port would count its delay into every arc of the view.
@@ -30,18 +30,37 @@ foreach line [split [read $source] \n] {
 close $source
 close $sink
 if {!$dropped} { stage_fail "constraints/chk_lane_func.sdc has no set_driving_cell line to drop" }
-read_constraints $sdc_file
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set layout_sdc $sdc_file
+read_built_constraints
 
-# Write the view
+# Write the timing view
 set lib_file $view_dir/chk_lane_$corner.lib
 write_timing_model -library_name chk_lane_$corner -cell_name $design $lib_file
 puts "views: $lib_file"
 
 # Write the abstract once
-# Every layer in use, M1 to M6, is blocked over the whole lane, so the top crosses it on M7 only.
+# Every routing layer in use, M1 to M6, is blocked over the whole lane, so the top crosses it
+# on M7 only and reaches the M5 ports from the spine edge. The writer also blocks the
+# threshold implants, which are no concern of the top and are taken out again.
 if {[info exists ::env(LANE_VIEW_LEF)] && $::env(LANE_VIEW_LEF) ne ""} {
-    write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEW_LEF)
-    puts "views: $::env(LANE_VIEW_LEF)"
+    set lef_file $::env(LANE_VIEW_LEF)
+    write_abstract_lef -bloat_occupied_layers $lef_file.full
+    set source [open $lef_file.full]
+    set lines [split [read $source] \n]
+    close $source
+    set kept {}
+    set in_obstruction 0
+    set keep_layer 1
+    foreach line $lines {
+        set words [string trim $line]
+        if {$words eq "OBS"} { set in_obstruction 1 }
+        if {$in_obstruction && [string match "END*" $words]} { set in_obstruction 0; set keep_layer 1 }
+        if {$in_obstruction && [regexp {^LAYER (\S+) ;} $words -> layer]} { set keep_layer [expr {$layer in $abstract_layers}] }
+        if {$keep_layer} { lappend kept $line }
+    }
+    set sink [open $lef_file w]
+    puts -nonewline $sink [join $kept \n]
+    close $sink
+    file delete $lef_file.full
+    puts "views: $lef_file, obstructions on [join $abstract_layers {, }]"
 }

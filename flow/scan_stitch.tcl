@@ -35,7 +35,7 @@ proc strip_order {flops} {
 
 # Build the chains of each domain from equal strips along x
 set chains {}
-set port_index 0
+set port_index $scan_first_port
 foreach {clock count} $scan_chains {
     if {![dict exists $domains $clock]} { stage_fail "no scan flops on $clock" }
     set flops [lsort -integer -index 1 [dict get $domains $clock]]

@@ -107,3 +107,24 @@ reason = "the layout flow swaps the flops for scan flops and stitches the chains
 workload = "test=workload +ring_period_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Crossings between clk and ring_clk, all inside the ring station
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.acknowledge", "u_station.request"]
+reason = "the four-phase handshake's request and acknowledge levels, each through a two-flop chk_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n"]
+reason = "the core domain's reset state, synchronised into ring_clk so that the station answers with an error while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.error_hold", "u_station.rdata_hold"]
+reason = "read data and error are held from the acknowledge until the request falls, and the ring side loads them only after its synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.frame_addr", "u_station.frame_data", "u_station.frame_write"]
+reason = "address and write data are held while the request is high, and the core side uses them only after its synchronised request"
