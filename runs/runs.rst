@@ -94,7 +94,30 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      -
      -
      - `bench_b1.rst`_
+   * - L5
+     - before 83a7e55
+     - lane
+     - whole sign-off: FAIL (crossings, power, ir, record)
+     - 0 (slack +18.6)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,503
+     - `lane_signoff.rst`_
+   * - L6
+     - 07dbc7e
+     - lane
+     - whole sign-off: PASS
+     - 0 (slack +18.6)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,503
+     - `lane_signoff.rst`_
 
+.. _lane_signoff.rst: lane_signoff.rst
 .. _hash_width.rst: hash_width.rst
 .. _first_placement.rst: first_placement.rst
 .. _bench_b1.rst: bench_b1.rst
