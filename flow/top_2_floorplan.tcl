@@ -10,7 +10,7 @@ read_kit
 read_verilog $build_dir/synth.v
 link_design $design
 set_dont_use $dont_use
-read_top_constraints
+read_constraints $layout_sdc
 source $platform/setRC.tcl
 set_upper_layer_rc
 

@@ -9,7 +9,7 @@ set_thread_count $threads
 read_kit
 read_db $build_dir/2_floorplan.odb
 set_dont_use $dont_use
-read_top_constraints
+read_constraints $layout_sdc
 source $platform/setRC.tcl
 set_upper_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,8 +18,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Stitch the scan chains
-stitch_top_chains
+source flow/scan_stitch.tcl
 global_connect
+
+# Buffer the ports, as sign-off asks for every port that switches
+buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout, scan_en's tree included
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ set_thread_count $threads
 read_kit
 read_db $build_dir/3_place.odb
 set_dont_use $dont_use
-read_top_constraints
+read_constraints $layout_sdc
 source $platform/setRC.tcl
 set_upper_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -18,6 +18,14 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
+
+# Show the signal and clock wires of a routed top
+if {[info exists ::env(TOP_IMAGE_WIRES)] && $::env(TOP_IMAGE_WIRES)} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Layers/M1" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+}
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true

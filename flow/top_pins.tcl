@@ -74,7 +74,7 @@ proc on_supply {layer x0 y0 x1 y1} {
     return 0
 }
 
-# Collect the free slots on every second track of each layer
+# Collect the free slots on every few tracks of each layer
 set die [$block getDieArea]
 set slots {north {} south {} west {}}
 dict for {edge layers} $edge_port_layers {
@@ -87,7 +87,10 @@ dict for {edge layers} $edge_port_layers {
         } else {
             set positions [$grid getGridX]
         }
-        foreach position [lmap {track skip} $positions { set track }] {
+        set step [dict get $edge_track_step $edge]
+        set tracks {}
+        for {set index 0} {$index < [llength $positions]} {incr index $step} { lappend tracks [lindex $positions $index] }
+        foreach position $tracks {
             set half [expr {$width / 2}]
             switch $edge {
                 north { set box [list [expr {$position - $half}] [expr {[$die yMax] - $length}] [expr {$position + $half}] [$die yMax]] }

@@ -1,18 +1,5 @@
 # Top layout procedures
 
-# Read the functional constraints and free the test controls
-# Placement and repair then see the reset bypass and BIST paths, buffer scan_en as a tree
-# and give the shift paths their hold repair. The sign-off modes hold these ports by case analysis.
-proc read_top_constraints {} {
-    global top_sdc
-    read_constraints $top_sdc
-    set test_controls [get_ports {test_mode mbist_mode scan_en}]
-    unset_case_analysis $test_controls
-    set_input_delay {*}[at_mean_arrival clk] -max 0 $test_controls
-    set_input_delay {*}[at_mean_arrival clk] -min 0 $test_controls
-    puts "constraints: test controls free for layout"
-}
-
 # Judge the constraints by the report as well as the status
 proc check_top_setup {} {
     set clean [sta::with_output_to_variable report { check_setup -verbose }]
@@ -81,15 +68,92 @@ proc report_worst_paths {stage count} {
     close $file
 }
 
-# Stitch the top's chains with the lane's stitch script
-# The script numbers its chains from scan port 0, and the top's start at port 40, so its
-# first port is set here until the script takes it as a setting.
-proc stitch_top_chains {} {
-    global scan_first_port
-    set file [open flow/scan_stitch.tcl]
-    set text [read $file]
+# Slow corner for setup, fast corner for hold, the lanes by their own views of each corner
+proc read_top_corners {} {
+    global tech_lef cell_lefs macro_lefs slow_libs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    set ::corners {ss ff}
+    define_corners {*}$::corners
+    foreach lib $slow_libs {
+        read_liberty -corner ss $lib
+        read_liberty -corner ff [regsub {_SS([_.])} $lib {_FF\1}]
+    }
+}
+
+# Clock arrival at the lanes' clock pins against the top's own registers
+# A lane's registers see its pin's arrival plus the insertion delay of its view, which the
+# tree builder balances against the top's flops. The latency and skew reports add that delay.
+proc report_lane_clocks {stage} {
+    global build_dir
+    set file [open $build_dir/${stage}_lanes.txt w]
+    foreach clock {clk ring_clk} {
+        set top_arrivals {}
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[[$inst getMaster] isBlock]} continue
+            lappend top_arrivals [get_property $pin arrival_max_rise]
+        }
+        set line [format "%s late: top registers %.1f to %.1f ps, mean %.1f;" $clock \
+            [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] \
+            [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]]
+        foreach inst [lane_instances] {
+            append line [format " %s %.1f" [$inst getName] [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]]
+        }
+        puts $file $line
+        puts "clocks: $stage $line"
+    }
+    foreach corner $::corners {
+        puts $file "corner $corner, lane insertion included"
+        sta::with_output_to_variable latency { report_clock_latency -corner $corner -include_internal_latency -digits 1 }
+        sta::with_output_to_variable skew { report_clock_skew -setup -corner $corner -include_internal_latency -digits 1 }
+        sta::with_output_to_variable hold_skew { report_clock_skew -hold -corner $corner -include_internal_latency -digits 1 }
+        puts $file "$latency\n$skew\n$hold_skew"
+    }
     close $file
-    set line "set port_index 0\n"
-    if {[llength [regexp -all -inline -indices $line $text]] != 1} { stage_fail "flow/scan_stitch.tcl no longer sets its first port in one line" }
-    uplevel #0 [string map [list $line "set port_index $scan_first_port\n"] $text]
+}
+
+# The scan enable must reach the flops and lanes through a buffer tree
+# The walk stops at the lanes' pins and at every cell that is not a buffer, since the enable
+# also steers logic that loops back on itself through the lanes.
+proc check_top_scan_enable {} {
+    global scan_enable_fanout
+    set worst 0
+    set seen {}
+    set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set worst [expr {max($worst, [llength [$net getITerms]])}]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend queue [$pin getNet] }
+            }
+        }
+    }
+    if {$worst > $scan_enable_fanout} { stage_fail "scan_en has a net of $worst loads, more than $scan_enable_fanout" }
+    puts "scan: scan_en buffered, at most $worst loads a net"
+}
+
+# Where the tree's first buffer after a clock port stands
+proc report_clock_root {port_name} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        puts [format "clocks: %s drives %s (%s) at x %.3f y %.3f" $port_name [$inst getName] \
+            [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+
+# Time the resets' hold too
+# The shift mode times the resets like any other input, because test_mode takes them past
+# their synchronizers, so their hold is repaired here although the functional mode drops it.
+proc time_reset_hold {} {
+    unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+    puts "constraints: hold timed from rst_n and ring_rst_n"
 }

@@ -7,11 +7,11 @@ source flow/lane_settings.tcl
 set design chk_top
 set build_dir [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/top"}]
 set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 8}]
-set top_sdc constraints/chk_top_func.sdc
-set view_dir $build_dir/views
+set layout_sdc constraints/chk_top_layout.sdc
 
-# Lanes as abstracts with their slow view
+# Lanes as the routed lane's abstract and timing views
 set lane_master chk_lane
+set view_dir $build_dir/views
 set macro_lefs [list $view_dir/chk_lane.lef]
 lappend slow_libs $view_dir/chk_lane_SS.lib
 
@@ -42,6 +42,10 @@ set tap_row_min_width 14.0
 # lanes' inner ends on M7 alone, since the lanes use M1 to M6.
 set port_length 0.3
 set edge_port_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
+# North and south ports stand on every third track, so that the M7 columns over the lanes
+# keep room beside each port. On every second track the global route overflowed at the
+# top edge over u_lane0, where no layer runs across.
+set edge_track_step {north 3 south 3 west 2}
 set lane_free_layers {M7}
 
 # Power grid
@@ -71,6 +75,22 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Clock tree
+# The tree builder balances the top's flops against the lanes' pins plus the insertion delay
+# of their views. Without a bound on skew it took ring_clk from its west port to the middle
+# and back, 380 ps to the top's ring registers against 170 ps to the lanes' pins. With 30 ps
+# both trees end within 20 ps of the lanes' registers.
+set clock_max_skew 30
+
+# Global route
+# As in the lane, no layer is held back for detailed routing.
+set route_adjustments {M2-M7 0.0}
+set route_congestion_iterations 100
+
+# Detailed route
+set route_bottom_layer M2
+set route_top_layer M7
 
 # Scan chains 40 to 46 on clk, 47 on ring_clk
 set scan_chains {clk 7 ring_clk 1}

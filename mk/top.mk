@@ -4,38 +4,62 @@ TOP := $(BUILD)/top
 TOP_RTL ?= $(addprefix rtl/,chk_sync.v chk_reset_sync.v chk_clock_gate.v chk_ring_station.v chk_ingress.v \
 	chk_arbiter.v chk_counters.v chk_bist_seq.v chk_ring_root.v chk_top_regs.v chk_top.v)
 TOP_ENV := TOP_BUILD=$(TOP) TOP_THREADS=$(THREADS) LANE_BUILD=$(LANE)
-TOP_SETTINGS := flow/top_settings.tcl flow/top_procs.tcl flow/lane_procs.tcl constraints/chk_top_func.sdc
-TOP_VIEW_CORNERS := SS TT FF
-TOP_VIEWS := $(TOP)/views/chk_lane.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/chk_lane_$(corner).lib)
+TOP_SETTINGS := flow/top_settings.tcl flow/top_procs.tcl flow/lane_settings.tcl flow/lane_procs.tcl \
+	constraints/chk_top_layout.sdc constraints/chk_top_func.sdc
+TOP_VIEWS := $(TOP)/views/chk_lane.lef $(foreach corner,SS TT FF,$(TOP)/views/chk_lane_$(corner).lib)
 
 TOP_SYNTH_INPUTS = $(TOP_RTL) rtl/chk_lane.v $(wildcard rtl/*.vh) tools/synth.tcl constraints/chk_top_func.sdc
-TOP_VIEW_INPUTS = $(LANE)/4_detail.def flow/lane_views.tcl flow/lane_settings.tcl flow/lane_procs.tcl constraints/chk_lane_func.sdc
 TOP_FLOORPLAN_INPUTS = $(TOP)/synth.v $(TOP_VIEWS) $(TOP_SETTINGS) flow/top_2_floorplan.tcl flow/top_lanes.tcl \
 	flow/top_pdn.tcl flow/top_pins.tcl flow/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP)/2_floorplan.def $(TOP_SETTINGS) flow/top_3_place.tcl flow/scan_stitch.tcl
 TOP_DETAIL_INPUTS = $(TOP)/3_place.def $(TOP_SETTINGS) flow/top_4_detail.tcl
+TOP_CTS_INPUTS = $(TOP)/4_detail.def $(TOP_SETTINGS) flow/top_5_cts.tcl
+TOP_GROUTE_INPUTS = $(TOP)/5_cts.def $(TOP_SETTINGS) flow/top_6_groute.tcl
+TOP_ROUTE_INPUTS = $(TOP)/6_groute.def $(TOP_SETTINGS) flow/top_7_route.tcl
+TOP_FINAL_INPUTS = $(TOP)/7_route.def $(TOP_SETTINGS) flow/top_8_final.tcl
 
-.PHONY: top-synth top-views top-floorplan top-gplace top-detail top-place top-check top-image top-clean
+# The GDS takes the cells' own layouts and the routed lane's
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_ARGS = --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	$(addprefix --lef $(TOP_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef) --lef $(TOP)/views/chk_lane.lef \
+	$(addprefix --gds $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds) \
+	--gds $(LANE)/final.gds --allow-empty 'fake*'
+
+.PHONY: top-synth top-floorplan top-gplace top-detail top-place top-cts top-groute top-route top-final \
+	top-gds top-layout top-check top-image top-flat-timing top-clean
 
 top-synth: $(TOP)/synth.v
-top-views: $(TOP_VIEWS)
 top-floorplan: $(TOP)/2_floorplan.def
 top-gplace: $(TOP)/3_place.def
 top-detail: $(TOP)/4_detail.def
 top-place: $(TOP)/4_detail.def
 	@$(MAKE) --no-print-directory top-check
+top-cts: $(TOP)/5_cts.def
+top-groute: $(TOP)/6_groute.def
+top-route: $(TOP)/7_route.def
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
+top-layout: $(TOP)/final.gds $(TOP)/final.png
+	@$(MAKE) --no-print-directory top-check
 
 # Stamps
 $(TOP)/synth.stamp: FORCE
 	@$(call lane_stamp,$(TOP_SYNTH_INPUTS))
-$(TOP)/views/views.stamp: $(LANE)/4_detail.def FORCE
-	@$(call lane_stamp,$(TOP_VIEW_INPUTS))
 $(TOP)/2_floorplan.stamp: $(TOP)/synth.v $(TOP_VIEWS) FORCE
 	@$(call lane_stamp,$(TOP_FLOORPLAN_INPUTS))
 $(TOP)/3_place.stamp: $(TOP)/2_floorplan.def FORCE
 	@$(call lane_stamp,$(TOP_PLACE_INPUTS))
 $(TOP)/4_detail.stamp: $(TOP)/3_place.def FORCE
 	@$(call lane_stamp,$(TOP_DETAIL_INPUTS))
+$(TOP)/5_cts.stamp: $(TOP)/4_detail.def FORCE
+	@$(call lane_stamp,$(TOP_CTS_INPUTS))
+$(TOP)/6_groute.stamp: $(TOP)/5_cts.def FORCE
+	@$(call lane_stamp,$(TOP_GROUTE_INPUTS))
+$(TOP)/7_route.stamp: $(TOP)/6_groute.def FORCE
+	@$(call lane_stamp,$(TOP_ROUTE_INPUTS))
+$(TOP)/8_final.stamp: $(TOP)/7_route.def FORCE
+	@$(call lane_stamp,$(TOP_FINAL_INPUTS))
 
 # Synthesis with the lanes as black boxes
 # The lane is hardened on its own, so synthesis reads only its ports, from a box made of the
@@ -48,15 +72,10 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	  sed -n '/^module chk_lane/,/^);/p' rtl/chk_lane.v; echo "endmodule"; } > $(TOP)/box/chk_lane_box.v
 	@$(call lane_logged,$(TOP)/synth.log,$(call synthesize,chk_top,constraints/chk_top_func.sdc,$(TOP),$(TOP_RTL) $(TOP)/box/chk_lane_box.v))
 
-# Lane abstract and timing views, one corner a session
-# With several corners loaded, every view would take the slow corner's clock-to-output.
-$(TOP)/views/chk_lane_SS.lib $(TOP)/views/chk_lane.lef &: $(TOP)/views/views.stamp
-	@echo "top: lane abstract and SS view"
-	@$(call lane_logged,$(TOP)/views/chk_lane_SS.log,$(TOP_ENV) LANE_VIEW_CORNER=SS \
-		LANE_VIEW_LEF=$(TOP)/views/chk_lane.lef $(call layout,flow/lane_views.tcl))
-$(TOP)/views/chk_lane_%.lib: $(TOP)/views/views.stamp
-	@echo "top: lane $* view"
-	@$(call lane_logged,$(TOP)/views/chk_lane_$*.log,$(TOP_ENV) LANE_VIEW_CORNER=$* $(call layout,flow/lane_views.tcl))
+# The routed lane's abstract and timing views, copied to where the top flow and the checks read them
+$(TOP)/views/%: $(LANE)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Stages
 $(TOP)/2_floorplan.def: $(TOP)/2_floorplan.stamp
@@ -68,19 +87,45 @@ $(TOP)/3_place.def: $(TOP)/3_place.stamp
 $(TOP)/4_detail.def: $(TOP)/4_detail.stamp
 	@echo "top: detailed placement"
 	@$(call lane_logged,$(TOP)/4_detail.log,$(TOP_ENV) $(call layout,flow/top_4_detail.tcl))
+$(TOP)/5_cts.def: $(TOP)/5_cts.stamp
+	@echo "top: clock tree"
+	@$(call lane_logged,$(TOP)/5_cts.log,$(TOP_ENV) $(call layout,flow/top_5_cts.tcl))
+$(TOP)/6_groute.def: $(TOP)/6_groute.stamp
+	@echo "top: global route"
+	@$(call lane_logged,$(TOP)/6_groute.log,$(TOP_ENV) $(call layout,flow/top_6_groute.tcl))
+$(TOP)/7_route.def: $(TOP)/7_route.stamp
+	@echo "top: detailed route"
+	@$(call lane_logged,$(TOP)/7_route.log,$(TOP_ENV) $(call layout,flow/top_7_route.tcl))
+$(TOP)/final.def: $(TOP)/8_final.stamp
+	@echo "top: final layout, netlist and timing"
+	@$(call lane_logged,$(TOP)/8_final.log,$(TOP_ENV) $(call layout,flow/top_8_final.tcl))
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/lane_gds.py
+	@echo "top: GDS with the lanes"
+	@$(call lane_logged,$(TOP)/final_gds.log,python3 flow/lane_gds.py --def $< $(TOP_GDS_ARGS) --out $@)
 
-# Strip check on every placed stage
+# Strip check on every placed stage and the final layout
 top-check: $(TOP)/3_place.def
 	@echo "top: strip check"
 	CHECK_DEF=$(TOP)/3_place.def CHECK_LANE_LEF=$(TOP)/views/chk_lane.lef openroad -exit -no_splash checks/strip_check.tcl
 	@if [ $(TOP)/4_detail.def -nt $(TOP)/3_place.def ]; then \
 	  CHECK_DEF=$(TOP)/4_detail.def CHECK_LANE_LEF=$(TOP)/views/chk_lane.lef openroad -exit -no_splash checks/strip_check.tcl; fi
+	@if [ $(TOP)/final.def -nt $(TOP)/4_detail.def ]; then \
+	  CHECK_DEF=$(TOP)/final.def CHECK_LANE_LEF=$(TOP)/views/chk_lane.lef openroad -exit -no_splash checks/strip_check.tcl; fi
 
-# Picture of the placed top
+# Pictures of the placed and the routed top
 top-image: $(TOP)/top.png
 $(TOP)/top.png: $(TOP)/4_detail.def flow/top_image.tcl
 	TOP_IMAGE_DEF=$< TOP_IMAGE_PNG=$@ TOP_LANE_LEF=$(TOP)/views/chk_lane.lef QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit flow/top_image.tcl
+$(TOP)/final.png: $(TOP)/final.def flow/top_image.tcl
+	TOP_IMAGE_DEF=$< TOP_IMAGE_PNG=$@ TOP_LANE_LEF=$(TOP)/views/chk_lane.lef TOP_IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit flow/top_image.tcl
+
+# Flat timing of the top with its lanes, from both levels' sign-off runs
+TOP_SIGNOFF ?= $(BUILD)/signoff/chk_top
+LANE_SIGNOFF ?= $(BUILD)/signoff/chk_lane
+top-flat-timing:
+	FLAT_TOP_OUT=$(TOP_SIGNOFF) FLAT_LANE_OUT=$(LANE_SIGNOFF) FLAT_REPORTS=$(TOP)/flat sta -no_splash -exit checks/flat_timing.tcl
 
 top-clean:
 	rm -rf $(TOP)

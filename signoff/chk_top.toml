@@ -53,8 +53,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flows swap the flops for scan flops and stitch the chains"
 
+# Crossings between clk and ring_clk, all in the top's ring station
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_station.request", "u_station.acknowledge", "u_core_reset.u_sync.stage2"]
+reason = "the station's request and acknowledge levels and the core domain's reset state each cross through a chk_sync pair"
+
+[[crossing]]
+scheme = "other"
+from = ["u_station.frame_addr", "u_station.frame_write", "u_station.frame_data"]
+to = ["u_regs.core_error"]
+reason = "core_error samples the held frame on every clk edge and is only flagged valid by core_done, which follows u_station.u_request_sync; the frame stays stable from before the request crosses until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.frame_addr", "u_station.frame_write", "u_station.frame_data"]
+reason = "the frame is held on the ring side while its request is up, and the core side acts on it only at core_req, which follows u_station.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_station.rdata_hold", "u_station.error_hold"]
+reason = "the result is held on the core side while the acknowledge is up, and the ring side takes it only once u_station.u_acknowledge_sync shows the acknowledge"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchroniser of u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.stage1"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-flop synchroniser of u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+reason = "synthesis maps each reset bypass of chk_reset_sync as a hazard-free mux (OA222) with a consensus term on the raw reset; with test_mode at 0 that term cannot change the output, so only the synchronised reset reaches these registers and pins"
+
 # Power over the sustained workload, without the gear table loading before it
 [power]
-workload = "test=workload"
+workload = "test=workload +ring_period_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The VDD and VSS bumps on the M9 straps, 50 um apart on each rail, as flow/top_pdn.tcl
+# writes them to build/top/power_sources.toml
+sources.VDD = [["M9", 10.276, 9.670], ["M9", 10.276, 59.670], ["M9", 10.276, 109.670], ["M9", 60.276, 9.670], ["M9", 60.276, 59.670], ["M9", 60.276, 109.670], ["M9", 110.276, 9.670], ["M9", 110.276, 59.670], ["M9", 110.276, 109.670], ["M9", 160.276, 9.670], ["M9", 160.276, 59.670], ["M9", 160.276, 109.670], ["M9", 210.276, 9.670], ["M9", 210.276, 59.670], ["M9", 210.276, 109.670], ["M9", 260.276, 9.670], ["M9", 260.276, 59.670], ["M9", 260.276, 109.670], ["M9", 310.276, 9.670], ["M9", 310.276, 59.670], ["M9", 310.276, 109.670], ["M9", 360.276, 9.670], ["M9", 360.276, 59.670], ["M9", 360.276, 109.670], ["M9", 410.276, 9.670], ["M9", 410.276, 59.670], ["M9", 410.276, 109.670]]
+sources.VSS = [["M9", 35.276, 9.670], ["M9", 35.276, 59.670], ["M9", 35.276, 109.670], ["M9", 85.276, 9.670], ["M9", 85.276, 59.670], ["M9", 85.276, 109.670], ["M9", 135.276, 9.670], ["M9", 135.276, 59.670], ["M9", 135.276, 109.670], ["M9", 185.276, 9.670], ["M9", 185.276, 59.670], ["M9", 185.276, 109.670], ["M9", 235.276, 9.670], ["M9", 235.276, 59.670], ["M9", 235.276, 109.670], ["M9", 285.276, 9.670], ["M9", 285.276, 59.670], ["M9", 285.276, 109.670], ["M9", 335.276, 9.670], ["M9", 335.276, 59.670], ["M9", 335.276, 109.670], ["M9", 385.276, 9.670], ["M9", 385.276, 59.670], ["M9", 385.276, 109.670]]

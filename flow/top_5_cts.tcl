@@ -1,0 +1,51 @@
+# Top clock tree
+
+source flow/top_settings.tcl
+source flow/lane_procs.tcl
+source flow/top_procs.tcl
+set_thread_count $threads
+
+# Read the detailed placement at both corners
+read_top_corners
+read_db $build_dir/4_detail.odb
+set_dont_use $dont_use
+read_constraints $layout_sdc
+time_reset_hold
+source $platform/setRC.tcl
+set_upper_layer_rc
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the trees of clk and ring_clk
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+global_connect
+detailed_placement
+check_placement
+report_clock_root clk
+report_clock_root ring_clk
+
+# Time the tree and move the port budgets to the mean arrival
+read_built_constraints
+time_reset_hold
+estimate_parasitics -placement
+report_clock_tree 5_cts_tree
+report_lane_clocks 5_cts_tree
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Check and report
+estimate_parasitics -placement
+check_top_scan_enable
+check_macros
+check_supplies
+check_top_setup
+report_clock_tree 5_cts
+report_lane_clocks 5_cts
+report_stage 5_cts
+report_worst_paths 5_cts 10
+save_stage 5_cts

@@ -1,0 +1,52 @@
+# Top global route
+
+source flow/top_settings.tcl
+source flow/lane_procs.tcl
+source flow/top_procs.tcl
+set_thread_count $threads
+
+# Read the clock tree at both corners
+read_top_corners
+read_db $build_dir/5_cts.odb
+set_dont_use $dont_use
+read_built_constraints
+time_reset_hold
+source $platform/setRC.tcl
+set_upper_layer_rc
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route on the gcell grid
+# The lanes' obstructions leave only M7 over them.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+clear_route_markers
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $build_dir/6_groute_congestion.rpt
+check_route_overflow
+estimate_parasitics -global_routing
+report_stage 6_groute_before_repair
+
+# Repair on the routed estimates and route the changes again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+clear_route_markers
+global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt
+
+# Check and report
+estimate_parasitics -global_routing
+check_route_overflow
+check_top_scan_enable
+check_macros
+check_supplies
+check_top_setup
+report_clock_tree 6_groute
+report_lane_clocks 6_groute
+report_stage 6_groute
+report_worst_paths 6_groute 10
+save_stage 6_groute
