@@ -116,7 +116,30 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - 2,503
      - `lane_signoff.rst`_
+   * - T3
+     - before c466815
+     - top
+     - whole sign-off: FAIL (levels, record)
+     - 0 (slack +47.2)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,643
+     - `top_signoff.rst`_
+   * - T4
+     - 545cf00
+     - top
+     - whole sign-off: FAIL (ir)
+     - 0 (slack +47.2)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,643
+     - `top_signoff.rst`_
 
+.. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
 .. _hash_width.rst: hash_width.rst
 .. _first_placement.rst: first_placement.rst
