@@ -218,23 +218,35 @@ The subsystem is a 4:1 east-west strip between the host DMA to the north and the
 
 Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports.
 
+The first synthesis replaced the plan's estimates. The lane's cells take 2,156 um2 at the floorplan, so its outline was set to give 53% utilization: 3,800 sites of 0.054 um make the width of 205.2 um, and 193 rows of 0.27 um, one empty at each edge, the height of 52.11 um around the 42 um macro row. The strip is two lanes and a channel wide and two lanes and the spine high.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan estimate
+     - Derived
    * - Lane standard-cell area, with scan
      - about 2,900 um2
+     - 2,156 um2 at the floorplan, 2,503 um2 routed
    * - Lane macro area
      - 8 x 16.72 x 42.0 + 8.36 x 33.6 = 5,899 um2
+     - the same
    * - Lane macro row
      - 8 x 16.72 + 4 pin channels x 8 = 166 um
+     - the same
    * - Lane outline
      - about 230 x 51.5 um
+     - 205.2 x 52.11 um (10,693 um2)
+   * - Channel between the lanes of a pair
+     - at most 12 um
+     - 10.152 um (188 sites)
    * - Spine height
      - about 15 um
+     - 15.12 um (56 rows)
    * - Strip
      - about 471 x 118 um
+     - 2 x 205.2 + 10.152 = 420.552 um by 2 x 52.11 + 15.12 = 119.34 um, 50,189 um2
 
 Lane utilization is the standard-cell area over the core area outside the macros and their keep-outs, and starts at 53%. Lanes route signals and supplies on M1 to M6, the top on M1 to M7 with supplies up to M9.
 
