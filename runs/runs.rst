@@ -138,6 +138,17 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - 1,643
      - `top_signoff.rst`_
+   * - M1
+     - 422621f
+     - both
+     - make signoff from a clean checkout: lane PASS, top OPEN (ir)
+     - 0 (lane +18.6, top +47.2)
+     - 0
+     - +11.9, +12.2
+     - 0
+     - 0
+     - 2,503 a lane, 1,643 top
+     - `top_signoff.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst

@@ -63,3 +63,5 @@ The ``clk`` tree reaches the four lane clock pins at 97.9 to 99.3 ps and the top
 The drop in T4 reaches 3.4% already at the spine's own rails and 6.6% inside the lanes, with one feed point on the M9 strap at each bump. The grid was sized in T3, whose lanes drew no power, and the strip draws 266 mW in 0.05 mm2, about 5 W/mm2. The M7 to M9 straps and their vias down to the lanes' M6 pins, and the feed of each bump over its pad rather than at one point, are the next work; the item stands in signoff/pending.
 
 Flat timing across both levels (``make top-flat-timing``, both final netlists, each lane copy's parasitics by ``-path``) on runs T4 and L6 passed in every mode: setup +47.2 ps in func and bist and +838 ps in shift at SS, hold +10.8 ps (func, shift) and +10.9 ps (bist) at FF. The script was seen failing on run T1 (setup -8.7 ps from ``rst_n`` into ``u_lane0/desc_ready_q``, shift hold -4.7 ps) and on a missing folder.
+
+Run M1 repeated the whole sequence with ``make signoff`` from a clean checkout of commit 422621f in 36 minutes with 8 cores: both levels to GDS, chk_lane SIGNOFF PASS (28 checks, its figures within 2% of runs/signoff.csv), chk_top SIGNOFF OPEN (29 checks pass, ir open as listed), flat timing 6 of 6, and the scan shift (366), four-state reset (11) and SLVT (3) checks all passing. The step lines are in excerpts/make_signoff_M1.txt.
