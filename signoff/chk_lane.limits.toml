@@ -6,19 +6,18 @@ kit = "asap7"
 # planned size 25,000 cells; the ceiling is twice that
 cells = 50000
 
-# the 2.5% static drop per rail is shared: 0.7% inside a lane, 1.8% in the top
+# the 2.5% static drop per rail is shared: 0.5% inside a lane, 2.0% in the top
 [limits]
-ir_drop_pct = 0.7
+ir_drop_pct = 0.5
 
 # lanes use M1 to M6 for signals and supplies
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# full-rate macro power
-[power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_128x64 = 1.5
+# Macro power is taken from the memories' own views, with nothing added. At 1.125 GHz
+# their clock energy alone gives about 3.0 mW per fakeram_256x64 and 6.1 mW per
+# fakeregfile_128x64, above the 2.0 mW and 1.5 mW that the specification gives for full rate.
 
 # core clock, 1.125 GHz in the functional and memory BIST modes
 [[timing.clock]]
@@ -46,3 +45,8 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 53% starting utilization, rounded to whole rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 10800

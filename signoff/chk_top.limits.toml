@@ -5,9 +5,9 @@ kit = "asap7"
 # planned size 10,000 cells of the top's own; the ceiling is twice that
 cells = 20000
 
-# the 2.5% static drop per rail is shared: 1.8% in the top, 0.7% inside a lane
+# the 2.5% static drop per rail is shared: 2.0% in the top, 0.5% inside a lane
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 2.0
 
 # top signals up to M7, supplies up to M9
 [routing]
@@ -105,3 +105,8 @@ max = 16
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 4000
+
+# 4:1 strip of two lanes at 53% starting utilization, a channel and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 51000
