@@ -75,12 +75,107 @@ check-slvt: $(CHECK_LANE)/4_detail.def $(CHECK_TOP)/4_detail.def
 	@checks/run_check.sh slvt_share $(CHECKS)/slvt_share.log $(CHECK_SECONDS) \
 		python3 checks/slvt_share.py --lane $(CHECK_LANE) --top $(CHECK_TOP)
 
-# Run all three, whatever each of them gives
+# Run all four, whatever each of them gives
 own-checks:
 	@passed=0; failed=0; \
-	for check in check-scan check-xreset check-slvt; do \
+	for check in check-scan check-xreset check-slvt check-bist; do \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Memory BIST on the final netlists of both levels, with a fault in each macro in turn
+# The netlists default to the ones that sign-off writes, so make signoff runs on the final layout.
+BIST_GL := $(CHECKS)/bist_gl
+BIST_GL_LANE_NETLIST ?= $(BUILD)/signoff/chk_lane/layout/final.v
+BIST_GL_TOP_NETLIST ?= $(BUILD)/signoff/chk_top/layout/final.v
+BIST_GL_SECONDS ?= 300
+BIST_GL_JOBS ?= 4
+BIST_GL_MACROS := gear1 gear2 gear3 gear4 gear5 gear6 gear7 gear8 fifo
+BIST_GL_RUNS := none $(foreach lane,0 1 2 3,$(addprefix lane$(lane)-,$(BIST_GL_MACROS)))
+BIST_GL_SAMPLE ?= none lane0-gear1 lane2-fifo lane3-gear6
+BIST_GL_BAD := misspelt-lane2-gear5 wrong-bit-lane1-gear3
+# Cells and models are those of the scan check
+BIST_GL_SOURCES = $(filter-out $(SCAN)/lane.v $(SCAN)/top.v checks/scan_shift_tb.sv,$(SCAN_SOURCES)) \
+	$(BIST_GL_LANE_NETLIST) $(BIST_GL_TOP_NETLIST) checks/bist_gl_tb.sv
+
+.PHONY: check-bist check-bist-sample check-bist-selftest $(addprefix bist-gl-,$(BIST_GL_RUNS) $(BIST_GL_BAD))
+
+# One run: the fault's instance and read bit, and the one fail bit it must set
+# Run laneL-MACRO faults macro m of lane L (gear1 to gear8 are m = 0 to 7, fifo is 8) and expects
+# fail bit 9L + m. The read bit moves with the fail bit, (7 x fail bit) mod 64, so that the set
+# covers both halves of the word.
+$(addprefix bist-gl-,$(BIST_GL_RUNS) $(BIST_GL_BAD)): bist-gl-%: $(BIST_GL_SOURCES)
+	@mkdir -p $(BIST_GL)
+	@rm -f $(BIST_GL)/$*.result
+	@for file in $(BIST_GL_SOURCES); do echo $$file; done > $(BIST_GL)/$*.f
+	@run=$*; hooks=1; args=""; \
+	case $$run in \
+	    none) hooks=0 ;; \
+	    lane[0-3]-gear[1-8]) lane=$${run#lane}; lane=$${lane%%-*}; gear=$${run##*gear}; \
+	        path=u_lane$$lane.u_gear_$$gear.u_macro; index=$$((9 * lane + gear - 1)) ;; \
+	    lane[0-3]-fifo) lane=$${run#lane}; lane=$${lane%%-*}; \
+	        path=u_lane$$lane.u_fifo.u_macro; index=$$((9 * lane + 8)) ;; \
+	    misspelt-lane2-gear5) path=u_lane2.u_gear5.u_macro; index=22 ;; \
+	    wrong-bit-lane1-gear3) path=u_lane1.u_gear_3.u_macro; index=12 ;; \
+	    *) echo "bist_gl: no run named $$run"; exit 1 ;; \
+	esac; \
+	if [ $$hooks -eq 1 ]; then bit=$$((7 * index % 64)); args="+mem_fault=$$path +mem_fault_bit=$$bit +expect_fail=$$index"; fi; \
+	start=$$(date +%s); \
+	checks/run_check.sh bist_gl_$$run $(BIST_GL)/$$run.log $(BIST_GL_SECONDS) \
+		$(call simulate,$(BIST_GL)/$*.f,bist_gl_tb,+name=bist_gl_$* $$args); \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	matched=$$(grep -c 'reads bit [0-9]* stuck at 1$$' $(BIST_GL)/$$run.log); \
+	result=$$(grep "^bist_gl_$$run: RESULT " $(BIST_GL)/$$run.log | tail -n 1 | sed 's/.*RESULT //'); \
+	if [ $$matched -ne $$hooks ]; then echo "bist_gl_$$run: FAILED, the fault hook matched $$matched macros, not $$hooks"; status=1; fi; \
+	if [ -z "$$result" ]; then echo "bist_gl_$$run: FAILED, no result line"; status=1; fi; \
+	verdict=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+	echo "$$run $$verdict $$seconds s, $${path:+$$path bit $$bit, }$${result:-no result line}" > $(BIST_GL)/$$run.result; \
+	exit $$status
+
+# Run a set at most BIST_GL_JOBS at once, then count the runs that left a passing result
+# A run that left no result at all counts as failed.
+define bist_gl_set
+	mkdir -p $(BIST_GL); \
+	rm -f $(addprefix $(BIST_GL)/,$(addsuffix .result,$(1))); \
+	echo "bist_gl: $(words $(1)) runs, at most $(BIST_GL_JOBS) at once, netlists $(BIST_GL_LANE_NETLIST) and $(BIST_GL_TOP_NETLIST)"; \
+	$(MAKE) --no-print-directory -k -j$(BIST_GL_JOBS) $(addprefix bist-gl-,$(1)); \
+	for run in $(1); do \
+	    [ -f $(BIST_GL)/$$run.result ] || echo "$$run FAIL no result" > $(BIST_GL)/$$run.result; \
+	done; \
+	cat $(addprefix $(BIST_GL)/,$(addsuffix .result,$(1))) > $(BIST_GL)/$(2); \
+	sed 's/^/bist_gl: /' $(BIST_GL)/$(2); \
+	passed=$$(grep -c '^[^ ]* pass ' $(BIST_GL)/$(2)); \
+	failed=$$(( $(words $(1)) - passed )); \
+	echo "bist_gl: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+check-bist:
+	@$(call bist_gl_set,$(BIST_GL_RUNS),summary.txt)
+
+check-bist-sample:
+	@$(call bist_gl_set,$(BIST_GL_SAMPLE),sample.txt)
+
+# Both runs of BIST_GL_BAD must fail, each with its own reason in the log
+check-bist-selftest:
+	@mkdir -p $(BIST_GL)
+	@failed=0; \
+	for run in $(BIST_GL_BAD); do \
+	    case $$run in \
+	        misspelt-*) reason="the fault hook matched 0 macros" ;; \
+	        wrong-bit-*) reason="FAIL bit12_lane1_gear4: pass, expected fail" ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory bist-gl-$$run > $(BIST_GL)/$$run.out 2>&1; then \
+	        failed=$$((failed + 1)); echo "bist_gl: $$run passed, but it must fail"; \
+	    elif ! grep -q "$$reason" $(BIST_GL)/$$run.out; then \
+	        failed=$$((failed + 1)); echo "bist_gl: $$run failed without \"$$reason\""; \
+	    else \
+	        echo "bist_gl: $$run failed, as it must:"; \
+	    fi; \
+	    grep -E ': (FAIL |FAILED)' $(BIST_GL)/$$run.out | sed 's/^/bist_gl:     /'; \
+	done; \
+	echo "bist_gl_selftest: $$(( $(words $(BIST_GL_BAD)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0

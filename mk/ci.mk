@@ -4,9 +4,9 @@ CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := lint model-check ci-bench lane-ci top-place top-check ci-early-lane ci-early-top check-scan check-xreset check-slvt
+CI_STEPS := lint model-check ci-bench lane-ci top-place top-check ci-early-lane ci-early-top check-scan ci-bist check-xreset check-slvt
 
-.PHONY: ci ci-bench ci-early-lane ci-early-top
+.PHONY: ci ci-bench ci-early-lane ci-early-top ci-bist
 
 # Run every step, then report the count of passes and failures
 ci:
@@ -33,3 +33,7 @@ ci-early-lane: $(BUILD)/lane/3_place.def
 
 ci-early-top: $(BUILD)/top/4_detail.def
 	$(SIGNOFF) run signoff/chk_top.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/early_top
+
+# Memory BIST on the placed netlists, because CI stops before routing
+ci-bist: $(SCAN)/lane.v $(SCAN)/top.v
+	@$(MAKE) --no-print-directory check-bist-sample BIST_GL_LANE_NETLIST=$(SCAN)/lane.v BIST_GL_TOP_NETLIST=$(SCAN)/top.v
