@@ -18,3 +18,4 @@ help:
 	@echo "make top-place   top: synthesis, floorplan and placement with the lane's abstract"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make handoff     every view of both levels in build/handoff, read back"

@@ -7,7 +7,8 @@ LANE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LANE_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(LANE_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz)) $(LANE_LIB_DIR)/fakeram_256x64.lib $(LANE_LIB_DIR)/fakeregfile_128x64.lib
-LANE_SETTINGS := flow/lane_settings.tcl flow/lane_procs.tcl constraints/chk_lane_layout.sdc constraints/chk_lane_func.sdc
+LANE_SETTINGS := flow/lane_settings.tcl flow/lane_procs.tcl constraints/chk_lane_layout.sdc constraints/chk_lane_func.sdc \
+	tools/layout_hooks.tcl
 
 LANE_SYNTH_INPUTS = $(LANE_RTL) $(wildcard rtl/*.vh) tools/synth.tcl constraints/chk_lane_func.sdc
 LANE_FLOORPLAN_INPUTS = $(LANE)/synth.v $(LANE_SETTINGS) flow/lane_2_floorplan.tcl flow/lane_macros.tcl \
@@ -18,7 +19,7 @@ LANE_CTS_INPUTS = $(LANE)/4_detail.def $(LANE_SETTINGS) flow/lane_5_cts.tcl
 LANE_GROUTE_INPUTS = $(LANE)/5_cts.def $(LANE_SETTINGS) flow/lane_6_groute.tcl
 LANE_ROUTE_INPUTS = $(LANE)/6_groute.def $(LANE_SETTINGS) flow/lane_7_route.tcl
 LANE_FINAL_INPUTS = $(LANE)/7_route.def $(LANE_SETTINGS) flow/lane_8_final.tcl
-LANE_VIEW_INPUTS = $(LANE)/final.def $(LANE_SETTINGS) flow/lane_views.tcl
+LANE_VIEW_INPUTS = $(LANE)/final.def $(LANE_SETTINGS) flow/lane_views.tcl flow/handoff_procs.tcl
 LANE_VIEW_CORNERS := SS TT FF
 LANE_VIEWS := $(LANE)/views/chk_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/views/chk_lane_$(corner).lib)
 

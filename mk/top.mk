@@ -5,7 +5,7 @@ TOP_RTL ?= $(addprefix rtl/,chk_sync.v chk_reset_sync.v chk_clock_gate.v chk_rin
 	chk_arbiter.v chk_counters.v chk_bist_seq.v chk_ring_root.v chk_top_regs.v chk_top.v)
 TOP_ENV := TOP_BUILD=$(TOP) TOP_THREADS=$(THREADS) LANE_BUILD=$(LANE)
 TOP_SETTINGS := flow/top_settings.tcl flow/top_procs.tcl flow/lane_settings.tcl flow/lane_procs.tcl \
-	constraints/chk_top_layout.sdc constraints/chk_top_func.sdc
+	constraints/chk_top_layout.sdc constraints/chk_top_func.sdc tools/layout_hooks.tcl
 TOP_VIEWS := $(TOP)/views/chk_lane.lef $(foreach corner,SS TT FF,$(TOP)/views/chk_lane_$(corner).lib)
 
 TOP_SYNTH_INPUTS = $(TOP_RTL) rtl/chk_lane.v $(wildcard rtl/*.vh) tools/synth.tcl constraints/chk_top_func.sdc
@@ -27,7 +27,7 @@ TOP_GDS_ARGS = --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	--gds $(LANE)/final.gds --allow-empty 'fake*'
 
 .PHONY: top-synth top-floorplan top-gplace top-detail top-place top-cts top-groute top-route top-final \
-	top-gds top-layout top-check top-image top-flat-timing top-clean
+	top-gds top-layout top-check top-image top-flat-timing top-clean top-buffers
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/2_floorplan.def
@@ -102,6 +102,30 @@ $(TOP)/final.def: $(TOP)/8_final.stamp
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/lane_gds.py
 	@echo "top: GDS with the lanes"
 	@$(call lane_logged,$(TOP)/final_gds.log,python3 flow/lane_gds.py --def $< $(TOP_GDS_ARGS) --out $@)
+
+# Strip abstract and timing views for the chip, each in a session of its own
+# Each corner's view takes the lanes' views of the same corner and the top's parasitics.
+TOP_STRIP := $(TOP)/strip
+TOP_STRIP_VIEWS := $(TOP_STRIP)/chk_top.lef $(foreach corner,SS TT FF,$(TOP_STRIP)/chk_top_$(corner).lib)
+TOP_STRIP_INPUTS = $(TOP)/final.def $(TOP_VIEWS) $(TOP_SETTINGS) flow/top_views.tcl flow/handoff_procs.tcl
+
+.PHONY: top-views
+top-views: $(TOP_STRIP_VIEWS)
+
+$(TOP_STRIP)/views.stamp: $(TOP)/final.def $(TOP_VIEWS) FORCE
+	@$(call lane_stamp,$(TOP_STRIP_INPUTS))
+$(TOP_STRIP)/chk_top.lef: $(TOP_STRIP)/views.stamp
+	@echo "top: strip abstract"
+	@$(call lane_logged,$(TOP_STRIP)/chk_top_lef.log,$(TOP_ENV) TOP_VIEW_LEF=$@ $(call layout,flow/top_views.tcl))
+$(TOP_STRIP)/chk_top_%.lib: $(TOP_STRIP)/views.stamp
+	@echo "top: strip $* view"
+	@$(call lane_logged,$(TOP_STRIP)/chk_top_$*.log,$(TOP_ENV) TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(TOP)/final.spef \
+		$(call layout,flow/top_views.tcl))
+
+# Buffers that the global-route repair added, by class of net
+top-buffers: $(TOP)/6_groute.def
+	BUFFER_BASE_DEF=$(TOP)/5_cts.def BUFFER_DEF=$< BUFFER_LANE_LEF=$(TOP)/views/chk_lane.lef \
+		BUFFER_LIST=$(TOP)/6_groute_buffers.txt openroad -exit -no_splash flow/top_buffer_classes.tcl
 
 # Strip check on every placed stage and the final layout
 top-check: $(TOP)/3_place.def
