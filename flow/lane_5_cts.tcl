@@ -7,6 +7,7 @@ set_thread_count $threads
 # Read the detailed placement at both corners
 read_kit_corners
 read_db $build_dir/4_detail.odb
+source_layout_hooks
 set_dont_use $dont_use
 read_constraints $layout_sdc
 source $platform/setRC.tcl
@@ -80,7 +81,7 @@ report_clock_tree 5_cts_tree
 
 # Repair setup at the slow corner and hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -7,6 +7,7 @@ set_thread_count $threads
 # Read the clock tree at both corners
 read_kit_corners
 read_db $build_dir/5_cts.odb
+source_layout_hooks
 set_dont_use $dont_use
 read_built_constraints
 source $platform/setRC.tcl
@@ -27,7 +28,7 @@ report_stage 6_groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 clear_route_markers

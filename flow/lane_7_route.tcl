@@ -7,6 +7,7 @@ set_thread_count $threads
 # Read the global route at both corners
 read_kit_corners
 read_db $build_dir/6_groute.odb
+source_layout_hooks
 set_dont_use $dont_use
 read_built_constraints
 source $platform/setRC.tcl
@@ -22,7 +23,7 @@ report_stage 7_route_before_repair
 set before [net_signatures]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

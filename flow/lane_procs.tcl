@@ -299,3 +299,12 @@ proc extract_wires {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# The layout tool's own settings, which stand with the tool's files
+# LAYOUT_HOOKS names another file, for trials.
+proc source_layout_hooks {} {
+    set file [expr {[info exists ::env(LAYOUT_HOOKS)] ? $::env(LAYOUT_HOOKS) : "tools/layout_hooks.tcl"}]
+    if {![file exists $file]} { stage_fail "no layout hooks at $file" }
+    uplevel #0 [list source $file]
+    puts "hooks: $file read"
+}

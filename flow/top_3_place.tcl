@@ -8,6 +8,7 @@ set_thread_count $threads
 # Read the floorplan
 read_kit
 read_db $build_dir/2_floorplan.odb
+source_layout_hooks
 set_dont_use $dont_use
 read_constraints $layout_sdc
 source $platform/setRC.tcl

@@ -8,6 +8,7 @@ set_thread_count $threads
 # Read the detailed placement at both corners
 read_top_corners
 read_db $build_dir/4_detail.odb
+source_layout_hooks
 set_dont_use $dont_use
 read_constraints $layout_sdc
 time_reset_hold
@@ -34,7 +35,7 @@ report_lane_clocks 5_cts_tree
 
 # Repair setup at the slow corner and hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 
@@ -44,6 +45,7 @@ check_top_scan_enable
 check_macros
 check_supplies
 check_top_setup
+check_electrical 5_cts
 report_clock_tree 5_cts
 report_lane_clocks 5_cts
 report_stage 5_cts

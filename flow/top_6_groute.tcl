@@ -8,6 +8,7 @@ set_thread_count $threads
 # Read the clock tree at both corners
 read_top_corners
 read_db $build_dir/5_cts.odb
+source_layout_hooks
 set_dont_use $dont_use
 read_built_constraints
 time_reset_hold
@@ -27,12 +28,13 @@ global_route -congestion_iterations $route_congestion_iterations \
 check_route_overflow
 estimate_parasitics -global_routing
 report_stage 6_groute_before_repair
+check_electrical 6_groute_before_repair 0
 
 # Repair on the routed estimates and route the changes again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 clear_route_markers
@@ -45,6 +47,7 @@ check_top_scan_enable
 check_macros
 check_supplies
 check_top_setup
+check_electrical 6_groute
 report_clock_tree 6_groute
 report_lane_clocks 6_groute
 report_stage 6_groute

@@ -157,3 +157,16 @@ proc time_reset_hold {} {
     unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
     puts "constraints: hold timed from rst_n and ring_rst_n"
 }
+
+# Slew, capacitance and fanout against Liberty's and the constraints' limits
+# Before a repair the count is only reported.
+proc check_electrical {stage {fail 1}} {
+    global build_dir
+    set counts [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${stage}_electrical.txt
+    puts "limits: $stage [join [lmap {kind count} $counts { format "%d %s" $count $kind }] {, }] violations"
+    if {$fail && [tcl::mathop::+ {*}[dict values $counts]]} {
+        stage_fail "$stage breaks electrical limits, see $build_dir/${stage}_electrical.txt"
+    }
+}
