@@ -2,6 +2,7 @@
   "top": "chk_lane",
   "files": [
     "rtl/chk_sync.v",
+    "rtl/chk_reset_mux.v",
     "rtl/chk_reset_sync.v",
     "rtl/chk_clock_gate.v",
     "rtl/chk_ring_station.v",

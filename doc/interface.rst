@@ -159,7 +159,9 @@ A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring
    * - 5 to 14
      - none: the response has ``error`` set
 
-``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), and for a refused BIST start. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
+``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
+
+A lane refuses a write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 9: the register keeps its value, and the response has ``error`` set. Sent to address 15, such a write is refused by every lane, so its response has ``error`` set too.
 
 ``ring_req_ready`` is low while ``ring_rst_n`` or its synchronised copy is asserted, and ``ring_rsp_valid`` stays low. A request in flight when ``ring_rst_n`` is asserted gets no response, and its write may or may not have taken effect.
 
@@ -251,7 +253,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - ``MIN_SIZE``
      - RW
      - 2048
-     - 16:0
+     - 16:0, 9 to 131,071
    * - 0x001
      - ``NORMAL_SIZE``
      - RW
@@ -261,7 +263,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - ``MAX_SIZE``
      - RW
      - 65536
-     - 16:0
+     - 16:0, 9 to 131,071
    * - 0x004
      - ``MASK_STRICT_LO``
      - RW

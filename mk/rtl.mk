@@ -4,6 +4,7 @@ RTL_INCLUDE_DIR := rtl
 
 RTL_LANE_FILES := \
 	rtl/chk_sync.v \
+	rtl/chk_reset_mux.v \
 	rtl/chk_reset_sync.v \
 	rtl/chk_clock_gate.v \
 	rtl/chk_ring_station.v \
@@ -29,11 +30,12 @@ RTL_TOP_FILES := \
 
 RTL_FILES := $(RTL_LANE_FILES) $(RTL_TOP_FILES)
 
-# Simulation models of the kit's memories and clock gate, never part of the design
+# Simulation models of the kit's memories, clock gate and reset bypass cell, never part of the design
 RTL_MODEL_FILES := \
 	models/fakeram_256x64.v \
 	models/fakeregfile_128x64.v \
-	models/ICGx1_ASAP7_75t_L.v
+	models/ICGx1_ASAP7_75t_L.v \
+	models/AO22x1_ASAP7_75t_L.v
 
 VERILATOR ?= verilator
 VERILATOR_LINT = $(VERILATOR) --lint-only -Wall -I$(RTL_INCLUDE_DIR)

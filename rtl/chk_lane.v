@@ -141,6 +141,7 @@ module chk_lane #(
     wire [31:0] core_wdata;
     wire        core_done;
     wire [31:0] core_rdata;
+    wire        core_error;
 
     wire [16:0]  min_size;
     wire [16:0]  normal_size;
@@ -172,7 +173,7 @@ module chk_lane #(
         .core_wdata(core_wdata),
         .core_done (core_done),
         .core_rdata(core_rdata),
-        .core_error(1'b0)
+        .core_error(core_error)
     );
 
     chk_lane_regs #(
@@ -186,6 +187,7 @@ module chk_lane #(
         .core_wdata    (core_wdata),
         .core_done     (core_done),
         .core_rdata    (core_rdata),
+        .core_error    (core_error),
         .protocol_error(protocol_error),
         .fifo_level    (fifo_level),
         .gear_capture  (gear_capture),

@@ -11,6 +11,7 @@ module chk_lane_regs #(
     input  [31:0]           core_wdata,
     output                  core_done,
     output [31:0]           core_rdata,
+    output                  core_error,
     input                   protocol_error,
     input  [7:0]            fifo_level,
     input  [511:0]          gear_capture,
@@ -43,6 +44,8 @@ module chk_lane_regs #(
     localparam GEAR_STAGE = 4'hC;
     localparam GEAR_READ_SEL = 4'hD;
 
+    localparam [16:0] SIZE_FLOOR = 17'd9;
+
     reg [16:0] min_size_q;
     reg [16:0] normal_size_q;
     reg [16:0] max_size_q;
@@ -52,6 +55,7 @@ module chk_lane_regs #(
     reg [31:0] gear_stage_q;
     reg [3:0]  gear_read_select_q;
     reg        done_q;
+    reg        error_q;
     reg [4:1]  gear_step;
 
     // Decode
@@ -59,6 +63,11 @@ module chk_lane_regs #(
     wire       gear_space = (core_addr[11:8] == 4'h1);
     wire [3:0] offset = core_addr[3:0];
     wire       register_write = core_req & core_write & register_space;
+
+    // Refuse a MIN_SIZE or MAX_SIZE below 9
+    // Smaller sizes let the beats in flight close more chunks than the queue keeps room for.
+    wire       size_offset = (offset == MIN_SIZE) | (offset == MAX_SIZE);
+    wire       size_refused = register_write & size_offset & (core_wdata[16:0] < SIZE_FLOOR);
 
     // Writes
     always @(posedge clk) begin
@@ -70,7 +79,7 @@ module chk_lane_regs #(
             mask_loose_q <= LOOSE_RESET[W-1:0];
             gear_stage_q <= 32'd0;
             gear_read_select_q <= 4'd0;
-        end else if (register_write) begin
+        end else if (register_write && !size_refused) begin
             case (offset)
                 MIN_SIZE: min_size_q <= core_wdata[16:0];
                 NORMAL_SIZE: normal_size_q <= core_wdata[16:0];
@@ -104,9 +113,11 @@ module chk_lane_regs #(
     always @(posedge clk) begin
         if (!rst_n) begin
             done_q <= 1'b0;
+            error_q <= 1'b0;
             gear_step <= 4'd0;
         end else begin
             done_q <= core_req & ~gear_space;
+            error_q <= size_refused;
             gear_step <= {gear_step[3:1], gear_request};
         end
     end
@@ -149,6 +160,7 @@ module chk_lane_regs #(
 
     assign core_done = done_q | gear_step[4];
     assign core_rdata = gear_step[4] ? gear_half : read_data;
+    assign core_error = error_q;
 
     assign min_size = min_size_q;
     assign normal_size = normal_size_q;

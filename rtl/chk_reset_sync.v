@@ -18,6 +18,11 @@ module chk_reset_sync (
     );
 
     // Bypass in test mode so that scan controls every flop
-    assign rst_n_out = test_mode ? rst_n_in : rst_n_synced;
+    chk_reset_mux u_bypass (
+        .test_mode   (test_mode),
+        .raw_rst_n   (rst_n_in),
+        .synced_rst_n(rst_n_synced),
+        .rst_n_out   (rst_n_out)
+    );
 
 endmodule

@@ -89,13 +89,15 @@ module chk_top_regs (
     end
 
     // Answer with done, data and error
+    // The error loads only at the access, when the synchronised request shows the frame held
     always @(posedge clk) begin
         if (!rst_n)
             core_done <= 1'b0;
         else
             core_done <= access;
         core_rdata <= core_write ? 32'd0 : read_data;
-        core_error <= core_write & bist_control & ~bist_allowed;
+        if (access)
+            core_error <= core_write & bist_control & ~bist_allowed;
     end
 
 endmodule

@@ -16,8 +16,77 @@ The RTL is frozen at commit 3550797. Its last changes each came from a report or
      - the ring root resets its response's error flag
      - the four-state reset check found ``ring_rsp_error`` unknown from reset to the first response
 
-The runs that followed (L6, T4 and the flat timing) found nothing else in the RTL to change. Two crossings at the top stand on written reasons rather than on their structure (runs/top_signoff.rst); loading ``core_error`` only on an access would remove one of them, and is left as it is under the freeze because no check fails on it.
+The runs that followed (L6, T4 and the flat timing) found nothing else in the RTL to change. Two crossings at the top stood on written reasons rather than on their structure (Top to GDS and its sign-off runs) until the changes after the freeze below.
 
 From this commit on, an RTL change needs a reason from a report, a review or a failing test, and its record here.
 
 At freeze the strip outline is 420.552 x 119.34 um (50,189 um2), derived in the specification (Floorplan) from the lane's 53% utilization: lanes of 205.2 x 52.11 um, a 10.152 um channel and a 15.12 um spine.
+
+Changes after the freeze
+------------------------
+
+Each change below has its reason and the test that covers it. The figures come from run R1: the frozen RTL and the changed one, each synthesized at both levels, with sign-off's crossings, design, bench, coverage and gate-level checks on the changed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Test
+   * - A lane refuses a ring write of a value below 9 to ``MIN_SIZE`` or ``MAX_SIZE``. The register keeps its value and the response has ``error`` set, also through address 15, because ``chk_lane_regs`` now drives the lane station's ``core_error``.
+     - The specification (Cut rules) let such values be written although a lane can then lose descriptors. The run ``test=size_limits`` fails on the frozen RTL: ``lane 0 MIN_SIZE write of 00000008 (write of 1000): ok, expected error``.
+     - ``test=size_limits`` passes, with writes below 9 refused through one lane's address and through address 15, and traffic at sizes of 9, 63, 64 and 131,071.
+   * - ``u_regs.core_error`` loads only at the access edge (``u_regs.access``, one ``clk`` edge after the synchronised request), no longer at every edge.
+     - The top's sign-off found the crossing from the held frame into ``core_error`` unlisted in run T2, and T4 passed only with the scheme ``other``. Without that entry the frozen RTL fails: ``u_regs.core_error takes u_station.frame_addr with no select, enable or clock gate that follows from a listed synchroniser out of ring_clk``.
+     - Sign-off's crossings check takes it as ``qualified``, and the ``other`` entry is gone. A refused BIST start still answers with ``error`` in ``test=ring``.
+   * - Each reset synchroniser's test bypass is one kept ``AO22x1_ASAP7_75t_L`` behind the wrapper ``chk_reset_mux``, with ``test_mode`` on one AND term and its inverse on the other. The kit has no 2:1 mux cell.
+     - Synthesis built the bypass as an OA222 with a consensus term on the raw reset, so the crossings check found ``rst_n`` and ``ring_rst_n`` reaching 894 registers and lane pins in func and 891 in bist, which T4 listed as ``other``.
+     - The crossings check finds each raw reset only at its synchroniser's first stage in func and bist, and the ``other`` entry is gone. The bypass itself is used by the capture segment of ``test=resets``, with traffic and ring accesses under bypassed resets.
+
+The crossings check has no layout to read before the next layout run, so R1 gave it each level's synthesized netlist with every flop swapped for its scan twin, and every scan input tied to one scan port in place of the stitched chains. In shift mode the check searches nothing, so no entry is needed for the bypass there. The same entries on the frozen RTL fail as quoted above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run R1)
+     - Frozen RTL
+     - Changed RTL
+   * - Lane cells at synthesis
+     - 12,574 (2,865 registers)
+     - 12,870 (2,866 registers)
+   * - Lane area at synthesis, with the macros
+     - 7,726 um2
+     - 7,742 um2
+   * - Top cells at synthesis
+     - 7,030 (1,739 registers)
+     - 6,658 (1,739 registers)
+   * - Top area at synthesis
+     - 978 um2
+     - 957 um2
+   * - ``AO22x1_ASAP7_75t_L`` behind a reset bypass
+     - none (two OA222 cells)
+     - ``u_core_reset.u_bypass.u_cell``, ``u_ring_reset.u_bypass.u_cell``
+   * - Top crossings
+     - FAIL, 6 of 9 items
+     - PASS, 9 of 9 items
+   * - Lane crossings
+     -
+     - PASS, 8 of 8 items
+   * - Bench runs (the bench with ``test=size_limits``)
+     - 12 of 13 pass
+     - 13 of 13 pass, also in the four-state simulator
+   * - Coverage of the design's twelve runs
+     -
+     - 99.5% of lines, 99.0% of branches
+   * - Gate-level runs of the synthesized netlist
+     -
+     - 24 of 24 pass at each level
+
+The lane has no test bypass: it registers both resets once at its edge and synchronises its core reset into ``ring_clk`` with a plain ``chk_sync``, so its netlist holds no bypass cell. The top's cell count fell by 5% because synthesis now takes each reset as the output of one cell and maps it as a synchronous reset on 781 registers, against 17 before, where the bypass had been spread into each register's logic. The lane's count rose by 2% in small cells, with its area up 0.2%.
+
+Not checked in R1: the layout of either level, so whether the layout keeps each bypass as one AO22 cell is open until the next layout run, and the mutants, which take new sites in the changed lines.
+
+Other size combinations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``MIN_SIZE`` and ``MAX_SIZE`` both at least 9, every cut ends a chunk of at least 9 bytes. A beat without ``tlast`` then makes at most one descriptor, a ``tlast`` beat makes two only after an earlier beat of its own file, and the first beat of a file makes none unless it ends the file. So between two beats that make two descriptors lies one that makes none, and seven consecutive beats make at most 8 descriptors, whatever the order of the three sizes and wherever ``NORMAL_SIZE`` lies, since ``NORMAL_SIZE`` only chooses the mask. This is the bound that the queue's headroom rests on (specification, Descriptor queue). The hold register is not overwritten either. A cut and a tail in one beat while the hold register still waits for the FIFO would need an unbroken run of beats with descriptors back to an earlier tail, and after a tail only one-beat files keep such a run going, which cannot close two chunks. A search over all beat sequences for sizes of 1 to 19 finds more than 8 descriptors in seven beats only for a size of 7 or less. A size of 8 keeps both bounds as well, so the floor of 9 leaves one value of margin.

@@ -60,15 +60,9 @@ from = ["u_station.request", "u_station.acknowledge", "u_core_reset.u_sync.stage
 reason = "the station's request and acknowledge levels and the core domain's reset state each cross through a chk_sync pair"
 
 [[crossing]]
-scheme = "other"
-from = ["u_station.frame_addr", "u_station.frame_write", "u_station.frame_data"]
-to = ["u_regs.core_error"]
-reason = "core_error samples the held frame on every clk edge and is only flagged valid by core_done, which follows u_station.u_request_sync; the frame stays stable from before the request crosses until the acknowledge returns"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_station.frame_addr", "u_station.frame_write", "u_station.frame_data"]
-reason = "the frame is held on the ring side while its request is up, and the core side acts on it only at core_req, which follows u_station.u_request_sync"
+reason = "the frame is held on the ring side while its request is up, and the core side acts on it only at core_req, which follows u_station.u_request_sync, or one clk edge later at u_regs.access, which loads u_regs.core_error"
 
 [[crossing]]
 scheme = "qualified"
@@ -76,6 +70,8 @@ from = ["u_station.rdata_hold", "u_station.error_hold"]
 reason = "the result is held on the core side while the acknowledge is up, and the ring side takes it only once u_station.u_acknowledge_sync shows the acknowledge"
 
 # Raw resets
+# With test_mode at 0 the kept bypass cell of each chk_reset_sync (u_bypass.u_cell) passes only
+# the synchronised reset, so the raw reset reaches nothing but its synchroniser.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -87,11 +83,6 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.u_sync.stage1"]
 reason = "ring_rst_n is asserted asynchronously and released through the two-flop synchroniser of u_ring_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-reason = "synthesis maps each reset bypass of chk_reset_sync as a hazard-free mux (OA222) with a consensus term on the raw reset; with test_mode at 0 that term cannot change the output, so only the synchronised reset reaches these registers and pins"
 
 # Power over the sustained workload, without the gear table loading before it
 [power]
