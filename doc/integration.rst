@@ -6,29 +6,45 @@ These notes are for the chip team that places ``chk_top`` in the offload chip. T
 Views
 -----
 
-``make signoff`` builds every level from a clean checkout and leaves the hand-off views under ``build/``:
+``make handoff`` builds every view of both levels into ``build/handoff/`` and reads each of them back once. From a clean checkout it runs the whole flow of both levels first, and it needs no sign-off run. ``build/handoff/manifest.csv`` lists each view with its level, corner or mode, size, MD5 sum, run and commit. The run is the name that you give in ``HANDOFF_RUN`` (``local`` without it), and the commit is that of the checkout, marked ``+dirty`` when the tree holds changes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Lane (``chk_lane``)
-     - Top (``chk_top``)
+     - Top (``chk_top``), the strip with its four lanes
    * - Layout
-     - ``build/lane/final.gds``
-     - ``build/top/final.gds``, with the four lanes merged
-   * - Placed and routed design
-     - ``build/lane/final.def``
-     - ``build/top/final.def``
-   * - Abstract and timing views
-     - ``build/lane/views/chk_lane.lef`` and one Liberty file for each corner (SS, TT, FF)
-     - made by the same stage for the top when the chip needs them
-   * - Netlist
-     - ``build/lane/synth.v`` (synthesis) and the final netlist written by sign-off
-     - ``build/top/synth.v`` and the final netlist
-   * - Constraints
-     - constraints/chk_lane_{func,bist,shift}.sdc
-     - constraints/chk_top_{func,bist,shift}.sdc
+     - ``chk_lane.gds``
+     - ``chk_top.gds``, with the routed lane's layout merged into each ``chk_lane`` cell
+   * - Abstract
+     - ``chk_lane.lef``, M1 to M6 blocked
+     - ``chk_top.lef``, every routing layer (M1 to M9) blocked
+   * - Timing views
+     - ``chk_lane_{SS,TT,FF}.lib``
+     - ``chk_top_{SS,TT,FF}.lib``
+   * - Netlist, with scan, without taps and fill
+     - ``chk_lane.v``
+     - ``chk_top.v``, and ``chk_strip.v`` with the lane's module ahead of it
+   * - Parasitics
+     - ``chk_lane_{SS,TT,FF}.spef``
+     - ``chk_top_{SS,TT,FF}.spef``, the lanes as blocks
+   * - Constraints, as sign-off reads them
+     - ``chk_lane_{func,bist,shift}.sdc``
+     - ``chk_top_{func,bist,shift}.sdc``
+   * - Scan report
+     - ``chk_lane_scan.txt``
+     - ``chk_top_scan.txt``
+
+Each timing view is written in a session of its own, with one corner loaded, from the routed database and the flow's extraction. With several corners loaded every view would take the slow corner's clock-to-output. The constraints are the functional mode's without ``set_driving_cell``, since a driving cell on the clock port would count its delay into every arc. The strip's view of a corner is made with the lanes' views of the same corner.
+
+A view is timed with the derates of the level that reads it on its delay arcs (clock to output, input to output) and on none of its checks (setup, hold, pulse width, period). The views therefore carry no derate on their delay arcs and their own level's derates in their checks, so that every part of a path is derated exactly once. Each view session writes its view a second time without derates and stops if a delay table differs between the two, or if no check table does. The lane's session also stops if an output port is reached from a memory, because the top would then derate the memory's delay by 5% instead of its 10%.
+
+The three parasitics files of a level are one extraction with the kit's single set of rules, the one that the timing views were made from. Sign-off makes an extraction of its own, which differs from this one by a few percent: on the lane of run M1 it has 5.3% less capacitance in all (46.2 pF against 48.8 pF) and 1.6% more resistance.
+
+The constraints source the sign-off helper that gives ``at_mean_arrival``, so they need it beside them. Scan needs no constraints of its own, because the scan ports are constrained in every mode.
+
+The read-back opens both layouts in KLayout and checks that each ``chk_lane`` cell of the top holds the lane's own instances and shapes. A timing session reads both abstracts and the timing views of every corner, compares each level's pins between them, and links ``chk_top.v`` with the lanes as their abstract and views. Two more sessions link ``chk_lane.v`` and ``chk_strip.v`` and read each level's parasitics and constraints. A missing or empty view, or one that a reader refuses, fails ``make handoff``.
 
 The memories are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64``, whose timing views are typical only. Every timing figure that passes through them is an estimate, and the constraints derate them by 10%.
 
@@ -39,7 +55,147 @@ The strip is about 4:1, east to west, with the host DMA to the north and the fin
 
 ``sN_axis_tready`` depends on ``sN_axis_tlast`` in the same cycle (the file-end throttle). The DMA must not make ``tlast`` depend on ``tready``.
 
-Supplies are VDD and VSS. The top's grid reaches M9, whose straps are the supply pins, and expects bumps on a 50 um pitch. The static drop is budgeted at 1.8% in the top and 0.7% in each lane, per rail.
+Supplies are VDD and VSS. The top's grid reaches M9, whose straps are the supply pins, and expects bumps on a 50 um pitch. The static drop is budgeted at 2.0% in the top and 0.5% in each lane, per rail.
+
+Port budgets
+------------
+
+The lane is signed off once, alone, and its four copies are placed under the top as they are. Each copy must therefore meet one set of port budgets, given below from constraints/chk_lane_func.sdc, constraints/chk_lane_bist.sdc and constraints/chk_lane_shift.sdc, which the lane's sign-off configuration repeats. A budget counts from the mean clock arrival at the lane's registers. The outside figure is the time that the top may take between its register and the lane's pin (the input or output delay), and the inside figure is what is left of the period for the lane, including the 27 ps setup uncertainty and the setup time of the capturing register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside the lane
+     - Inside the lane
+     - Driver or load
+     - Modes
+   * - ``in_tdata[63:0]``, ``in_tkeep[7:0]``, ``in_tlast``, ``in_tvalid``, ``desc_tready``, ``bist_start``, ``rst_n``
+     - in
+     - ``clk``, 889 ps
+     - 700 ps
+     - 189 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - func, bist
+   * - ``in_tready``, ``desc_tdata[63:0]``, ``desc_tvalid``, ``bist_done``, ``bist_fail[8:0]``
+     - out
+     - ``clk``, 889 ps
+     - 700 ps
+     - 189 ps
+     - 10 fF
+     - func, bist
+   * - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - ``ring_clk``, 10 ns
+     - 5,000 ps
+     - 5,000 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - func, bist
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - ``ring_clk``, 10 ns
+     - 5,000 ps
+     - 5,000 ps
+     - 10 fF
+     - func, bist
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - ``clk``, 889 ps
+     - 200 ps
+     - 689 ps
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+     - func, bist
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - in, out
+     - ``ring_clk``, 10 ns
+     - 200 ps
+     - 9,800 ps
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+     - func, bist
+   * - every data, reset and scan port above
+     - in, out
+     - ``clk`` or ``ring_clk``, both 5 ns
+     - 2,000 ps
+     - 3,000 ps
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+     - shift
+   * - ``test_mode``, ``mbist_mode``, ``scan_en``
+     - in
+     - none, constant in each mode
+     - none
+     - none
+     - ``BUFx4_ASAP7_75t_L``
+     - every mode
+   * - ``clk``, ``ring_clk``
+     - in
+     - the clocks themselves
+     - none
+     - none
+     - ``BUFx4_ASAP7_75t_L``
+     - every mode
+
+The hold budget is 0 ps outside on every port in every mode. It assumes no clock-to-output delay at the top's registers, so each copy holds on its own wherever it is placed.
+
+Most of the core clock's period goes to the top because every lane input is registered at the lane's edge and every output comes from a register. Inside the lane a port path is only an input buffer, the hold buffers and the register's setup, or a register's clock-to-output and an output buffer, which leaves 700 ps on each side for the top's register, its logic and the wire along the spine to the lane's port window. The ring runs at 10 ns with a register at each station, so its period is shared evenly. The scan ports carry data only in shift, and in func and bist their 200 ps outside keeps them timed while leaving most of the period for the run from a chain's last flop, anywhere in the lane, to the spine edge. In shift both clocks run at 5 ns and every port has 2.0 ns outside each way, as the top's scan ports do. The test controls have no budget, because they are held constant in each mode and change only while both resets are asserted.
+
+Flat timing
+-----------
+
+Flat timing times the strip as one design, with the lane's netlist in each of its four places, so that every path between the levels is timed as it is rather than against a budget. ``make top-flat-timing`` runs it after both sign-off runs and reads:
+
+- the final netlists of both levels from their sign-off folders (``layout/final.v``),
+- the top's parasitics, then the lane's parasitics once for each copy under its instance name (``read_spef -path u_lane0`` and so on), at SS and at FF,
+- the top's constraints of each mode, constraints/chk_top_func.sdc, constraints/chk_top_bist.sdc and constraints/chk_top_shift.sdc.
+
+Each mode is timed at SS for setup and at FF for hold, each in a session of its own on 4 threads. A session takes about a minute and the whole run about 6 minutes. The reports go to ``build/top/flat/``: ``tables.txt`` holds a table for each copy and one for the strip, with every mode, and each session leaves its log, its annotation report, the strip's worst paths and the worst path of each kind in each copy (``MODE_CORNER.copies.txt``).
+
+The order of the parasitics matters. Every net that crosses a lane pin is split between the two extractions. Read after the top's, the lane's part is joined to the top's at the pin. Read before it, one part replaces the other, and the wire beyond the pin on the side away from the driver is lost, on the lanes' clock nets too.
+
+The run fails when:
+
+- a driver or a load of any net has no parasitics,
+- a register of a copy has no clock, a copy has fewer timed endpoints than registers, or the four copies have different counts of timed endpoints,
+- a slack in the tables is missing or negative.
+
+For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F1 took the sign-off outputs of run M1 (commit 422621f), with the figures below in the functional mode. Every copy meets both checks in bist and shift too, and the figures of every mode stand in the record of run F1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode, run F1
+     - Setup at SS, through the pins (ps)
+     - Setup at SS, inside (ps)
+     - Hold at FF, through the pins (ps)
+     - Hold at FF, inside (ps)
+   * - ``u_lane0``
+     - +34.7
+     - +67.0
+     - +46.8
+     - +12.4
+   * - ``u_lane1``
+     - +52.3
+     - +67.0
+     - +52.9
+     - +12.4
+   * - ``u_lane2``
+     - +56.9
+     - +67.0
+     - +58.2
+     - +12.4
+   * - ``u_lane3``
+     - +15.8
+     - +67.0
+     - +44.5
+     - +12.4
+   * - top's own registers
+     - +47.2
+     -
+     - +12.2
+     -
+
+In func and bist the worst path into ``u_lane0``, ``u_lane2`` and ``u_lane3`` starts at ``rst_n``. It passes the test-mode bypass of the top's reset synchroniser, which the netlist of run M1 holds in one ``OA222x2`` cell with the synchroniser's output, and reaches each lane's ``desc_tready`` register through the logic that drives that pin. The timer times it in these modes too, against the 889 ps that the top's constraints give ``rst_n``.
 
 Clocks, resets and test controls
 --------------------------------
@@ -49,6 +205,110 @@ Clocks, resets and test controls
 ``test_mode``, ``mbist_mode`` and ``scan_en`` are static in each mode and change only while both resets are asserted. To leave scan, lower ``scan_en``, give each clock four edges, lower ``test_mode``, then hold each reset for its minimum length. In scan shift both clocks run at 5 ns. There are 48 chains: ``scan_in[10l+c]`` to ``scan_out[10l+c]`` are lane l's chains (c = 9 on ``ring_clk``, the others on ``clk``), and bits 40 to 47 are the top's (47 on ``ring_clk``). No chain is longer than 307 flops.
 
 Memory BIST runs with ``mbist_mode`` at 1. A ring write of 1 to ``BIST_CTRL`` starts March C- on all 36 macros at once, which takes 2,566 cycles. The result is read from ``BIST_STATUS``, ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. BIST leaves zeros in the gear tables, so software writes them again before traffic.
+
+Scan
+----
+
+Every flop of both levels is a scan flop, and each chain stays inside one level and one clock. ``make scan-report``, which ``make handoff`` also runs, traces the chains of each level in its final layout from each ``scan_in`` port to its ``scan_out`` port, through buffers and inverters and, at the top, through the lanes' own chains as the lane's report gives them. The report lists every chain with its clock, length and ports, and counts the flops that no chain reaches in the groups below. It fails when a chain is broken, mixes clocks or ends on a synchroniser's first stage, and when a flop is on no chain and in no group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group that may stay off the chains
+     - Flops (instance name)
+     - Reason
+   * - Reset synchronisers
+     - ``*_reset.u_sync.*``
+     - They drive a reset, which shifting them would pulse where no test bypass holds it.
+   * - Synchroniser first stages
+     - ``*_sync.stage1*``
+     - They sample another clock's signal and can go metastable.
+
+From the layout of run M1 (commit 422621f), every flop is on a chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - On chains
+     - On no chain
+     - Chains on ``clk``
+     - Chains on ``ring_clk``
+   * - Lane
+     - 2,865
+     - 2,865
+     - 0
+     - 9 of 307
+     - 1 of 102
+   * - Top, its own flops
+     - 1,739
+     - 1,739
+     - 0
+     - 7 of 221 or 222
+     - 1 of 190
+   * - Strip, with four lanes
+     - 13,199
+     - 13,199
+     - 0
+     - 43, 36 of them through the lanes
+     - 5, 4 of them through the lanes
+
+The three synchroniser first stages of each lane and the three of the top are on chains, and none ends one. The top's two reset synchronisers (four flops) are on chains too, because ``test_mode`` takes the resets past them while the chains shift.
+
+BIST
+----
+
+To run memory BIST, you set ``mbist_mode`` to 1 with ``test_mode`` and ``scan_en`` at 0 while both resets are asserted, and release each reset after its minimum length. Then you start it through ``BIST_CTRL`` and read ``BIST_STATUS`` until ``done`` is set. ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` then hold one fail bit for each macro, and ``BIST_CYCLES`` the length of the run. While ``mbist_mode`` is 1 no stream takes a beat, and a second start before the end is refused with ``error``.
+
+``make check-bist`` runs this sequence in the simulator on the final netlists of both levels, the top's netlist with the lane's netlist in each of its four places, with cell models written from the kit's Liberty files and the memories' own simulation models. It makes 37 runs, at most four at once: one without a fault, and one for each macro in turn with a read bit stuck at 1 through the models' fault hook. A run passes when every fail bit read through the ring is as expected, the fault hook has matched exactly one macro, ``BIST_STATUS`` shows ``fail`` only for a fault, and ``BIST_CYCLES`` is at most 4,000 and equal to the count between ``bist_start`` and the last ``bist_done`` at the lane ports. A missing result line, a simulator error or a run longer than ``BIST_GL_SECONDS`` (300 s) fails the target. The netlists are taken from ``BIST_GL_LANE_NETLIST`` and ``BIST_GL_TOP_NETLIST``, whose defaults are the netlists that sign-off writes under ``build/signoff/``, and each run leaves its log in ``build/checks/bist_gl/``.
+
+``make check-bist-sample`` runs four of them: no fault, gear macro 1 of lane 0, the FIFO of lane 2 and gear macro 6 of lane 3. CI runs this sample on the placed netlists, because it stops before routing. ``make check-bist-selftest`` runs a fault at a misspelt instance and a fault with a wrong fail bit, and passes only if both runs fail for those reasons.
+
+The simulation has no cell or wire delays. It shows that the netlists do the function at the core clock's period, and the timing of the bist mode rests on sign-off's static timing. The fault hook can only hold a read bit at 1, so stuck-at-0, coupling and address faults are not injected.
+
+Run G1 took the final netlists of run M1 (commit 422621f). Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
+
+.. csv-table::
+   :header: "Macro", "Lane", "Fail bit", "Read bit stuck at 1", "Result", "Run"
+
+   "none", "", "", "", "all 36 bits clear", "G1, ``none``"
+   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1, ``lane0-gear1``"
+   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1, ``lane0-gear2``"
+   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1, ``lane0-gear3``"
+   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1, ``lane0-gear4``"
+   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1, ``lane0-gear5``"
+   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1, ``lane0-gear6``"
+   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1, ``lane0-gear7``"
+   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1, ``lane0-gear8``"
+   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1, ``lane0-fifo``"
+   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1, ``lane1-gear1``"
+   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1, ``lane1-gear2``"
+   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1, ``lane1-gear3``"
+   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1, ``lane1-gear4``"
+   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1, ``lane1-gear5``"
+   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1, ``lane1-gear6``"
+   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1, ``lane1-gear7``"
+   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1, ``lane1-gear8``"
+   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1, ``lane1-fifo``"
+   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1, ``lane2-gear1``"
+   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1, ``lane2-gear2``"
+   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1, ``lane2-gear3``"
+   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1, ``lane2-gear4``"
+   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1, ``lane2-gear5``"
+   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1, ``lane2-gear6``"
+   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1, ``lane2-gear7``"
+   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1, ``lane2-gear8``"
+   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1, ``lane2-fifo``"
+   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1, ``lane3-gear1``"
+   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1, ``lane3-gear2``"
+   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1, ``lane3-gear3``"
+   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1, ``lane3-gear4``"
+   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1, ``lane3-gear5``"
+   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1, ``lane3-gear6``"
+   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1, ``lane3-gear7``"
+   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1, ``lane3-gear8``"
+   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1, ``lane3-fifo``"
 
 Bring-up
 --------
