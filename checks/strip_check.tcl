@@ -22,6 +22,7 @@ foreach file [list $def_file $lane_lef] {
 # Targets of the specification
 set target_lanes {u_lane0 {R0 west north} u_lane1 {MY east north} u_lane2 {MX west south} u_lane3 {R180 east south}}
 set target_channel 12.0
+set target_ratio {3.92 4.08}
 set target_middle_share 0.2
 set target_edges {
     north {s*_axis_* clk rst_n}
@@ -62,6 +63,11 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 set die [$block getDieArea]
 puts "check: $def_file"
 puts [format "INFO strip: %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+
+# Outline: width over height within the slot's range
+set ratio [expr {double([$die dx]) / [$die dy]}]
+lassign $target_ratio ratio_min ratio_max
+judge aspect [expr {$ratio >= $ratio_min && $ratio <= $ratio_max}] [format "width over height %.3f, target %.2f to %.2f" $ratio $ratio_min $ratio_max]
 
 # Lanes: one in each corner, turned so that its port corner faces the middle
 set faults {}

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,44 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The throttle refuses the beat instead of holding it: ``sN_axis_tready`` is gated by NOT (``tlast`` and a ``tlast`` beat accepted in the three previous cycles), so the wait happens before acceptance.
      - ``short_files``: the 8-descriptor burst followed at once by one-beat files on all four streams, cut latency at most 16
+   * - R3-1
+     - The strip at about 198 mW draws 283 mA a rail at 0.7 V. With bumps on a 50 um grid per rail placed anywhere on the 438.7 x 110.7 um strip, 16 to 27 bumps a rail carry 10 to 18 mA each; with the worst offset (8 x 2 bumps, 48.7 um from the east edge) M8 and M9 would need 44% coverage a rail to stay within 2.0%.
+     - serious
+     - The bump grid is fixed to the strip: rows and columns about its middle, stated in the specification (Power), and M8 and M9, which carry only supplies, are sized for it.
+     - sign-off ``ir`` at the top, and the drop by segment in the IR run record
+   * - R3-2
+     - The lane's 0.5% is measured from its M6 pins, so the drop along those straps between the top's V6 cuts falls to nobody. With M7 every 50 um a rail, that is 15.8 mV on a 0.288 um strap, more than the top's whole share.
+     - serious
+     - The top's M7 over the lanes stands at most 15 um apart a rail, and its drop along the lanes' M6 pins counts in the top's 2.0% (sign-off measures the top with the lanes' grids in place).
+     - sign-off ``ir`` at the top
+   * - R3-3
+     - The FIFO macro draws 6.1 mW in 281 um2, 4.8 times the lane's average density; with M5 at 1.8 um and two V5 cuts a crossing the local drop is about 3.4 mV, above the lane's 0.5% (3.5 mV at 0.7 V).
+     - minor
+     - None in the plan; the lane's sign-off reports its worst point, and the grid is changed if it lies over the FIFO.
+     - sign-off ``ir`` of the lane
+   * - R3-4
+     - With every 1 um keep-out inside the core, 3,968 sites give 3,994 to 3,998 um2 of free rows, 54.0 to 54.1%, not 53%. 53% holds only with macro 1 against the west core edge and the FIFO in the core's north-east corner.
+     - minor
+     - The specification states both positions, which the macro placement script gives, and the floorplan check measures the utilization of the rows actually made.
+     - the floorplan check's ``macro_row`` and ``utilization`` items
+   * - R3-5
+     - The requirements give 2.0 mW a gear macro and 1.5 mW a FIFO macro; the analysis takes the views' 3.0 and 6.1 mW, 35% more current for the strip.
+     - minor
+     - None: the views' figures are the higher ones, so the drop is judged on the more pessimistic load. The specification (Power) says so.
+     - sign-off ``power`` and ``ir`` at both levels
+   * - R3-6
+     - The drop shares are given only as percentages. At the slow corner's 0.63 V, 2.0% is 12.6 mV; at 0.7 V it is 14 mV.
+     - minor
+     - The specification gives the shares in mV at 0.7 V, the supply that sign-off's drop analysis uses, together with the slow corner's figures.
+     - sign-off ``ir`` (its log states the 0.7 V supply)
+   * - R3-7
+     - The mirrored copies' M5 pins land on the top's tracks only because the channel is 211.5 tracks; a channel of 212 tracks (10.176 um) passes the stated rule and puts every MY and R180 pin 0.024 um off track.
+     - minor
+     - The rule is stated in full: the lane a whole number of M5 tracks, the channel a whole number and a half. The top's floorplan reports every lane pin off track and stops on one.
+     - the top floorplan's ``pins off track`` lines for all four lanes
+   * - R3-8
+     - The 186 west ports on every second M4 and M6 track fill 196 places in the 10.8 um spine, and the floorplan found only 153 that were free of the lanes' keep-outs.
+     - serious
+     - The west ports take every track, 5.4 um of the edge.
+     - the top floorplan (``pins: west edge``) and the strip check's ``pins`` item
+

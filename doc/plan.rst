@@ -45,7 +45,7 @@ A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in 
 
 So every file ends with exactly one descriptor with ``last`` set. An empty file (a single beat with ``tlast`` and ``tkeep`` of 0) gives one descriptor of length 0 and end offset 0. A file whose last data byte was a cut, followed by an empty last beat, gives a final descriptor of length 0. After the ``tlast`` beat the count, the offset and the hash return to 0.
 
-The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. Because ``MIN_SIZE`` is at least 64, only a ``tlast`` beat can close two chunks. Other values are accepted and give the outcome of the rules above taken literally, as long as ``MIN_SIZE`` and ``MAX_SIZE`` are both at least 9. Below that a lane can make more descriptors than its queue takes, and descriptors may be lost. The end offset wraps at 2^40 bytes.
+The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. Because ``MIN_SIZE`` is at least 64, only a ``tlast`` beat can close two chunks. Every other value from 9 to 131,071 is accepted, in any order of the three sizes, and gives the outcome of the rules above taken literally. A ring write of a value below 9 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error``, and the register keeps its value (Newtown-CHK interface, Register ring). The end offset wraps at 2^40 bytes.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
@@ -218,7 +218,15 @@ The subsystem is a 4:1 east-west strip between the host DMA to the north and the
 
 Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports.
 
-The first synthesis replaced the plan's estimates. The lane's cells take 2,156 um2 at the floorplan, so its outline was set to give 53% utilization: 3,800 sites of 0.054 um make the width of 205.2 um, and 193 rows of 0.27 um, one empty at each edge, the height of 52.11 um around the 42 um macro row. The strip is two lanes and a channel wide and two lanes and the spine high.
+The first synthesis replaced the plan's estimates, and the outline follows from three fixed figures: the lane's cell area at 53% utilization, the 42 um macro row, and a width over height of 3.92 to 4.08 for the strip.
+
+The lane's height is set by the macro row. The row stands flush with the core's north edge, and its bottom edge must fall on the 48 nm M4 grid so that the macros' pins are on tracks. With one empty row at each edge for the rails' vias, that allows 185 rows (49.95 um) or 193 rows (52.11 um) near the plan's height. At 52.11 um the 4:1 ratio leaves no room for a spine, so the lane is 185 rows high. The band under the macro row is then 7.68 um, about 23 rows inside the keep-outs, for the carry-save chain.
+
+The lane's width is set by its cell area. The cells take 2,160 um2 after the scan swap, so 53% needs 4,075 um2 of rows outside the macros and keep-outs. 3,968 sites (214.272 um) give that with gear macro 1 against the core's west edge and the FIFO macro in its north-east corner, where the macro placement puts them. The mirrored copies keep their M5 pins on the top's tracks (0.048 um pitch, 0.012 um offset) because the lane is a whole number of tracks wide (4,464) and the channel a whole number and a half (211.5).
+
+The spine's height is set by the top's cells. 40 rows (10.8 um) leave 32 rows between the lanes' keep-outs for the top's 1,100 um2 of cells and their repair buffers, about half full, where the spine rows of the previous outline were less than a third full after routing. The 186 ring and test ports take every M4 and M6 track on 5.4 um of the spine's west edge, the only part of that edge free of lane metal. The ratio then lies inside its range with room for a row more or less.
+
+The strip is then 2 x 214.272 + 10.152 = 438.696 um wide and 2 x 49.95 + 10.8 = 110.70 um high, a ratio of 3.963.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +236,7 @@ The first synthesis replaced the plan's estimates. The lane's cells take 2,156 u
      - Derived
    * - Lane standard-cell area, with scan
      - about 2,900 um2
-     - 2,156 um2 at the floorplan, 2,503 um2 routed
+     - 2,160 um2 at the floorplan
    * - Lane macro area
      - 8 x 16.72 x 42.0 + 8.36 x 33.6 = 5,899 um2
      - the same
@@ -237,23 +245,25 @@ The first synthesis replaced the plan's estimates. The lane's cells take 2,156 u
      - the same
    * - Lane outline
      - about 230 x 51.5 um
-     - 205.2 x 52.11 um (10,693 um2)
+     - 214.272 x 49.95 um (10,703 um2, at most 10,800)
    * - Channel between the lanes of a pair
      - at most 12 um
      - 10.152 um (188 sites)
    * - Spine height
      - about 15 um
-     - 15.12 um (56 rows)
+     - 10.8 um (40 rows)
    * - Strip
-     - about 471 x 118 um
-     - 2 x 205.2 + 10.152 = 420.552 um by 2 x 52.11 + 15.12 = 119.34 um, 50,189 um2
+     - 4:1, about 450 x 112 um
+     - 438.696 x 110.70 um, 48,564 um2 (at most 51,000), width over height 3.963
 
 Lane utilization is the standard-cell area over the core area outside the macros and their keep-outs, and starts at 53%. Lanes route signals and supplies on M1 to M6, the top on M1 to M7 with supplies up to M9.
 
 Power
 -----
 
-The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7, M8 and M9 straps, fed from VDD and VSS bumps on a 50 um grid. The 2.5% static drop per rail is shared as 0.7% inside a lane and 1.8% in the top, because the two drops add. Each gear macro draws 2.0 mW and each FIFO macro 1.5 mW at full rate, so the 36 macros draw 70 mW.
+The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7 straps over the spine, the channel and the lanes. Over a lane they stand in pairs at both of its ends, beside its middle and every 5.36 um between, and land on the lane's M6 pins. M8 and M9 carry only the supplies, as 2 um straps 1 um apart. Each net has 18 bumps, 50 um apart in columns about the middle of the strip, and the two nets take turns every 25 um down a column. A 16 um pad is drawn on M9 under each bump, and sign-off feeds the net at nine points of each pad (Static drop of the top, The new grid). The 2.5% static drop per rail is shared as 0.5% inside a lane and 2.0% in the top, because the two drops add. Sign-off analyses the drop at the 0.7 V supply, where the shares are 3.5 mV and 14 mV; at the slow corner's 0.63 V the same shares are 3.15 mV and 12.6 mV. The top's share includes the drop along the lanes' M6 supply pins between the top's M7 straps.
+
+The requirements give 2.0 mW for each gear macro and 1.5 mW for each FIFO macro at full rate. The kit's memory views give more than that at 1.125 GHz from their clock energy alone, about 3.0 mW for each ``fakeram_256x64`` and 6.1 mW for each ``fakeregfile_128x64``. The power and drop analysis therefore takes the views' own figures and adds nothing to them, which loads the grid with about 35% more current than the required figures would. These views are typical only, so every memory power figure, and every drop that rests on it, is an estimate.
 
 Sizes and budgets
 -----------------
@@ -274,4 +284,4 @@ Sizes and budgets
    * - Vt
      - LVT by default, SLVT at most 32% of the cells of each level and of the strip
    * - Static drop
-     - 0.7% a lane, 1.8% the top, per rail
+     - 0.5% a lane, 2.0% the top, per rail

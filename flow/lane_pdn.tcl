@@ -16,6 +16,8 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
     -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset $m6_strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $die_height -offset $m6_band_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

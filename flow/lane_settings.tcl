@@ -32,13 +32,14 @@ set dont_use {FAx1_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DFFHQN*_S
 
 # Floorplan
 # One empty row at the north and south edges gives the outer rails room for their vias.
-# The core top then lies at 192 rows (51.84 um), which puts the macro row's bottom edge
-# (51.84 - 42.0 = 9.84) on the 48 nm M4 grid, so the macros' M4 pins fall on tracks.
-# The width sets the utilization: synthesis of chk_lane gives 2,159 um2 of cells after the scan
-# swap, which at 53% need 4,074 um2 of rows. 3,800 sites (205.2 um, also a whole number of
-# M5 tracks) give that; the floorplan check reports the width whenever the area drifts.
-set core_rows 191
-set die_sites 3800
+# The core top lies at 184 rows (49.68 um), which puts the macro row's bottom edge
+# (49.68 - 42.0 = 7.68) on the 48 nm M4 grid, so the macros' M4 pins fall on tracks.
+# The width sets the utilization: the lane's 2,160 um2 of cells after the scan swap need
+# 4,075 um2 of rows at 53%. 3,968 sites (214.272 um) give that and are a whole number of
+# M5 tracks, so the mirrored copies keep their pins on tracks. The floorplan check reports the
+# width whenever the area drifts.
+set core_rows 183
+set die_sites 3968
 set core_margin $row_height
 set die_width [expr {$die_sites * $site_width}]
 set die_height [expr {($core_rows + 2) * $row_height}]
@@ -62,17 +63,23 @@ set tap_distance 20
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-# The rails reach M5 through via stacks at every strap, and M5 reaches the M6 supply pins
-# through two cuts at every crossing. With both pitches at 5.4 um these cuts carried enough
-# current to drop 3.5% of the supply at an estimated 80 mW. M5 straps every 1.8 um and M6
-# straps every 2.7 um bring the estimate to 0.6%.
-set m5_strap_pitch 1.8
+# The band under the macro row is 7.68 um high and carries the ingress bytes west and the
+# carry-save chain east, mostly on M2, M4 and M6, and the macro row's read data cross its
+# east edge on M6. M6 straps every 5.4 um from the band up, or the rails' via stacks to M5
+# straps every 1.8 um, whose M3 and M4 landings stand at every strap, took enough of those
+# tracks to overflow the global route or leave over a thousand violations after detailed
+# routing. The M5 straps therefore stand every 2.7 um, one M6 pair runs along the band's
+# bottom edge, and the other M6 pairs stand every 8.1 um over the macro row. The lane's
+# drop was 0.44% of its 0.5% share in that grid, with its worst points at the west ends of
+# the pin channels' rows, which reach only the channel's M5 straps.
+set m5_strap_pitch 2.7
 # This offset keeps every M5 strap pair at least 0.15 um from a macro edge.
 set m5_strap_offset 0.822
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_pitch 2.7
-set m6_strap_offset 0.5
+set m6_strap_pitch 8.1
+set m6_strap_offset 8.0
+set m6_band_strap_offset 0.5
 
 # Routing layers
 set signal_layers M2-M6
@@ -113,6 +120,8 @@ set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 set setup_margin 25
 set hold_margin 10
 set scan_enable_fanout 100
+# The layout tool's hooks may add hold repair options.
+set hold_repair_options {}
 
 # Scan
 set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
