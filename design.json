@@ -75,7 +75,7 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=size_limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,7 +23,8 @@ BENCH_RUNS := \
 	test=resets \
 	test=random,seed=1 \
 	test=random,seed=2 \
-	test=random,seed=3
+	test=random,seed=3 \
+	test=size_limits
 
 # Runs repeated from a random start state of chk_top
 BENCH_RANDOM_START_RUNS := test=resets test=short_files test=bist

@@ -93,3 +93,11 @@ to_ns = "workload_end_ns"
 # writes them to build/top/power_sources.toml
 sources.VDD = [["M9", 10.276, 9.670], ["M9", 10.276, 59.670], ["M9", 10.276, 109.670], ["M9", 60.276, 9.670], ["M9", 60.276, 59.670], ["M9", 60.276, 109.670], ["M9", 110.276, 9.670], ["M9", 110.276, 59.670], ["M9", 110.276, 109.670], ["M9", 160.276, 9.670], ["M9", 160.276, 59.670], ["M9", 160.276, 109.670], ["M9", 210.276, 9.670], ["M9", 210.276, 59.670], ["M9", 210.276, 109.670], ["M9", 260.276, 9.670], ["M9", 260.276, 59.670], ["M9", 260.276, 109.670], ["M9", 310.276, 9.670], ["M9", 310.276, 59.670], ["M9", 310.276, 109.670], ["M9", 360.276, 9.670], ["M9", 360.276, 59.670], ["M9", 360.276, 109.670], ["M9", 410.276, 9.670], ["M9", 410.276, 59.670], ["M9", 410.276, 109.670]]
 sources.VSS = [["M9", 35.276, 9.670], ["M9", 35.276, 59.670], ["M9", 35.276, 109.670], ["M9", 85.276, 9.670], ["M9", 85.276, 59.670], ["M9", 85.276, 109.670], ["M9", 135.276, 9.670], ["M9", 135.276, 59.670], ["M9", 135.276, 109.670], ["M9", 185.276, 9.670], ["M9", 185.276, 59.670], ["M9", 185.276, 109.670], ["M9", 235.276, 9.670], ["M9", 235.276, 59.670], ["M9", 235.276, 109.670], ["M9", 285.276, 9.670], ["M9", 285.276, 59.670], ["M9", 285.276, 109.670], ["M9", 335.276, 9.670], ["M9", 335.276, 59.670], ["M9", 335.276, 109.670], ["M9", 385.276, 9.670], ["M9", 385.276, 59.670], ["M9", 385.276, 109.670]]
+
+# The third random seed
+# The design's bench list holds twelve runs, so this run counts for coverage and mutants only.
+[[extra_bench]]
+top = "chk_tb"
+files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random", "+seed=3"]

@@ -1035,16 +1035,16 @@ module chk_tb;
     sweep_sizes("MAX_SIZE boundary", 64, 64, 75, ones, ones, 0, 600);
     sweep_sizes("MAX_SIZE boundary with gaps", 64, 64, 75, ones, ones, 30, 600);
 
-    // MAX_SIZE of 8 cuts every full beat at byte 8
-    // A size below 9 can outrun the descriptor queue, so the files are short and each
-    // round waits for its descriptors. The latency bound assumes MIN_SIZE of 64 and is off.
-    $display("bench: short_files: MAX_SIZE 8, a forced cut in every beat");
+    // MAX_SIZE of 9, the smallest that the register takes, forces a cut in almost every beat
+    // and moves it through every byte position. Each round waits for its descriptors, and the
+    // latency bound, which assumes MIN_SIZE of 64, is off.
+    $display("bench: short_files: MAX_SIZE 9, a forced cut in almost every beat");
     latency_bound_on = 1'b0;
-    program_sizes(ALL_LANES, 64, 64, 8, ones, ones);
+    program_sizes(ALL_LANES, 64, 64, 9, ones, ones);
     for (int round = 0; round < 16; round++) begin
       for (int s = 0; s < STREAMS; s++)
-        traffic.queue_file(s, 9 + (7 * round + 5 * s) % 32);
-      wait_core_idle($sformatf("MAX_SIZE 8, round %0d", round), 500);
+        traffic.queue_file(s, 9 + (7 * round + 5 * s) % 72);
+      wait_core_idle($sformatf("MAX_SIZE 9, round %0d", round), 500);
       clk_cycles(4);
     end
     latency_bound_on = 1'b1;
@@ -1763,6 +1763,185 @@ module chk_tb;
     end
   endtask
 
+  // Size register limits
+  // A write of a value below 9 in bits 16:0 to MIN_SIZE or MAX_SIZE is refused with error and
+  // leaves the register as it was. NORMAL_SIZE takes every value.
+  localparam int SIZE_FLOOR = 9;
+  localparam int SIZE_CEILING = 131071;
+
+  function automatic string size_name(logic [11:0] offset);
+    case (offset)
+      MIN_SIZE: return "MIN_SIZE";
+      NORMAL_SIZE: return "NORMAL_SIZE";
+      default: return "MAX_SIZE";
+    endcase
+  endfunction
+
+  function automatic bit size_refused(logic [11:0] offset, logic [31:0] value);
+    return offset != NORMAL_SIZE && value[16:0] < 17'(SIZE_FLOOR);
+  endfunction
+
+  // Write one size register and follow it in the reference unless it must be refused
+  function automatic void size_write(int lane, logic [11:0] offset, logic [31:0] value);
+    bit refused;
+    string label;
+    refused = size_refused(offset, value);
+    label = $sformatf("%s %s write of %h", lane < 0 ? "broadcast" : $sformatf("lane %0d", lane), size_name(offset), value);
+    ring_post(1'b1, lane_address(lane, offset), value, refused ? RING_ERROR : RING_OK, 1'b0, '0, label);
+    if (refused)
+      return;
+    for (int l = 0; l < STREAMS; l++) begin
+      if (lane >= 0 && lane != l)
+        continue;
+      case (offset)
+        MIN_SIZE: reference.min_size[l] = int'(value[16:0]);
+        NORMAL_SIZE: reference.normal_size[l] = int'(value[16:0]);
+        default: reference.max_size[l] = int'(value[16:0]);
+      endcase
+    end
+  endfunction
+
+  function automatic void mask_write(int lane, logic [63:0] strict, logic [63:0] loose);
+    ring_write(lane_address(lane, MASK_STRICT_LO), strict[31:0]);
+    ring_write(lane_address(lane, MASK_STRICT_HI), strict[63:32]);
+    ring_write(lane_address(lane, MASK_LOOSE_LO), loose[31:0]);
+    ring_write(lane_address(lane, MASK_LOOSE_HI), loose[63:32]);
+    for (int l = 0; l < STREAMS; l++)
+      if (lane < 0 || lane == l) begin
+        reference.strict[l] = strict & reference.width_mask;
+        reference.loose[l] = loose & reference.width_mask;
+      end
+  endfunction
+
+  task automatic expect_sizes(string label);
+    for (int l = 0; l < STREAMS; l++) begin
+      ring_expect(lane_address(l, MIN_SIZE), 32'(reference.min_size[l]), $sformatf("%s: lane %0d MIN_SIZE", label, l));
+      ring_expect(lane_address(l, NORMAL_SIZE), 32'(reference.normal_size[l]), $sformatf("%s: lane %0d NORMAL_SIZE", label, l));
+      ring_expect(lane_address(l, MAX_SIZE), 32'(reference.max_size[l]), $sformatf("%s: lane %0d MAX_SIZE", label, l));
+    end
+    ring_wait();
+  endtask
+
+  // Write every boundary value to each size register, through each lane and the broadcast
+  task automatic size_register_limits();
+    logic [31:0] values [$];
+    logic [11:0] offsets [3];
+    int lane;
+    values = '{32'd8, 32'd9, 32'd63, 32'd64, 32'(SIZE_CEILING), 32'd0, 32'd1,
+               32'h0001_0008, 32'hFFFE_0008, 32'h0002_0009, 32'hFFFF_FFFF};
+    offsets = '{MIN_SIZE, NORMAL_SIZE, MAX_SIZE};
+    for (int target = 0; target <= STREAMS; target++) begin
+      lane = target == STREAMS ? ALL_LANES : target;
+      $display("bench: size_limits: register values through %s", lane < 0 ? "the broadcast address" : $sformatf("lane %0d", lane));
+      foreach (offsets[o]) begin
+        // Give the lanes distinct values, so that a refused broadcast shows each lane keeping its own
+        for (int l = 0; l < STREAMS; l++) begin
+          size_write(l, MIN_SIZE, 32'(100 + 7 * l));
+          size_write(l, NORMAL_SIZE, 32'(500 + 7 * l));
+          size_write(l, MAX_SIZE, 32'(1000 + 7 * l));
+        end
+        foreach (values[v]) begin
+          size_write(lane, offsets[o], values[v]);
+          expect_sizes($sformatf("after %s %s write of %h", lane < 0 ? "broadcast" : $sformatf("lane %0d", lane), size_name(offsets[o]), values[v]));
+        end
+      end
+    end
+  endtask
+
+  // Read the sizes back, then run all four streams until every file has ended
+  task automatic size_traffic(string label, int file_low, int file_high, int cycles);
+    ring_wait();
+    expect_sizes(label);
+    $display("bench: size_limits: %s: MIN_SIZE %0d %0d %0d %0d, MAX_SIZE %0d %0d %0d %0d", label,
+             reference.min_size[0], reference.min_size[1], reference.min_size[2], reference.min_size[3],
+             reference.max_size[0], reference.max_size[1], reference.max_size[2], reference.max_size[3]);
+    traffic.defaults();
+    traffic.size_low = file_low;
+    traffic.size_high = file_high;
+    traffic.short_percent = 10;
+    traffic.short_high = 16;
+    traffic.idle_percent = 10;
+    traffic.idle_high = 3;
+    start_generators('1);
+    clk_cycles(cycles);
+    drain(label, 20000);
+    check_counters(label);
+  endtask
+
+  task automatic run_size_limits();
+    logic [63:0] ones;
+    int sizes [4];
+    $display("bench: size_limits: MIN_SIZE and MAX_SIZE at 8, 9, 63, 64 and 131,071, by lane and by broadcast");
+    power_up(1'b0);
+    ones = reference.width_mask;
+    random_alphabet(16);
+    load_gear(ALL_LANES);
+    size_register_limits();
+
+    // Cut every chunk at 9 bytes, under refused writes of 8
+    size_write(ALL_LANES, MIN_SIZE, 9);
+    size_write(ALL_LANES, NORMAL_SIZE, 9);
+    size_write(ALL_LANES, MAX_SIZE, 9);
+    mask_write(ALL_LANES, 64'd0, 64'd0);
+    size_write(ALL_LANES, MIN_SIZE, 8);
+    size_write(1, MAX_SIZE, 8);
+    size_write(3, MAX_SIZE, 32'h0002_0008);
+    size_traffic("MIN_SIZE 9, MAX_SIZE 9", 1, 300, 1500);
+
+    // Allow hash cuts from the ninth byte on
+    size_write(ALL_LANES, NORMAL_SIZE, 64);
+    size_write(ALL_LANES, MAX_SIZE, SIZE_CEILING);
+    mask_write(ALL_LANES, random_mask(2), random_mask(1));
+    size_write(0, MIN_SIZE, 0);
+    size_write(2, MIN_SIZE, 8);
+    size_traffic("MIN_SIZE 9 with hash cuts", 1, 600, 1500);
+
+    // Give each lane its own MIN_SIZE and cut every chunk there
+    sizes = '{9, 63, 64, SIZE_CEILING};
+    for (int l = 0; l < STREAMS; l++)
+      size_write(l, MIN_SIZE, 32'(sizes[l]));
+    size_write(ALL_LANES, NORMAL_SIZE, SIZE_CEILING);
+    mask_write(ALL_LANES, 64'd0, 64'd0);
+    size_write(ALL_LANES, MIN_SIZE, 8);
+    size_traffic("MIN_SIZE 9, 63, 64 and 131,071", 1, 700, 1500);
+
+    // Give each lane its own MAX_SIZE under the largest MIN_SIZE, so every cut is forced
+    size_write(ALL_LANES, MIN_SIZE, SIZE_CEILING);
+    for (int l = 0; l < STREAMS; l++)
+      size_write(l, MAX_SIZE, 32'(sizes[l]));
+    mask_write(ALL_LANES, ones, ones);
+    size_write(ALL_LANES, MAX_SIZE, 0);
+    size_write(2, MAX_SIZE, 8);
+    size_traffic("MAX_SIZE 9, 63, 64 and 131,071", 1, 700, 1500);
+
+    // Mix hash cuts at 63 bytes with forced cuts at 64
+    size_write(ALL_LANES, MIN_SIZE, 63);
+    size_write(ALL_LANES, NORMAL_SIZE, 64);
+    size_write(ALL_LANES, MAX_SIZE, 64);
+    mask_write(ALL_LANES, random_mask(3), ones);
+    size_write(ALL_LANES, MIN_SIZE, 32'hFFFE_0008);
+    size_traffic("MIN_SIZE 63, MAX_SIZE 64", 1, 700, 1500);
+
+    // Force one cut of 131,071 bytes on every stream, followed by a tail
+    size_write(ALL_LANES, MIN_SIZE, SIZE_CEILING);
+    size_write(ALL_LANES, NORMAL_SIZE, SIZE_CEILING);
+    size_write(ALL_LANES, MAX_SIZE, SIZE_CEILING);
+    mask_write(ALL_LANES, ones, ones);
+    size_write(ALL_LANES, MAX_SIZE, 8);
+    ring_wait();
+    expect_sizes("MIN_SIZE and MAX_SIZE 131,071");
+    clear_counters();
+    $display("bench: size_limits: one file of over 131,071 bytes on each stream");
+    for (int s = 0; s < STREAMS; s++)
+      traffic.queue_file(s, SIZE_CEILING + 1 + 3 * s);
+    drain("MIN_SIZE and MAX_SIZE 131,071", 40000);
+    check_counters("MIN_SIZE and MAX_SIZE 131,071");
+    for (int s = 0; s < STREAMS; s++)
+      if (reference.forced[s] != 1 || reference.files[s] != 1)
+        fail($sformatf("stream %0d: %0d forced cuts and %0d file ends in the 131,071-byte file", s, reference.forced[s], reference.files[s]));
+    check_status("size_limits");
+  endtask
+
   // Main sequence
   initial begin : main
     real period_ns;
@@ -1846,6 +2025,7 @@ module chk_tb;
       "bist": run_bist();
       "resets": run_resets();
       "random": run_random();
+      "size_limits": run_size_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d beats, %0d descriptors, %0d ring accesses, %0.1f us", beats_accepted, descriptors_seen, ring_accepts, $realtime / 1000.0);
