@@ -6,7 +6,7 @@ set_thread_count $threads
 
 # Read the routed lane at both corners
 read_kit_corners
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 read_built_constraints
 source $platform/setRC.tcl
 

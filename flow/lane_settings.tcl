@@ -119,6 +119,9 @@ set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 # Timing repair
 set setup_margin 25
 set hold_margin 10
+# The ECO stage repairs on the final extraction, which sign-off's own extraction follows closely,
+# so it keeps a smaller margin.
+set eco_setup_margin 15
 set scan_enable_fanout 100
 # The layout tool's hooks may add hold repair options.
 set hold_repair_options {}

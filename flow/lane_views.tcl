@@ -13,9 +13,9 @@ file mkdir $view_dir
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set slow_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
 read_kit
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 read_spef $build_dir/final.spef
-puts "views: $build_dir/7_route.odb and final.spef at $corner, [llength $slow_libs] Liberty files"
+puts "views: $build_dir/7_eco.odb and final.spef at $corner, [llength $slow_libs] Liberty files"
 
 # Read the functional constraints without the port drivers
 set sdc_file $view_dir/chk_lane_views_$corner.sdc

@@ -7,7 +7,7 @@ set_thread_count $threads
 
 # Read the routed top at both corners
 read_top_corners
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 read_built_constraints
 time_reset_hold
 source $platform/setRC.tcl

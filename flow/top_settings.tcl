@@ -28,12 +28,12 @@ set lane_places {
 # sites keep the strip a whole number of sites wide and put the mirrored lanes' M5 pins on
 # the M5 tracks.
 set channel_width 10.152
-# Synthesis gives 979 um2 of top cells (7,065 cells, 1,739 flops), 1,106 um2 after the scan
-# swap. A spine of 56 rows (15.12 um) leaves 48 rows between the keep-outs, 5,450 um2. The
-# ingress registers, skid muxes and arbiter (about 550 um2) sit between the outer ends of
-# the lanes' port windows, 128 um, where they fill a third of the rows. The 186 west ports
-# need about 11 um of edge, and the spine is the only part of that edge free of lane metal.
-set spine_rows 56
+# Synthesis gives about 1,100 um2 of top cells after the scan swap. A spine of 40 rows
+# (10.8 um) leaves 32 rows between the keep-outs, about 3,700 um2, which the cells and the
+# repair buffers fill to about a half. The ingress registers, skid muxes and arbiter sit
+# between the outer ends of the lanes' port windows. The 186 west ports take 5.4 um of the
+# spine's edge, the only part of that edge free of lane metal.
+set spine_rows 40
 set lane_halo 1.0
 set tap_row_min_width 14.0
 
@@ -44,8 +44,9 @@ set port_length 0.3
 set edge_port_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
 # North and south ports stand on every third track, so that the M7 columns over the lanes
 # keep room beside each port. On every second track the global route overflowed at the
-# top edge over u_lane0, where no layer runs across.
-set edge_track_step {north 3 south 3 west 2}
+# top edge over u_lane0, where no layer runs across. The west ports take every track, since
+# the spine's 10.8 um hold only 153 of them on every second track.
+set edge_track_step {north 3 south 3 west 1}
 set lane_free_layers {M7}
 
 # Power grid
@@ -91,6 +92,13 @@ set route_congestion_iterations 100
 # Detailed route
 set route_bottom_layer M2
 set route_top_layer M7
+
+# Timing repair
+# The margins are the lane's, but global route repairs setup only to 0. The margin there bought
+# buffers for slack that the estimates do not foretell, and the detailed route repairs setup on
+# extracted wires with the full margin. The layout tool's hooks may add hold repair options.
+set groute_setup_margin 0
+set hold_repair_options {}
 
 # Scan chains 40 to 46 on clk, 47 on ring_clk
 set scan_chains {clk 7 ring_clk 1}

@@ -14,7 +14,7 @@ if {[info exists ::env(TOP_VIEW_LEF)] && $::env(TOP_VIEW_LEF) ne ""} {
     set lef_file $::env(TOP_VIEW_LEF)
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    read_db $build_dir/7_route.odb
+    read_db $build_dir/7_eco.odb
     write_abstract_lef -bloat_occupied_layers $lef_file
     set routing_layers {}
     foreach layer [[ord::get_db_tech] getLayers] {
@@ -32,9 +32,9 @@ if {$corner ni {SS TT FF}} { stage_fail "TOP_VIEW_CORNER must be SS, TT or FF, n
 set spef_file [expr {[info exists ::env(TOP_VIEW_SPEF)] ? $::env(TOP_VIEW_SPEF) : "$build_dir/final.spef"}]
 set slow_libs [lmap lib $slow_libs { regsub {_SS([_.])} $lib "_${corner}\\1" }]
 read_kit
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 read_spef $spef_file
-puts "views: $build_dir/7_route.odb and $spef_file at $corner, [llength $slow_libs] Liberty files"
+puts "views: $build_dir/7_eco.odb and $spef_file at $corner, [llength $slow_libs] Liberty files"
 
 # Read the functional constraints without the port drivers
 set sdc_file $strip_dir/chk_top_views_$corner.sdc

@@ -18,7 +18,8 @@ LANE_DETAIL_INPUTS = $(LANE)/3_place.def $(LANE_SETTINGS) flow/lane_4_detail.tcl
 LANE_CTS_INPUTS = $(LANE)/4_detail.def $(LANE_SETTINGS) flow/lane_5_cts.tcl
 LANE_GROUTE_INPUTS = $(LANE)/5_cts.def $(LANE_SETTINGS) flow/lane_6_groute.tcl
 LANE_ROUTE_INPUTS = $(LANE)/6_groute.def $(LANE_SETTINGS) flow/lane_7_route.tcl
-LANE_FINAL_INPUTS = $(LANE)/7_route.def $(LANE_SETTINGS) flow/lane_8_final.tcl
+LANE_ECO_INPUTS = $(LANE)/7_route.def $(LANE_SETTINGS) flow/lane_7_eco.tcl
+LANE_FINAL_INPUTS = $(LANE)/7_eco.def $(LANE_SETTINGS) flow/lane_8_final.tcl
 LANE_VIEW_INPUTS = $(LANE)/final.def $(LANE_SETTINGS) flow/lane_views.tcl flow/handoff_procs.tcl
 LANE_VIEW_CORNERS := SS TT FF
 LANE_VIEWS := $(LANE)/views/chk_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/views/chk_lane_$(corner).lib)
@@ -75,7 +76,9 @@ $(LANE)/6_groute.stamp: $(LANE)/5_cts.def FORCE
 	@$(call lane_stamp,$(LANE_GROUTE_INPUTS))
 $(LANE)/7_route.stamp: $(LANE)/6_groute.def FORCE
 	@$(call lane_stamp,$(LANE_ROUTE_INPUTS))
-$(LANE)/8_final.stamp: $(LANE)/7_route.def FORCE
+$(LANE)/7_eco.stamp: $(LANE)/7_route.def FORCE
+	@$(call lane_stamp,$(LANE_ECO_INPUTS))
+$(LANE)/8_final.stamp: $(LANE)/7_eco.def FORCE
 	@$(call lane_stamp,$(LANE_FINAL_INPUTS))
 $(LANE)/views/views.stamp: $(LANE)/final.def FORCE
 	@$(call lane_stamp,$(LANE_VIEW_INPUTS))
@@ -102,6 +105,9 @@ $(LANE)/6_groute.def: $(LANE)/6_groute.stamp
 $(LANE)/7_route.def: $(LANE)/7_route.stamp
 	@echo "lane: detailed route"
 	@$(call lane_logged,$(LANE)/7_route.log,$(LANE_ENV) $(call layout,flow/lane_7_route.tcl))
+$(LANE)/7_eco.def: $(LANE)/7_eco.stamp
+	@echo "lane: ECO on the routed database"
+	@$(call lane_logged,$(LANE)/7_eco.log,$(LANE_ENV) $(call layout,flow/lane_7_eco.tcl))
 $(LANE)/final.def: $(LANE)/8_final.stamp
 	@echo "lane: final layout, netlist and timing"
 	@$(call lane_logged,$(LANE)/8_final.log,$(LANE_ENV) $(call layout,flow/lane_8_final.tcl))

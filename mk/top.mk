@@ -16,7 +16,8 @@ TOP_DETAIL_INPUTS = $(TOP)/3_place.def $(TOP_SETTINGS) flow/top_4_detail.tcl
 TOP_CTS_INPUTS = $(TOP)/4_detail.def $(TOP_SETTINGS) flow/top_5_cts.tcl
 TOP_GROUTE_INPUTS = $(TOP)/5_cts.def $(TOP_SETTINGS) flow/top_6_groute.tcl
 TOP_ROUTE_INPUTS = $(TOP)/6_groute.def $(TOP_SETTINGS) flow/top_7_route.tcl
-TOP_FINAL_INPUTS = $(TOP)/7_route.def $(TOP_SETTINGS) flow/top_8_final.tcl
+TOP_ECO_INPUTS = $(TOP)/7_route.def $(TOP_SETTINGS) flow/top_7_eco.tcl
+TOP_FINAL_INPUTS = $(TOP)/7_eco.def $(TOP_SETTINGS) flow/top_8_final.tcl
 
 # The GDS takes the cells' own layouts and the routed lane's
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -58,7 +59,9 @@ $(TOP)/6_groute.stamp: $(TOP)/5_cts.def FORCE
 	@$(call lane_stamp,$(TOP_GROUTE_INPUTS))
 $(TOP)/7_route.stamp: $(TOP)/6_groute.def FORCE
 	@$(call lane_stamp,$(TOP_ROUTE_INPUTS))
-$(TOP)/8_final.stamp: $(TOP)/7_route.def FORCE
+$(TOP)/7_eco.stamp: $(TOP)/7_route.def FORCE
+	@$(call lane_stamp,$(TOP_ECO_INPUTS))
+$(TOP)/8_final.stamp: $(TOP)/7_eco.def FORCE
 	@$(call lane_stamp,$(TOP_FINAL_INPUTS))
 
 # Synthesis with the lanes as black boxes
@@ -96,6 +99,9 @@ $(TOP)/6_groute.def: $(TOP)/6_groute.stamp
 $(TOP)/7_route.def: $(TOP)/7_route.stamp
 	@echo "top: detailed route"
 	@$(call lane_logged,$(TOP)/7_route.log,$(TOP_ENV) $(call layout,flow/top_7_route.tcl))
+$(TOP)/7_eco.def: $(TOP)/7_eco.stamp
+	@echo "top: ECO on the routed database"
+	@$(call lane_logged,$(TOP)/7_eco.log,$(TOP_ENV) $(call layout,flow/top_7_eco.tcl))
 $(TOP)/final.def: $(TOP)/8_final.stamp
 	@echo "top: final layout, netlist and timing"
 	@$(call lane_logged,$(TOP)/8_final.log,$(TOP_ENV) $(call layout,flow/top_8_final.tcl))
