@@ -27,30 +27,6 @@ proc lane_instances {} {
     return [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $lanes]
 }
 
-# Keep only the shapes on one layer as supply pins
-# pdngen also makes pins of the rail ends on the die edge.
-proc keep_supply_pins {layer_name} {
-    foreach net_name {VDD VSS} {
-        foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
-            set kept {}
-            foreach bpin [$bterm getBPins] {
-                foreach box [$bpin getBoxes] {
-                    if {[[$box getTechLayer] getName] eq $layer_name} {
-                        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    }
-                }
-                odb::dbBPin_destroy $bpin
-            }
-            if {![llength $kept]} { stage_fail "no $layer_name pin left on $net_name" }
-            foreach shape $kept {
-                set bpin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $bpin {*}$shape
-                $bpin setPlacementStatus FIRM
-            }
-        }
-    }
-}
-
 # List the start and end of the worst setup paths over all path groups
 proc report_worst_paths {stage count} {
     global build_dir

@@ -50,24 +50,35 @@ set edge_track_step {north 3 south 3 west 1}
 set lane_free_layers {M7}
 
 # Power grid
-# M1 and M2 rails in the spine, M5 and M6 straps there as in the lane, M7 straps over the
-# whole strip reaching the lanes' M6 straps, and M8 and M9 straps under the bumps.
+# M7 straps over the spine and the channel as before, and over each lane in pairs at its
+# ends, beside its middle and every twentieth of a half lane between, 0.54 um wide, the
+# widest that M7 allows. M8 and M9 carry only the supplies: 2 um straps, the widest that
+# the rules allow, 1 um apart, which the deck asks of any two long edges on these layers.
+# The M9 pitch and offset follow from the bumps in flow/top_pdn.tcl.
 set m7_strap_width 0.544
 set m7_strap_spacing 4.856
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.7
-set m8_strap_width 1.6
-set m8_strap_spacing 4.4
-set m8_strap_pitch 12.0
-set m8_strap_offset 3.0
-set m9_strap_width 1.6
+set lane_m7_spacing 0.072
+set lane_m7_divisions 20
+set m8_strap_width 2.0
+set m8_strap_spacing 1.0
+set m8_strap_pitch 6.0
+set m8_strap_offset 1.5
+set m9_strap_width 2.0
 set bump_pitch 50.0
+set pad_size 16.0
 # pdngen's default via arrays between wide straps break the V6 and V8 cut spacing.
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
-# The platform gives M8 and M9 no resistance, so they take the extraction rules' values.
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
+# The platform gives M8 and M9 no resistance. Only the supplies use them, and they take
+# M7's sheet resistance, 0.4 ohm a square, as sign-off does.
+set m8_resistance 1.0e-2
+set m9_resistance 1.0e-2
+# A lane drew 65.2 mW at run M1, 17.5 mW of which was added to its nine memories. Without
+# that addition the drop estimate takes 47.8 mW, an estimate of its own.
+set supply_voltage 0.7
+set lane_power_mw 47.8
 
 # Routing layers
 set signal_layers M2-M7

@@ -75,6 +75,12 @@ check-slvt: $(CHECK_LANE)/4_detail.def $(CHECK_TOP)/4_detail.def
 	@checks/run_check.sh slvt_share $(CHECKS)/slvt_share.log $(CHECK_SECONDS) \
 		python3 checks/slvt_share.py --lane $(CHECK_LANE) --top $(CHECK_TOP)
 
+# The top's static drop taken apart by grid segment, from sign-off's own solution
+.PHONY: check-ir-segments
+check-ir-segments:
+	@checks/run_check.sh ir_segments $(CHECKS)/ir_segments.log $(CHECK_SECONDS) \
+		python3 checks/ir_segments.py --ir $(BUILD)/signoff/chk_top/ir --lef $(CHECK_TOP)/views/chk_lane.lef
+
 # Run all four, whatever each of them gives
 own-checks:
 	@passed=0; failed=0; \
