@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``chk_top`` in the offload chip. The ports and registers are given in doc/interface.rst and the function in doc/plan.rst.
+``chk_top`` is the chunker as one hard block: four copies of the lane partition ``chk_lane`` about a central spine that holds the ingress and descriptor paths, the arbiter, the BIST sequencer, the reset synchronisers and the root of the register ring. These notes are for you if you place it in the offload chip. The ports and registers are given in the Newtown-CHK interface and the function in the Newtown-CHK specification.
+
+Every figure below names the run that produced it. Most come from the layout of run M1, which has the outline before the present one. The layout of the present outline is still being made, and its sign-off, timing and drop figures will stand in the README (Status).
 
 Views
 -----
@@ -46,16 +48,224 @@ The constraints source the sign-off helper that gives ``at_mean_arrival``, so th
 
 The read-back opens both layouts in KLayout and checks that each ``chk_lane`` cell of the top holds the lane's own instances and shapes. A timing session reads both abstracts and the timing views of every corner, compares each level's pins between them, and links ``chk_top.v`` with the lanes as their abstract and views. Two more sessions link ``chk_lane.v`` and ``chk_strip.v`` and read each level's parasitics and constraints. A missing or empty view, or one that a reader refuses, fails ``make handoff``.
 
-The memories are the kit's ``fakeram_256x64`` and ``fakeregfile_128x64``, whose timing views are typical only. Every timing figure that passes through them is an estimate, and the constraints derate them by 10%.
+Outline and ports
+-----------------
 
-Placement in the chip
----------------------
+The strip lies east to west, with the host DMA to the north and the fingerprint cluster to the south. The outline is 440.424 x 112.32 um, a width over height of 3.921, with the lanes as two mirrored pairs on either side of the spine (specification, Floorplan). It may still change until the layout of this outline is signed off, so take the final outline from the README (Status) and from ``chk_top.lef``.
 
-The strip is about 4:1, east to west, with the host DMA to the north and the fingerprint cluster to the south. The ingress ports ``s0_axis_*`` to ``s3_axis_*`` and ``clk``, ``rst_n`` sit at the middle of the north edge, the descriptor port ``m_axis_*`` at the middle of the south edge, and the ring, reset and test ports on the west edge. The port budgets are 0.320 ns on the ingress ports, 0.400 ns on the descriptor port and 5 ns on the ring, each counted from the mean clock arrival at the registers. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the constraints.
+Each edge's ports take the free slots nearest the middle of the edge, which on the west edge is the spine, in the order below (flow/top_pins.tcl). Within a group the ports follow in the order of their names, and each scan chain's ``scan_in`` and ``scan_out`` stand together. Take the exact positions from ``chk_top.lef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Count
+     - Layers
+   * - North, west to east
+     - ``s0_axis_*``, ``s2_axis_*``, ``clk``, ``rst_n``, ``s1_axis_*``, ``s3_axis_*``
+     - 302
+     - M5 and M7 on every third track over the channel, M7 alone over the lanes' inner ends
+   * - South
+     - ``m_axis_*``
+     - 66
+     - M5 and M7 on every third track, as on the north edge
+   * - West, north to south
+     - chains 0 to 19 (lanes 0 and 1), ``ring_clk``, ``ring_rst_n``, ``ring_req_*``, ``ring_rsp_*``, ``test_mode``, ``mbist_mode``, ``scan_en``, chains 40 to 47 (the top), chains 20 to 39 (lanes 2 and 3)
+     - 186
+     - M4 and M6 on every track, on the 5.4 um of the spine's edge that no lane covers
+
+The streams of the west lanes (0 and 2) enter west of ``clk`` and ``rst_n``, and those of the east lanes (1 and 3) east of them. On the floorplan of run I3 the north ports spanned 188.4 to 250.2 um from the west edge.
 
 ``sN_axis_tready`` depends on ``sN_axis_tlast`` in the same cycle (the file-end throttle). The DMA must not make ``tlast`` depend on ``tready``.
 
-Supplies are VDD and VSS. The top's grid reaches M9, whose straps are the supply pins, and expects bumps on a 50 um pitch. The static drop is budgeted at 2.0% in the top and 0.5% in each lane, per rail.
+The top's port budgets are given below from constraints/chk_top_func.sdc, constraints/chk_top_bist.sdc and constraints/chk_top_shift.sdc. The outside figure is the time that your logic may take between its register and the port, counted from the mean clock arrival at the top's registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF, and the hold budget is 0 ps outside on every clocked port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside, func and bist
+     - Outside, shift
+   * - ``sN_axis_tdata``, ``sN_axis_tkeep``, ``sN_axis_tlast``, ``sN_axis_tvalid``
+     - in
+     - ``clk``
+     - 320 ps
+     - 2,000 ps
+   * - ``sN_axis_tready``
+     - out
+     - ``clk``
+     - 320 ps
+     - 2,000 ps
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - 400 ps
+     - 2,000 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - 400 ps
+     - 2,000 ps
+   * - ``ring_req_valid``, ``ring_req_write``, ``ring_req_addr``, ``ring_req_wdata``
+     - in
+     - ``ring_clk``
+     - 5,000 ps
+     - 2,000 ps
+   * - ``ring_req_ready``, ``ring_rsp_*``
+     - out
+     - ``ring_clk``
+     - 5,000 ps
+     - 2,000 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - asynchronous, and ``clk`` or ``ring_clk`` in shift
+     - none, but the wire to its synchroniser's first stage is bounded at 889 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out`` of chains 9, 19, 29, 39 and 47
+     - in, out
+     - ``ring_clk``
+     - 200 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out`` of the other chains
+     - in, out
+     - ``clk``
+     - 200 ps
+     - 2,000 ps
+   * - ``test_mode``, ``mbist_mode``, ``scan_en``
+     - in
+     - none, constant in each mode
+     - none
+     - none
+
+Supplies
+--------
+
+The supplies are VDD and VSS. The top's grid runs from the M1 rails to M9, and M8 and M9 carry nothing but the supplies (specification, Power). The supply pins are the top's M9 shapes: 2 um straps 1.125 um apart, eight to a bump pitch across the whole strip, and a 16 um pad under each bump that joins three straps of its net.
+
+The drop analysis of run I3 assumed the bumps below, on a 50 um pitch, with each net fed at nine points of each of its pads (Static drop of the top, The new grid). The columns stand about the middle of the strip, and the two nets take turns every 25 um down a column. Coordinates count from the strip's south-west corner. flow/top_pdn.tcl draws the pads and writes the feed points to ``power_sources.toml`` in the top's build folder. Place your bumps on these pads. If your bump pitch or positions differ, the top's drop must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 18
+     - 19.35 + 50k, k = 0 to 8
+     - 17.85, 67.85
+   * - VSS
+     - 18
+     - 19.35 + 50k, k = 0 to 8
+     - 42.85, 92.85
+
+The static drop is budgeted per rail at 2.0% in the top and 0.5% in each lane, at the 0.7 V that sign-off analyses (specification, Power). Every drop and power figure rests on the memories' typical views and is an estimate (see Memories).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - Drop of the top on the floorplan of the present outline, sign-off's solver, lanes at 47.6 mW
+     - 1.23%
+     - 1.14%
+     - I3
+   * - Drop of a lane of the present outline, routed, sign-off's ``ir`` check
+     - 0.44%
+     - 0.38%
+     - O12
+   * - Drop of the routed top, sign-off
+     - see the README (Status)
+     -
+     -
+   * - Power of a lane of the present outline, routed, sign-off's power check, to be repeated (see Known weaknesses)
+     - 47.6 mW, 31.7 mW of it in the memories
+     -
+     - I4
+
+Run I3 took the top's own cells, about 5 mW, without placing them.
+
+Clocks, resets and test controls
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Func and bist
+     - Shift
+     - Enters
+   * - ``clk``
+     - 1.125 GHz (0.889 ns)
+     - 5 ns
+     - at the middle of the north edge, with its root buffer at the middle of the spine
+   * - ``ring_clk``
+     - 100 MHz (10 ns), asynchronous to ``clk``
+     - 5 ns
+     - on the west edge, and runs along the spine
+
+Both resets are active low and asynchronous at the ports, and the top synchronises each with two flops on its own clock (specification, Clocks and Resets). Each must stay asserted for its minimum length, and they may be released in either order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - the core domain, but not the gear tables
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles and 16 ``clk`` cycles
+     - the ring domain
+
+The test controls are static in each mode (specification, Test controls):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``mbist_mode``
+     - ``scan_en``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - bist
+     - 0
+     - 1
+     - 0
+   * - shift
+     - 1
+     - 0
+     - 1
+
+To change the mode:
+
+1. Assert both resets.
+2. Set the test controls of the new mode.
+3. Hold each reset for its minimum length with both clocks running, then release it.
+
+To leave shift, the bypassed resets must first clear every flop, the synchronisers included:
+
+1. Assert both resets.
+2. Lower ``scan_en`` and give each clock at least four edges with ``test_mode`` still high.
+3. Lower ``test_mode``.
+4. Hold each reset for its minimum length, then release it.
+
+Until the resets end, no port accepts a transfer and no response or register write appears.
+
+Bring-up
+--------
+
+After reset the gear tables hold no defined contents. Software writes all 256 entries, best with the broadcast address 15, two ring writes an entry (``GEAR_STAGE``, then ``GEAR[i]``), then sets the sizes and masks if the defaults (2,048, 8,192 and 65,536 bytes) do not suit. A write of a value below 9 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error`` and leaves the register as it was (Newtown-CHK interface, Register ring). Both must be at least 64 for the latency bound of 16 cycles.
 
 Port budgets
 ------------
@@ -159,7 +369,7 @@ The run fails when:
 - a register of a copy has no clock, a copy has fewer timed endpoints than registers, or the four copies have different counts of timed endpoints,
 - a slack in the tables is missing or negative.
 
-For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F1 took the sign-off outputs of run M1 (commit 422621f), with the figures below in the functional mode. Every copy meets both checks in bist and shift too, and the figures of every mode stand in the record of run F1.
+For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F1 took the sign-off outputs of run M1 (commit 422621f), with the figures below in the functional mode. Every copy meets both checks in bist and shift too, and the figures of every mode stand in the record of run F1. The flat timing of the present outline will stand in the README (Status).
 
 .. list-table::
    :header-rows: 1
@@ -197,19 +407,10 @@ For each copy the run gives the worst slack of the paths through its pins (from 
 
 In func and bist the worst path into ``u_lane0``, ``u_lane2`` and ``u_lane3`` starts at ``rst_n``. It passes the test-mode bypass of the top's reset synchroniser, which the netlist of run M1 holds in one ``OA222x2`` cell with the synchroniser's output, and reaches each lane's ``desc_tready`` register through the logic that drives that pin. The timer times it in these modes too, against the 889 ps that the top's constraints give ``rst_n``.
 
-Clocks, resets and test controls
---------------------------------
-
-``clk`` runs at 1.125 GHz and ``ring_clk`` at 100 MHz, asynchronously. Both resets are asynchronous at the ports and synchronised inside. ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles and 16 ``clk`` cycles.
-
-``test_mode``, ``mbist_mode`` and ``scan_en`` are static in each mode and change only while both resets are asserted. To leave scan, lower ``scan_en``, give each clock four edges, lower ``test_mode``, then hold each reset for its minimum length. In scan shift both clocks run at 5 ns. There are 48 chains: ``scan_in[10l+c]`` to ``scan_out[10l+c]`` are lane l's chains (c = 9 on ``ring_clk``, the others on ``clk``), and bits 40 to 47 are the top's (47 on ``ring_clk``). No chain is longer than 307 flops.
-
-Memory BIST runs with ``mbist_mode`` at 1. A ring write of 1 to ``BIST_CTRL`` starts March C- on all 36 macros at once, which takes 2,566 cycles. The result is read from ``BIST_STATUS``, ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. BIST leaves zeros in the gear tables, so software writes them again before traffic.
-
 Scan
 ----
 
-Every flop of both levels is a scan flop, and each chain stays inside one level and one clock. ``make scan-report``, which ``make handoff`` also runs, traces the chains of each level in its final layout from each ``scan_in`` port to its ``scan_out`` port, through buffers and inverters and, at the top, through the lanes' own chains as the lane's report gives them. The report lists every chain with its clock, length and ports, and counts the flops that no chain reaches in the groups below. It fails when a chain is broken, mixes clocks or ends on a synchroniser's first stage, and when a flop is on no chain and in no group.
+Every flop of both levels is a scan flop, and each chain stays inside one level and one clock. There are 48 chains: ``scan_in[10l+c]`` to ``scan_out[10l+c]`` is chain c of lane l (c = 9 on ``ring_clk``, the others on ``clk``), and chains 40 to 47 are the top's (47 on ``ring_clk``). ``make scan-report``, which ``make handoff`` also runs, traces the chains of each level in its final layout from each ``scan_in`` port to its ``scan_out`` port, through buffers and inverters and, at the top, through the lanes' own chains as the lane's report gives them. The report lists every chain with its clock, length and ports, and counts the flops that no chain reaches in the groups below. It fails when a chain is broken, mixes clocks or ends on a synchroniser's first stage, and when a flop is on no chain and in no group.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +460,7 @@ The three synchroniser first stages of each lane and the three of the top are on
 BIST
 ----
 
-To run memory BIST, you set ``mbist_mode`` to 1 with ``test_mode`` and ``scan_en`` at 0 while both resets are asserted, and release each reset after its minimum length. Then you start it through ``BIST_CTRL`` and read ``BIST_STATUS`` until ``done`` is set. ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` then hold one fail bit for each macro, and ``BIST_CYCLES`` the length of the run. While ``mbist_mode`` is 1 no stream takes a beat, and a second start before the end is refused with ``error``.
+To run memory BIST, you set ``mbist_mode`` to 1 with ``test_mode`` and ``scan_en`` at 0 while both resets are asserted, and release each reset after its minimum length. Then you start it with a ring write of 1 to ``BIST_CTRL``, which runs March C- on all 36 macros at once, and read ``BIST_STATUS`` until ``done`` is set. ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` then hold one fail bit for each macro, and ``BIST_CYCLES`` the length of the run. While ``mbist_mode`` is 1 no stream takes a beat, and a second start before the end is refused with ``error``. BIST leaves zeros in the gear tables, so you must write them again before traffic (see Bring-up).
 
 ``make check-bist`` runs this sequence in the simulator on the final netlists of both levels, the top's netlist with the lane's netlist in each of its four places, with cell models written from the kit's Liberty files and the memories' own simulation models. It makes 37 runs, at most four at once: one without a fault, and one for each macro in turn with a read bit stuck at 1 through the models' fault hook. A run passes when every fail bit read through the ring is as expected, the fault hook has matched exactly one macro, ``BIST_STATUS`` shows ``fail`` only for a fault, and ``BIST_CYCLES`` is at most 4,000 and equal to the count between ``bist_start`` and the last ``bist_done`` at the lane ports. A missing result line, a simulator error or a run longer than ``BIST_GL_SECONDS`` (300 s) fails the target. The netlists are taken from ``BIST_GL_LANE_NETLIST`` and ``BIST_GL_TOP_NETLIST``, whose defaults are the netlists that sign-off writes under ``build/signoff/``, and each run leaves its log in ``build/checks/bist_gl/``.
 
@@ -310,7 +511,83 @@ Run G1 took the final netlists of run M1 (commit 422621f). Every run read ``BIST
    "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1, ``lane3-gear8``"
    "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1, ``lane3-fifo``"
 
-Bring-up
+Memories
 --------
 
-After reset the gear tables hold no defined contents. Software writes all 256 entries, best with the broadcast address 15, two ring writes an entry (``GEAR_STAGE``, then ``GEAR[i]``), then sets the sizes and masks if the defaults (2,048, 8,192 and 65,536 bytes) do not suit. ``MIN_SIZE`` and ``MAX_SIZE`` must be at least 9, and at least 64 for the latency bound of 16 cycles.
+Each lane holds eight gear macros, the kit's ``fakeram_256x64``, and a descriptor FIFO, the kit's ``fakeregfile_128x64``. Their timing and power views are typical only, so every figure that rests on them is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - How the typical views enter
+     - Figures
+   * - Timing of paths through a memory
+     - The constraints derate the memories' delays by 10%, twice the cells' 5%, at every corner. These paths lie wholly inside a lane, because no lane output is reached from a memory (run H1), so none of the top's paths and none of the lane's port budgets depend on them.
+     - each lane's own sign-off, see the README (Status)
+   * - Power
+     - The analysis takes the views' own power and adds nothing, about 3.0 mW a gear macro and 6.1 mW a FIFO macro at 1.125 GHz, which is more than the requirements give (specification, Power).
+     - 31.7 mW of a lane's 47.6 mW (run I4)
+   * - Static drop
+     - The drop follows the power above.
+     - runs O12 and I3 (see Supplies)
+   * - Memory BIST on the netlists
+     - The memories' own simulation models, without delays.
+     - run G1 (see BIST)
+
+Known weaknesses
+----------------
+
+The items below are open or were left unchecked, each in the record of the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Run
+   * - Sign-off's DRC reads 36 of the lane's 126 windows a run. Four draws on the lane were clean, a full run of the kit's deck did not finish in 30 minutes, and the other windows are unchecked. The whole deck has not been run on the top's GDS.
+     - L1 to L6, I3
+   * - The top's drop rests on a floorplan estimate with the top's own cells unplaced. Sign-off's ``ir`` check on a routed top of the present outline is still to come, and so is a clean sign-off power run of the lane, because the lane's flow rewrote its final DEF, netlist and parasitics during run I4. When runs I2 and I3 were made, the top's global route on the present outline overflowed on 4% of the die.
+     - I3, I4
+   * - The lane's drop of run O12 is within its 0.5% share by 0.06%. That run left one setup miss of 6.6 ps, from ``u_station.frame_addr`` to ``u_station.rdata_hold`` on the ring station's crossing bound, to the route stage's repair and to sign-off.
+     - O12
+   * - Flat timing reads one extraction for every corner, so its corners differ only in the cells' views. It times setup at SS and hold at FF only, and leaves hold at SS, setup at FF and the TT corner to each level's sign-off.
+     - F1
+   * - Flat timing counts the port budgets from the mean clock arrival over the strip's registers, the top's sign-off from that over the top's own. The two lay within 1 ps at run M1, but nothing holds them together.
+     - F1
+   * - The flat sessions read the kit's sequential views, while sign-off's timer reads copies in which the clock gate's ``when`` conditions are blank. The difference was not measured.
+     - F1
+   * - The path from ``rst_n`` through the reset bypass is timed in func and bist although ``test_mode`` is 0 there. Whether it is a false path in these modes was not checked. Each bypass is one ``AO22x1_ASAP7_75t_L`` in the netlist since run R1, and whether the layout keeps it as one cell is open until the next layout run.
+     - F1, R1
+   * - The timing views leave out every exception with ``-through`` or ``-to``, such as the 889 ps bound between ``clk`` and ``ring_clk``, so crossing paths may be timed tighter than the constraints ask.
+     - H1
+   * - ``make handoff`` has not been run from a clean checkout.
+     - H1
+   * - The scan report does not pass through latches, so a chain through a lockup latch would show as broken.
+     - H1
+   * - The gate-level BIST runs have no cell or wire delays and inject only read bits stuck at 1. ``make signoff`` does not call ``make check-bist``.
+     - G1
+   * - The size_limits bench run is an extra bench in the top's sign-off configuration. Sign-off's mutant and coverage checks run it, its bench check does not, and it does not count at a release. The lane's configuration has no extra bench.
+     - B3
+   * - The top's layout figures of run U1 are the flow's own, with no sign-off or flat timing. Global route repairs setup to no margin, so the detailed route's repair on extracted wires carries it. The lane's flow has the same repair settings and was not examined.
+     - U1
+
+In run B3 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why it survives
+   * - ``chk_bist_seq.v:47``, ``finished[1]`` toggled while busy
+     - lane 1's fail bits are lost when all lanes finish on an odd count from the start
+     - Every lane runs the same fixed-length March from one start pulse, so the count is 2,566 in every run, where the mutant keeps the bits. No legal input moves one lane against the others, and no proof was tried.
+   * - ``chk_clock_gate.v:10``, lane 0's BIST engine's clock gate held open
+     - the engine is clocked while idle
+     - With ``mbist_mode`` at 0 the engine's registers stay at a fixed point, so nothing changes at the ports. The equivalence checker gave no answer in 900 s, nor in 2,400 s with the clock gate taken as an enable, and an undecided proof is no pass.
+   * - ``chk_gear_ram.v:18``, gear macro 1 of lane 0 enabled on bubbles
+     - the macro reads in every cycle without a beat
+     - Only the macro's pins and its power change. Sign-off's analysis did not finish, and the equivalence checker compares macros at their pins, so it cannot prove the mutant equal.
+
+Checkers for the last two, bound into the clock gate cell and the gear macro model, passed on the RTL but were refused by sign-off's design check because they reach inside the design.

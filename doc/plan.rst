@@ -222,11 +222,11 @@ The first synthesis replaced the plan's estimates, and the outline follows from 
 
 The lane's height is set by the macro row. The row stands flush with the core's north edge, and its bottom edge must fall on the 48 nm M4 grid so that the macros' pins are on tracks. With one empty row at each edge for the rails' vias, that allows 185 rows (49.95 um) or 193 rows (52.11 um) near the plan's height. At 52.11 um the 4:1 ratio leaves no room for a spine, so the lane is 185 rows high. The band under the macro row is then 7.68 um, about 23 rows inside the keep-outs, for the carry-save chain.
 
-The lane's width is set by its cell area. The cells take 2,160 um2 after the scan swap, so 53% needs 4,075 um2 of rows outside the macros and keep-outs. 3,968 sites (214.272 um) give that with gear macro 1 against the core's west edge and the FIFO macro in its north-east corner, where the macro placement puts them. The mirrored copies keep their M5 pins on the top's tracks (0.048 um pitch, 0.012 um offset) because the lane is a whole number of tracks wide (4,464) and the channel a whole number and a half (211.5).
+The lane's width is set by its cell area. The cells take 2,160 um2 after the scan swap, so 53% needs 4,075 um2 of rows outside the macros and keep-outs. 3,968 sites (214.272 um) give that with gear macro 1 against the core's west edge and the FIFO macro in its north-east corner, where the macro placement puts them. The mirrored copies keep their M5 pins on the top's tracks (0.048 um pitch, 0.012 um offset) because the lane is a whole number of tracks wide (4,464) and the channel a whole number and a half (247.5).
 
-The spine's height is set by the top's cells. 40 rows (10.8 um) leave 32 rows between the lanes' keep-outs for the top's 1,100 um2 of cells and their repair buffers, about half full, where the spine rows of the previous outline were less than a third full after routing. The 186 ring and test ports take every M4 and M6 track on 5.4 um of the spine's west edge, the only part of that edge free of lane metal. The ratio then lies inside its range with room for a row more or less.
+The spine's height is set by the wires that cross the middle of the strip. The lanes block M1 to M6, so every top net between the west and the east half, about 540 of them, crosses the channel's edge inside the spine. 40 rows (10.8 um) gave about 560 tracks there and the global route overflowed at the east lanes' port windows; 46 rows (12.42 um) routed. The channel takes its largest width that keeps the mirrored pins on track, 11.88 um (220 sites), so that the strip stays inside its ratio with that spine. The 186 ring and test ports take every M4 and M6 track on 5.4 um of the spine's west edge, the only part of that edge free of lane metal.
 
-The strip is then 2 x 214.272 + 10.152 = 438.696 um wide and 2 x 49.95 + 10.8 = 110.70 um high, a ratio of 3.963.
+The strip is then 2 x 214.272 + 11.88 = 440.424 um wide and 2 x 49.95 + 12.42 = 112.32 um high, a ratio of 3.921, inside its range by one part in a thousand. A row more in the spine or a site less in the channel would leave the range, so neither can change without the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +248,13 @@ The strip is then 2 x 214.272 + 10.152 = 438.696 um wide and 2 x 49.95 + 10.8 = 
      - 214.272 x 49.95 um (10,703 um2, at most 10,800)
    * - Channel between the lanes of a pair
      - at most 12 um
-     - 10.152 um (188 sites)
+     - 11.88 um (220 sites)
    * - Spine height
      - about 15 um
-     - 10.8 um (40 rows)
+     - 12.42 um (46 rows)
    * - Strip
      - 4:1, about 450 x 112 um
-     - 438.696 x 110.70 um, 48,564 um2 (at most 51,000), width over height 3.963
+     - 440.424 x 112.32 um, 49,468 um2 (at most 51,000), width over height 3.921
 
 Lane utilization is the standard-cell area over the core area outside the macros and their keep-outs, and starts at 53%. Lanes route signals and supplies on M1 to M6, the top on M1 to M7 with supplies up to M9.
 

@@ -24,16 +24,15 @@ set lane_places {
     u_lane3 {R180 east south}
 }
 # The plain channel between the lanes of a pair carries the north and south ports on M5 and
-# M7. It holds no rows, because the 8 um between the keep-outs would get no taps. Its 188
+# M7. It holds no rows, because the room between the keep-outs would get no taps. Its 220
 # sites keep the strip a whole number of sites wide and put the mirrored lanes' M5 pins on
-# the M5 tracks.
-set channel_width 10.152
-# Synthesis gives about 1,100 um2 of top cells after the scan swap. A spine of 40 rows
-# (10.8 um) leaves 32 rows between the keep-outs, about 3,700 um2, which the cells and the
-# repair buffers fill to about a half. The ingress registers, skid muxes and arbiter sit
-# between the outer ends of the lanes' port windows. The 186 west ports take 5.4 um of the
-# spine's edge, the only part of that edge free of lane metal.
-set spine_rows 40
+# the M5 tracks, and it is the widest such channel under 12 um.
+set channel_width 11.88
+# Every top net between the west and the east half of the strip, about 540, crosses the
+# channel's edge in the spine, since the lanes block M1 to M6. 40 rows gave about 560 tracks
+# there and the global route overflowed at the east lanes' port windows. 46 rows (12.42 um)
+# route, and with the 11.88 um channel keep the strip's width over height at 3.921.
+set spine_rows 46
 set lane_halo 1.0
 set tap_row_min_width 14.0
 
@@ -45,7 +44,7 @@ set edge_port_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
 # North and south ports stand on every third track, so that the M7 columns over the lanes
 # keep room beside each port. On every second track the global route overflowed at the
 # top edge over u_lane0, where no layer runs across. The west ports take every track, since
-# the spine's 10.8 um hold only 153 of them on every second track.
+# on every second track a 10.8 um spine held only 153 of the 186.
 set edge_track_step {north 3 south 3 west 1}
 set lane_free_layers {M7}
 

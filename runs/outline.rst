@@ -1,7 +1,7 @@
-4:1 outline and the lane's grid (runs O1 to O12)
-================================================
+4:1 outline and the lane's grid (runs O1 to O12, W1 to W6)
+==========================================================
 
-The outline of the RTL freeze, 420.552 x 119.34 um, has a width over height of 3.52, while the strip's slot is 4:1 (3.92 to 4.08). The specification (Floorplan) derives the new outline: lanes of 214.272 x 49.95 um, a spine of 40 rows and a strip of 438.696 x 110.70 um, a ratio of 3.963. The strip check now judges the ratio and fails on the old outline:
+The outline of the RTL freeze, 420.552 x 119.34 um, has a width over height of 3.52, while the strip's slot is 4:1 (3.92 to 4.08). The specification (Floorplan) derives the new outline: lanes of 214.272 x 49.95 um, a spine of 46 rows, a channel of 11.88 um and a strip of 440.424 x 112.32 um, a ratio of 3.921. The first derivation had a spine of 40 rows and the channel of 10.152 um (438.696 x 110.70 um, 3.963); the top's runs below replaced it. The strip check now judges the ratio and fails on the old outline:
 
 .. code-block:: none
 
@@ -100,6 +100,43 @@ The worst points lie at the west ends of the pin channels' rows (x 59.2 and 142.
 
 The margin of 0.06% is small. The memories' views are typical only, so the drop is an estimate. The one setup miss of O12 lies on the ring station's crossing bound (``u_station.frame_addr`` to ``u_station.rdata_hold``) and is left to the route stage's repair and to sign-off.
 
-The top keeps 40 spine rows. Its 186 west ports did not fit on every second M4 and M6 track of the spine's edge (153 places), so they take every track (5.4 um of edge). The top's first placement on the new outline, with the lane of run O9 as an abstract, gave +36.7 ps after detailed placement.
+The top's spine
+---------------
+
+The top's 186 west ports did not fit on every second M4 and M6 track of a 10.8 um spine's edge (153 places), so they take every track (5.4 um of edge). With the lane of run O12 the top then failed its global route in every run with a spine of 40 rows. The lanes block M1 to M6, so each top net between the west and the east half of the strip crosses the channel's east edge inside the spine, and the router counted about 540 such nets against 560 tracks:
+
+.. code-block:: none
+
+   [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (224.6, 110.7) um: 520 nets
+   must cross its edge, and at these settings the router counts 560 tracks across it.
+
+Most of them (about 370) are nets of the top's own logic, whose cells stand on both sides of the channel. The overflow gathered in the spine at the east lanes' port windows, where the pins of ``u_lane1`` and ``u_lane3`` face each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spine rows, channel (um), grid
+     - Global route of the top
+   * - W1
+     - 40, 10.152, grid of the freeze
+     - 1,569 gcell edges short, worst near (248.5, 47.9)
+   * - W2
+     - 40, 10.152, grid of the freeze, spine M5 straps every 10.8 um
+     - 2,771 short
+   * - W3
+     - 44, 11.88, as W2
+     - 35 short; 527 nets against 642 tracks
+   * - W4
+     - 44, 11.88, as W2, placement density 0.45
+     - 49 short
+   * - W5
+     - 44, 11.88, new grid (Static drop of the top)
+     - 119 short
+   * - W6
+     - 46, 11.88, new grid
+     - no overflow; setup -32.7 ps after repair, on the ``bytes`` counter of stream 2
+
+Spreading the lane's ports over its whole 60 um window (one M5 track in four), to thin the pins in the spine, broke the lane's own detailed route (30,411 violations at 214.272 um, 1,518 left at 215.568 um), so the lane keeps its ports. The spine therefore takes 46 rows and the channel 11.88 um, its widest value under 12 um that keeps the mirrored pins on track. The ratio is then 3.921, inside the range by 0.001.
 
 Runs O2 to O12 were made on copies of the repository with one setting changed, from the lane's floorplan, 4 to 6 threads each; each took 5 to 10 minutes to detailed routing.

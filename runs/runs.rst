@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow.
+One row per run that decided something. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -22,10 +22,10 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - lane
      - synthesis
      - 0 (estimate)
-     -
-     -
-     -
-     -
+     - \-
+     - \-
+     - \-
+     - \-
      - 1,950
      - `hash_width.rst`_
    * - D1
@@ -33,22 +33,22 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - lane
      - global placement
      - -224
-     -
-     -
-     -
-     -
-     -
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - `first_placement.rst`_
    * - D2
      - before 39a0e81
      - lane
      - global placement
      - -101
-     -
-     -
-     -
-     -
-     -
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - `first_placement.rst`_
    * - P1
      - b94b78a
@@ -76,23 +76,23 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - b94b78a
      - top
      - sign-off lock, design, bench, coverage, mutants
-     -
-     -
-     -
-     -
-     -
-     -
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - `bench_b1.rst`_
    * - B2
      - 7994be2 and the bench of the next commit
      - top
      - sign-off design, bench, coverage, mutants
-     -
-     -
-     -
-     -
-     -
-     -
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - `bench_b1.rst`_
    * - L5
      - before 83a7e55
@@ -149,9 +149,281 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - 2,503 a lane, 1,643 top
      - `top_signoff.rst`_
+   * - G1
+     - 422621f (netlists of run M1)
+     - both
+     - gate-level memory BIST: 37 of 37 runs pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bist_gl.rst`_
+   * - H1
+     - b35fd9c and scripts not yet committed (layouts of 422621f)
+     - both
+     - ``make handoff``: 27 views, read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `handoff.rst`_
+   * - U1
+     - after a8ce99a (placement of 422621f)
+     - top
+     - detailed route, the flow's own timing
+     - 0 (slack +44.7)
+     - 0
+     - +12.3
+     - 0
+     - 0 router violations
+     - 1,377
+     - `top_buffers.rst`_
+   * - U1p
+     - after a8ce99a (floorplan of 422621f)
+     - top
+     - detailed route, the flow's own timing
+     - 0 (slack +59.4)
+     - 0
+     - +10.1
+     - \-
+     - 0 router violations
+     - 1,272
+     - `top_buffers.rst`_
+   * - R1
+     - after 75423d7
+     - both
+     - synthesis; crossings PASS at both levels, bench 13 of 13, gate-level 24 of 24 a level
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 957, lane 7,742 with the macros (synthesis)
+     - `rtl_freeze.rst`_
+   * - F1
+     - 4927895 and scripts not yet committed (sign-off outputs of 422621f)
+     - strip
+     - flat timing of every copy in every mode: 126 passed, 0 failed
+     - 0 (slack +15.8)
+     - 0
+     - +12.2
+     - \-
+     - \-
+     - \-
+     - `flat_timing.rst`_
+   * - B3
+     - 4927895 and the bench of 203b014
+     - top
+     - sign-off design, bench, coverage, mutants (bench 16 of 16 items, mutants 28 of 30)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_b3.rst`_
+   * - O1
+     - after fe86ada, RTL of 3550797
+     - lane
+     - global route: overflow
+     - 0 (slack +8.4 after the clock tree)
+     - 0
+     - \-
+     - 43% of the lane
+     - not routed
+     - \-
+     - `outline.rst`_
+   * - O2
+     - after fe86ada, RTL of 3550797
+     - lane
+     - detailed route
+     - 0 (slack +13.1 at global route)
+     - 0
+     - \-
+     - 0
+     - 1,165 router violations
+     - \-
+     - `outline.rst`_
+   * - O3
+     - after fe86ada, RTL of 3550797
+     - lane
+     - global route: overflow
+     - \-
+     - \-
+     - \-
+     - 1,282 gcell edges short
+     - not routed
+     - \-
+     - `outline.rst`_
+   * - O4
+     - after fe86ada, RTL of 3550797
+     - lane
+     - placement, the same as O2's
+     - \-
+     - \-
+     - \-
+     - \-
+     - as O2
+     - \-
+     - `outline.rst`_
+   * - O5
+     - after fe86ada, RTL of 3550797
+     - lane
+     - detailed route: the router rests
+     - 0 (slack +2.6 at global route)
+     - 0
+     - \-
+     - 0
+     - 53,015 router violations
+     - \-
+     - `outline.rst`_
+   * - O6
+     - after fe86ada, RTL of 3550797
+     - lane
+     - detailed route
+     - -22.5 at global route
+     - \-
+     - \-
+     - 0
+     - 37,959 router violations
+     - \-
+     - `outline.rst`_
+   * - O7
+     - after fe86ada, RTL of 4927895
+     - lane
+     - detailed route
+     - 0 (slack +11.2 at global route)
+     - 0
+     - \-
+     - 0
+     - 29,071 router violations
+     - \-
+     - `outline.rst`_
+   * - O8
+     - after fe86ada, RTL of 4927895
+     - lane
+     - detailed route, stopped
+     - 0 (slack +7.7 at global route)
+     - 0
+     - \-
+     - 0
+     - 39,629 router violations
+     - \-
+     - `outline.rst`_
+   * - O9
+     - after fe86ada, RTL of 4927895
+     - lane
+     - detailed route; drop 0.82% VDD and 0.87% VSS against 0.5%
+     - 0 (slack +12.7 after routing)
+     - 0
+     - \-
+     - 0
+     - 0 router violations
+     - \-
+     - `outline.rst`_
+   * - O10
+     - after fe86ada, RTL of 4927895
+     - lane
+     - global route: overflow
+     - \-
+     - \-
+     - \-
+     - 1 gcell edge, on M6 at (165.3, 41.6)
+     - not routed
+     - \-
+     - `outline.rst`_
+   * - O11
+     - after fe86ada, RTL of 4927895
+     - lane
+     - detailed route; drop 0.82% VDD and 0.87% VSS against 0.5%
+     - 0 (slack +11.5 after routing)
+     - 0
+     - \-
+     - 0
+     - 0 router violations
+     - \-
+     - `outline.rst`_
+   * - O11b
+     - after fe86ada, RTL of 4927895
+     - lane
+     - detailed route: the router rests
+     - -44.5 at global route
+     - \-
+     - \-
+     - 0
+     - 5,270 router violations
+     - \-
+     - `outline.rst`_
+   * - O12
+     - after fe86ada, RTL of 4927895
+     - lane
+     - detailed route; sign-off ir PASS, drop 0.44% VDD and 0.38% VSS
+     - -6.6 after routing
+     - -6.6 (one endpoint)
+     - \-
+     - 0
+     - 0 router violations
+     - \-
+     - `outline.rst`_
+   * - I1
+     - 422621f (sign-off of run M1)
+     - top
+     - sign-off's drop solution taken apart by segment: 6.59% VDD, 6.26% VSS against 2.0% (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ir_drop.rst`_
+   * - I2
+     - after 2f22c33
+     - top
+     - floorplan, old grid on the new outline: drop 5.82% VDD, 9.49% VSS (estimate)
+     - \-
+     - \-
+     - \-
+     - 4% of the die, 1,986 gcell edges short (global route on the same files)
+     - \-
+     - \-
+     - `ir_drop.rst`_
+   * - I3
+     - after 2f22c33
+     - top
+     - floorplan, new grid: drop 1.23% VDD, 1.14% VSS (estimate); sign-off early checks PASS on a placed top
+     - \-
+     - \-
+     - \-
+     - 4% of the die, 841 gcell edges short (global route on the same files)
+     - M6 to M9 rules only: the V6.M7.AUX.2 (28) and V7.M8.AUX.2 (476) markers
+     - \-
+     - `ir_drop.rst`_
+   * - I4
+     - after 2f22c33
+     - lane
+     - sign-off power only: 47.6 mW, 31.7 mW in the memories (estimate; the lane's outputs were rewritten during the run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `ir_drop.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
 .. _hash_width.rst: hash_width.rst
 .. _first_placement.rst: first_placement.rst
 .. _bench_b1.rst: bench_b1.rst
+.. _bist_gl.rst: bist_gl.rst
+.. _handoff.rst: handoff.rst
+.. _top_buffers.rst: top_buffers.rst
+.. _rtl_freeze.rst: rtl_freeze.rst
+.. _flat_timing.rst: flat_timing.rst
+.. _bench_b3.rst: bench_b3.rst
+.. _outline.rst: outline.rst
+.. _ir_drop.rst: ir_drop.rst

@@ -1,7 +1,7 @@
 Buffers of the top's global-route repair
 =========================================
 
-In run M1 the top's global-route stage grew the top from 10,248 cells to 12,844. It added 2,718 buffers and removed 123. Run G1 counted them by net class, traced each class to what asked for it, and ran stages 5 to 8 of the top again from M1's detailed placement with the fixes below. Both runs have the outline of commit 422621f, and no fix depends on it.
+In run M1 the top's global-route stage grew the top from 10,248 cells to 12,844. It added 2,718 buffers and removed 123. Run U1 counted them by net class, traced each class to what asked for it, and ran stages 5 to 8 of the top again from M1's detailed placement with the fixes below. Both runs have the outline of commit 422621f, and no fix depends on it.
 
 Counting
 --------
@@ -24,8 +24,8 @@ Buffers that global route added, by class. "Cures" are the slew, length and wire
      - M1 setup
      - M1 hold
      - M1 total
-     - G1 hold
-     - G1 total
+     - U1 hold
+     - U1 total
    * - ingress
      - 513
      - 4
@@ -102,22 +102,22 @@ In M1, 428 of the ingress buffers lay on nets of the north ports, which cross th
 Causes and fixes
 ----------------
 
-The crosstalk cures of the layout tool caused 1,852 of M1's buffers. Before repair the routed estimates met every slew, capacitance and fanout limit, with the worst slew at 223 ps against the kit's 320 ps. Repair still buffered 1,893 nets into and over the lanes, resets and long nets against crosstalk, which no sign-off limit asks for, and setup fell from -5.4 ps to -285 ps before timing repair took it back by resizing 1,814 cells. The tool's hook file now turns the cures off (``tools/layout_hooks.tcl``, read by stages 3, 5 and 6). Without them, the design repair of G1 added no buffer, and stages 5 and 6 now stop on any slew, capacitance or fanout violation.
+The crosstalk cures of the layout tool caused 1,852 of M1's buffers. Before repair the routed estimates met every slew, capacitance and fanout limit, with the worst slew at 223 ps against the kit's 320 ps. Repair still buffered 1,893 nets into and over the lanes, resets and long nets against crosstalk, which no sign-off limit asks for, and setup fell from -5.4 ps to -285 ps before timing repair took it back by resizing 1,814 cells. The tool's hook file now turns the cures off (``tools/layout_hooks.tcl``, read by stages 3, 5 and 6). Without them, the design repair of U1 added no buffer, and stages 5 and 6 now stop on any slew, capacitance or fanout violation.
 
 Hold repair caused most of M1's 799 hold buffers by padding ends that already met its 10 ps margin. On M1's clock-tree database with the cures off it added 963 buffers, and 115 reached the same worst slack of +10.0 ps without the padding. The hook file gives hold repair the option that ends it.
 
-The setup margin caused the setup buffers. At a margin of 25 ps, setup repair on G1's routed estimates added 180 buffers and removed 87, and at none it added no buffer and still ended at +31.2 ps. The detailed route repairs setup again on extracted wires with the full margin. Those wires read 13.8 ps better than the routed estimates in G1 and 16.2 ps worse in M1, where the route stage closed the gap by resizing alone. Global route now repairs setup only to 0 (``groute_setup_margin``).
+The setup margin caused the setup buffers. At a margin of 25 ps, setup repair on U1's routed estimates added 180 buffers and removed 87, and at none it added no buffer and still ended at +31.2 ps. The detailed route repairs setup again on extracted wires with the full margin. Those wires read 13.8 ps better than the routed estimates in U1 and 16.2 ps worse in M1, where the route stage closed the gap by resizing alone. Global route now repairs setup only to 0 (``groute_setup_margin``).
 
-The layout constraints held the reset bypass to the functional bound. With ``test_mode`` free, ``rst_n`` and ``ring_rst_n`` reach every register through the bypass under the 889 ps bound that the functional mode sets for the first synchronizer stage. Eight of M1's ten worst paths at global route started at ``rst_n``. Only the shift mode times the bypass, with 5 ns less its 2 ns input budget and the 27 ps setup uncertainty, so the layout constraints now give the bypass 2,973 ps and keep 889 ps to each first stage. That took the reset and test-control buffers of an intermediate G1 run from 72 to 10.
+The layout constraints held the reset bypass to the functional bound. With ``test_mode`` free, ``rst_n`` and ``ring_rst_n`` reach every register through the bypass under the 889 ps bound that the functional mode sets for the first synchronizer stage. Eight of M1's ten worst paths at global route started at ``rst_n``. Only the shift mode times the bypass, with 5 ns less its 2 ns input budget and the 27 ps setup uncertainty, so the layout constraints now give the bypass 2,973 ps and keep 889 ps to each first stage. That took the reset and test-control buffers of an intermediate U1 run from 72 to 10.
 
 The remaining 170 hold buffers are needed by the clock tree as it stands. The 82 scan buffers sit between a flop's output and the next flop's scan input, with no logic between, where the two registers hang on different leaves (342 to 374 ps at global route). The 69 BIST buffers sit behind the lanes' ``bist_fail`` and ``bist_done`` outputs, and the 18 descriptor buffers at the skid registers that take ``desc_tdata``. ``u_lane0/clk`` sees the clock at 59.0 ps at FF and the lane's view gives 133.9 ps to ``bist_fail[5]``, while ``u_bist_seq.fail[5]`` sees it at 222.0 ps behind its clock gate, which left hold at -25.7 ps before repair.
 
-Without the cures, setup repair at the clock tree of an intermediate G1 run took the lone buffers off ``s0_axis_tlast`` and ``s3_axis_tvalid``, and sign-off wants a buffer at every port that switches. The hook file keeps port buffers. All 554 ports of G1 have a lone buffer after the clock tree, at global route and in the final layout.
+Without the cures, setup repair at the clock tree of an intermediate U1 run took the lone buffers off ``s0_axis_tlast`` and ``s3_axis_tvalid``, and sign-off wants a buffer at every port that switches. The hook file keeps port buffers. All 554 ports of U1 have a lone buffer after the clock tree, at global route and in the final layout.
 
 Results
 -------
 
-Setup at SS and hold at FF as the flow times them, on routed estimates up to global route and on extracted wires after the detailed route. "Electrical" counts slew, capacitance and fanout violations (M1's database counted by G1's check).
+Setup at SS and hold at FF as the flow times them, on routed estimates up to global route and on extracted wires after the detailed route. "Electrical" counts slew, capacitance and fanout violations (M1's database counted by U1's check).
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ Setup at SS and hold at FF as the flow times them, on routed estimates up to glo
    * - Stage
      - M1 cells
      - M1 setup, hold (ps)
-     - G1 cells
-     - G1 setup, hold (ps)
+     - U1 cells
+     - U1 setup, hold (ps)
    * - clock tree
      - 10,248 (7.8% SLVT)
      - +32.1, +10.0
@@ -153,7 +153,7 @@ Setup at SS and hold at FF as the flow times them, on routed estimates up to glo
      - 10,138 (6.9% SLVT)
      - +44.7, +12.3
 
-Both runs route with no overflow, no router violations and no antenna violations. G1's lines from the stage logs:
+Both runs route with no overflow, no router violations and no antenna violations. U1's lines from the stage logs:
 
 .. code-block:: text
 
@@ -165,11 +165,11 @@ Both runs route with no overflow, no router violations and no antenna violations
    timing: 7_route setup slack 44.7 ps (WNS 0.0, TNS 0.0), hold slack 12.3 ps
    cells: 7_route 10138 cells, 6.9% of them SLVT
 
-The top's cells without taps cover 1,377 um2 in G1's final layout against 1,643 um2 in M1's.
+The top's cells without taps cover 1,377 um2 in U1's final layout against 1,643 um2 in M1's.
 
-The detailed route still pads hold. Global route's hold of +10.0 ps read +2.8 ps on extracted wires, and the route stage then added 346 hold buffers where M1's added 249. With the hook file's hold option in that stage too, it added 11 and ended at +45.0 ps and +10.2 ps with 9,803 cells. A run from M1's floorplan with the hook file in placement as well (G1p) reached 8,362 cells after placement against M1's 10,296, added 99 buffers at global route, and ended the detailed route at 8,554 cells (1,272 um2), +59.4 ps and +10.1 ps, with no router or antenna violations.
+The detailed route still pads hold. Global route's hold of +10.0 ps read +2.8 ps on extracted wires, and the route stage then added 346 hold buffers where M1's added 249. With the hook file's hold option in that stage too, it added 11 and ended at +45.0 ps and +10.2 ps with 9,803 cells. A run from M1's floorplan with the hook file in placement as well (U1p) reached 8,362 cells after placement against M1's 10,296, added 99 buffers at global route, and ended the detailed route at 8,554 cells (1,272 um2), +59.4 ps and +10.1 ps, with no router or antenna violations.
 
 Open
 ----
 
-No sign-off or flat timing was run on G1, so its figures are the flow's own. In run T4 sign-off read the flow's hold and 20.7 ps more setup. The count was seen to fail on an empty earlier DEF and on a missing DEF, the electrical check on a global route of G1 under a 100 ps slew limit (2,543 violations), and the global-route stage on a missing hook file. Setup at global route now has no margin, so the detailed route's repair on extracted wires carries it. The classes rest on names and on the nearest ends, so a buffer on a net that mixes units takes the first unit in the order above. The lane's own flow has the same repair settings and was not examined.
+No sign-off or flat timing was run on U1, so its figures are the flow's own. In run T4 sign-off read the flow's hold and 20.7 ps more setup. The count was seen to fail on an empty earlier DEF and on a missing DEF, the electrical check on a global route of U1 under a 100 ps slew limit (2,543 violations), and the global-route stage on a missing hook file. Setup at global route now has no margin, so the detailed route's repair on extracted wires carries it. The classes rest on names and on the nearest ends, so a buffer on a net that mixes units takes the first unit in the order above. The lane's own flow has the same repair settings and was not examined.
