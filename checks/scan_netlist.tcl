@@ -47,7 +47,7 @@ puts "netlist: $netlist_file"
 proc is_scan_flop {inst} { expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} }
 proc repeater_kind {inst} {
     set name [[$inst getMaster] getName]
-    if {[regexp {^INV} $name]} { return 1 }
+    if {[regexp {^(INV|CKINV)} $name]} { return 1 }
     if {[regexp {^(BUF|HB)} $name]} { return 0 }
     return ""
 }

@@ -74,7 +74,7 @@ proc clock_port {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {^ICG} $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return "driven by $master"
@@ -97,7 +97,7 @@ proc scan_loads {net} {
             lappend found [list block $inst $pin]
         } elseif {$pin eq "SI" && [$inst findITerm SE] ne "NULL"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} { lappend found {*}[scan_loads [$output getNet]] }
             }

@@ -198,7 +198,7 @@ proc is_repeater {inst} {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         if {[$iterm isInputSignal]} { incr inputs } elseif {[$iterm isOutputSignal]} { incr outputs }
     }
-    expr {$inputs == 1 && $outputs == 1 && [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]}
+    expr {$inputs == 1 && $outputs == 1 && [regexp {^(INV|CKINV|BUF|HB)} [[$inst getMaster] getName]]}
 }
 proc output_net {inst} {
     foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }

@@ -21,7 +21,7 @@ foreach file [list $base_def $stage_def $lane_lef] {
 }
 
 # Cells that repair may add, and how deep the count looks through logic
-set buffer_pattern {^(BUF|INV|HB)}
+set buffer_pattern {^(BUF|INV|CKINV|HB)}
 set logic_depth 8
 set classes {clock test reset scan bist ring descriptor ingress other}
 set kinds {load_slew max_length wire split rebuffer hold clkbuf}
