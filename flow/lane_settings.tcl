@@ -47,6 +47,8 @@ set core_top [expr {$die_height - $core_margin}]
 set channel_width 8.0
 # The keep-out leaves the macros' M4 pins and supply stripes free of cells.
 set macro_halo 1.0
+# The ECO stage keeps the grid's M4 vias this far from the FIFO's west edge, where its pins are.
+set fifo_pin_clearance 0.15
 set port_window 60.0
 set port_corner_gap 1.0
 # Three M5 tracks a port leave two free tracks between pins, and the 213 ports then fit
