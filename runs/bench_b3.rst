@@ -77,7 +77,7 @@ That segment now uses ``MAX_SIZE`` 9, the smallest value the register takes, wit
 Where the run is counted
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sim`` runs size_limits with the other twelve. Sign-off's bench check takes at most twelve runs, and the design's list is full, so size_limits stands in signoff/chk_top.toml as an extra bench. Sign-off's mutant and coverage checks run it, the bench check does not, and it does not count at a release. The lane's configuration has no extra bench, because an extra bench cannot name the lane's instance.
+``make sim`` runs size_limits with the other twelve. Sign-off's bench check takes at most twelve runs, and the design's list was full, so size_limits took the place of the third random seed there, and that seed stands in signoff/chk_top.toml as an extra bench, which sign-off's mutant and coverage checks run and ``make sim`` runs too. The lane's configuration has no extra bench, because an extra bench cannot name the lane's instance.
 
 Mutants
 -------

@@ -1,4 +1,4 @@
-4:1 outline and the lane's grid (runs O1 to O12, W1 to W6)
+4:1 outline and the lane's grid (runs O1 to O13, W1 to W6)
 ==========================================================
 
 The outline of the RTL freeze, 420.552 x 119.34 um, has a width over height of 3.52, while the strip's slot is 4:1 (3.92 to 4.08). The specification (Floorplan) derives the new outline: lanes of 214.272 x 49.95 um, a spine of 46 rows, a channel of 11.88 um and a strip of 440.424 x 112.32 um, a ratio of 3.921. The first derivation had a spine of 40 rows and the channel of 10.152 um (438.696 x 110.70 um, 3.963); the top's runs below replaced it. The strip check now judges the ratio and fails on the old outline:
@@ -83,6 +83,11 @@ The lane's height falls from 52.11 to 49.95 um, because the macro row's bottom e
      - no overflow
      - 0 violations; drop 0.44% VDD and 0.38% VSS
      - -6.6 after routing, one endpoint
+   * - O13
+     - O12 with an M4 routing obstruction beside the FIFO's pins, made in the floorplan
+     - no overflow
+     - 35,607 violations in the band, the router rests
+     - -29.6 at global route
 
 Lower density, padding, a wider lane and ports further east all made detailed routing worse, because each pushed more cells or wires into the band. What gave the band back its tracks was the grid: the M6 straps in the band, and the rails' via stacks up to M5, whose M3 and M4 landings stand at every M5 strap on every rail. Run O9 halved the stacks and cleared the band of M6 and routed clean, but its drop, measured by sign-off's ``ir`` check on the lane, was far over the lane's share:
 
