@@ -1,7 +1,7 @@
 Static drop of the top
 ======================
 
-Run M1 failed the top's static drop at 6.59% on VDD and 6.26% on VSS, against the top's share of 2.0% a rail. Run I1 took sign-off's own solution of M1 apart by grid segment, and runs I2 and I3 estimated the old and the new grid on the new outline (438.696 x 110.70 um) at the floorplan, with the routed lane of the new outline (214.272 x 49.95 um, M6 supply pins every 8.1 um). The new grid estimates 1.23% on VDD and 1.14% on VSS. Sign-off has not yet run on it, because no routed top of the new outline exists yet.
+Run M1 failed the top's static drop at 6.59% on VDD and 6.26% on VSS, against the top's share of 2.0% a rail. Run I1 took sign-off's own solution of M1 apart by grid segment, and runs I2 and I3 estimated the old and the new grid on the new outline (438.696 x 110.70 um) at the floorplan, with the routed lane of the new outline (214.272 x 49.95 um, M6 supply pins every 8.1 um). The new grid estimated 1.23% on VDD and 1.14% on VSS, and sign-off measured 1.26% and 1.18% on the routed top of the 46-row spine (run T6, at the end).
 
 Taking the drop apart
 ---------------------
@@ -160,4 +160,48 @@ What was checked
 
 The flow's deck, cut down to the rules of M6 to M9 and V6 to V8, found nothing on I3's floorplan beyond the V6.M7.AUX.2 (28) and V7.M8.AUX.2 (476) markers, which M1's GDS has too (28 and 147) and stock blocks break. M8.W.5, M9.W.5 and the spacing rules of M8 and M9 found nothing, pads included. Global route of the new outline overflows with either grid at the time of these runs. With the same flow files and the routed lane, 4% of the die was over capacity with either grid, with 841 gcell edges short of tracks with the new grid against 1,986 with the old. The sign-off run with ``--early`` on a placed top with the new grid passed its five checks (lock, placement, exceptions, constrained, sdc).
 
-Not yet checked: sign-off's ``ir`` on a routed top of the new outline, a clean sign-off power run of the lane, the whole deck on the top's GDS, and the drop of the top's own cells once placed.
+Sign-off on the routed top, run T6
+----------------------------------
+
+Run T6 (commit 3584752, spine of 46 rows, the lane of run L8 at 48.1 mW) passed the top's drop:
+
+.. code-block:: none
+
+   Percentage drop  : 1.26 %     (VDD, 8.82 mV)
+   Percentage drop  : 1.18 %     (VSS, 8.25 mV)
+
+``checks/ir_segments.py`` on T6's own ``ir`` folder (``make check-ir-segments``, 2 passed) rebuilt the worst drop within 0.4 mV and took it apart, on the path from the bump to the worst lane pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - I1 VDD (mV)
+     - T6 VDD (mV)
+     - T6 VSS (mV)
+   * - M9 near a bump
+     - 22.58
+     - 0.01
+     - 0.00
+   * - V8, M8 and V7
+     - 12.38
+     - 5.00
+     - 0.22
+   * - M7
+     - 0.00
+     - 0.00
+     - 0.30
+   * - V6 onto the lane pins
+     - 0.97
+     - 0.64
+     - 1.31
+   * - M6 lane pins
+     - 10.23
+     - 2.80
+     - 6.38
+   * - Path total, rebuilt
+     - 46.17
+     - 8.45
+     - 8.22
+
+On VDD the largest part left is the M8 straps between the worst lane pin of ``u_lane0`` (at its west end, 14.5 um from the nearest bump column) and the bump; on VSS it is the run along the lanes' 0.288 um M6 pins. The spine's own cells see at most 4.3 mV. The whole deck on the top's GDS was not run; sign-off's DRC sampled 108 of its 540 windows and passed in T6.

@@ -413,6 +413,61 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - \-
      - \-
      - `ir_drop.rst`_
+   * - O13
+     - after 8ac4cf0
+     - lane
+     - detailed route, with an M4 obstruction beside the FIFO's pins from the floorplan on
+     - -29.6 at global route
+     - \-
+     - \-
+     - 0
+     - 35,607
+     - \-
+     - `outline.rst`_
+   * - L7
+     - 2f22c33
+     - lane
+     - sign-off: 28 checks pass, record fails (old figures); with --record SIGNOFF PASS
+     - 0 (slack +10.7)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,501
+     - `closure.rst`_
+   * - T5
+     - 8ac4cf0
+     - top
+     - sign-off: 27 pass; ir fails only on its stale pending row (1.26%, 1.18%), drc fails (M4.S.2 beside the FIFO's pins), record holds old figures
+     - 0 (slack +22.1)
+     - 0
+     - +9.5
+     - 0
+     - 30 markers
+     - 1,270
+     - `closure.rst`_
+   * - L8
+     - 3584752
+     - lane
+     - sign-off with --record: SIGNOFF PASS
+     - 0 (slack +10.7)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,501
+     - `closure.rst`_
+   * - T6
+     - 3584752
+     - top
+     - sign-off with --record: SIGNOFF PASS
+     - 0 (slack +22.1)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,270
+     - `closure.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -427,3 +482,4 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
 .. _bench_b3.rst: bench_b3.rst
 .. _outline.rst: outline.rst
 .. _ir_drop.rst: ir_drop.rst
+.. _closure.rst: closure.rst
