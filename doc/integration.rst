@@ -3,7 +3,7 @@ Integration notes
 
 ``chk_top`` is the chunker as one hard block: four copies of the lane partition ``chk_lane`` about a central spine that holds the ingress and descriptor paths, the arbiter, the BIST sequencer, the reset synchronisers and the root of the register ring. These notes are for you if you place it in the offload chip. The ports and registers are given in the Newtown-CHK interface and the function in the Newtown-CHK specification.
 
-Every figure below names the run that produced it. Most come from the layout of run M1, which has the outline before the present one. The layout of the present outline is still being made, and its sign-off, timing and drop figures will stand in the README (Status).
+Every figure below names the run that produced it. Run M2 is the ``make signoff`` of release 1.0 from a clean checkout (commit ece2d2a); runs marked M1 had the outline before the present one.
 
 Views
 -----
@@ -51,7 +51,7 @@ The read-back opens both layouts in KLayout and checks that each ``chk_lane`` ce
 Outline and ports
 -----------------
 
-The strip lies east to west, with the host DMA to the north and the fingerprint cluster to the south. The outline is 440.424 x 112.32 um, a width over height of 3.921, with the lanes as two mirrored pairs on either side of the spine (specification, Floorplan). It may still change until the layout of this outline is signed off, so take the final outline from the README (Status) and from ``chk_top.lef``.
+The strip lies east to west, with the host DMA to the north and the fingerprint cluster to the south. The outline is 440.424 x 112.32 um, a width over height of 3.921, with the lanes as two mirrored pairs on either side of the spine (specification, Floorplan). ``chk_top.lef`` gives the same outline.
 
 Each edge's ports take the free slots nearest the middle of the edge, which on the west edge is the spine, in the order below (flow/top_pins.tcl). Within a group the ports follow in the order of their names, and each scan chain's ``scan_in`` and ``scan_out`` stand together. Take the exact positions from ``chk_top.lef``.
 
@@ -180,14 +180,18 @@ The static drop is budgeted per rail at 2.0% in the top and 0.5% in each lane, a
      - 0.44%
      - 0.38%
      - O12
-   * - Drop of the routed top, sign-off
-     - see the README (Status)
+   * - Drop of the routed top with its four lanes, sign-off
+     - 1.26%
+     - 1.18%
+     - T6, M2
+   * - Drop of the routed lane, sign-off
+     - 0.44%
+     - 0.38%
+     - L8, M2
+   * - Power of the strip at the sustained workload, sign-off (estimate)
+     - 197.3 mW, 48.1 mW a lane, 31.9 mW of it in the memories
      -
-     -
-   * - Power of a lane of the present outline, routed, sign-off's power check, to be repeated (see Known weaknesses)
-     - 47.6 mW, 31.7 mW of it in the memories
-     -
-     - I4
+     - T6, L8
 
 Run I3 took the top's own cells, about 5 mW, without placing them.
 
@@ -369,43 +373,48 @@ The run fails when:
 - a register of a copy has no clock, a copy has fewer timed endpoints than registers, or the four copies have different counts of timed endpoints,
 - a slack in the tables is missing or negative.
 
-For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F1 took the sign-off outputs of run M1 (commit 422621f), with the figures below in the functional mode. Every copy meets both checks in bist and shift too, and the figures of every mode stand in the record of run F1. The flat timing of the present outline will stand in the README (Status).
+For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run M2 read the netlists and parasitics that sign-off wrote for both levels (``build/signoff/chk_lane/layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` for each copy, the same of ``chk_top``) and each mode's constraints of the top. The four copies meet the same budgets:
 
 .. list-table::
    :header-rows: 1
 
-   * - Functional mode, run F1
+   * - Functional mode, run M2
      - Setup at SS, through the pins (ps)
      - Setup at SS, inside (ps)
      - Hold at FF, through the pins (ps)
      - Hold at FF, inside (ps)
    * - ``u_lane0``
-     - +34.7
-     - +67.0
-     - +46.8
-     - +12.4
+     - +178.2
+     - +27.4
+     - +36.1
+     - +9.5
    * - ``u_lane1``
-     - +52.3
-     - +67.0
-     - +52.9
-     - +12.4
+     - +128.2
+     - +27.4
+     - +32.5
+     - +9.5
    * - ``u_lane2``
-     - +56.9
-     - +67.0
-     - +58.2
-     - +12.4
+     - +189.7
+     - +27.4
+     - +34.2
+     - +9.5
    * - ``u_lane3``
-     - +15.8
-     - +67.0
-     - +44.5
-     - +12.4
+     - +151.8
+     - +27.4
+     - +31.2
+     - +9.5
    * - top's own registers
-     - +47.2
+     - +22.1
      -
-     - +12.2
+     - +9.5
+     -
+   * - strip's output ports
+     - +79.1
+     -
+     - +46.7
      -
 
-In func and bist the worst path into ``u_lane0``, ``u_lane2`` and ``u_lane3`` starts at ``rst_n``. It passes the test-mode bypass of the top's reset synchroniser, which the netlist of run M1 holds in one ``OA222x2`` cell with the synchroniser's output, and reaches each lane's ``desc_tready`` register through the logic that drives that pin. The timer times it in these modes too, against the 889 ps that the top's constraints give ``rst_n``.
+The bist mode gives the same figures within 0.6 ps, and the shift mode more than 800 ps of setup and the same hold. The strip's worst setup path is the top's own: the ``bytes`` counter of stream 2 (``u_ingress2.accepted_bytes[0]`` to ``u_counters.bytes[143]``). Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net.
 
 Scan
 ----
@@ -425,7 +434,7 @@ Every flop of both levels is a scan flop, and each chain stays inside one level 
      - ``*_sync.stage1*``
      - They sample another clock's signal and can go metastable.
 
-From the layout of run M1 (commit 422621f), every flop is on a chain:
+From the final layout of release 1.0 (run H2, ``make handoff`` after run M2), every flop is on a chain:
 
 .. list-table::
    :header-rows: 1
@@ -437,10 +446,10 @@ From the layout of run M1 (commit 422621f), every flop is on a chain:
      - Chains on ``clk``
      - Chains on ``ring_clk``
    * - Lane
-     - 2,865
-     - 2,865
+     - 2,866
+     - 2,866
      - 0
-     - 9 of 307
+     - 9 of 307 or 308
      - 1 of 102
    * - Top, its own flops
      - 1,739
@@ -449,11 +458,13 @@ From the layout of run M1 (commit 422621f), every flop is on a chain:
      - 7 of 221 or 222
      - 1 of 190
    * - Strip, with four lanes
-     - 13,199
-     - 13,199
+     - 13,203
+     - 13,203
      - 0
      - 43, 36 of them through the lanes
      - 5, 4 of them through the lanes
+
+``make check-scan`` then shifts through all 48 chains of the final netlists and leaves test mode under both resets: 366 items passed in run M2.
 
 The three synchroniser first stages of each lane and the three of the top are on chains, and none ends one. The top's two reset synchronisers (four flops) are on chains too, because ``test_mode`` takes the resets past them while the chains shift.
 
@@ -468,48 +479,48 @@ To run memory BIST, you set ``mbist_mode`` to 1 with ``test_mode`` and ``scan_en
 
 The simulation has no cell or wire delays. It shows that the netlists do the function at the core clock's period, and the timing of the bist mode rests on sign-off's static timing. The fault hook can only hold a read bit at 1, so stuck-at-0, coupling and address faults are not injected.
 
-Run G1 took the final netlists of run M1 (commit 422621f). Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
+Run G1 took the final netlists of run M1 (commit 422621f), and run M2 repeated the 37 runs on the final netlists of release 1.0 with the same results. Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
 
 .. csv-table::
    :header: "Macro", "Lane", "Fail bit", "Read bit stuck at 1", "Result", "Run"
 
-   "none", "", "", "", "all 36 bits clear", "G1, ``none``"
-   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1, ``lane0-gear1``"
-   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1, ``lane0-gear2``"
-   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1, ``lane0-gear3``"
-   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1, ``lane0-gear4``"
-   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1, ``lane0-gear5``"
-   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1, ``lane0-gear6``"
-   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1, ``lane0-gear7``"
-   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1, ``lane0-gear8``"
-   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1, ``lane0-fifo``"
-   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1, ``lane1-gear1``"
-   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1, ``lane1-gear2``"
-   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1, ``lane1-gear3``"
-   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1, ``lane1-gear4``"
-   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1, ``lane1-gear5``"
-   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1, ``lane1-gear6``"
-   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1, ``lane1-gear7``"
-   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1, ``lane1-gear8``"
-   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1, ``lane1-fifo``"
-   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1, ``lane2-gear1``"
-   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1, ``lane2-gear2``"
-   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1, ``lane2-gear3``"
-   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1, ``lane2-gear4``"
-   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1, ``lane2-gear5``"
-   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1, ``lane2-gear6``"
-   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1, ``lane2-gear7``"
-   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1, ``lane2-gear8``"
-   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1, ``lane2-fifo``"
-   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1, ``lane3-gear1``"
-   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1, ``lane3-gear2``"
-   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1, ``lane3-gear3``"
-   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1, ``lane3-gear4``"
-   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1, ``lane3-gear5``"
-   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1, ``lane3-gear6``"
-   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1, ``lane3-gear7``"
-   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1, ``lane3-gear8``"
-   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1, ``lane3-fifo``"
+   "none", "", "", "", "all 36 bits clear", "G1 and M2, ``none``"
+   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1 and M2, ``lane0-gear1``"
+   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1 and M2, ``lane0-gear2``"
+   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1 and M2, ``lane0-gear3``"
+   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1 and M2, ``lane0-gear4``"
+   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1 and M2, ``lane0-gear5``"
+   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1 and M2, ``lane0-gear6``"
+   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1 and M2, ``lane0-gear7``"
+   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1 and M2, ``lane0-gear8``"
+   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1 and M2, ``lane0-fifo``"
+   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1 and M2, ``lane1-gear1``"
+   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1 and M2, ``lane1-gear2``"
+   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1 and M2, ``lane1-gear3``"
+   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1 and M2, ``lane1-gear4``"
+   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1 and M2, ``lane1-gear5``"
+   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1 and M2, ``lane1-gear6``"
+   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1 and M2, ``lane1-gear7``"
+   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1 and M2, ``lane1-gear8``"
+   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1 and M2, ``lane1-fifo``"
+   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1 and M2, ``lane2-gear1``"
+   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1 and M2, ``lane2-gear2``"
+   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1 and M2, ``lane2-gear3``"
+   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1 and M2, ``lane2-gear4``"
+   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1 and M2, ``lane2-gear5``"
+   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1 and M2, ``lane2-gear6``"
+   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1 and M2, ``lane2-gear7``"
+   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1 and M2, ``lane2-gear8``"
+   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1 and M2, ``lane2-fifo``"
+   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1 and M2, ``lane3-gear1``"
+   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1 and M2, ``lane3-gear2``"
+   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1 and M2, ``lane3-gear3``"
+   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1 and M2, ``lane3-gear4``"
+   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1 and M2, ``lane3-gear5``"
+   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1 and M2, ``lane3-gear6``"
+   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1 and M2, ``lane3-gear7``"
+   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1 and M2, ``lane3-gear8``"
+   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1 and M2, ``lane3-fifo``"
 
 Memories
 --------
@@ -545,34 +556,34 @@ The items below are open or were left unchecked, each in the record of the run n
 
    * - Weakness
      - Run
-   * - Sign-off's DRC reads 36 of the lane's 126 windows a run. Four draws on the lane were clean, a full run of the kit's deck did not finish in 30 minutes, and the other windows are unchecked. The whole deck has not been run on the top's GDS.
-     - L1 to L6, I3
-   * - The top's drop rests on a floorplan estimate with the top's own cells unplaced. Sign-off's ``ir`` check on a routed top of the present outline is still to come, and so is a clean sign-off power run of the lane, because the lane's flow rewrote its final DEF, netlist and parasitics during run I4. When runs I2 and I3 were made, the top's global route on the present outline overflowed on 4% of the die.
-     - I3, I4
-   * - The lane's drop of run O12 is within its 0.5% share by 0.06%. That run left one setup miss of 6.6 ps, from ``u_station.frame_addr`` to ``u_station.rdata_hold`` on the ring station's crossing bound, to the route stage's repair and to sign-off.
-     - O12
+   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. The other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample and is mended by the lane's ECO stage.
+     - T5, M2
+   * - The lane's drop is within its 0.5% share by 0.06%, and every power and drop figure rests on the memories' typical views.
+     - L8, M2
+   * - The lane's placement is sensitive to its grid and to obstructions made before placement: small changes left thousands of routing violations in the band under the macro row. Late fixes are therefore made by the ECO stage on the routed database.
+     - O5 to O8, O13
+   * - The strip's width over height, 3.921, lies 0.001 inside its range.
+     - W6
    * - Flat timing reads one extraction for every corner, so its corners differ only in the cells' views. It times setup at SS and hold at FF only, and leaves hold at SS, setup at FF and the TT corner to each level's sign-off.
      - F1
    * - Flat timing counts the port budgets from the mean clock arrival over the strip's registers, the top's sign-off from that over the top's own. The two lay within 1 ps at run M1, but nothing holds them together.
      - F1
    * - The flat sessions read the kit's sequential views, while sign-off's timer reads copies in which the clock gate's ``when`` conditions are blank. The difference was not measured.
      - F1
-   * - The path from ``rst_n`` through the reset bypass is timed in func and bist although ``test_mode`` is 0 there. Whether it is a false path in these modes was not checked. Each bypass is one ``AO22x1_ASAP7_75t_L`` in the netlist since run R1, and whether the layout keeps it as one cell is open until the next layout run.
-     - F1, R1
+   * - The path from ``rst_n`` through the reset bypass is timed in func and bist although ``test_mode`` is 0 there; it meets its bound, and whether it is a false path in these modes was not checked. Each bypass stays one ``AO22x1_ASAP7_75t_L`` in the final netlist.
+     - F1, M2
    * - The timing views leave out every exception with ``-through`` or ``-to``, such as the 889 ps bound between ``clk`` and ``ring_clk``, so crossing paths may be timed tighter than the constraints ask.
-     - H1
-   * - ``make handoff`` has not been run from a clean checkout.
      - H1
    * - The scan report does not pass through latches, so a chain through a lockup latch would show as broken.
      - H1
-   * - The gate-level BIST runs have no cell or wire delays and inject only read bits stuck at 1. ``make signoff`` does not call ``make check-bist``.
-     - G1
-   * - The size_limits bench run is an extra bench in the top's sign-off configuration. Sign-off's mutant and coverage checks run it, its bench check does not, and it does not count at a release. The lane's configuration has no extra bench.
+   * - The gate-level BIST runs have no cell or wire delays and inject only read bits stuck at 1.
+     - G1, M2
+   * - Sign-off's bench list holds twelve runs, so the third random seed stands as an extra bench, which the mutant and coverage checks run and the bench check does not. The lane's configuration has no extra bench.
      - B3
-   * - The top's layout figures of run U1 are the flow's own, with no sign-off or flat timing. Global route repairs setup to no margin, so the detailed route's repair on extracted wires carries it. The lane's flow has the same repair settings and was not examined.
+   * - Global route repairs setup to no margin at both levels, so the detailed route's repair on extracted wires and the ECO stage carry it.
      - U1
 
-In run B3 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
+In runs B3 and M2 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
 
 .. list-table::
    :header-rows: 1

@@ -468,6 +468,39 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - 1,270
      - `closure.rst`_
+   * - M2
+     - ece2d2a
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, flat 126 passed, own checks 4 passed (54 min)
+     - 0 (lane +10.7, top +22.1, flat +22.1)
+     - 0
+     - +9.5, +9.5, flat +9.5
+     - 0
+     - 0
+     - 2,501 a lane, 1,270 top
+     - `release.rst`_
+   * - H2
+     - ece2d2a
+     - both
+     - make handoff on the build of M2: 27 views read back, scan reports with every flop on a chain
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - V1, V2
+     - ece2d2a
+     - lane, top
+     - signoff run --release on the build of M2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -483,3 +516,4 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
 .. _outline.rst: outline.rst
 .. _ir_drop.rst: ir_drop.rst
 .. _closure.rst: closure.rst
+.. _release.rst: release.rst
