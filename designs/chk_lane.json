@@ -51,6 +51,7 @@
       "rtl/chk_arbiter.v",
       "rtl/chk_counters.v",
       "rtl/chk_bist_seq.v",
+      "rtl/chk_revision_bit.v",
       "rtl/chk_ring_root.v",
       "rtl/chk_top_regs.v",
       "rtl/chk_top.v",

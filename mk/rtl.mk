@@ -24,18 +24,21 @@ RTL_TOP_FILES := \
 	rtl/chk_arbiter.v \
 	rtl/chk_counters.v \
 	rtl/chk_bist_seq.v \
+	rtl/chk_revision_bit.v \
 	rtl/chk_ring_root.v \
 	rtl/chk_top_regs.v \
 	rtl/chk_top.v
 
 RTL_FILES := $(RTL_LANE_FILES) $(RTL_TOP_FILES)
 
-# Simulation models of the kit's memories, clock gate and reset bypass cell, never part of the design
+# Simulation models of the kit's memories, clock gate, reset bypass cell and tie cells, never part of the design
 RTL_MODEL_FILES := \
 	models/fakeram_256x64.v \
 	models/fakeregfile_128x64.v \
 	models/ICGx1_ASAP7_75t_L.v \
-	models/AO22x1_ASAP7_75t_L.v
+	models/AO22x1_ASAP7_75t_L.v \
+	models/TIEHIx1_ASAP7_75t_L.v \
+	models/TIELOx1_ASAP7_75t_L.v
 
 VERILATOR ?= verilator
 VERILATOR_LINT = $(VERILATOR) --lint-only -Wall -I$(RTL_INCLUDE_DIR)

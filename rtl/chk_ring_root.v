@@ -21,6 +21,13 @@ module chk_ring_root (
     localparam [1:0] KIND_WRITE = 2'd2;
     localparam [1:0] KIND_RESPONSE = 2'd3;
 
+    // Identity register
+    // REVISION must follow the layout: a metal change that moves a bit to the other tie cell
+    // changes the bit here too, so that the RTL and the netlists stay equal.
+    localparam [15:0] ID_ADDRESS = 16'h0006;
+    localparam [23:0] BLOCK = 24'h43484B;
+    localparam [7:0]  REVISION = 8'h01;
+
     reg        waiting;
     reg [1:0]  flit;
     reg [63:0] frame;
@@ -30,7 +37,22 @@ module chk_ring_root (
     wire broadcast = req_addr[15:12] == 4'hF;
     wire refuse = broadcast & ~req_write;
     wire receive = waiting & in_valid;
+    wire identity = req_addr == ID_ADDRESS;
     wire [15:0] header = {req_write ? KIND_WRITE : KIND_READ, broadcast, 1'b0, req_addr[15:12], 8'h00};
+
+    // Take each revision bit from its own pair of tie cells
+    wire [7:0] revision;
+
+    genvar index;
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_revision
+            chk_revision_bit #(
+                .VALUE(REVISION[index])
+            ) u_bit (
+                .value(revision[index])
+            );
+        end
+    endgenerate
 
     // Send flit 0 first and shift the returning frame in behind it
     wire [63:0] arrived = {in_data, frame[63:16]};
@@ -51,7 +73,7 @@ module chk_ring_root (
         end else begin
             rsp_valid <= 1'b0;
             if (accept) begin
-                if (refuse) begin
+                if (refuse || identity) begin
                     rsp_valid <= 1'b1;
                 end else begin
                     req_ready <= 1'b0;
@@ -78,12 +100,13 @@ module chk_ring_root (
     end
 
     // Build the frame and the response
-    // A read to address 15 is refused here at once, since no station answers it.
+    // A read to address 15 is refused here at once, since no station answers it. ID is
+    // answered here as well, so that it reads while the core domain is still in reset.
     always @(posedge ring_clk) begin
         if (accept) begin
             frame <= {req_wdata, req_addr, header};
             write <= req_write;
-            rsp_rdata <= 32'd0;
+            rsp_rdata <= identity && !req_write ? {BLOCK, revision} : 32'd0;
         end else if (out_valid || receive) begin
             frame <= arrived;
         end
@@ -97,12 +120,12 @@ module chk_ring_root (
     end
 
     // Keep the response's error flag known from reset
-    // A refused request answers with the error set at acceptance.
+    // A refused request answers with the error set at acceptance, and ID without it.
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             rsp_error <= 1'b0;
         end else if (accept) begin
-            rsp_error <= 1'b1;
+            rsp_error <= ~identity;
         end else if (receive && flit == 2'd3) begin
             if (arrived_kind == KIND_RESPONSE)
                 rsp_error <= arrived_error;

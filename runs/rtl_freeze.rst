@@ -42,6 +42,9 @@ Each change below has its reason and the test that covers it. The figures come f
    * - Each reset synchroniser's test bypass is one kept ``AO22x1_ASAP7_75t_L`` behind the wrapper ``chk_reset_mux``, with ``test_mode`` on one AND term and its inverse on the other. The kit has no 2:1 mux cell.
      - Synthesis built the bypass as an OA222 with a consensus term on the raw reset, so the crossings check found ``rst_n`` and ``ring_rst_n`` reaching 894 registers and lane pins in func and 891 in bist, which T4 listed as ``other``.
      - The crossings check finds each raw reset only at its synchroniser's first stage in func and bist, and the ``other`` entry is gone. The bypass itself is used by the capture segment of ``test=resets``, with traffic and ring accesses under bypassed resets.
+   * - The ring root answers ``ID`` (ring address 0x0006) itself in the ``ring_clk`` domain and sends no frame. A read returns 0x4348_4B01 without ``error``, and a write is ignored and answered with data 0 and no ``error``. Each ``REVISION`` bit comes from its own ``chk_revision_bit``, which holds a kept tie-high and a kept tie-low cell and takes its output from one of them. Every other address keeps its ready and response timing.
+     - Release 1.1 prepares the layouts for metal-only fixes (specification, Spare cells and revision), and software must be able to tell such layouts apart. Moving one bit's output wire from one tie cell to the other is a metal-only change, so both cells of every bit stay in the netlist.
+     - ``test=ring`` reads ``ID`` after a write, and ``test=resets`` offers an ``ID`` read as the first access after each of 120 ring reset releases. The synthesized top holds the 16 cells ``u_ring_root.g_revision[i].u_bit.u_tie_high`` and ``u_tie_low``, eight of them driving nothing. With each bit's wire moved to the other cell in that netlist, ``test=ring`` reads 0x4348_4BFE, so synthesis folded none of the bits into a constant.
 
 The crossings check has no layout to read before the next layout run, so R1 gave it each level's synthesized netlist with every flop swapped for its scan twin, and every scan input tied to one scan port in place of the stitched chains. In shift mode the check searches nothing, so no entry is needed for the bypass there. The same entries on the frozen RTL fail as quoted above.
 
@@ -85,6 +88,8 @@ The crossings check has no layout to read before the next layout run, so R1 gave
 The lane has no test bypass: it registers both resets once at its edge and synchronises its core reset into ``ring_clk`` with a plain ``chk_sync``, so its netlist holds no bypass cell. The top's cell count fell by 5% because synthesis now takes each reset as the output of one cell and maps it as a synchronous reset on 781 registers, against 17 before, where the bypass had been spread into each register's logic. The lane's count rose by 2% in small cells, with its area up 0.2%.
 
 Not checked in R1: the layout of either level, so whether the layout keeps each bypass as one AO22 cell is open until the next layout run, and the mutants, which take new sites in the changed lines.
+
+The ``ID`` change came after R1 and has no figures in the table above. The top's synthesis of it gave 6,815 cells (1,739 registers) and 966.2 um2, against 6,658 cells and 957.2 um2 from the same script on the RTL before it. A trial build with ``ID`` as a plain constant, without the tie cells, gave 6,708 cells and 964.8 um2, so most of the difference in count is synthesis settling on another structure at the same 1 to 2 ps of slack, not the 16 tie cells. Sign-off's checks, the layout and the mutants have not been run on this change.
 
 Other size combinations
 ~~~~~~~~~~~~~~~~~~~~~~~
