@@ -24,7 +24,8 @@ BENCH_RUNS := \
 	test=random,seed=1 \
 	test=random,seed=2 \
 	test=random,seed=3 \
-	test=size_limits
+	test=size_limits \
+	test=identity
 
 # Runs repeated from a random start state of chk_top
 BENCH_RANDOM_START_RUNS := test=resets test=short_files test=bist

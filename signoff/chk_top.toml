@@ -102,3 +102,11 @@ top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=random", "+seed=3"]
+
+# The identity register, read through the ring in and out of both resets
+# This run, too, stands outside the design's list of twelve and counts for coverage and mutants only.
+[[extra_bench]]
+top = "chk_tb"
+files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=identity"]

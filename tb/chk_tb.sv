@@ -14,7 +14,7 @@ module chk_tb;
   localparam int BIST_CYCLE_LIMIT = 4000;
   localparam int WORKLOAD_BEATS = 16384;
   // Runs that load or read back whole gear tables clock the ring at 1 ns to save time.
-  // The ring is asynchronous to clk, so the ratio is legal. The bist and resets runs use 10 ns.
+  // The ring is asynchronous to clk, so the ratio is legal. The bist, resets and identity runs use 10 ns.
   localparam int FAST_RING_PS = 1000;
   localparam int SLOW_RING_PS = 10000;
 
@@ -26,6 +26,8 @@ module chk_tb;
   localparam logic [11:0] BIST_FAIL_LO = 12'h003;
   localparam logic [11:0] BIST_FAIL_HI = 12'h004;
   localparam logic [11:0] BIST_CYCLES = 12'h005;
+  localparam logic [11:0] ID = 12'h006;
+  localparam logic [11:0] TOP_UNMAPPED = 12'h007;
   localparam logic [11:0] BYTES_LO = 12'h010;
   localparam logic [11:0] BYTES_HI = 12'h011;
   localparam logic [11:0] CHUNKS = 12'h012;
@@ -42,6 +44,7 @@ module chk_tb;
   localparam logic [11:0] GEAR_STAGE = 12'h00C;
   localparam logic [11:0] GEAR_READ_SEL = 12'h00D;
   localparam logic [11:0] GEAR_BASE = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4348_4B01;
 
   // Ring access outcomes
   localparam int RING_OK = 0;
@@ -381,6 +384,8 @@ module chk_tb;
   int ring_latency = 0;
   int ring_wait_edges = 0;
   bit ring_offered_at_release = 1'b0;
+  bit id_at_release = 1'b0;
+  int id_first_reads = 0;
 
   function automatic string outcome(int result);
     case (result)
@@ -526,6 +531,19 @@ module chk_tb;
     ring_post(write, addr, wdata, EITHER, 1'b0, '0, "access");
   endtask
 
+  // Queue an ID read that the ring master offers as soon as the ring is out of reset
+  function automatic void post_id_read(string label);
+    ring_post(1'b0, top_address(ID), '0, RING_OK, 1'b1, ID_VALUE, label);
+    id_first_reads = id_first_reads + 1;
+  endfunction
+
+  // Start an access behind an ID read, so that the ID read is the first access after a ring reset
+  task automatic ring_start_after_id(bit write, logic [15:0] addr, logic [31:0] wdata, string label);
+    ring_wait();
+    post_id_read(label);
+    ring_post(write, addr, wdata, EITHER, 1'b0, '0, "access");
+  endtask
+
   task automatic ring_finish(output int result, output logic [31:0] rdata);
     ring_wait();
     result = ring_result;
@@ -604,6 +622,8 @@ module chk_tb;
     ring_rst_n = 1'b0;
     clk_cycles(70);
     ring_cycles(10);
+    if (id_at_release)
+      post_id_read("ID after power-up");
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);
@@ -1169,8 +1189,10 @@ module chk_tb;
     ring_write(lane_address(3, 12'h0FF), 32'hFFFF_FFFF);
     ring_expect(lane_address(3, 12'h0FF), 32'd0, "lane 3 offset 0x0FF");
     ring_expect(lane_address(1, 12'h009), 32'd0, "lane 1 offset 0x009");
-    ring_write(top_address(12'h006), 32'hFFFF_FFFF);
-    ring_expect(top_address(12'h006), 32'd0, "top offset 0x006");
+    ring_write(top_address(TOP_UNMAPPED), 32'hFFFF_FFFF);
+    ring_expect(top_address(TOP_UNMAPPED), 32'd0, "top offset 0x007");
+    ring_write(top_address(ID), 32'hFFFF_FFFF, "ID write");
+    ring_expect(top_address(ID), ID_VALUE, "ID after a write");
     ring_expect(top_address(12'h030), 32'd0, "top offset 0x030");
     ring_expect(top_address(12'hFFF), 32'd0, "top offset 0xFFF");
     ring_wait();
@@ -1496,7 +1518,7 @@ module chk_tb;
 
       // Offer the next request once the reset has taken hold
       wait (ring_reset_edges >= 4);
-      ring_start(1'b0, read_addr, 32'd0);
+      ring_start_after_id(1'b0, read_addr, 32'd0, $sformatf("%s step %0d: ID after ring_rst_n", label, step));
       #(asserted + ring_reset_length() - $realtime);
       ring_rst_n = 1'b1;
       ring_finish(result, rdata);
@@ -1572,6 +1594,8 @@ module chk_tb;
     test_mode = 1'b1;
     sync_edges = 0;
     asserted = $realtime;
+    wait (ring_reset_edges >= 4);
+    post_id_read("ID after entering test mode");
     #(asserted + ring_reset_length() + core_reset_length() - $realtime);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1597,7 +1621,7 @@ module chk_tb;
     ring_rst_n = 1'b0;
     asserted = $realtime;
     wait (ring_reset_edges >= 2);
-    ring_start(1'b0, lane_address(0, MIN_SIZE), 32'd0);
+    ring_start_after_id(1'b0, lane_address(0, MIN_SIZE), 32'd0, "ID after ring_rst_n in test mode");
     #(asserted + ring_reset_length() - $realtime);
     ring_rst_n = 1'b1;
     ring_finish(result, rdata);
@@ -1616,6 +1640,8 @@ module chk_tb;
     test_mode = 1'b0;
     sync_edges = 2;
     asserted = $realtime;
+    wait (ring_reset_edges >= 4);
+    post_id_read("ID after leaving test mode");
     #(asserted + ring_reset_length() + core_reset_length() - $realtime);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -1653,7 +1679,7 @@ module chk_tb;
 
     // Ring reset through every cycle of an access, traffic running
     step_ring_reset(lane_address(3, GEAR_STAGE), lane_address(3, GEAR_STAGE), "ring_rst_n in a lane 3 write");
-    step_ring_reset(top_address(12'h007), top_address(12'h007), "ring_rst_n in a top access");
+    step_ring_reset(top_address(TOP_UNMAPPED), top_address(TOP_UNMAPPED), "ring_rst_n in a top access");
     step_ring_reset(lane_address(ALL_LANES, GEAR_STAGE), lane_address(0, GEAR_STAGE), "ring_rst_n in a broadcast write");
 
     // Core reset through every cycle of an access
@@ -1679,7 +1705,7 @@ module chk_tb;
       if (result == RING_TIMEOUT)
         fail("request in flight when both resets were asserted timed out");
       wait (ring_reset_edges >= 4);
-      ring_start(1'b0, lane_address(2, GEAR_STAGE), 32'd0);
+      ring_start_after_id(1'b0, lane_address(2, GEAR_STAGE), 32'd0, $sformatf("ID after both resets, order %0d", order));
       if (order == 0) begin
         #(asserted + core_reset_length() - $realtime);
         rst_n = 1'b1;
@@ -1703,7 +1729,214 @@ module chk_tb;
     drain("resets", 20000);
     check_counters("resets");
     check_status("resets");
+    $display("bench: resets: ID read first after each of %0d ring reset releases", id_first_reads);
     print_latency();
+  endtask
+
+  // Identity register
+  task automatic id_read(string label, output int latency);
+    ring_wait();
+    ring_expect(top_address(ID), ID_VALUE, label);
+    ring_wait();
+    latency = ring_latency;
+  endtask
+
+  task automatic id_write(logic [31:0] value, string label);
+    ring_write(top_address(ID), value, $sformatf("%s: ID write of %h", label, value));
+    ring_expect(top_address(ID), ID_VALUE, $sformatf("%s: ID after a write of %h", label, value));
+  endtask
+
+  // Release ring_rst_n with an ID read offered from the reset or a few cycles after it
+  task automatic id_after_ring_reset(bit core_held, int delay, string label);
+    realtime asserted;
+    int accepts;
+    $display("bench: identity: %s", label);
+    ring_wait();
+    @(negedge ring_clk);
+    if (core_held)
+      rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    asserted = $realtime;
+    wait (ring_reset_edges >= 4);
+    accepts = ring_accepts;
+    if (delay == 0)
+      post_id_read({label, ": ID"});
+    #(asserted + ring_reset_length() + delay * 2.5 - $realtime);
+    ring_rst_n = 1'b1;
+    if (delay > 0) begin
+      ring_cycles(delay);
+      post_id_read({label, ": ID"});
+    end
+    ring_wait();
+    if (ring_accepts != accepts + 1)
+      fail($sformatf("%s: %0d accesses taken for one ID read", label, ring_accepts - accepts));
+
+    // Top registers behind the station answer with error while the core domain is in reset
+    if (core_held) begin
+      ring_expect_error(1'b0, top_address(INFO), {label, ": INFO"});
+      ring_expect(top_address(ID), ID_VALUE, {label, ": ID after an error"});
+      ring_wait();
+      @(negedge clk);
+      rst_n = 1'b1;
+      clk_cycles(10);
+    end
+    ring_expect(top_address(INFO), {16'd0, 8'd4, 8'(reference.hash_width)}, {label, ": INFO"});
+    ring_wait();
+  endtask
+
+  task automatic run_identity();
+    int id_latency;
+    int info_latency;
+    int result;
+    logic [31:0] rdata;
+    logic [31:0] info_value;
+    realtime asserted;
+    $display("bench: identity: ID at 0x0006, expecting %h from the ring root", ID_VALUE);
+    power_up(1'b0);
+    info_value = {16'd0, 8'd4, 8'(reference.hash_width)};
+
+    // ID and its neighbours after power-up
+    $display("bench: identity: ID, INFO, BIST_CYCLES and offset 0x007");
+    id_read("ID", id_latency);
+    ring_expect(top_address(INFO), info_value, "INFO");
+    ring_wait();
+    info_latency = ring_latency;
+    ring_expect(top_address(BIST_CYCLES), 32'd0, "BIST_CYCLES");
+    ring_expect(top_address(TOP_UNMAPPED), 32'd0, "top offset 0x007");
+    ring_write(top_address(TOP_UNMAPPED), 32'hFFFF_FFFF, "top offset 0x007 write");
+    ring_expect(top_address(TOP_UNMAPPED), 32'd0, "top offset 0x007 after a write");
+    ring_wait();
+    $display("bench: identity: latency in ring cycles, ID %0d, INFO %0d", id_latency, info_latency);
+    if (id_latency >= info_latency)
+      fail($sformatf("ID took %0d ring cycles, INFO %0d, so ID was not answered at the ring root", id_latency, info_latency));
+
+    // Writes are answered without error and leave every register as it was
+    $display("bench: identity: writes to ID");
+    id_write(32'h0000_0000, "idle");
+    id_write(32'hFFFF_FFFF, "idle");
+    id_write(~ID_VALUE, "idle");
+    id_write(ID_VALUE ^ 32'h0000_0001, "idle");
+    id_write(32'h0000_0001, "idle");
+    ring_expect(top_address(INFO), info_value, "INFO after ID writes");
+    ring_expect(top_address(BIST_STATUS), 32'd0, "BIST_STATUS after ID writes");
+    ring_expect(top_address(BIST_CYCLES), 32'd0, "BIST_CYCLES after ID writes");
+    ring_expect(top_address(TOP_UNMAPPED), 32'd0, "top offset 0x007 after ID writes");
+    ring_wait();
+
+    // Back to back with lane accesses, errors and top registers
+    $display("bench: identity: ID between other accesses");
+    ring_expect(lane_address(0, MIN_SIZE), RESET_MIN, "lane 0 MIN_SIZE");
+    ring_expect(top_address(ID), ID_VALUE, "ID after a lane read");
+    ring_write(lane_address(1, GEAR_STAGE), 32'h1D1D_0001);
+    ring_expect(top_address(ID), ID_VALUE, "ID after a lane write");
+    ring_expect(lane_address(1, GEAR_STAGE), 32'h1D1D_0001, "lane 1 GEAR_STAGE after an ID read");
+    ring_write(top_address(ID), 32'h1D1D_0002, "ID write between lane accesses");
+    ring_expect(top_address(CHUNKS), 32'd0, "CHUNKS[0] after an ID write");
+    ring_expect_error(1'b0, lane_address(ALL_LANES, MIN_SIZE), "broadcast read");
+    ring_expect(top_address(ID), ID_VALUE, "ID after a refused broadcast read");
+    ring_expect_error(1'b0, 16'h5000, "station 5");
+    ring_expect(top_address(ID), ID_VALUE, "ID after a missing station");
+    ring_expect_error(1'b1, top_address(BIST_CTRL), "BIST start with mbist_mode 0");
+    ring_expect(top_address(ID), ID_VALUE, "ID after a refused BIST start");
+    ring_wait();
+
+    // Offset 0x006 elsewhere, and other top offsets ending in 6, are not ID
+    $display("bench: identity: offset 0x006 of the other stations");
+    ring_write(lane_address(1, MASK_LOOSE_LO), 32'h0BAD_1D06);
+    ring_expect(lane_address(1, MASK_LOOSE_LO), 32'h0BAD_1D06, "lane 1 MASK_LOOSE_LO");
+    ring_expect(lane_address(0, MASK_LOOSE_LO), RESET_LOOSE[31:0], "lane 0 MASK_LOOSE_LO");
+    ring_write(lane_address(ALL_LANES, MASK_LOOSE_LO), 32'h5A5A_0006);
+    for (int lane = 0; lane < STREAMS; lane++)
+      ring_expect(lane_address(lane, MASK_LOOSE_LO), 32'h5A5A_0006, $sformatf("lane %0d MASK_LOOSE_LO after broadcast", lane));
+    ring_expect_error(1'b0, 16'h5006, "station 5 offset 0x006 read");
+    ring_expect_error(1'b1, 16'hE006, "station 14 offset 0x006 write");
+    ring_expect_error(1'b0, 16'hF006, "broadcast read of offset 0x006");
+    ring_expect(top_address(12'h016), 32'd0, "top offset 0x016");
+    ring_expect(top_address(12'h046), 32'd0, "top offset 0x046");
+    ring_expect(top_address(12'h106), 32'd0, "top offset 0x106");
+    ring_expect(top_address(12'h806), 32'd0, "top offset 0x806");
+    ring_expect(top_address(12'hFF6), 32'd0, "top offset 0xFF6");
+    ring_expect(top_address(ID), ID_VALUE, "ID after the other offsets");
+    ring_wait();
+
+    // Core domain in reset, ring running
+    $display("bench: identity: ID while rst_n is asserted");
+    @(negedge clk);
+    rst_n = 1'b0;
+    clk_cycles(8);
+    id_read("ID in core reset", id_latency);
+    id_write(32'hFFFF_FFFF, "core reset");
+    id_write(32'h0000_0000, "core reset");
+    ring_expect_error(1'b0, top_address(INFO), "INFO in core reset");
+    ring_expect(top_address(ID), ID_VALUE, "ID after INFO in core reset");
+    ring_expect_error(1'b0, top_address(BIST_CYCLES), "BIST_CYCLES in core reset");
+    ring_expect(top_address(ID), ID_VALUE, "ID after BIST_CYCLES in core reset");
+    ring_expect_error(1'b0, top_address(TOP_UNMAPPED), "top offset 0x007 in core reset");
+    ring_expect_error(1'b0, lane_address(2, MASK_LOOSE_LO), "lane 2 MASK_LOOSE_LO in core reset");
+    ring_expect(top_address(ID), ID_VALUE, "ID after lane 2 in core reset");
+    ring_wait();
+    $display("bench: identity: latency in ring cycles, ID %0d in core reset", id_latency);
+
+    // Read ID again once the core reset has long taken hold
+    clk_cycles(400);
+    id_read("ID late in core reset", id_latency);
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_cycles(10);
+    ring_expect(top_address(INFO), info_value, "INFO after rst_n");
+    ring_expect(top_address(BIST_CYCLES), 32'd0, "BIST_CYCLES after rst_n");
+    ring_expect(top_address(TOP_UNMAPPED), 32'd0, "top offset 0x007 after rst_n");
+    ring_expect(top_address(ID), ID_VALUE, "ID after rst_n");
+    ring_wait();
+
+    // First access after ring_rst_n
+    id_after_ring_reset(1'b0, 0, "ring_rst_n alone, ID offered at the release");
+    id_after_ring_reset(1'b1, 0, "ring_rst_n with rst_n held, ID offered at the release");
+    id_after_ring_reset(1'b0, 1, "ring_rst_n alone, ID offered one ring cycle after the release");
+    id_after_ring_reset(1'b1, 1, "ring_rst_n with rst_n held, ID offered one ring cycle after the release");
+    id_after_ring_reset(1'b1, 3, "ring_rst_n with rst_n held, ID offered three ring cycles after the release");
+
+    // Both resets, ring_rst_n released first
+    $display("bench: identity: both resets, ring_rst_n released first");
+    ring_wait();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    asserted = $realtime;
+    wait (ring_reset_edges >= 4);
+    post_id_read("ID after both resets");
+    ring_expect_error(1'b0, top_address(INFO), "INFO after both resets, rst_n held");
+    #(asserted + ring_reset_length() - $realtime);
+    ring_rst_n = 1'b1;
+    ring_wait();
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_cycles(10);
+    ring_expect(top_address(INFO), info_value, "INFO after both resets");
+    ring_wait();
+
+    // Cut an ID read with ring_rst_n, which may leave it unanswered but never wrong
+    $display("bench: identity: ring_rst_n through an ID access");
+    for (int step = 0; step < 3; step++) begin
+      ring_start(1'b0, top_address(ID), 32'd0);
+      wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+      ring_cycles(step);
+      #(ring_period_ps / 2000.0);
+      ring_rst_n = 1'b0;
+      asserted = $realtime;
+      ring_finish(result, rdata);
+      if (result == RING_OK && rdata !== ID_VALUE)
+        fail($sformatf("ID reads %h with ring_rst_n asserted %0d cycles after acceptance", rdata, step));
+      else if (result == RING_ERROR || result == RING_TIMEOUT)
+        fail($sformatf("ID read with ring_rst_n asserted %0d cycles after acceptance: %s", step, outcome(result)));
+      wait (ring_reset_edges >= 4);
+      post_id_read($sformatf("ID after ring_rst_n in an ID read, step %0d", step));
+      #(asserted + ring_reset_length() - $realtime);
+      ring_rst_n = 1'b1;
+      ring_wait();
+    end
+    check_lane_reset_values(3, "lane 3 after the identity checks");
+    $display("bench: identity: %0d ID reads offered first after a ring reset, %0d ring accesses in all", id_first_reads, ring_accepts);
   endtask
 
   // Random traffic, sizes and backpressure
@@ -1961,7 +2194,8 @@ module chk_tb;
     reference = new();
     ring_ops = new();
     clk_period_ps = int'(period_ns * 1000.0);
-    ring_period_ps = test_name == "bist" || test_name == "resets" ? SLOW_RING_PS : FAST_RING_PS;
+    ring_period_ps = test_name == "bist" || test_name == "resets" || test_name == "identity" ? SLOW_RING_PS : FAST_RING_PS;
+    id_at_release = test_name == "resets" || test_name == "identity";
 
     // Take the ring clock's period from the plusargs where a run names it
     // Power is judged with ring_clk at its own period, not the fast one that loads the tables.
@@ -2024,6 +2258,7 @@ module chk_tb;
       "ring": run_ring();
       "bist": run_bist();
       "resets": run_resets();
+      "identity": run_identity();
       "random": run_random();
       "size_limits": run_size_limits();
       default: fail($sformatf("unknown test %s", test_name));
