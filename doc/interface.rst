@@ -1,7 +1,7 @@
 Newtown-CHK interface
 =====================
 
-This page gives every port and register of ``chk_top`` and ``chk_lane`` as seen from outside, with the outcome wherever two requests can meet on one register or resource. The function behind the ports (hash, cut rules, descriptors, resets, BIST) is given in the specification, doc/plan.rst. Times are in core clock cycles (``clk``, 0.889 ns) unless a ring clock cycle (``ring_clk``, 10 ns) is named.
+This page gives every port and register of ``chk_top`` and ``chk_lane`` as seen from outside, with the outcome wherever two requests can meet on one register or resource. The function behind the ports (hash, cut rules, descriptors, resets, BIST) is given in the Newtown-CHK specification. Times are in core clock cycles (``clk``, 0.889 ns) unless a ring clock cycle (``ring_clk``, 10 ns) is named.
 
 Top ports
 ---------
@@ -206,6 +206,11 @@ Top registers
      - RO
      - 0
      - 15:0 cycles from ``bist_start`` to the last lane's ``bist_done``, saturating
+   * - 0x006
+     - ``ID``
+     - RO
+     - 0x4348_4B01
+     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x01 in release 1.1
    * - 0x010 + 8s
      - ``BYTES_LO[s]``
      - RO, W clears
@@ -234,7 +239,9 @@ Top registers
 
 Fail bit 9l + m belongs to lane l, macro m: m = 0 to 7 are gear macros 1 to 8, m = 8 is the descriptor FIFO.
 
-A write of any value to ``BYTES_LO[s]`` clears the four counters of stream s. The counters wrap. A read samples a counter at one ``clk`` edge: it includes every beat accepted, or descriptor sent, before that edge, and none after it. A clear and an increment at the same edge give 0. The counters, the BIST registers and the ``BIST_CTRL`` write live in the core domain: while it is in reset they return ``error``.
+A write of any value to ``BYTES_LO[s]`` clears the four counters of stream s. The counters wrap. A read samples a counter at one ``clk`` edge: it includes every beat accepted, or descriptor sent, before that edge, and none after it. A clear and an increment at the same edge give 0.
+
+Every top register but ``ID`` lives in the core domain and is reached through the top's station, so a ring access to it while that domain is in reset returns ``error``. ``ID`` is the exception. The ring root answers a request to ring address 0x0006 itself, in the ``ring_clk`` domain, and sends no frame round the ring. A read returns the value in the table without ``error``. A write is ignored and answered with data 0 and no ``error``. You can therefore read ``ID`` in the first ring access after ``ring_rst_n`` is released, and while the core domain is in reset. No reset or access changes its value. ``REVISION`` changes only with the layout, and each later layout gives it a new value, whether it changes the metal alone or the base layers too.
 
 Lane registers
 --------------
@@ -415,7 +422,7 @@ The ring is a daisy chain of 16-bit flits on ``ring_clk``, from the top's root t
      - 15:0
      - data bits 31:16
 
-The root sends a request with hops equal to ``addr[15:12]``. A station passes a frame on, one register per flit, and decrements hops in flit 0 of each request that is not for it. A station serves a request whose hops is 0 (a lane also serves every broadcast): it takes the whole frame, makes the access through its handshake into the core domain, and sends on a response frame (kind 3, read data in flits 2 and 3, error set as above). A lane sends a broadcast on as a request, with its own error ORed into bit 12. Only one frame is on the ring at a time. The root completes the request with the frame that comes back: a response gives its data and error; a broadcast request gives its error bit and data 0; any other request gives ``error``.
+The root sends a request with hops equal to ``addr[15:12]``. A station passes a frame on, one register per flit, and decrements hops in flit 0 of each request that is not for it. A station serves a request whose hops is 0 (a lane also serves every broadcast): it takes the whole frame, makes the access through its handshake into the core domain, and sends on a response frame (kind 3, read data in flits 2 and 3, error set as above). A lane sends a broadcast on as a request, with its own error ORed into bit 12. Only one frame is on the ring at a time, and a request to ``ID`` sends none (Top registers). The root completes the request with the frame that comes back: a response gives its data and error; a broadcast request gives its error bit and data 0; any other request gives ``error``.
 
 Order of events on shared resources
 -----------------------------------

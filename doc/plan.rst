@@ -3,7 +3,7 @@ Newtown-CHK specification
 
 Newtown-CHK is the content-defined chunker of a storage dedup offload chip. It takes four independent file streams from the host DMA, one 64-bit AXI4-Stream beat per stream per cycle, and returns one 64-bit descriptor for each chunk boundary to the fingerprint engines on a single AXI4-Stream. Each stream is served by one lane partition, ``chk_lane``, hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top, ``chk_top``, holds what the lanes share: the ingress and descriptor spine, the descriptor arbiter, the per-stream counters, the memory BIST sequencer, the reset synchronisers and the root of the register ring.
 
-The process is ASAP7. The core clock ``clk`` runs at 1.125 GHz (0.889 ns) at the SS corner, 0.63 V and 100 C. Ports and registers are listed in doc/interface.rst.
+The process is ASAP7. The core clock ``clk`` runs at 1.125 GHz (0.889 ns) at the SS corner, 0.63 V and 100 C. Ports and registers are given in the Newtown-CHK interface.
 
 Chunking
 --------
@@ -29,7 +29,7 @@ The lane counts the bytes of the current chunk (``count``, the bytes since the l
 
 Only the first cut in a beat is taken. The bytes after it start the next chunk, and no second cut is sought in the same beat. A beat without ``tlast`` that makes a cut at byte k emits one descriptor with length len_k, end offset ``offset`` + k, ``forced`` as above and ``last`` clear, and the count restarts at 8 - k.
 
-A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in doc/interface.rst) ends the file. Only bytes 1 to n can be cuts.
+A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in the Newtown-CHK interface, Ingress) ends the file. Only bytes 1 to n can be cuts.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ Each lane takes one beat a cycle, 8 bytes, so the subsystem takes 32 bytes a cyc
 Register ring
 -------------
 
-The ring root converts each request from the west-edge ports into a frame of four 16-bit flits on ``ring_clk`` (doc/interface.rst, Ring frame) and answers on ``ring_rsp_*`` when the frame comes back. Only one frame is on the ring at a time.
+The ring root converts each request from the west-edge ports into a frame of four 16-bit flits on ``ring_clk`` (Newtown-CHK interface, Ring frame) and answers on ``ring_rsp_*`` when the frame comes back. Only one frame is on the ring at a time. A request to the identity register ``ID`` sends no frame, because the root answers it itself (Spare cells and revision).
 
 Registers used by the core domain (sizes, masks, gear tables, counters, BIST) live in the core domain. A station reaches them through a four-phase request and acknowledge handshake: the request level crosses into ``clk`` through a two-flop synchroniser, the core side makes the access at one edge and raises the acknowledge, which crosses back the same way. The address, write data and read data are held stable while they cross, so they need no synchroniser of their own. Each station also synchronises the reset state of its core domain into ``ring_clk``: while the core domain is in reset, or if it enters reset before the acknowledge, the station answers with ``error``.
 
@@ -206,10 +206,96 @@ Clocks
 
 ``clk`` enters at the middle of the north edge and its root buffer sits at the middle of the spine, with the four lane clock pins symmetric about it. Inside a lane the macros' clock pins join the register tree. ``ring_clk`` enters on the west edge and runs along the spine. It is asynchronous to ``clk``, and every crossing goes through a two-flop synchroniser (``chk_sync``) or is data held stable under a synchronised handshake. Clock gates are ASAP7 ICG cells behind the wrapper ``chk_clock_gate``, with the test enable tied to ``test_mode``.
 
+The spare flops are clocked like the logic beside them: the two groups at the lane's ring station (``u_station``) and the three at the top's ring root on ``ring_clk``, every other group on ``clk``. The two lane groups at the lane registers (``u_regs``) are on ``clk`` because they serve the core side of the station's handshake. The ring root has no group on ``clk``, so a fix on the core side of the top's station takes its flop from a group at the counters. Every spare flop hangs on the ungated part of its clock's tree, never behind a ``chk_clock_gate``, and a fix controls when it loads through the AO22 in front of D. Their D is tied low, so in functional operation they load 0, and they drive nothing but their scan chain. Because each one is a sink of its clock's tree from the start, a fix that uses it needs no change to the tree. The revision tie cells carry no state and take no clock.
+
 Scan
 ----
 
 Scan is full scan with mux-D flops. Chains stay inside one lane or the top, on one clock domain each, with at most 400 flops. A lane has about 2,750 flops on ``clk``, so it has 10 chains, 9 on ``clk`` and 1 on ``ring_clk``; the top has 8. In shift mode both clocks run at 5 ns.
+
+The spare flops are stitched into the chains like every other flop, those on ``ring_clk`` into the ring clock's chain of their level. They add at most 16 flops to a lane and 10 to the top, while the longest chain of release 1.0 at either level had more than 90 flops of room (Integration notes, Scan), so the limit of 400 holds.
+
+Spare cells and revision
+------------------------
+
+A small fault found after the masks are made can be mended by changing the metal layers alone, which keeps the base layers' masks. Such a change can only rewire cells that are already in the layout, so both levels carry groups of spare cells beside the control logic where a fix is most likely. The top also carries a revision field that the same change alters, so that software can tell the layouts apart.
+
+Fixes and the group
+~~~~~~~~~~~~~~~~~~~
+
+The fixes that can be foreseen are small changes to control logic:
+
+- in the register ring, qualifying a valid or an acknowledge with one more term, or adding one state bit,
+- in the resolve loop's controls, adding a term to a cut or force condition or dropping one,
+- in the arbiter, changing a grant or priority term, or holding a state bit.
+
+The hash datapath gets no spares. A fault in an adder or a bus changes many bits at once, which a handful of gates cannot mend, and its cells sit in the pin channels and in the band, the lane's most crowded routing. Each kind of fix maps onto the cells of one group as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells
+   * - AND a valid or an acknowledge with a new term
+     - NAND2 and inverter
+   * - AND with an inverted term
+     - NOR2, with an inverter on the other input
+   * - OR a new term into a cut or force condition
+     - NOR2 and inverter, or one AO21 when the new term is itself an AND of two signals
+   * - Drop a term
+     - none: the term's input moves to the tie cell (low, for an OR) or to a spare inverter, whose output is high because its input is tied low (for an AND)
+   * - Change a grant or priority term, or choose between two terms
+     - AO22 as a 2:1 mux with an inverter on its select, since the kit has no mux cell
+   * - Add a state bit or hold one
+     - scan flop with an inverter on its only output (QN), and the AO22 and its select inverter in front of D as a load enable. A bit that must clear at reset also takes a NAND2 and inverter that AND the synchronised active-low reset into D, because the kit's flops have no reset pin
+   * - Drive a new or longer wire
+     - buffer
+
+The largest of these, a new state bit that clears at reset and gates a handshake, takes ten cells: the flop and the inverter on its QN, the AO22 and inverter that hold it, an AO21 that sets it, a NAND2 and inverter that clear it at reset, a NAND2 and inverter that qualify the handshake with it, and the buffer. A group holds these ten, a NOR2 and inverter for a second fix of the other polarity, one more NAND2 and NOR2 so that either fix can be written in the polarity that the netlist has at that point, and a tie cell. That is 15 cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+   * - ``INVx2_ASAP7_75t_L``
+     - 5
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 3
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+The tie cell holds every input of the group's gates, and the flop's D, low. The gates' outputs are left open. A group takes 5.292 um of row (1.43 um2).
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+A lane has 16 groups, four at each place where its control logic sits: the resolve loop (``u_resolve``), the descriptor path (``u_queue``), the ring station and lane registers (two groups at ``u_station`` and two at ``u_regs``) and the BIST engine (``u_bist``). The top has 10: four at the arbiter (``u_arbiter``), three at the counters (``u_counters``) and three at the ring root (``u_ring_root``). Four groups at a place let it take four independent fixes in one metal revision, or one fix that needs more cells than a group holds from two neighbouring groups. The counters are wide but regular and the ring root is small, so three groups serve each. A lane then has 240 spare cells, about 1.5% of its roughly 16,200 placed cells, and the top 150, about 1.8% of its roughly 8,500. The lane's groups add about 23 um2 to its 2,160 um2 of cells, about 0.6 points of utilization after placement.
+
+Each group is placed from the data flow. After the first global placement the flow splits each module's placed cells into slices, one for each of its groups, and puts each group at the centroid of its slice, so that the wire from a spare to the logic that it mends stays short. The place is then held inside the lane's logic area, never in a macro's pin channel nor in the band under the macro row. At the top the groups stand along the spine. Detailed placement legalizes them with the other cells.
+
+Every spare is LVT. The spares add cells but no SLVT cell, so the SLVT share of each level can only fall. Note that a metal change cannot give a cell another threshold voltage, because the implant is a base layer, so a fix on a path with little slack must meet timing with these LVT cells. The flat timing at the slow corner therefore reports the worst setup slack at the registers of the resolve loop, the arbiter and the ring stations, so that you can tell before the masks are made whether a foreseen fix there has room for two more LVT gates and the wire from its group.
+
+Instance names begin with ``spare_``, followed by the group and the cell's function (for example ``spare_g03_nand2_1``), and every script finds them by the pattern ``spare_*``. The gates and the tie cell are dont_touch, so that no repair resizes, buffers or removes them, filler placement leaves them in place, and the removal of unread cells keeps them. The flop is left free, because the clock tree builder refuses a dont_touch sink, and the flow keeps it by its name. Spare cells are not counted toward the planned size (Sizes and budgets).
+
+Revision field
+~~~~~~~~~~~~~~
+
+The identity register ``ID`` at the ring root (Newtown-CHK interface, Top registers) holds the block's name in bits 31:8, fixed in the RTL, and the eight-bit ``REVISION`` field in bits 7:0, which only the metal sets. Each bit comes from its own instance of the wrapper ``chk_revision_bit``. The wrapper holds two kept tie cells, ``TIEHIx1_ASAP7_75t_L u_tie_high`` and ``TIELOx1_ASAP7_75t_L u_tie_low``, and its parameter ``VALUE`` wires its output to one of them. The other cell's output is left open. You flip a bit by moving the output wire from one cell's pin to the other's, which changes the metal alone.
+
+The eight instances form the generate block ``g_revision`` of ``chk_ring_root``, each named ``u_bit``, and the root's localparam ``REVISION`` gives their values. Scripts find the 16 tie cells by the pattern ``*g_revision*u_tie_*``. ``REVISION`` is 0x01 in the release 1.1 layout, and every later layout gets a new value. A metal-only change moves these wires in the same change, and its RTL patch sets ``REVISION`` to the same value, so that equivalence and the identity test check the new layout. A change of the base layers sets the new value in the localparam ``REVISION``.
+
+The two tie cells of a bit are placed abutted beside the ring root's ``ID`` response logic before global placement and are then fixed, because the open cell has no net that would pull it there. A flip is then a wire of a few tracks, and a layout check reports every pair that is not abutted.
 
 Floorplan
 ---------
@@ -217,6 +303,10 @@ Floorplan
 The subsystem is a 4:1 east-west strip between the host DMA to the north and the fingerprint cluster to the south. The lanes stand as two mirrored pairs on either side of a central spine that runs east to west: ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY), ``u_lane2`` (south-west, MX) and ``u_lane3`` (south-east, R180), so every lane's port corner faces the middle of the strip, where the ingress registers and the arbiter sit. The channel between the lanes of a pair is at most 12 um wide. Ingress ports are at the middle of the north edge, descriptor ports at the middle of the south edge, and the ring and test ports on the west edge.
 
 Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports.
+
+The lane's spare groups stand in its logic area at that inner end, four each at the resolve loop, the descriptor path, the ring station and lane registers, and the BIST engine. None stands in a pin channel or in the band. The top's spare groups stand along the spine, at the arbiter, the counters and the ring root (Spare cells and revision).
+
+The lane's grid leaves out its M4-M5 vias within 0.15 um of the FIFO macro's west edge, where the macro's M4 pins are. An M5 strap crosses the FIFO just inside that edge, and the vias onto the FIFO's M4 supply stripes there stood 34 nm from its M4 pins, where the kit's rules ask for 40 nm (M4.S.2). The FIFO keeps its other crossings with the grid.
 
 The first synthesis replaced the plan's estimates, and the outline follows from three fixed figures: the lane's cell area at 53% utilization, the 42 um macro row, and a width over height of 3.92 to 4.08 for the strip.
 
@@ -226,7 +316,7 @@ The lane's width is set by its cell area. The cells take 2,160 um2 after the sca
 
 The spine's height is set by the wires that cross the middle of the strip. The lanes block M1 to M6, so every top net between the west and the east half, about 540 of them, crosses the channel's edge inside the spine. 40 rows (10.8 um) gave about 560 tracks there and the global route overflowed at the east lanes' port windows; 46 rows (12.42 um) routed. The channel takes its largest width that keeps the mirrored pins on track, 11.88 um (220 sites), so that the strip stays inside its ratio with that spine. The 186 ring and test ports take every M4 and M6 track on 5.4 um of the spine's west edge, the only part of that edge free of lane metal.
 
-The strip is then 2 x 214.272 + 11.88 = 440.424 um wide and 2 x 49.95 + 12.42 = 112.32 um high, a ratio of 3.921, inside its range by one part in a thousand. A row more in the spine or a site less in the channel would leave the range, so neither can change without the lanes.
+The strip is then 2 x 214.272 + 11.88 = 440.424 um wide and 2 x 49.95 + 12.42 = 112.32 um high, a ratio of 3.921, inside its range by one part in a thousand. A row more in the spine would leave the range (3.912). The channel can narrow only to the next width that keeps the mirrored pins on track, 212 sites (11.448 um), which would also leave it (3.917). Neither can therefore change without the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +348,19 @@ The strip is then 2 x 214.272 + 11.88 = 440.424 um wide and 2 x 49.95 + 12.42 = 
 
 Lane utilization is the standard-cell area over the core area outside the macros and their keep-outs, and starts at 53%. Lanes route signals and supplies on M1 to M6, the top on M1 to M7 with supplies up to M9.
 
+Routing capacity of the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band's capacity as the global router sees it is derived in the run record of the band.
+
 Power
 -----
 
 The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7 straps over the spine, the channel and the lanes. Over a lane they stand in pairs at both of its ends, beside its middle and every 5.36 um between, and land on the lane's M6 pins. M8 and M9 carry only the supplies, as 2 um straps 1 um apart. Each net has 18 bumps, 50 um apart in columns about the middle of the strip, and the two nets take turns every 25 um down a column. A 16 um pad is drawn on M9 under each bump, and sign-off feeds the net at nine points of each pad (Static drop of the top, The new grid). The 2.5% static drop per rail is shared as 0.5% inside a lane and 2.0% in the top, because the two drops add. Sign-off analyses the drop at the 0.7 V supply, where the shares are 3.5 mV and 14 mV; at the slow corner's 0.63 V the same shares are 3.15 mV and 12.6 mV. The top's share includes the drop along the lanes' M6 supply pins between the top's M7 straps.
 
 The requirements give 2.0 mW for each gear macro and 1.5 mW for each FIFO macro at full rate. The kit's memory views give more than that at 1.125 GHz from their clock energy alone, about 3.0 mW for each ``fakeram_256x64`` and 6.1 mW for each ``fakeregfile_128x64``. The power and drop analysis therefore takes the views' own figures and adds nothing to them, which loads the grid with about 35% more current than the required figures would. These views are typical only, so every memory power figure, and every drop that rests on it, is an estimate.
+
+The spare cells add little power. The gates and tie cells add leakage only, because their inputs are held low and their outputs are open. The spare flops are clocked, so each also draws one flop's clock power at every edge and adds one sink to its clock tree. No figure has been taken yet. The spares' share will be measured at sign-off in the power report.
 
 Sizes and budgets
 -----------------
