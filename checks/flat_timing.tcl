@@ -16,9 +16,15 @@ set lane_out $::env(FLAT_LANE_OUT)
 set report_dir [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/top/flat"}]
 set constraint_dir [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]
 set modes {func bist shift}
-set corners {SS FF}
+set corners {SS TT FF}
+set checks {setup max hold min}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set threads 4
+
+# Places with spare groups whose registers are timed for setup at SS
+set places {}
+foreach lane $lanes { lappend places "$lane resolve" $lane/u_resolve* "$lane station" $lane/u_station* }
+lappend places "top arbiter" u_arbiter* "top station" u_station* "top ring_root" u_ring_root*
+set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 4}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 proc need {file} {
     if {![file exists $file]} { error "no file at $file" }
@@ -39,13 +45,12 @@ proc corner_libs {corner} {
     return $libs
 }
 
-# Time one mode at one corner, in a session of its own
-# SS gives setup and FF gives hold. Results go out as "flat:" lines for the caller.
+# Time one mode at one corner, setup and hold, in a session of its own
+# Load the corner's own views and parasitics only, because with several corners in one session
+# the timer mixes their clock latencies. Results go out as "flat:" lines for the caller.
 if {[info exists ::env(FLAT_MODE)]} {
     set mode $::env(FLAT_MODE)
     set corner $::env(FLAT_CORNER)
-    set check [expr {$corner eq "SS" ? "setup" : "hold"}]
-    set side [expr {$corner eq "SS" ? "max" : "min"}]
     suppress_msg 1010 1212
     foreach lib [corner_libs $corner] { read_liberty $lib }
     foreach netlist [list $lane_out/layout/final.v $top_out/layout/final.v] {
@@ -86,11 +91,7 @@ if {[info exists ::env(FLAT_MODE)]} {
     }
     puts "flat: annotation $bare $partial"
 
-    # Report the worst paths of the strip
-    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded > $stem.$check.txt
-    puts [format "flat: strip all %.1f" [worst_slack -$side]]
-
-    # Count the clocked registers and the timed endpoints of each copy
+    # Count the clocked registers of each copy
     set registers {}
     set unclocked {}
     foreach pin [all_registers -clock_pins] {
@@ -98,26 +99,14 @@ if {[info exists ::env(FLAT_MODE)]} {
         dict incr registers $lane
         if {![llength [get_property $pin clocks]]} { dict incr unclocked $lane }
     }
-    set timed {}
-    foreach pin [sta::endpoints] {
-        if {![regexp {^(u_lane\d+)/} [get_full_name $pin] -> lane]} continue
-        set slack [get_property $pin slack_$side]
-        if {[string is double -strict $slack] && abs($slack) < 1e9} { dict incr timed $lane }
-    }
-    foreach lane $lanes {
-        set count [expr {[dict exists $timed $lane] ? [dict get $timed $lane] : 0}]
-        set open [expr {[dict exists $unclocked $lane] ? [dict get $unclocked $lane] : 0}]
-        set total [expr {[dict exists $registers $lane] ? [dict get $registers $lane] : 0}]
-        puts "flat: endpoints $lane $count $total $open"
-    }
 
     # Find the worst path of one kind and report it
     sta::set_report_path_format full_clock_expanded
-    proc worst {label inside args} {
-        global side stem
+    proc worst {check side label inside args} {
+        global path_report
         set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
         if {![llength $ends]} {
-            puts "flat: $label none"
+            puts "flat: $check $label none"
             return
         }
         set end [lindex $ends 0]
@@ -131,25 +120,22 @@ if {[info exists ::env(FLAT_MODE)]} {
                 if {$pin eq $start} break
             }
         }
-        set sink [open $stem.copies.txt a]
-        puts $sink "$label\n"
+        set sink [open $path_report a]
+        puts $sink "$check, $label\n"
         close $sink
-        sta::redirect_file_append_begin $stem.copies.txt
+        sta::redirect_file_append_begin $path_report
         sta::report_path_end $end
         sta::redirect_file_end
-        puts [format "flat: %s %.1f %s %s" $label [get_property $end slack] [get_full_name $start] \
+        puts [format "flat: %s %s %.1f %s %s" $check $label [get_property $end slack] [get_full_name $start] \
             [get_full_name [get_property $end endpoint]]]
     }
-    close [open $stem.copies.txt w]
+    set path_report $stem.copies.txt
+    close [open $path_report w]
 
-    # Time the top's own endpoints and the strip's output ports apart from the lanes
+    # Collect the cells of the top and of each copy, and each copy's pins other than its clocks
     set top_cells [lmap cell [get_cells *] { if {[string match u_lane* [get_full_name $cell]]} continue; set cell }]
-    worst "strip top" "" -to $top_cells
-    worst "strip outputs" "" -to [all_outputs]
-
-    # Time each copy: paths that end in it, paths through its pins and paths wholly inside it
     foreach lane $lanes {
-        set cells [get_cells $lane/*]
+        dict set copy_cells $lane [get_cells $lane/*]
         set pins {}
         foreach pin [get_pins $lane/*] {
             set clock 0
@@ -158,15 +144,68 @@ if {[info exists ::env(FLAT_MODE)]} {
             }
             if {!$clock} { lappend pins $pin }
         }
-        worst "$lane ends" "" -to $cells
-        worst "$lane ports" "" -through $pins
-        worst "$lane inside" $lane -from $cells -to $cells
+        dict set copy_pins $lane $pins
+    }
+
+    foreach {check side} $checks {
+        # Report the worst paths of the strip
+        report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded > $stem.$check.txt
+        puts [format "flat: %s strip all %.1f" $check [worst_slack -$side]]
+
+        # Count the timed endpoints of each copy
+        set timed {}
+        foreach pin [sta::endpoints] {
+            if {![regexp {^(u_lane\d+)/} [get_full_name $pin] -> lane]} continue
+            set slack [get_property $pin slack_$side]
+            if {[string is double -strict $slack] && abs($slack) < 1e9} { dict incr timed $lane }
+        }
+        foreach lane $lanes {
+            set count [expr {[dict exists $timed $lane] ? [dict get $timed $lane] : 0}]
+            set open [expr {[dict exists $unclocked $lane] ? [dict get $unclocked $lane] : 0}]
+            set total [expr {[dict exists $registers $lane] ? [dict get $registers $lane] : 0}]
+            puts "flat: $check endpoints $lane $count $total $open"
+        }
+
+        # Time the top's own endpoints and the strip's output ports apart from the lanes
+        worst $check $side "strip top" "" -to $top_cells
+        worst $check $side "strip outputs" "" -to [all_outputs]
+
+        # Time each copy: paths that end in it, paths through its pins and paths wholly inside it
+        foreach lane $lanes {
+            set cells [dict get $copy_cells $lane]
+            worst $check $side "$lane ends" "" -to $cells
+            worst $check $side "$lane ports" "" -through [dict get $copy_pins $lane]
+            worst $check $side "$lane inside" $lane -from $cells -to $cells
+        }
+    }
+
+    # Time the paths that end at the registers of each spare place, setup at SS only
+    # Skip the search for a place without registers, so that an empty list after -to never stands for every path.
+    if {$corner eq "SS"} {
+        set path_report $stem.places.txt
+        close [open $path_report w]
+        set place_cells {}
+        foreach cell [all_registers -cells] {
+            set name [get_full_name $cell]
+            foreach {label pattern} $places {
+                if {[string match $pattern $name]} { dict lappend place_cells $label $cell }
+            }
+        }
+        foreach {label pattern} $places {
+            set cells [expr {[dict exists $place_cells $label] ? [dict get $place_cells $label] : {}}]
+            puts "flat: place $label [llength $cells]"
+            if {![llength $cells]} {
+                puts "flat: setup $label none"
+                continue
+            }
+            worst setup max $label "" -to $cells
+        }
     }
     puts "flat: session $mode $corner ended"
     return
 }
 
-# Time every mode at both corners
+# Time every mode at every corner
 foreach file [list $lane_out/layout/final.v $top_out/layout/final.v] { need $file }
 foreach corner $corners {
     need $lane_out/parasitics/$corner.spef
@@ -177,6 +216,7 @@ file mkdir $report_dir
 set passed 0
 set failed 0
 set inputs {}
+set begun [clock seconds]
 proc judge {ok name text} {
     global passed failed
     if {$ok} {
@@ -187,9 +227,31 @@ proc judge {ok name text} {
         puts "FAIL $name: $text"
     }
 }
+
+# Compare the corners' parasitics of each level
+# The kit's extraction rules have one process corner, so the three files of a level may be
+# equal. Say so, rather than let the tables suggest corner wire models.
+set extraction {}
+foreach level [list $lane_out $top_out] {
+    set sums {}
+    foreach corner $corners {
+        set file $level/parasitics/$corner.spef
+        if {[catch {exec sha256sum $file} line] || ![regexp {^([0-9a-f]{64}) } $line -> sum]} {
+            error "cannot take the checksum of $file: $line"
+        }
+        lappend sums $corner $sum
+    }
+    if {[llength [lsort -unique [dict values $sums]]] == 1} {
+        set text "$level/parasitics: [join [lrange $corners 0 end-1] {, }] and [lindex $corners end] are equal byte for byte, sha256 [string range $sum 0 15]"
+    } else {
+        set text "$level/parasitics: the corners differ, [join [lmap {corner sum} $sums { string cat "$corner " [string range $sum 0 15] }] {, }]"
+    }
+    puts "flat: parasitics $text"
+    lappend extraction $text
+}
+
 foreach mode $modes {
     foreach corner $corners {
-        set check [expr {$corner eq "SS" ? "setup" : "hold"}]
         set ::env(FLAT_MODE) $mode
         set ::env(FLAT_CORNER) $corner
         set started [clock seconds]
@@ -206,47 +268,86 @@ foreach mode $modes {
             error "the session for $mode at $corner did not end"
         }
         set results {}
+        set spefs {}
         foreach line [split $output \n] {
             if {[regexp {^flat: read (.*)$} $line -> what]} { dict set inputs $what 1 }
-            if {[regexp {^flat: ((?:strip|u_lane\d+) (?:all|top|outputs|ends|ports|inside)) (\S+)} $line -> label slack]} {
+            if {[regexp {^flat: read parasitics (.*)$} $line -> what]} { lappend spefs $what }
+            if {[regexp {^flat: (setup|hold) ((?:strip|u_lane\d+|top) (?:all|top|outputs|ends|ports|inside|resolve|station|arbiter|ring_root)) (\S+)} $line -> check label slack]} {
                 if {$slack ne "none" && ![string is double -strict $slack]} { error "cannot read the line \"$line\"" }
-                dict set results $label $slack
+                dict set results "$check $label" $slack
             }
+            if {[regexp {^flat: place (\S+ \S+) (\d+)$} $line -> label count]} { dict set results "place $label" $count }
             if {[regexp {^flat: annotation (\d+) (\d+)$} $line -> bare partial]} { dict set results annotation [list $bare $partial] }
-            if {[regexp {^flat: endpoints (u_lane\d+) (\d+) (\d+) (\d+)$} $line -> lane count total open]} {
-                dict set results "$lane endpoints" [list $count $total $open]
+            if {[regexp {^flat: (setup|hold) endpoints (u_lane\d+) (\d+) (\d+) (\d+)$} $line -> check lane count total open]} {
+                dict set results "$check $lane endpoints" [list $count $total $open]
             }
         }
-        set tag $check/$mode/$corner
 
-        # Judge the parasitics: every driver and every load of every net
-        if {![dict exists $results annotation]} { error "the session for $mode at $corner gave no annotation count" }
-        lassign [dict get $results annotation] bare partial
-        judge [expr {$bare == 0 && $partial == 0}] "$tag parasitics" \
-            "$bare drivers without parasitics, $partial partly without, see $report_dir/${mode}_${corner}.annotation.txt"
+        # Expect the corner's own parasitics, the top's first
+        set expected [list $top_out/parasitics/$corner.spef]
+        foreach lane $lanes { lappend expected "$lane_out/parasitics/$corner.spef for $lane" }
+        set own [expr {$spefs eq $expected}]
 
-        # Judge the copies: every register clocked, at least one timed endpoint per register, four alike
-        set counts {}
-        foreach lane $lanes {
-            if {![dict exists $results "$lane endpoints"]} { error "the session for $mode at $corner gave no endpoint count for $lane" }
-            lassign [dict get $results "$lane endpoints"] count total open
-            lappend counts $count
-            judge [expr {$total > 0 && $open == 0 && $count >= $total}] "$tag $lane endpoints" \
-                "$count timed endpoints, $total registers, $open of them without a clock"
-        }
-        judge [expr {[llength [lsort -unique $counts]] == 1}] "$tag copies alike" "timed endpoints [join $counts {, }]"
+        foreach {check side} $checks {
+            set tag $check/$mode/$corner
 
-        # Judge the slacks: every cell filled and none negative
-        foreach label [concat {{strip all} {strip top} {strip outputs}} \
-            [join [lmap lane $lanes { list "$lane ends" "$lane ports" "$lane inside" }]]] {
-            if {![dict exists $results $label] || [dict get $results $label] eq "none"} {
-                dict set table $mode $corner $label ""
-                judge 0 "$tag $label" "no path found"
-                continue
+            # Judge the parasitics: the corner's own files, every driver and every load of every net
+            # One annotation report serves both checks of the session.
+            if {![dict exists $results annotation]} { error "the session for $mode at $corner gave no annotation count" }
+            lassign [dict get $results annotation] bare partial
+            if {$own} {
+                set from "read from $corner.spef of both levels"
+            } else {
+                set from "read from [join $spefs {, }], not the corner's own files"
             }
-            set slack [dict get $results $label]
-            dict set table $mode $corner $label $slack
-            judge [expr {$slack >= 0}] "$tag $label" "$slack ps"
+            judge [expr {$own && $bare == 0 && $partial == 0}] "$tag parasitics" \
+                "$bare drivers without parasitics, $partial partly without, $from, see $report_dir/${mode}_${corner}.annotation.txt"
+
+            # Judge the copies: every register clocked, at least one timed endpoint per register, four alike
+            set counts {}
+            foreach lane $lanes {
+                if {![dict exists $results "$check $lane endpoints"]} {
+                    error "the session for $mode at $corner gave no $check endpoint count for $lane"
+                }
+                lassign [dict get $results "$check $lane endpoints"] count total open
+                lappend counts $count
+                judge [expr {$total > 0 && $open == 0 && $count >= $total}] "$tag $lane endpoints" \
+                    "$count timed endpoints, $total registers, $open of them without a clock"
+            }
+            judge [expr {[llength [lsort -unique $counts]] == 1}] "$tag copies alike" "timed endpoints [join $counts {, }]"
+
+            # Judge the slacks: every cell filled and none negative
+            foreach label [concat {{strip all} {strip top} {strip outputs}} \
+                [join [lmap lane $lanes { list "$lane ends" "$lane ports" "$lane inside" }]]] {
+                if {![dict exists $results "$check $label"] || [dict get $results "$check $label"] eq "none"} {
+                    dict set table $mode $corner $check $label ""
+                    judge 0 "$tag $label" "no path found"
+                    continue
+                }
+                set slack [dict get $results "$check $label"]
+                dict set table $mode $corner $check $label $slack
+                judge [expr {$slack >= 0}] "$tag $label" "$slack ps"
+            }
+        }
+
+        # Judge the spare places: registers found and setup met at SS
+        if {$corner eq "SS"} {
+            foreach {label pattern} $places {
+                set tag setup/$mode/$corner
+                if {![dict exists $results "place $label"]} { error "the session for $mode at $corner gave no register count for $label" }
+                set count [dict get $results "place $label"]
+                dict set place_table $label registers $count
+                dict set place_table $label $mode ""
+                if {$count == 0} {
+                    judge 0 "$tag $label" "no register matches $pattern"
+                } elseif {![dict exists $results "setup $label"] || [dict get $results "setup $label"] eq "none"} {
+                    judge 0 "$tag $label" "no path found at $count registers matching $pattern"
+                } else {
+                    set slack [dict get $results "setup $label"]
+                    dict set place_table $label $mode $slack
+                    judge [expr {$slack >= 0}] "$tag $label" "$slack ps at $count registers matching $pattern"
+                }
+            }
         }
         puts "flat: $mode at $corner took [expr {[clock seconds] - $started}] s"
     }
@@ -255,35 +356,51 @@ foreach mode $modes {
 # Write the tables: one for each copy and one for the strip
 proc cell {value} { if {$value eq ""} { return - } else { return [format %+.1f $value] } }
 set sink [open $report_dir/tables.txt w]
-puts $sink "Flat timing, setup at SS and hold at FF, slack in ps"
+puts $sink "Flat timing, setup and hold at [join $corners {, }], slack in ps"
 puts $sink ""
 foreach what [lsort [dict keys $inputs]] { puts $sink "read $what" }
+puts $sink ""
+foreach text $extraction { puts $sink "parasitics $text" }
 foreach lane $lanes {
     puts $sink ""
-    puts $sink [format "%-8s  %-28s  %-28s" $lane "setup at SS" "hold at FF"]
-    puts $sink [format "%-8s  %9s %9s %9s  %9s %9s %9s" mode ports inside ends ports inside ends]
+    puts $sink [format "%-12s  %-28s  %-28s" $lane setup hold]
+    puts $sink [format "%-12s  %9s %9s %9s  %9s %9s %9s" "mode corner" ports inside ends ports inside ends]
     foreach mode $modes {
-        set row [format "%-8s " $mode]
         foreach corner $corners {
-            foreach kind {ports inside ends} { append row [format " %9s" [cell [dict get $table $mode $corner "$lane $kind"]]] }
-            append row " "
+            set row [format "%-12s " "$mode $corner"]
+            foreach {check side} $checks {
+                foreach kind {ports inside ends} { append row [format " %9s" [cell [dict get $table $mode $corner $check "$lane $kind"]]] }
+                append row " "
+            }
+            puts $sink [string trimright $row]
         }
-        puts $sink [string trimright $row]
     }
 }
 puts $sink ""
-puts $sink [format "%-12s %9s %9s %9s %9s %9s %9s %9s" "strip" all top outputs u_lane0 u_lane1 u_lane2 u_lane3]
+puts $sink [format "%-18s %9s %9s %9s %9s %9s %9s %9s" "strip" all top outputs u_lane0 u_lane1 u_lane2 u_lane3]
 foreach mode $modes {
-    foreach corner $corners {
-        set row [format "%-12s" "$mode $corner"]
-        foreach label {{strip all} {strip top} {strip outputs} {u_lane0 ends} {u_lane1 ends} {u_lane2 ends} {u_lane3 ends}} {
-            append row [format " %9s" [cell [dict get $table $mode $corner $label]]]
+    foreach {check side} $checks {
+        foreach corner $corners {
+            set row [format "%-18s" "$mode $check $corner"]
+            foreach label {{strip all} {strip top} {strip outputs} {u_lane0 ends} {u_lane1 ends} {u_lane2 ends} {u_lane3 ends}} {
+                append row [format " %9s" [cell [dict get $table $mode $corner $check $label]]]
+            }
+            puts $sink $row
         }
+    }
+}
+if {"SS" in $corners} {
+    puts $sink ""
+    puts $sink [format "%-18s %-22s %9s %s" "places, setup SS" pattern registers [join [lmap mode $modes { format %9s $mode }] " "]]
+    foreach {label pattern} $places {
+        set row [format "%-18s %-22s %9s" $label $pattern [dict get $place_table $label registers]]
+        foreach mode $modes { append row [format " %9s" [cell [dict get $place_table $label $mode]]] }
         puts $sink $row
     }
 }
 close $sink
 puts [read [set channel [open $report_dir/tables.txt]]]
 close $channel
+puts "flat: [llength $modes] modes at [llength $corners] corners took [expr {[clock seconds] - $begun}] s on $threads threads a session"
 puts "flat: $passed passed, $failed failed"
 if {$failed} { exit 1 }

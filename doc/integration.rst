@@ -360,61 +360,176 @@ Flat timing
 Flat timing times the strip as one design, with the lane's netlist in each of its four places, so that every path between the levels is timed as it is rather than against a budget. ``make top-flat-timing`` runs it after both sign-off runs and reads:
 
 - the final netlists of both levels from their sign-off folders (``layout/final.v``),
-- the top's parasitics, then the lane's parasitics once for each copy under its instance name (``read_spef -path u_lane0`` and so on), at SS and at FF,
+- the top's parasitics, then the lane's parasitics once for each copy under its instance name (``read_spef -path u_lane0`` and so on), from each level's ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``,
 - the top's constraints of each mode, constraints/chk_top_func.sdc, constraints/chk_top_bist.sdc and constraints/chk_top_shift.sdc.
 
-Each mode is timed at SS for setup and at FF for hold, each in a session of its own on 4 threads. A session takes about a minute and the whole run about 6 minutes. The reports go to ``build/top/flat/``: ``tables.txt`` holds a table for each copy and one for the strip, with every mode, and each session leaves its log, its annotation report, the strip's worst paths and the worst path of each kind in each copy (``MODE_CORNER.copies.txt``).
+Every mode is timed for setup and hold at SS, TT and FF. Each mode and corner has a session of its own that loads only that corner's cell views and that corner's parasitics file of each level, because a session with several corners mixes their clock latencies. There are nine sessions, run one after another on ``FLAT_THREADS`` threads each (4 unless you set it). On 2 threads a session takes about two minutes and the whole run about 18 minutes, in under 1.4 GB. The reports go to ``FLAT_REPORTS`` (``build/top/flat/`` unless you set it): ``tables.txt`` holds a table for each copy and one for the strip, with every mode and corner, and each session leaves its log, its annotation report, the strip's worst setup and hold paths (``MODE_CORNER.setup.txt`` and ``MODE_CORNER.hold.txt``) the worst path of each kind in each copy (``MODE_CORNER.copies.txt``) and, at SS, the worst path to each spare place (``MODE_SS.places.txt``).
+
+The kit's extraction rules have a single process corner, so sign-off extracts each level once and the three parasitics files of a level can be equal. The run compares them by checksum and states for each level, in its log and at the head of ``tables.txt``, whether they differ. For release 1.0 they are equal byte for byte at both levels, so the corners differ only in the cells' views, and the flat figures contain no corner-specific wire model.
 
 The order of the parasitics matters. Every net that crosses a lane pin is split between the two extractions. Read after the top's, the lane's part is joined to the top's at the pin. Read before it, one part replaces the other, and the wire beyond the pin on the side away from the driver is lost, on the lanes' clock nets too.
 
 The run fails when:
 
+- a session reads parasitics other than its corner's own files, or reads the lanes' before the top's,
 - a driver or a load of any net has no parasitics,
 - a register of a copy has no clock, a copy has fewer timed endpoints than registers, or the four copies have different counts of timed endpoints,
-- a slack in the tables is missing or negative.
+- a slack in the tables is missing or negative, for setup or hold at any corner,
+- a spare place has no register that matches its pattern, no timed path to its registers, or a negative setup slack at SS.
 
-For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run M2 read the netlists and parasitics that sign-off wrote for both levels (``build/signoff/chk_lane/layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` for each copy, the same of ``chk_top``) and each mode's constraints of the top. The four copies meet the same budgets:
+For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F2 read the netlists and parasitics that sign-off wrote for release 1.0 (``build/signoff/chk_lane`` and ``build/signoff/chk_top``) and each mode's constraints of the top. The four copies meet the same budgets at every corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Functional mode, run M2
-     - Setup at SS, through the pins (ps)
-     - Setup at SS, inside (ps)
-     - Hold at FF, through the pins (ps)
-     - Hold at FF, inside (ps)
+   * - Functional mode, run F2, setup (ps)
+     - SS, through the pins
+     - SS, inside
+     - TT, through the pins
+     - TT, inside
+     - FF, through the pins
+     - FF, inside
    * - ``u_lane0``
      - +178.2
      - +27.4
-     - +36.1
-     - +9.5
+     - +319.9
+     - +266.0
+     - +395.2
+     - +378.8
    * - ``u_lane1``
      - +128.2
      - +27.4
-     - +32.5
-     - +9.5
+     - +245.6
+     - +266.0
+     - +314.7
+     - +378.8
    * - ``u_lane2``
      - +189.7
      - +27.4
-     - +34.2
-     - +9.5
+     - +329.4
+     - +266.0
+     - +397.7
+     - +378.8
    * - ``u_lane3``
      - +151.8
      - +27.4
-     - +31.2
-     - +9.5
+     - +278.9
+     - +266.0
+     - +356.1
+     - +378.8
    * - top's own registers
      - +22.1
      -
-     - +9.5
+     - +206.7
+     -
+     - +255.6
      -
    * - strip's output ports
      - +79.1
      -
+     - +120.9
+     -
+     - +144.2
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Functional mode, run F2, hold (ps)
+     - SS, through the pins
+     - SS, inside
+     - TT, through the pins
+     - TT, inside
+     - FF, through the pins
+     - FF, inside
+   * - ``u_lane0``
+     - +64.2
+     - +29.0
+     - +46.2
+     - +17.3
+     - +36.1
+     - +9.5
+   * - ``u_lane1``
+     - +58.8
+     - +29.0
+     - +42.9
+     - +17.3
+     - +32.5
+     - +9.5
+   * - ``u_lane2``
+     - +62.8
+     - +29.0
+     - +42.6
+     - +17.3
+     - +34.2
+     - +9.5
+   * - ``u_lane3``
+     - +62.1
+     - +29.0
+     - +42.8
+     - +17.3
+     - +31.2
+     - +9.5
+   * - top's own registers
+     - +28.4
+     -
+     - +17.0
+     -
+     - +9.5
+     -
+   * - strip's output ports
+     - +84.2
+     -
+     - +60.0
+     -
      - +46.7
      -
 
-The bist mode gives the same figures within 0.6 ps, and the shift mode more than 800 ps of setup and the same hold. The strip's worst setup path is the top's own: the ``bytes`` counter of stream 2 (``u_ingress2.accepted_bytes[0]`` to ``u_counters.bytes[143]``). Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net.
+At every corner the bist mode gives setup figures within 0.6 ps of these, the shift mode more than 800 ps of setup, and both modes hold figures no lower than these. Setup binds at SS and hold at FF. The strip's worst setup path at SS is the top's own, the ``bytes`` counter of stream 2 (``u_ingress2.accepted_bytes[0]`` to ``u_counters.bytes[143]``). At TT and FF it is the strip's feed-through from ``s2_axis_tlast`` to ``s2_axis_tready``, whose port budgets are fixed times and do not shrink with the cells. The strip's worst setup and hold slacks in this mode equal those of the top's own sign-off at every corner. Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net.
+
+A fix made from spare cells must meet timing with LVT gates (Spare cells and revision in the specification). In every mode the SS sessions therefore also give the worst setup slack of the paths that end at the registers of the resolve loop and the ring station of each copy, and of the arbiter, the ring station and the ring root of the top. From these you can tell whether a foreseen fix at a place has room for two more LVT gates and the wire from its spare group. Each place is found by the names of its registers in the flat design, and in func and bist the four copies gave the same figures in run F2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place, run F2, setup at SS (ps)
+     - Registers (instance names)
+     - Registers
+     - func
+     - bist
+     - shift
+   * - Resolve loop, each copy
+     - ``u_laneN/u_resolve*``
+     - 182
+     - +70.6
+     - +70.6
+     - +4,181.6
+   * - Ring station, each copy
+     - ``u_laneN/u_station*``
+     - 121
+     - +84.4
+     - +84.4
+     - +2,536.2 to +2,666.6
+   * - Arbiter
+     - ``u_arbiter*``
+     - 136
+     - +112.0
+     - +111.5
+     - +2,191.1
+   * - Ring station of the top
+     - ``u_station*``
+     - 121
+     - +498.0
+     - +498.0
+     - +2,344.6
+   * - Ring root
+     - ``u_ring_root*``
+     - 104
+     - +4,385.2
+     - +4,385.2
+     - +2,385.2
+
+The run judges these slacks against 0 ps only. The room that a fix needs depends on the fix, so the figures are there for you to weigh, not a budget.
 
 Scan
 ----

@@ -154,8 +154,11 @@ $(TOP)/final.png: $(TOP)/final.def flow/top_image.tcl
 # Flat timing of the top with its lanes, from both levels' sign-off runs
 TOP_SIGNOFF ?= $(BUILD)/signoff/chk_top
 LANE_SIGNOFF ?= $(BUILD)/signoff/chk_lane
+FLAT_REPORTS ?= $(TOP)/flat
+FLAT_THREADS ?= 4
 top-flat-timing:
-	FLAT_TOP_OUT=$(TOP_SIGNOFF) FLAT_LANE_OUT=$(LANE_SIGNOFF) FLAT_REPORTS=$(TOP)/flat sta -no_splash -exit checks/flat_timing.tcl
+	FLAT_TOP_OUT=$(TOP_SIGNOFF) FLAT_LANE_OUT=$(LANE_SIGNOFF) FLAT_REPORTS=$(FLAT_REPORTS) FLAT_THREADS=$(FLAT_THREADS) \
+		sta -no_splash -exit checks/flat_timing.tcl
 
 top-clean:
 	rm -rf $(TOP)

@@ -1,5 +1,5 @@
-Flat timing per lane copy (run F1)
-==================================
+Flat timing per lane copy (runs F1 and F2)
+==========================================
 
 Run F1 timed the strip flat on the sign-off outputs of run M1 (commit 422621f), with the scripts at commit 4927895 and changes not yet committed. The constraints of every mode are those of commit 422621f. It read:
 
@@ -185,3 +185,163 @@ The top's constraints take the mean clock arrival over every register of the des
 The path from ``rst_n`` through the reset bypass is the strip's worst in func and bist, and it is timed although ``test_mode`` is 0 there. Whether it is a false path in these modes was not checked.
 
 The view comparison was run with a session script outside the repository, which reads the top's netlist, the views, the top's parasitics and constraints as the top's sign-off does. It reproduces the top's sign-off slacks to 0.1 ps (+513.1 ps at ``u_lane3/in_tdata[60]``, +57.6 ps at ``u_lane3/in_tdata[3]``).
+
+Run F2: setup and hold at every corner
+======================================
+
+Run F2 timed the strip flat on the release 1.0 sign-off folders, ``build/signoff/chk_lane`` and ``build/signoff/chk_top``, whose netlists are those of run M2, with the scripts at commit 4f25f50 and changes not yet committed. The check now times setup and hold at SS, TT and FF in every mode. Each mode and corner has a session of its own, which loads only that corner's cell views and reads only that corner's parasitics file of each level, the top's first. It read:
+
+- netlists: ``build/signoff/chk_lane/layout/final.v`` and ``build/signoff/chk_top/layout/final.v``,
+- parasitics: ``build/signoff/chk_top/parasitics/CORNER.spef``, then ``build/signoff/chk_lane/parasitics/CORNER.spef`` once under each of ``u_lane0`` to ``u_lane3``, for CORNER in SS, TT and FF,
+- constraints: constraints/chk_top_func.sdc, constraints/chk_top_bist.sdc and constraints/chk_top_shift.sdc,
+- the kit's LVT and SLVT views of the corner and the memories' typical views.
+
+.. code-block:: none
+
+   make top-flat-timing FLAT_THREADS=2 FLAT_REPORTS=/var/cache/newtown-chk/exp/flat/f2/reports
+
+The nine sessions took 115 to 126 s each on 2 threads, 17 minutes 54 seconds in all, and none used more than 1.4 GB. The run ended with ``flat: 378 passed, 0 failed``: 21 items for each check, mode and corner.
+
+One extraction for every corner
+-------------------------------
+
+Sign-off extracts each level once, with the kit's single set of RC rules, and writes the result as ``SS.spef``, ``TT.spef`` and ``FF.spef``. The check compares the three files of each level by checksum before it times anything:
+
+.. code-block:: none
+
+   flat: parasitics build/signoff/chk_lane/parasitics: SS, TT and FF are equal byte for byte, sha256 78845fa012538a66
+   flat: parasitics build/signoff/chk_top/parasitics: SS, TT and FF are equal byte for byte, sha256 507a1be5c58a63c7
+
+The wire is therefore the same at every corner, and the corners of run F2 differ only in the cells' views. None of the figures below rests on a corner wire model, because there is none. Sign-off's own report says the same (``one set of RC rules serves the slow and the fast corner``), and gives each level 48.13 pF and 31.51 pF of wire at every corner.
+
+Every copy, every mode, every corner
+------------------------------------
+
+Through the pins and inside have the meaning they have in run F1. Setup at SS and hold at FF are those of run M2, to the 0.1 ps.
+
+.. csv-table::
+   :header: "Copy", "Mode", "Corner", "Setup, through the pins (ps)", "Setup, inside (ps)", "Hold, through the pins (ps)", "Hold, inside (ps)"
+
+   "``u_lane0``", "func", "SS", "+178.2", "+27.4", "+64.2", "+29.0"
+   "``u_lane0``", "func", "TT", "+319.9", "+266.0", "+46.2", "+17.3"
+   "``u_lane0``", "func", "FF", "+395.2", "+378.8", "+36.1", "+9.5"
+   "``u_lane0``", "bist", "SS", "+178.7", "+27.4", "+70.8", "+29.0"
+   "``u_lane0``", "bist", "TT", "+320.0", "+266.0", "+52.4", "+17.3"
+   "``u_lane0``", "bist", "FF", "+395.2", "+378.8", "+42.8", "+9.5"
+   "``u_lane0``", "shift", "SS", "+2,307.8", "+4,138.4", "+70.8", "+29.0"
+   "``u_lane0``", "shift", "TT", "+2,483.6", "+4,377.0", "+52.4", "+17.3"
+   "``u_lane0``", "shift", "FF", "+2,576.6", "+4,489.8", "+42.8", "+9.5"
+   "``u_lane1``", "func", "SS", "+128.2", "+27.4", "+58.8", "+29.0"
+   "``u_lane1``", "func", "TT", "+245.6", "+266.0", "+42.9", "+17.3"
+   "``u_lane1``", "func", "FF", "+314.7", "+378.8", "+32.5", "+9.5"
+   "``u_lane1``", "bist", "SS", "+128.7", "+27.4", "+73.2", "+29.0"
+   "``u_lane1``", "bist", "TT", "+245.6", "+266.0", "+52.8", "+17.3"
+   "``u_lane1``", "bist", "FF", "+314.7", "+378.8", "+39.2", "+9.5"
+   "``u_lane1``", "shift", "SS", "+2,312.7", "+4,138.4", "+73.2", "+29.0"
+   "``u_lane1``", "shift", "TT", "+2,487.4", "+4,377.0", "+52.8", "+17.3"
+   "``u_lane1``", "shift", "FF", "+2,579.4", "+4,489.8", "+39.2", "+9.5"
+   "``u_lane2``", "func", "SS", "+189.7", "+27.4", "+62.8", "+29.0"
+   "``u_lane2``", "func", "TT", "+329.4", "+266.0", "+42.6", "+17.3"
+   "``u_lane2``", "func", "FF", "+397.7", "+378.8", "+34.2", "+9.5"
+   "``u_lane2``", "bist", "SS", "+190.2", "+27.4", "+68.0", "+29.0"
+   "``u_lane2``", "bist", "TT", "+329.4", "+266.0", "+49.4", "+17.3"
+   "``u_lane2``", "bist", "FF", "+397.7", "+378.8", "+40.3", "+9.5"
+   "``u_lane2``", "shift", "SS", "+2,315.4", "+4,138.4", "+68.0", "+29.0"
+   "``u_lane2``", "shift", "TT", "+2,491.2", "+4,377.0", "+49.4", "+17.3"
+   "``u_lane2``", "shift", "FF", "+2,582.6", "+4,489.8", "+40.3", "+9.5"
+   "``u_lane3``", "func", "SS", "+151.8", "+27.4", "+62.1", "+29.0"
+   "``u_lane3``", "func", "TT", "+278.9", "+266.0", "+42.8", "+17.3"
+   "``u_lane3``", "func", "FF", "+356.1", "+378.8", "+31.2", "+9.5"
+   "``u_lane3``", "bist", "SS", "+152.4", "+27.4", "+75.5", "+29.0"
+   "``u_lane3``", "bist", "TT", "+279.0", "+266.0", "+54.4", "+17.3"
+   "``u_lane3``", "bist", "FF", "+356.1", "+378.8", "+40.4", "+9.5"
+   "``u_lane3``", "shift", "SS", "+2,294.9", "+4,138.4", "+75.5", "+29.0"
+   "``u_lane3``", "shift", "TT", "+2,468.6", "+4,377.0", "+54.4", "+17.3"
+   "``u_lane3``", "shift", "FF", "+2,558.7", "+4,489.8", "+40.4", "+9.5"
+
+The strip as a whole, with the worst path that ends in each copy:
+
+.. csv-table::
+   :header: "Mode, check and corner", "Strip (ps)", "Top's own registers (ps)", "Strip outputs (ps)", "Ends in ``u_lane0``", "``u_lane1``", "``u_lane2``", "``u_lane3``"
+
+   "func, setup at SS", "+22.1", "+22.1", "+79.1", "+27.4", "+27.4", "+27.4", "+27.4"
+   "func, setup at TT", "+120.9", "+206.7", "+120.9", "+266.0", "+266.0", "+266.0", "+266.0"
+   "func, setup at FF", "+144.2", "+255.6", "+144.2", "+378.8", "+378.8", "+378.8", "+378.5"
+   "func, hold at SS", "+28.4", "+28.4", "+84.2", "+29.0", "+29.0", "+29.0", "+29.0"
+   "func, hold at TT", "+17.0", "+17.0", "+60.0", "+17.3", "+17.3", "+17.3", "+17.3"
+   "func, hold at FF", "+9.5", "+9.5", "+46.7", "+9.5", "+9.5", "+9.5", "+9.5"
+   "bist, setup at SS", "+22.1", "+22.1", "+79.1", "+27.4", "+27.4", "+27.4", "+27.4"
+   "bist, setup at TT", "+120.9", "+206.7", "+120.9", "+266.0", "+266.0", "+266.0", "+266.0"
+   "bist, setup at FF", "+144.2", "+255.6", "+144.2", "+378.8", "+378.8", "+378.8", "+378.5"
+   "bist, hold at SS", "+28.4", "+28.4", "+84.2", "+29.0", "+29.0", "+29.0", "+29.0"
+   "bist, hold at TT", "+17.0", "+17.0", "+60.0", "+17.3", "+17.3", "+17.3", "+17.3"
+   "bist, hold at FF", "+9.5", "+9.5", "+46.7", "+9.5", "+9.5", "+9.5", "+9.5"
+   "shift, setup at SS", "+830.1", "+2,191.1", "+830.1", "+2,307.8", "+2,312.7", "+2,315.4", "+2,294.9"
+   "shift, setup at TT", "+871.9", "+2,384.9", "+871.9", "+2,483.6", "+2,487.4", "+2,491.2", "+2,468.6"
+   "shift, setup at FF", "+895.2", "+2,478.7", "+895.2", "+2,576.6", "+2,579.4", "+2,582.6", "+2,558.7"
+   "shift, hold at SS", "+29.0", "+29.6", "+84.2", "+29.0", "+29.0", "+29.0", "+29.0"
+   "shift, hold at TT", "+17.0", "+17.0", "+60.0", "+17.3", "+17.3", "+17.3", "+17.3"
+   "shift, hold at FF", "+9.5", "+9.5", "+46.7", "+9.5", "+9.5", "+9.5", "+9.5"
+
+Each copy has 2,875 sequential cells as the timer counts them, all reached by their clocks in every session. The four copies have the same count of timed endpoints in every session, and the counts do not change with the corner: 6,400 for setup and 6,141 for hold in func, 5,636 and 5,633 in bist, 6,305 and 6,046 in shift.
+
+Setup binds at SS and hold at FF, in every copy and mode. Hold at SS is met by +28.4 ps and setup at FF by +144.2 ps, so neither is a new limit. Hold falls from SS to FF on every kind of path, inside each copy from +29.0 to +17.3 to +9.5 ps. At TT and FF the strip's worst setup path in every mode is the feed-through from ``s2_axis_tlast`` to ``s2_axis_tready``, whose budgets are fixed times and so do not shrink with the cells. At FF in func and bist the worst path that ends in ``u_lane3`` starts at the port ``scan_in[30]`` (+378.5 ps), 0.3 ps below the copy's worst inner path.
+
+The strip's slacks agree with the top's own sign-off, which times the lanes by their views, at every corner in func and bist (setup +22.1, +120.9 and +144.2 ps, hold +28.4, +17.0 and +9.5 ps at SS, TT and FF). In shift they agree too, except hold at SS, where sign-off gives +28.4 ps from ``u_bist_seq.finished[1]`` to the ``SI`` pin of ``u_ingress0.lane_tdata[14]`` and the flat run +29.0 ps. Why the flat run does not see that path in shift was not looked into. The hold inside each copy at TT and FF equals the lane's own sign-off (+17.3 and +9.5 ps). The lane's own setup figures come from its port budgets (run F1), so they are not compared.
+
+Registers of the spare places
+-----------------------------
+
+The figures in this part were added in a second run of the whole check on the same folders, after the check had gained the spare places (Spare cells and revision in the specification). In each SS session it now finds the registers of each place by name and reports the worst setup path that ends at them. The command was the one above with ``FLAT_REPORTS=/var/cache/newtown-chk/exp/flat/f2b/reports``. The nine sessions took 110 to 126 s each on 2 threads, 17 minutes 18 seconds in all, in under 1.4 GB, and the run ended with ``flat: 411 passed, 0 failed``: the 378 items of the first run and 11 for each mode at SS. Every figure that the first run gave came out the same in ``tables.txt``.
+
+.. code-block:: none
+
+   PASS setup/func/SS u_lane0 resolve: 70.6 ps at 182 registers matching u_lane0/u_resolve*
+   PASS setup/func/SS top arbiter: 112.0 ps at 136 registers matching u_arbiter*
+
+.. csv-table::
+   :header: "Place", "Registers (instance names)", "Registers", "func, setup at SS (ps)", "bist", "shift"
+
+   "Resolve loop of ``u_lane0``", "``u_lane0/u_resolve*``", "182", "+70.6", "+70.6", "+4,181.6"
+   "Ring station of ``u_lane0``", "``u_lane0/u_station*``", "121", "+84.4", "+84.4", "+2,666.6"
+   "Resolve loop of ``u_lane1``", "``u_lane1/u_resolve*``", "182", "+70.6", "+70.6", "+4,181.6"
+   "Ring station of ``u_lane1``", "``u_lane1/u_station*``", "121", "+84.4", "+84.4", "+2,561.1"
+   "Resolve loop of ``u_lane2``", "``u_lane2/u_resolve*``", "182", "+70.6", "+70.6", "+4,181.6"
+   "Ring station of ``u_lane2``", "``u_lane2/u_station*``", "121", "+84.4", "+84.4", "+2,665.0"
+   "Resolve loop of ``u_lane3``", "``u_lane3/u_resolve*``", "182", "+70.6", "+70.6", "+4,181.6"
+   "Ring station of ``u_lane3``", "``u_lane3/u_station*``", "121", "+84.4", "+84.4", "+2,536.2"
+   "Arbiter", "``u_arbiter*``", "136", "+112.0", "+111.5", "+2,191.1"
+   "Ring station of the top", "``u_station*``", "121", "+498.0", "+498.0", "+2,344.6"
+   "Ring root", "``u_ring_root*``", "104", "+4,385.2", "+4,385.2", "+2,385.2"
+
+In func and bist the four copies give the same figures to the 0.1 ps, from the same paths. The worst path to each resolve loop starts at ``u_regs.mask_loose_q[49]`` and ends at ``u_resolve.reach_normal[8]``, and the worst to each copy's ring station runs from ``u_station.frame_addr[6]`` to ``u_station.rdata_hold[20]``, both on ``clk``. The arbiter's worst path in func and bist comes from the port ``m_axis_tready`` to ``u_arbiter.m_axis_tdata[55]``, so its slack rests on that port's budget. The top's ring station is reached from ``u_regs.core_done``, and the ring root's worst path starts at the port ``ring_req_valid`` on the 10 ns ring clock. In shift every place has more than 2 ns. There the worst path to each copy's ring station comes from its ``scan_in`` port to the ``SI`` pin of ``u_station.rdata_hold[9]``, so the copies differ with the wire to their ports, and the worst to the arbiter and the top's ring station starts at ``rst_n``.
+
+Checks seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - The lane's sign-off folder without ``TT.spef`` (the netlist and the SS and FF files linked into a scratch folder)
+     - ``ERROR: the check could not run: no file at .../lane/parasitics/TT.spef``, exit 2, before any session
+   * - The lane's ``TT.spef`` replaced by the extraction of run M1 before its last repair (``build/m1/lane/7_route_before_repair.spef``), and in a one-off copy of the script the hold budget raised to +30 ps and the modes cut to func
+     - ``flat: parasitics .../lane/parasitics: the corners differ, SS 78845fa012538a66, TT cc64c6259cc3a39f, FF 78845fa012538a66``; ``FAIL setup/func/TT parasitics: 8780 drivers without parasitics, 58523 partly without`` and the same for hold; ``FAIL hold/func/SS u_lane0 inside: 29.0 ps``, ``FAIL hold/func/TT u_lane0 inside: -18.7 ps`` and ``FAIL hold/func/FF strip all: 9.5 ps`` among others; ``flat: 90 passed, 36 failed``, exit 1
+   * - In a one-off copy of the script, the arbiter's pattern misspelt as ``u_arbitre*`` and the run cut to func at SS (reports in ``/var/cache/newtown-chk/exp/flat/f2b/wrong``)
+     - ``FAIL setup/func/SS top arbiter: no register matches u_arbitre*``, the place's cell in ``tables.txt`` left as ``-``, ``flat: 52 passed, 1 failed``, exit 1
+
+The second run shows that the TT session reads the TT file and no other: only the TT items failed on the parasitics, while SS and FF read the release files and passed them. Its setup items at SS, TT and FF, whose budget stayed at 0 ps, passed. The raised budget and the shorter mode list lived only in the one-off copy, and the repository's script was not changed for the run.
+
+Not checked
+-----------
+
+The parasitics are one extraction at every corner, so nothing here covers a wire corner. If sign-off gains corner RC rules, the checksum lines will say that the files differ, and the figures will then carry them.
+
+The memories have typical views only, so every path through a memory is an estimate at all three corners, as it is at each level's sign-off.
+
+The other items that run F1 left unchecked still stand: the clock gate's ``when`` conditions, the mean clock arrival taken over the strip's registers, and whether the path from ``rst_n`` through the reset bypass is false in func and bist.
+
+The one-off run with the raised budget covered the func mode only, and the one with the misspelt pattern func at SS only.
+
+The spare places are judged against 0 ps. Whether a given fix has room for two more LVT gates and the wire from its group is left to whoever plans the fix, since it depends on the gates and the distance. Setup at TT and FF and hold at every corner are not reported for the places.
