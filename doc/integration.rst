@@ -661,6 +661,97 @@ Each lane holds eight gear macros, the kit's ``fakeram_256x64``, and a descripto
      - The memories' own simulation models, without delays.
      - run G1 (see BIST)
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells, and the top a revision field, so that a fault found after the masks are made can be mended by changing the metal layers alone (specification, Spare cells and revision). No metal-only change has been made on this design yet, so none of the steps below has been run on it.
+
+Spare cells
+~~~~~~~~~~~
+
+A group is 12 spare cells placed beside one module's logic. Each copy of the lane holds the lane's groups, because it is one layout placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Groups
+     - Clock of the group's flop
+   * - ``chk_lane``
+     - ``u_resolve``
+     - 4
+     - ``clk``
+   * - ``chk_lane``
+     - ``u_queue``
+     - 4
+     - ``clk``
+   * - ``chk_lane``
+     - ``u_station`` and ``u_regs``
+     - 4
+     - ``ring_clk`` at ``u_station``, ``clk`` at ``u_regs``
+   * - ``chk_lane``
+     - ``u_bist``
+     - 4
+     - ``clk``
+   * - ``chk_top``
+     - ``u_arbiter``
+     - 4
+     - ``clk``
+   * - ``chk_top``
+     - ``u_counters``
+     - 3
+     - ``clk``
+   * - ``chk_top``
+     - ``u_ring_root``
+     - 3
+     - ``ring_clk``
+
+That is 192 spare cells in each lane and 120 at the top, 888 in the strip. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
+
+The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.1 bit 0 alone is on its high cell.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+A metal-only change is a script in OpenROAD commands on the level's final database, kept in the project as an ECO. The release's RTL and scripts stay as they are, so that make still rebuilds its database. Any change to the RTL or to the tests is a patch in eco/ that make applies to a copy, and the change has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets.
+
+A change in the lane is made in the lane's database and reaches all four copies. Its pins and outline must not change, so that the top can take the new lane views as they come. The revision cells are in the top's database, so every change touches the top as well, even one that mends only the lane.
+
+The script takes these steps:
+
+1. Read the level's final database, the constraints of each mode and sign-off's extraction of the layout (``parasitics/SS.spef`` and ``FF.spef`` in the level's sign-off folder, each with ``read_spef -corner``), so that the change is timed on the wires that sign-off saw.
+2. Start an incremental global route (``global_route -start_incremental``) before the first edit.
+3. Reconnect each spare pin that the fix uses from its tie net to the logic, with ``disconnect_pin`` and ``connect_pin``. A gate's output joins the net that it is to drive once the old driver is taken off that net. The pins that the fix does not use stay on the tie net.
+4. Move the wires of the ``REVISION`` bits that change, in the top's database (see below).
+5. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), the tie nets included. The ECO stage (flow/lane_7_eco.tcl) finds such nets by their signatures before and after.
+6. End the incremental global route (``global_route -end_incremental``) and route in detail with the level's routing layers, iterations and seed, as the ECO stage does.
+7. Run ``filler_placement`` with the level's filler masters. It must add nothing, because no cell moved. A filler added means that a site came free, and the base layers have changed.
+8. Check the route and the antennas (``drt::check_drc``, ``check_antennas``) and run ``global_connect``. Write the DEF and the netlist before the extraction, which drops the router's patches, then extract the wires for a first look at timing.
+9. Run sign-off on the result with the change's configuration.
+
+Leave out every command that places, sizes or adds a cell, such as ``remove_fillers``, ``repair_design``, ``repair_timing`` and ``detailed_placement``, because each of them changes the base layers. If the change misses a slew or setup limit, use the group's buffer or another spare instead of a repair.
+
+Base layers
+~~~~~~~~~~~
+
+The base layers are the front-end layers and every layer below the first metal that the change alters. They must stay exactly as they were. The kit's cell pins are on M1, so a change that moves a pin's connection can reach down to M1 and V1. Note that the detailed router may also reroute neighbouring nets and clock trunks near the change, and fixed wires do not stop it, so the layers must be compared after the route.
+
+Sign-off's frozen check makes the comparison in the change's configuration. Its start is the release's final database. With ``base_layers`` in its keep list it compares the cell placements and masters before and after: the instances' count, their masters and their origins must be equal, fillers included. Keep ``pins`` and ``outline`` as well, above all for the lane, whose abstract the top reads. The ``layers`` entry names the layers below the first changed metal, whose wires, vias and fill must be unchanged.
+
+Revision
+~~~~~~~~
+
+Every metal-only change gives ``REVISION`` a new value in the same change, so that software can tell the new layout from the old one through ``ID`` (Newtown-CHK interface, Top registers). For each bit that changes, you disconnect the bit's output net from the pin of one tie cell and connect it to the pin of the other, and its wire is destroyed and routed again with the others. Going from 0x01 to 0x02, for example, moves bit 0 from ``u_tie_high`` to ``u_tie_low`` and bit 1 from ``u_tie_low`` to ``u_tie_high``. The change's RTL patch sets the localparam ``REVISION`` of ``chk_ring_root`` to the new value, and its test patch the value that the bench expects, so that the RTL, the netlists and the bench agree.
+
+Checking the result
+~~~~~~~~~~~~~~~~~~~
+
+- Sign-off of both levels, each with the change's configuration, must give SIGNOFF PASS, and flat timing (``make top-flat-timing``) must pass on the new netlists. The equivalence checks then compare the changed netlists with the patched RTL.
+- The bench's identity run (``+test=identity``) must pass on the new top netlist. Sign-off's gate-level check runs only the bench list, and the identity run is an extra bench, so you run it yourself. The check builds the bench on the final netlist in ``gatesim/final`` of the top's sign-off folder and leaves the command of each run beside its log. Run that command with ``+test=identity`` in place of the run's own plusargs, and it must end in BENCH PASS with the new ``REVISION``.
+- Gate-level BIST (``make check-bist``, on the netlists that sign-off writes) must pass all 37 runs.
+- The scan report and the scan shift (``make scan-report`` and ``make check-scan``) must pass, since a spare flop that a fix uses stays on its chain.
+
 Known weaknesses
 ----------------
 
