@@ -23,7 +23,7 @@ EQUIV_TOOL := eqcheck
 equiv_reference = $(SYNTH_TOOL) ref --top $(1) --remove-port scan_out -o $(2) $(addprefix --lib ,$(3)) \
 	$(addprefix -I ,$(sort $(dir $(4)))) $(4)
 equiv_job = sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(3)))|" $(1) > $(2)
-equivalence = cd $$(readlink -f $(1)) && $(EQUIV_TOOL) --config equiv/job.yaml
+equivalence = (cd $$(readlink -f $(1)) && $(EQUIV_TOOL) --config equiv/job.yaml)
 comma := ,
 space := $(subst x,,x x)
 
