@@ -136,6 +136,7 @@ foreach port $ports {
     set net [[$block findBTerm $port] getNet]
     set own 0
     set length 0
+    set spares {}
     set through {}
     set clocks {}
     set last ""
@@ -162,6 +163,7 @@ foreach port $ports {
         set name [$object getName]
         if {[dict exists $on_chain $name]} { set end "a loop at $name"; break }
         dict set on_chain $name $chain
+        if {[string match spare_* $name]} { lappend spares $name }
         incr own
         incr length
         lappend clocks [clock_port [$object findITerm CLK]]
@@ -172,7 +174,7 @@ foreach port $ports {
     if {$end ne "scan_out\[$chain\]"} { lappend failures "chain $chain ends at $end" }
     if {[llength $clocks] != 1} { lappend failures "chain $chain has the clocks {$clocks}" }
     if {$last ne "" && [group_of $last] eq "sync"} { lappend failures "chain $chain ends on the synchroniser stage $last" }
-    lappend rows [list $chain [join $clocks /] $length $port $end $own $through]
+    lappend rows [list $chain [join $clocks /] $length $port $end $own $through $spares]
 }
 if {![llength $rows]} { error "$design has no scan_in port" }
 
@@ -210,6 +212,7 @@ puts $sink ""
 puts $sink [format "%-32s %8d" "flops" [llength $flops]]
 puts $sink [format "%-32s %8d" "flops on chains" [expr {[llength $flops] - $off_chain}]]
 puts $sink [format "%-32s %8d" "flops on no chain" $off_chain]
+puts $sink [format "%-32s %8d" "spare flops on chains" [llength [lsearch -all [dict keys $on_chain] spare_*]]]
 if {[llength $lanes]} {
     puts $sink [format "%-32s %8d" "flops of the blocks on chains" $block_flops]
     puts $sink [format "%-32s %8d" "flops on chains in all" [expr {[llength $flops] - $off_chain + $block_flops}]]
@@ -218,11 +221,18 @@ puts $sink [format "%-32s %8d" "latches" [llength $latches]]
 puts $sink [format "%-32s %8d" "clock gates (not flops)" $gates]
 puts $sink ""
 puts $sink "Chains"
-puts $sink [format "%5s  %-9s %6s  %-13s %-13s %s" chain clock flops "scan in" "scan out" through]
+puts $sink [format "%5s  %-9s %6s  %-13s %-13s %5s  %s" chain clock flops "scan in" "scan out" spare through]
 foreach row $rows {
-    lassign $row chain clock length port end own through
+    lassign $row chain clock length port end own through spares
     set note [expr {[llength $through] ? "[join $through {, }], and $own of its own" : ""}]
-    puts $sink [string trimright [format "%5d  %-9s %6d  %-13s %-13s %s" $chain $clock $length $port $end $note]]
+    puts $sink [string trimright [format "%5d  %-9s %6d  %-13s %-13s %5d  %s" $chain $clock $length $port $end [llength $spares] $note]]
+}
+puts $sink ""
+puts $sink "Spare flops"
+puts $sink [format "%5s  %s" chain flops]
+foreach row $rows {
+    lassign $row chain clock length port end own through spares
+    if {[llength $spares]} { puts $sink [format "%5d  %s" $chain [join [lsort $spares] {, }]] }
 }
 puts $sink ""
 puts $sink "Groups that may stay off the chains"

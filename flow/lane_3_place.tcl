@@ -16,6 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place the cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Add the spare cells beside their modules
+insert_spare_cells
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 global_connect
@@ -29,8 +32,28 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# Cap the cell density of the band under the macro row while the repair buffers are placed
+# Without the cap, the incremental placement moved 3,000 to 4,100 cells into the band,
+# depending on the spare cells and the seed alone, and at 4,100 the band's M6 did not
+# route (36,000 violations). The cap holds it near 2,500.
+set band_cell_density 65
+set block [ord::get_db_block]
+set gear_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gear_master} continue
+    $inst getBBox
+}]
+set band_x1 [tcl::mathfunc::max {*}[lmap box $gear_boxes { $box xMax }]]
+set band_y1 [tcl::mathfunc::min {*}[lmap box $gear_boxes { $box yMin }]]
+set core [$block getCoreArea]
+set band_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $band_x1 $band_y1]
+$band_blockage setMaxDensity $band_cell_density
+
 # Place the repair buffers
+# The spare groups are held at their places, which detailed placement then legalizes.
+hold_spare_cells LOCKED
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+hold_spare_cells PLACED
+odb::dbBlockage_destroy $band_blockage
 estimate_parasitics -placement
 
 # Repair setup against ideal clocks
@@ -40,5 +63,6 @@ repair_timing -setup
 check_macros
 check_supplies 0
 check_constraints
+check_spare_cells 3_place
 report_stage 3_place
 save_stage 3_place

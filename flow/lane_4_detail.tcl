@@ -22,5 +22,6 @@ estimate_parasitics -placement
 check_macros
 check_supplies
 check_constraints
+check_spare_cells 4_detail
 report_stage 4_detail
 save_stage 4_detail

@@ -92,5 +92,6 @@ check_macros
 check_supplies
 check_constraints
 report_clock_tree 5_cts
+check_spare_cells 5_cts
 report_stage 5_cts
 save_stage 5_cts

@@ -42,5 +42,6 @@ check_macros
 check_supplies
 check_constraints
 report_clock_tree 6_groute
+check_spare_cells 6_groute
 report_stage 6_groute
 save_stage 6_groute

@@ -15,30 +15,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $build_dir/7_route.spef
 report_stage 7_eco_before
 
-# Take out the grid's M4 to M5 vias beside the FIFO's pins
-# An M5 strap crosses the FIFO 0.05 um inside its west edge, and the vias onto the FIFO's M4
-# supply stripes there stand 34 nm from its M4 pins, where the kit's deck wants 40 nm (M4.S.2).
-# The FIFO keeps its other crossings with the grid.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set fifo_box [[$block findInst u_fifo.u_macro] getBBox]
-set strip_edge [expr {[$fifo_box xMin] + round($fifo_pin_clearance * $dbu)}]
-set removed 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box xMin] >= $strip_edge || [$box xMax] <= [$fifo_box xMin]} continue
-            if {[$box yMax] <= [$fifo_box yMin] || [$box yMin] >= [$fifo_box yMax]} continue
-            set via [$box getTechVia]
-            if {$via eq "NULL"} { set via [$box getBlockVia] }
-            if {[[$via getBottomLayer] getName] ne "M4"} continue
-            odb::dbSBox_destroy $box
-            incr removed
-        }
-    }
-}
-puts "eco: $removed grid vias taken out beside the FIFO's pins"
-
 # Repair what the route left: slew, capacitance and fanout first, then setup and hold
 # The repair sees the extracted wires, so it sizes cells for the loads they really drive.
 remove_fillers
@@ -74,6 +50,7 @@ puts "eco: no routing or antenna violations"
 check_macros
 check_supplies
 check_constraints
+check_spare_cells 7_eco
 save_stage 7_eco
 
 # Report on extracted wires

@@ -50,6 +50,7 @@ puts "route: no antenna violations"
 check_macros
 check_supplies
 check_constraints
+check_spare_cells 7_route
 save_stage 7_route
 
 # Report on extracted wires

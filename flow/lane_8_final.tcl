@@ -19,6 +19,7 @@ puts "final: $build_dir/final.def, final.v and final_logic.v"
 # Extract and time both corners
 extract_wires $build_dir/final.spef
 check_constraints
+check_spare_cells final
 report_clock_tree final
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.txt

@@ -31,6 +31,11 @@ if {[info exists ::env(LANE_IMAGE_WIRES)] && $::env(LANE_IMAGE_WIRES)} {
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
+
+# Mark the spare groups
+set spares [select -type Inst -name spare_* -highlight 0]
+puts "image: $spares spare cells marked"
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]

@@ -30,6 +30,34 @@ add_pdn_connect -grid fifo -layers {M4 M5}
 
 pdngen
 
+# Take out the M4-M5 vias at the FIFO's pin edge
+# An M5 strap crosses the FIFO just inside its west edge, and its vias onto the FIFO's M4 supply
+# stripes there would stand 34 nm from the FIFO's M4 pins, where the deck wants 40 nm (M4.S.2).
+# They come out here rather than after routing, so that placement and routing see the final
+# grid. The FIFO keeps its other crossings with the grid.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $fifo_master} { set fifo_box [$inst getBBox] }
+}
+set strip_edge [expr {[$fifo_box xMin] + round($fifo_pin_clearance * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box xMin] >= $strip_edge || [$box xMax] <= [$fifo_box xMin]} continue
+            if {[$box yMax] <= [$fifo_box yMin] || [$box yMin] >= [$fifo_box yMax]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[[$via getBottomLayer] getName] ne "M4"} continue
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+if {!$removed} { stage_fail "no grid vias found at the FIFO's pin edge" }
+puts "grid: $removed M4-M5 vias taken out at the FIFO's pin edge"
+
 # Keep only the M6 straps as supply pins
 # The rails end on the east and west edges and would otherwise become pins too.
 foreach net_name {VDD VSS} {

@@ -308,3 +308,6 @@ proc source_layout_hooks {} {
     uplevel #0 [list source $file]
     puts "hooks: $file read"
 }
+
+# Spare cell groups and their checks, shared by both levels
+source flow/spare_cells.tcl

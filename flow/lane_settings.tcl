@@ -47,7 +47,7 @@ set core_top [expr {$die_height - $core_margin}]
 set channel_width 8.0
 # The keep-out leaves the macros' M4 pins and supply stripes free of cells.
 set macro_halo 1.0
-# The ECO stage keeps the grid's M4 vias this far from the FIFO's west edge, where its pins are.
+# The grid keeps its M4-M5 vias this far from the FIFO's west edge, where its pins are.
 set fifo_pin_clearance 0.15
 set port_window 60.0
 set port_corner_gap 1.0
@@ -89,7 +89,10 @@ set clock_layers M4-M6
 
 # Placement
 set place_density 0.62
-set place_seed 1
+# The band under the macro row has no routing margin (specification, Floorplan). With the spare
+# cells, seed 1 left 1,074 violations at the band's east end after detailed routing and seed 2
+# routed clean (runs K16 and K17), so the layout is made with seed 2.
+set place_seed 2
 
 # Clock tree
 # The tree's wires are priced on M5, where the router lays them, rather than by the
@@ -104,9 +107,12 @@ set macro_clock_pins {clk wclk rclk}
 set abstract_layers {M1 M2 M3 M4 M5 M6}
 
 # Global route
-# The platform keeps a quarter of every layer back for detailed routing, which overflows the
-# pin channels and the band under the macros here. With no layer held back the global route
-# has no overflow, and detailed routing still closes within a few passes.
+# No layer is held back. Counted a gcell in the band under the macro row, the router sees about
+# the tracks that are free, but a route across the band finds fewer: the stacks' M4 landings cut
+# the tracks beside every rail once a strap pitch, and detailed routing spends tracks inside each
+# gcell. Held back by that count (M3 0.13, M4 0.24, M5 0.10), the band's east end overflows in
+# every placement tried, so the band has no spare capacity, and a change before placement can
+# leave it unroutable while the global route reports no overflow (specification, Floorplan).
 set route_adjustments {M2-M6 0.0}
 set route_congestion_iterations 100
 

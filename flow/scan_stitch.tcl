@@ -50,13 +50,16 @@ foreach {clock count} $scan_chains {
         if {$end < 0} { stage_fail "chain $port_index holds crossing endpoints only" }
         set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
         lappend chains $port_index $order
-        puts "scan: chain $port_index on $clock, [llength $order] flops"
+        set spares [lsearch -all -inline $order spare_*]
+        puts "scan: chain $port_index on $clock, [llength $order] flops, [llength $spares] of them spare[expr {[llength $spares] ? " ([join $spares {, }])" : ""}]"
         incr port_index
     }
 }
 
 # Remove cells left driving nothing, such as the tie cell behind a scan output
+# Spare cells and the revision register's tie cells drive nothing by design and are kept.
 proc remove_if_unread {inst} {
+    if {[string match spare_* [$inst getName]] || [string match *g_revision*u_tie_* [$inst getName]]} return
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} { return }
     }

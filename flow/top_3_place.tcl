@@ -18,6 +18,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place the cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Add the spare cells beside their modules
+insert_spare_cells
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 global_connect
@@ -30,7 +33,10 @@ estimate_parasitics -placement
 repair_design
 
 # Place the repair buffers
+# The spare groups are held at their places, which detailed placement then legalizes.
+hold_spare_cells LOCKED
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+hold_spare_cells PLACED
 estimate_parasitics -placement
 
 # Repair setup against ideal clocks
@@ -40,6 +46,7 @@ repair_timing -setup
 check_macros
 check_supplies 0
 check_top_setup
+check_spare_cells 3_place
 report_stage 3_place
 report_worst_paths 3_place 10
 save_stage 3_place

@@ -24,6 +24,7 @@ estimate_parasitics -placement
 check_macros
 check_supplies
 check_top_setup
+check_spare_cells 4_detail
 report_stage 4_detail
 report_worst_paths 4_detail 10
 save_stage 4_detail

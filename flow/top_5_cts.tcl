@@ -47,6 +47,7 @@ check_supplies
 check_top_setup
 check_electrical 5_cts
 report_clock_tree 5_cts
+check_spare_cells 5_cts
 report_lane_clocks 5_cts
 report_stage 5_cts
 report_worst_paths 5_cts 10

@@ -49,6 +49,7 @@ check_supplies
 check_top_setup
 check_electrical 6_groute
 report_clock_tree 6_groute
+check_spare_cells 6_groute
 report_lane_clocks 6_groute
 report_stage 6_groute
 report_worst_paths 6_groute 10

@@ -53,6 +53,7 @@ puts "eco: no routing or antenna violations"
 check_macros
 check_supplies
 check_top_setup
+check_spare_cells 7_eco
 save_stage 7_eco
 
 # Report on extracted wires

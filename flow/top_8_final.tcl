@@ -22,6 +22,7 @@ puts "final: $build_dir/final.def, final.v and final_logic.v"
 # Extract and time both corners
 extract_wires $build_dir/final.spef
 check_top_setup
+check_spare_cells final
 report_clock_tree final
 report_lane_clocks final
 report_stage final

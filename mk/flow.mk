@@ -7,7 +7,7 @@ LANE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LANE_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(LANE_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib \
 	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz)) $(LANE_LIB_DIR)/fakeram_256x64.lib $(LANE_LIB_DIR)/fakeregfile_128x64.lib
-LANE_SETTINGS := flow/lane_settings.tcl flow/lane_procs.tcl constraints/chk_lane_layout.sdc constraints/chk_lane_func.sdc \
+LANE_SETTINGS := flow/lane_settings.tcl flow/lane_procs.tcl flow/spare_cells.tcl constraints/chk_lane_layout.sdc constraints/chk_lane_func.sdc \
 	tools/layout_hooks.tcl
 
 LANE_SYNTH_INPUTS = $(LANE_RTL) $(wildcard rtl/*.vh) tools/synth.tcl constraints/chk_lane_func.sdc

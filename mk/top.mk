@@ -4,7 +4,7 @@ TOP := $(BUILD)/top
 TOP_RTL ?= $(addprefix rtl/,chk_sync.v chk_reset_mux.v chk_reset_sync.v chk_clock_gate.v chk_ring_station.v chk_ingress.v \
 	chk_arbiter.v chk_counters.v chk_bist_seq.v chk_revision_bit.v chk_ring_root.v chk_top_regs.v chk_top.v)
 TOP_ENV := TOP_BUILD=$(TOP) TOP_THREADS=$(THREADS) LANE_BUILD=$(LANE)
-TOP_SETTINGS := flow/top_settings.tcl flow/top_procs.tcl flow/lane_settings.tcl flow/lane_procs.tcl \
+TOP_SETTINGS := flow/top_settings.tcl flow/top_procs.tcl flow/lane_settings.tcl flow/lane_procs.tcl flow/spare_cells.tcl \
 	constraints/chk_top_layout.sdc constraints/chk_top_func.sdc tools/layout_hooks.tcl
 TOP_VIEWS := $(TOP)/views/chk_lane.lef $(foreach corner,SS TT FF,$(TOP)/views/chk_lane_$(corner).lib)
 
