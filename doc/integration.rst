@@ -669,7 +669,7 @@ Both levels carry spare cells, and the top a revision field, so that a fault fou
 Spare cells
 ~~~~~~~~~~~
 
-A group is 12 spare cells placed beside one module's logic. Each copy of the lane holds the lane's groups, because it is one layout placed four times.
+A group is 15 spare cells placed beside one module's logic. Each copy of the lane holds the lane's groups, because it is one layout placed four times.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +707,7 @@ A group is 12 spare cells placed beside one module's logic. Each copy of the lan
      - 3
      - ``ring_clk``
 
-That is 192 spare cells in each lane and 120 at the top, 888 in the strip. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
+That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
 The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.1 bit 0 alone is on its high cell.
 

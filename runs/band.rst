@@ -1,0 +1,285 @@
+Routing capacity of the band (runs K1 to K21)
+=============================================
+
+The band under the lane's macro row is 7.68 um high and 165.76 um long. It holds a fifth of the lane's cells (the hash and carry-save logic, about 470 um2 of the 2,350 um2 placed), and the ingress ports enter it at its east end, where the port window (x 154.3 to 213.3) begins. Runs O5 to O8 and O13 of the outline record left 29,000 to 53,000 detailed-route violations in the band although global route reported no overflow. Run K4 below repeats O13 and shows the same failure.
+
+Capacity count
+--------------
+
+``flow/lane_capacity.tcl`` counts, for every gcell of the band and of the logic area, the tracks of M2 to M6 that a wire of the layer's width can use without coming closer than the layer's spacing (the wide-metal spacing next to wide shapes) to the rails, the stacks' landings, the straps, the band's M6 pair, the macros, their pins' paths through the keep-out, the ports and any routing obstruction. It also counts the tracks that stay free over one M5 strap pitch, the router's own capacity (taken from its resource table, with each region's capacity cut in turn), the global route's demand on each gcell edge, and on a routed stage the tracks that the detailed route took. The layout tool runs it like a stage, from the project's root, with ``LANE_BUILD`` and ``LANE_CAPACITY_STAGE`` naming the build and the stage. Run it on ``7_route`` first and then on ``6_groute`` with ``LANE_CAPACITY_ROUTED=7_route``, which adds the share each layer keeps back. It writes ``STAGE_capacity.txt`` and a CSV with one line a gcell and layer, and stops with an error when a database, the router's resource table or a routed count is missing.
+
+Run K1 counted the release lane (global route and detailed route of run L8's layout, no layer adjustment). Tracks a gcell (0.57 um), averaged over the band's 3,770 gcells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Rails
+     - Stacks
+     - Straps
+     - Band pair
+     - Left
+     - Free over a strap pitch
+     - Router
+     - Global demand
+     - Detailed route took
+     - Keep back
+   * - M2
+     - 14.77
+     - 1.88
+     - 0
+     - 0
+     - 0
+     - 12.89
+     - 12.87
+     - 10.51
+     - 8.33
+     - 10.00
+     - 0
+   * - M3
+     - 15.83
+     - 0
+     - 1.52
+     - 0
+     - 0
+     - 14.32
+     - 14.32
+     - 13.70
+     - 4.56
+     - 6.91
+     - 0.13
+   * - M4
+     - 11.92
+     - 0
+     - 0.93
+     - 0
+     - 0
+     - 10.99
+     - 8.44
+     - 10.29
+     - 8.63
+     - 9.28
+     - 0.24
+   * - M5
+     - 11.88
+     - 0
+     - 0
+     - 2.10
+     - 0
+     - 9.76
+     - 9.76
+     - 9.73
+     - 2.43
+     - 3.42
+     - 0.10
+   * - M6
+     - 8.92
+     - 0
+     - 0
+     - 0
+     - 1.00
+     - 7.92
+     - 7.92
+     - 7.23
+     - 6.24
+     - 6.65
+     - 0
+
+The macros, their pins' paths and the ports take nothing in the band (the lowest gear pins stand 48 nm above it), and 0.02 M5 tracks at its east end. The router counts about what each gcell leaves, or fewer. What it does not see is that the M4 landings cut the tracks beside every rail once a strap pitch, so that only 8.44 of its 10.29 M4 tracks carry a route past the stacks, and that the detailed route spends 0.4 to 2.4 tracks a gcell on each layer inside the gcells. Keep back is 1 - (free over a strap pitch - (detailed - global)) / router. The global route filled M4 and M6 to 90 to 100% of the router's capacity along the band from x 60 to 165, and the detailed route then used every free track in the upper rows of the band's east half. The release lane routed without a track to spare.
+
+The detailed route's failures follow the band's local nets, not its totals. The band's demand comes from nets with pins in it; nets that only pass through carry 0.4 tracks a gcell at most. Where K4 and K5 failed, the band held 0.64 of its rows in cells against 0.47 in K2, and its M3 and M5 demand rose from 4.56 and 2.43 to 5.4 to 5.6 and 3.1 to 3.3 tracks a gcell. Each of those crossings needs a via through the full M4 and M6, and the violations were M6 shorts and V5 spacing in the band (K4: 25,202 of 40,146 on M6, 3,979 on V5).
+
+Settings
+--------
+
+The grid's M4-M5 vias within 0.15 um of the FIFO's west edge are now taken out right after the grid is built (44 vias, as the ECO stage took out before), so placement and routing see the final grid. The ECO stage no longer touches the grid. With the release's other settings this leaves the release placement as it was (K2).
+
+The count gives the share of each layer that the global route should keep back in the band: M3 0.13, M4 0.24 and M5 0.10. Set in the floorplan, where the database keeps them for global placement and every global route, and with global placement routability-driven, they were tried on several placements (K5 to K14). The flow keeps no layer back, because at the counted shares the band's east end overflowed in every placement, and at the milder shares of K7 the global route stopped two placements of four and the lane's drop rose to 0.503% (below).
+
+Runs
+----
+
+Each run started from the floorplan with the netlist of the release, 4 threads. Setup is the flow's own figure at SS. K4 and K10 carry an M4 obstruction made in the floorplan 0.15 um west of the FIFO's pin edge over its height, clear of each pin's track and 48 nm either side (210 pieces); K10's pieces count as 24 nm wide for spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings, change
+     - Global route
+     - Detailed route
+     - Setup, hold after route (ps)
+   * - K2
+     - release settings, grid fix (the flow)
+     - no overflow, setup +0.4
+     - 0 after 19 passes
+     - -6.6, +10.3 (final +9.7, +10.3)
+   * - K3
+     - K2, seed 2
+     - no overflow, +4.1
+     - 54 after 26 passes (M6 26, M4 8, M2 8, V5 6), still moving; stopped
+     - not reached
+   * - K4
+     - K2, obstruction beside the FIFO's pins
+     - no overflow, +9.6
+     - 40,146, the router rests (M6 25,202, M5 4,539, V5 3,979, M4 2,726, M2 2,385)
+     - not reached
+   * - K5
+     - M3 0.13, M5 0.06, routability-driven, seed 1
+     - no overflow, +6.4
+     - 40,079, the router rests (M6 25,060, M5 4,064, V5 3,743, M4 3,170)
+     - not reached
+   * - K6
+     - K5, seed 2
+     - no overflow, +12.4
+     - 0 after 10 passes
+     - +12.1, +10.2 (ECO +12.3)
+   * - K7
+     - M3 0.13, M4 0.24, M5 0.06, seed 1
+     - no overflow, -8.0
+     - 0 after 8 passes
+     - +22.2, +10.1 (final the same)
+   * - K8
+     - K7, seed 2
+     - 14 edges short, x 140 to 166 in the band
+     - kept going: 0 after 22 passes, then 633 after the repair (M6 329, V5 99), mostly over gear macro 8; stopped
+     - -19.9 at global route
+   * - K9
+     - K7, placement density 0.64
+     - 12 edges short, at the band's east end
+     - not run
+     - -151.1 before the global route's repair
+   * - K10
+     - K7, obstruction beside the FIFO's pins
+     - no overflow, +8.7
+     - 0 after 8 passes
+     - +16.3, +9.8
+   * - K11
+     - K7 with M5 0.10
+     - 56 edges short (seed 1), 2 (obstruction)
+     - not run
+     -
+   * - K12
+     - K11 without the band's M6 pair
+     - 1 edge short (seed 1), 12 (seed 2)
+     - not run
+     -
+   * - K13
+     - every layer at the largest share of band, logic area and gear macro 8 (M2 0.09, M3 0.17, M4 0.24, M5 0.17, M6 0.05)
+     - 421 (seed 1) and 543 (seed 2) edges short, band and channel 4
+     - not run
+     -
+   * - K14
+     - stacks at every second M5 strap pair in the band, M3 0.10, M4 0.11, M5 0.11 (the count on that grid)
+     - 1 edge short (seed 1), none (seed 2, +8.5), 10 (density 0.64)
+     - seed 2: 0 after 8 passes
+     - seed 2: +18.6, +9.9
+   * - K15
+     - release settings, M6 pairs over the macro row from 12.05 um (5 pairs instead of 6), so that none stands within 4 um of the band
+     - no overflow (seed 1, -9.5; obstruction, +1.8), 211 edges short near (161.9, 44.5) (seed 2)
+     - seed 1: 37,834, the router rests; obstruction: 0 after 5 passes
+     - obstruction: +9.9, +9.0
+
+Sign-off's ``ir`` and ``drc`` groups on K2's final layout, the release placement with the grid fix:
+
+.. code-block:: none
+
+   PASS  ir           2 of 2 items passed, 563 s
+   PASS  drc          3 of 3 items passed, 373 s
+         note: the deck ran on 36 of the die's 110 windows; --seed draws others
+
+Both nets dropped 0.44% (3.06 mV on VDD, 3.09 mV on VSS). The same groups on K7's final layout:
+
+.. code-block:: none
+
+   FAIL  ir           1 of 2 items passed, 599 s
+         fail drop/VDD: 0.50257 % (at most 0.5), 3.52 mV at clkbuf_3_3__f_clk (142.614, 19.44)
+   PASS  drc          3 of 3 items passed, 370 s
+         note: the deck ran on 36 of the die's 110 windows; --seed draws others
+
+VSS dropped 0.48%. The worst point is a clock buffer at the west end of pin channel 4's rows, which reach only the channel's own M5 pairs; the band itself dropped at most 0.24%. The grid is the release grid, so the rise from 0.44% comes from the new placement alone, and the drop's margin moves with the placement as the band's does.
+
+K7's settings turn the two failures that the release settings left to the detailed route (K3, K4) into a clean route (K10) and into an overflow that the global route reports (K8, K9). They do not give the band margin: every overflow lay at the band's east end, under gear macro 8 and the first 11 um of the port window, and the short edges lacked one or two tracks of about 27. Earlier trials at global route behaved alike: M4 0.18 alone left 3 edges short with seed 2, a routability target of 0.9 left 2, and a partial placement blockage over the band stopped the detailed placement on the tap cells under it. The flow therefore keeps the release settings.
+
+Where the detailed route failed (K4, K5, K15), its violations lay along the band's M6 pair (y under 2 um, 9,000 to 11,000 on M6) and just above the band over the macros' lower edge (y 7.7 to 10 um, 8,700 to 10,200 on M6 with 1,800 to 1,900 on V5). The middle of the band stayed nearly clean (see the violation map of K4).
+
+Spare cells and the band's density cap (K16 to K21)
+----------------------------------------------------
+
+The spare cells (specification, Spare cells and revision) are placed in the logic area, not in the band, but their insertion changes the incremental placement that follows it. Without a cap, that placement moved 3,000 to 4,100 cells into the band depending on the spares and the seed alone, and at 4,100 the band's M6 did not route (36,000 violations). A partial placement blockage over the band holds its cell density at 65% while the repair buffers are placed, and is removed after. It acts during the incremental placement only, so the tap cells under it are not disturbed. The runs below carry the 240 spare cells, the cap and the grid fix, with the release's route settings, 4 threads (K17 again at 8 threads, the flow's default, as part of the release). Band cells are the standard cells placed wholly below the macro row and west of the logic area (x under 168 um), after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Band cells
+     - Global route
+     - Detailed route
+   * - K16
+     - seed 1
+     - 2,361 (378 from x 140 to 168)
+     - no overflow, setup +3.1
+     - 7,668, 6,287, 2,030, 1,880, 1,980, 1,426, 1,074 and the router rests: 1,074 left (M6 shorts 213, M4 end-of-line 248, V5 cut spacing 87), the worst at x 151 to 164 in the band
+   * - K17
+     - seed 2
+     - 2,664 (460)
+     - no overflow, setup +14.0
+     - 0 after 4 passes
+   * - K18
+     - seed 1 with the obstruction beside the FIFO's pins of K4
+     - 2,643 (440)
+     - no overflow, setup +2.7
+     - 0 after 4 passes
+   * - K19
+     - K16 with the counted shares (M3 0.13, M4 0.24, M5 0.10) set at the floorplan, global placement routability-driven
+     - \-
+     - 14 edges short
+     - not run
+   * - K20
+     - K19, seed 2
+     - \-
+     - not reached: timing repair at placement resized a spare flop to SDFHx2, which the spare check refuses
+     - not run
+   * - K21
+     - K19 with the obstruction
+     - \-
+     - congested, the global route stops
+     - not run
+
+The release layout has fewer band cells than before (the release 1.0 lane had 3,188, 555 of them from x 140 to 168), and two of the three placements route clean within four passes. K16 failed with fewer band cells than K17, at the band's east end where the ingress ports enter it, so the band's failures do not follow its cell count alone. The three runs that the band's margin asks for, each changing something before placement (the grid fix with the spare cells, the seed, the obstruction), give one failure in three, so the band still has no margin. The flow makes the lane with seed 2, which routed, and the failure of seed 1 stands as K16.
+
+Held back by the counted shares, the global route now reports the band's east end as overflowing (K19, K21) instead of leaving the failure to the detailed route, but no placement tried with those shares routes, so the flow keeps no layer back. A decision is needed between the changes of "What would give margin" below. Inside the outline of release 1.0, none of them was shown to give the band margin.
+
+What would give margin
+----------------------
+
+At the counted capacity the band's east end lacks one or two tracks of about 27 in each gcell row (4 to 7%), so margin needs some 15% more horizontal capacity there, about 4 tracks a gcell row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Capacity gained in the band
+     - Cost
+   * - Band one M4-grid step taller (193 rows, band 9.84 um)
+     - +28% on every layer
+     - lane 52.11 um high; the strip's ratio falls to 3.78, so each lane must widen to 222.7 um: 11,603 um2 a lane and 53,328 um2 for the strip, over the 10,800 and 51,000 ceilings
+   * - Stacks at every second M5 strap pair in the band only (K14)
+     - M4 +1.56 tracks a gcell over a strap pitch (8.44 to 10.00), M3 +0.75; the counted shares fall to M3 0.10, M4 0.11, M5 0.11
+     - band rails fed every 5.4 um, where the band drops 0.24% today; drop not measured; one placement of three still overflowed by 10 edges
+   * - No M6 pair along the band's bottom edge
+     - M6 +1.0 track a gcell (+13%)
+     - the band's rows then hang 8 um below the first M6 strap, which set the drop before O12; not measured; K12 still overflowed
+   * - M6 pairs over the macro row kept 4 um clear of the band (K15)
+     - about 60 M6 tracks over the macros' lower edge beside the band
+     - one M6 pair fewer over the macro row; one placement of three routed, one failed the detailed route and one the global route; drop not measured
+   * - Fewer cells in the band
+     - the band's own nets carry nearly all of its demand
+     - the logic area is 0.66 full; the density cap of K16 to K18 holds the band near 2,400 to 2,700 cells, and one placement of three still failed
+
+Not run
+-------
+
+K8 and K9 have no detailed route with K7's settings, because the global route stops them. K3 was stopped after 26 passes with 54 violations left, so whether it would have closed is not known. The drop of K11 to K15 was not measured. The obstruction of K4 and K10 rebuilds O13 from its record; its exact shape in O13 is not known. Sign-off's ``drc`` group samples windows and does not cover the whole lane. Every drop figure rests on the memories' typical views and is an estimate.
