@@ -16,7 +16,7 @@ set_upper_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # Add the spare cells beside their modules
 insert_spare_cells

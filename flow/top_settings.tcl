@@ -85,7 +85,10 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.60
-set place_seed 1
+# The spine has no routing margin either. With the spare cells and the identity register, seed 1
+# left five gcell edges one track short where the M7 strap at x 251.1 um crosses the spine, and
+# 300 congestion passes did not clear them; seed 2 routes (runs T7 to T10).
+set place_seed 2
 
 # Clock tree
 # The tree builder balances the top's flops against the lanes' pins plus the insertion delay
