@@ -106,37 +106,37 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A fix on the core side of a lane's station (holding the acknowledge until the request falls, or a state bit in ``u_regs``) needs a flop on ``clk``. All four lane groups at ``u_station`` and ``u_regs`` had their flops on ``ring_clk``, so the fix would add an unsynchronised crossing. The top's ring root groups have the same gap for the core side of the top's station.
      - serious
      - Two lane groups sit at ``u_station`` on ``ring_clk`` and two at ``u_regs`` on ``clk``. A fix on the core side of the top's station takes its flop from a group at the counters (specification, Clocks, and Count and placement).
-     - the check of the spare groups that the specification requires: each group's flop on the clock of the module it stands beside
+     - the spare check at every layout stage: each spare flop is clocked by the clock its group lists, ``clk`` or ``ring_clk`` (runs L9 and T10, runs/eco_readiness.rst)
    * - R4-2
      - ``SDFHx1_ASAP7_75t_L`` has only a QN output, so the AO22 that holds a new state bit has no true output to feed back, and the kit's flops have no reset pin, so the bit comes up unknown and a handshake gated by it is unknown after reset. The seven-cell state bit needs ten cells and the 12-cell group cannot also take its second fix.
      - serious
      - The state bit takes an inverter on QN and a NAND2 and inverter for a synchronous reset. A group is 15 cells (5 INV, 3 NAND2), 5.292 um of row, and a lane carries 240 spare cells, about 23 um2 (specification, Fixes and the group, and Count and placement).
-     - the four-state reset check on the metal-fix netlist (no control output unknown after reset) and the ECO's equivalence
+     - not yet covered: no metal-only change has been made. The four-state reset check and the equivalence of the changed netlist must cover the first one
    * - R4-3
      - The unused tie cell of a ``REVISION`` bit has no net, so placement can leave it anywhere in the top. Flipping bit 1 from 0x01 to 0x03 may then need a new wire through the spine, the top's most crowded routing.
      - serious
      - Each bit's two tie cells are placed abutted beside the ring root's ``ID`` response logic before global placement and then fixed (specification, Revision field).
-     - the layout check that the specification requires: every ``*g_revision*u_tie_*`` pair abutted
+     - the spare check at every layout stage: every ``*g_revision*u_tie_*`` pair fixed and abutting in one row (run T10)
    * - R4-4
      - Only a metal-only revision had to give ``REVISION`` a new value. A later layout that changes the base layers could keep 0x01, and software could not tell it from release 1.1.
      - minor
      - Every later layout gets a new value, a base-layer change through the localparam ``REVISION`` (specification, Revision field, and interface, Top registers).
-     - ``+test=identity`` reads ``ID`` against the value of the RTL
+     - ``+test=identity`` (an extra bench run) and ``ring`` read ``ID`` against the value of the RTL
    * - R4-5
      - A metal change that moves the tie wires to 0x02 is checked against an RTL whose ``REVISION`` is still 0x01, so the ECO's equivalence fails on ``ID`` or the identity test reads a stale value.
      - minor
      - The metal change's RTL patch sets ``REVISION`` to the new value (specification, Revision field).
-     - the ECO's equivalence and ``+test=identity`` on the patched RTL
+     - not yet covered: no metal-only change has been made. The equivalence of the changed netlist and ``+test=identity`` on the patched RTL must cover the first one
    * - R4-6
      - "Clocked like the logic beside them" leaves open whether a spare flop beside gated logic hangs behind its ``chk_clock_gate``. A fix whose state bit must change while that gate is closed then misses the event.
      - minor
      - Every spare flop is on the ungated part of its clock's tree, and a fix controls its load through the AO22 (specification, Clocks).
-     - the clock tree report of the spare flops (``spare_*``), which the specification requires
+     - in part: the flow joins each spare flop's clock pin to the clock port's net before the tree is built, and the spare check confirms its clock at every stage, but no report shows that no clock gate stands in its branch
    * - R4-7
      - A foreseen fix in the resolve loop adds two LVT gates and a wire from its group to a one-cycle loop, and no threshold can be changed by metal. Release 1.0's lane signed off with +10.7 ps of setup at SS, and nothing reports the slack left at the endpoints that the fixes target.
      - minor
      - The flat timing at the slow corner reports the worst setup slack at the registers of the resolve loop, the arbiter and the ring stations (specification, Spare cells and revision).
-     - the flat timing check, with a per-endpoint group report that the specification requires
+     - the flat timing check's places table: worst setup at SS at the resolve loop, the ring stations, the arbiter and the ring root (run F2, runs/flat_timing.rst)
    * - R4-8
      - The specification said one site less in the channel would leave the ratio's range. 219 sites give 440.370 um and 3.9207, still inside it.
      - minor
@@ -146,4 +146,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The band's routing capacity is still a one-sentence placeholder that points to a run record. The release's routing margin in the band has no figure for capacity, demand or margin, so neither a metal fix nor a reviewer can check it.
      - serious
      - Open: the capacity and the carry-save chain's demand are to be derived from the lane's global route, and the section must then give both and the margin.
-     - the lane's global route overflow report for the band, not yet written
+     - the band record (runs K1 to K21, runs/band.rst): the count is written, and the band has no margin inside the outline, which stays open for a decision
