@@ -135,9 +135,9 @@ Lane, run L9 (commit 8f6fecc, ``signoff run signoff/chk_lane.toml --record``):
    * - Hold at FF
      - +9.5 ps
      - +9.5 ps
-   * - IR drop, worst rail
-     - 0.44%
-     - 0.44% (3.10 mV)
+   * - IR drop, VDD and VSS
+     - 0.44%, 0.38%
+     - 0.44%, 0.44% (3.10 mV at the FIFO macro)
    * - Power (estimate)
      - 48.1 mW
      - 47.5 mW
@@ -147,5 +147,41 @@ Lane, run L9 (commit 8f6fecc, ``signoff run signoff/chk_lane.toml --record``):
    * - Wire length
      - 235,200 um
      - 226,157 um
+
+Top with its four lanes, run T10 (commit 9a7b53a, ``signoff run signoff/chk_top.toml --record``):
+
+.. code-block:: none
+
+   PASS  ir           2 of 2 items passed, 501 s
+   PASS  drc          3 of 3 items passed, 754 s
+   PASS  mutants      2 of 2 items passed, 869 s
+   SIGNOFF PASS chk_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (T6)
+     - T10
+   * - Setup at SS, func
+     - +22.1 ps
+     - +55.6 ps
+   * - Hold at FF
+     - +9.5 ps
+     - +9.7 ps
+   * - IR drop, VDD and VSS
+     - 1.26%, 1.18%
+     - 1.24%, 1.16%
+   * - Strip power (estimate)
+     - 197.3 mW
+     - 195.0 mW
+   * - Cells at synthesis, placed
+     - 6,654, 8,542
+     - 6,811, 8,838 (150 spare and 16 revision cells among them)
+   * - Wire length
+     - \-
+     - 149,490 um
+
+Both runs wrote their figures to runs/signoff.csv.
 
 Not run: a metal-only change with the spares, which release 1.1 prepares but does not make.
