@@ -501,6 +501,83 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - \-
      - \-
      - `release.rst`_
+   * - F2
+     - ece2d2a (layouts), b1e2d7d (check)
+     - both
+     - flat timing at SS, TT and FF in every mode: 411 passed
+     - 0 (strip +22.1)
+     - 0
+     - +9.5
+     - \-
+     - \-
+     - \-
+     - `flat_timing.rst`_
+   * - B4
+     - 8e8930d
+     - top
+     - bench with the identity register: 14 of 14 runs, sign-off design, bench and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_b4.rst`_
+   * - K1 to K15
+     - after a9ef117
+     - lane
+     - capacity count of the band; route settings at global and detailed route
+     - K2 -6.6 after route
+     - \-
+     - K2 +10.3
+     - none to 543 edges short
+     - 0 to 40,146
+     - \-
+     - `band.rst`_
+   * - K16 to K21
+     - after a9ef117
+     - lane
+     - spare cells and the band's density cap, three placements; the counted shares
+     - K17 +14.0 at global route
+     - \-
+     - \-
+     - K19: 14 edges short
+     - K16: 1,074; K17, K18: 0
+     - \-
+     - `band.rst`_
+   * - L9
+     - 8f6fecc
+     - lane
+     - sign-off with --record: SIGNOFF PASS
+     - 0 (slack +18.0)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,483
+     - `eco_readiness.rst`_
+   * - T7 to T9
+     - after 8f6fecc
+     - top
+     - global route with the new netlist and the spares
+     - \-
+     - \-
+     - \-
+     - 5 edges short
+     - not routed
+     - \-
+     - `eco_readiness.rst`_
+   * - T10
+     - 9a7b53a
+     - top
+     - sign-off with --record: SIGNOFF PASS
+     - 0 (slack +55.6)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 1,289
+     - `eco_readiness.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -517,3 +594,6 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
 .. _ir_drop.rst: ir_drop.rst
 .. _closure.rst: closure.rst
 .. _release.rst: release.rst
+.. _band.rst: band.rst
+.. _eco_readiness.rst: eco_readiness.rst
+.. _bench_b4.rst: bench_b4.rst
