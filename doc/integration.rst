@@ -707,7 +707,7 @@ A group is 15 spare cells placed beside one module's logic. Each copy of the lan
      - 3
      - ``ring_clk``
 
-That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
+That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst). In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
 The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.1 bit 0 alone is on its high cell.
 
@@ -762,16 +762,16 @@ The items below are open or were left unchecked, each in the record of the run n
 
    * - Weakness
      - Run
-   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. The other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample and is mended by the lane's ECO stage.
-     - T5, M2
+   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. The other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample; the lane's grid now leaves those vias out.
+     - T5, L9
    * - The lane's drop is within its 0.5% share by 0.06%, and every power and drop figure rests on the memories' typical views.
-     - L8, M2
-   * - The lane's placement is sensitive to its grid and to obstructions made before placement: small changes left thousands of routing violations in the band under the macro row. Late fixes are therefore made by the ECO stage on the routed database.
-     - O5 to O8, O13
+     - L9
+   * - The band under the lane's macro row has no routing margin: of three placements that differ before placement, one leaves 1,074 violations, and no change inside the outline was shown to give margin. The spine has none either (five short gcell edges at seed 1). Both levels are made with seed 2. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - O5 to O8, O13, K1 to K21, T7
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
-   * - Flat timing reads one extraction for every corner, so its corners differ only in the cells' views. It times setup at SS and hold at FF only, and leaves hold at SS, setup at FF and the TT corner to each level's sign-off.
-     - F1
+   * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.
+     - F2
    * - Flat timing counts the port budgets from the mean clock arrival over the strip's registers, the top's sign-off from that over the top's own. The two lay within 1 ps at run M1, but nothing holds them together.
      - F1
    * - The flat sessions read the kit's sequential views, while sign-off's timer reads copies in which the clock gate's ``when`` conditions are blank. The difference was not measured.
@@ -788,6 +788,10 @@ The items below are open or were left unchecked, each in the record of the run n
      - B3
    * - Global route repairs setup to no margin at both levels, so the detailed route's repair on extracted wires and the ECO stage carry it.
      - U1
+   * - A spare flop is left free for the clock tree builder, so timing repair may resize it; the spare check then stops the flow, as in two trial runs.
+     - K20, T8
+   * - No metal-only change has been made, so the steps of Metal-only changes are unproven on this design.
+     - \-
 
 In runs B3 and M2 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
 
