@@ -89,7 +89,27 @@ if {[info exists ::env(FLAT_MODE)]} {
     if {![regexp {Found (\d+) unannotated drivers} $text -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "cannot read the annotation report $stem.annotation.txt"
     }
-    puts "flat: annotation $bare $partial"
+
+    # Leave out the open outputs of the spare and revision cells
+    # A driver whose net reaches no load has no wire to annotate, so it is counted apart.
+    set open 0
+    set listed 0
+    foreach line [split [lindex [regexp -inline {unannotated drivers\.(.*)Found \d+ partially} $text] 1] \n] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        incr listed
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set loads 0
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach other [get_pins -quiet -of_objects $net] {
+                if {[get_property $other direction] eq "input" && ![get_property $other is_hierarchical]} { incr loads }
+            }
+        }
+        if {!$loads} { incr open }
+    }
+    if {$listed != $bare} { error "the annotation report lists $listed drivers, not $bare" }
+    puts "flat: annotation [expr {$bare - $open}] $partial $open"
 
     # Count the clocked registers of each copy
     set registers {}
@@ -277,7 +297,7 @@ foreach mode $modes {
                 dict set results "$check $label" $slack
             }
             if {[regexp {^flat: place (\S+ \S+) (\d+)$} $line -> label count]} { dict set results "place $label" $count }
-            if {[regexp {^flat: annotation (\d+) (\d+)$} $line -> bare partial]} { dict set results annotation [list $bare $partial] }
+            if {[regexp {^flat: annotation (\d+) (\d+) (\d+)$} $line -> bare partial open]} { dict set results annotation [list $bare $partial $open] }
             if {[regexp {^flat: (setup|hold) endpoints (u_lane\d+) (\d+) (\d+) (\d+)$} $line -> check lane count total open]} {
                 dict set results "$check $lane endpoints" [list $count $total $open]
             }
@@ -294,14 +314,14 @@ foreach mode $modes {
             # Judge the parasitics: the corner's own files, every driver and every load of every net
             # One annotation report serves both checks of the session.
             if {![dict exists $results annotation]} { error "the session for $mode at $corner gave no annotation count" }
-            lassign [dict get $results annotation] bare partial
+            lassign [dict get $results annotation] bare partial open
             if {$own} {
                 set from "read from $corner.spef of both levels"
             } else {
                 set from "read from [join $spefs {, }], not the corner's own files"
             }
             judge [expr {$own && $bare == 0 && $partial == 0}] "$tag parasitics" \
-                "$bare drivers without parasitics, $partial partly without, $from, see $report_dir/${mode}_${corner}.annotation.txt"
+                "$bare drivers without parasitics, $partial partly without, $open open outputs with no load left out, $from, see $report_dir/${mode}_${corner}.annotation.txt"
 
             # Judge the copies: every register clocked, at least one timed endpoint per register, four alike
             set counts {}
