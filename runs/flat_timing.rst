@@ -1,5 +1,5 @@
-Flat timing per lane copy (runs F1 and F2)
-==========================================
+Flat timing per lane copy (runs F1 to F3)
+=========================================
 
 Run F1 timed the strip flat on the sign-off outputs of run M1 (commit 422621f), with the scripts at commit 4927895 and changes not yet committed. The constraints of every mode are those of commit 422621f. It read:
 
@@ -345,3 +345,10 @@ The other items that run F1 left unchecked still stand: the clock gate's ``when`
 The one-off run with the raised budget covered the func mode only, and the one with the misspelt pattern func at SS only.
 
 The spare places are judged against 0 ps. Whether a given fix has room for two more LVT gates and the wire from its group is left to whoever plans the fix, since it depends on the gates and the distance. Setup at TT and FF and hold at every corner are not reported for the places.
+
+Run F3: the layouts of release 1.1
+----------------------------------
+
+Run F3 is the flat timing of run M4, ``make signoff`` on a clean checkout of commit a427464, on the layouts with the spare cells and the identity register. The check of commit e549109 had failed in run M3 on the parasitics items alone: the report listed 970 drivers without parasitics, 962 of them the outputs of spare gates and 8 the outputs of the unused revision tie cells, none of which drives a load. The check now counts a listed driver whose net reaches no input pin as an open output and leaves it out of the judged count, and says how many it left out. A session with half of the lane's SS extraction cut away still counted 35,252 drivers without parasitics beside the 970 open outputs, so the item still fails on missing wires.
+
+F3 ended ``flat: 411 passed, 0 failed``. Each level's three corner files were again equal byte for byte. The strip's worst setup at SS was +40.0 ps, inside each lane copy, and its worst hold +4.6 ps at FF, at the top's own registers, against +9.7 ps at the top's sign-off with the lanes' views. The table of every mode and corner is in the release record (runs/release.rst), and the places of the spare groups had at least +60.1 ps of setup at SS (each resolve loop).

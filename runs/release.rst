@@ -1,5 +1,82 @@
-Release 1.0 (runs M2, H2, V1 and V2)
-====================================
+Releases 1.1 and 1.0 (runs M3, M4, V3 to V6, H2, H3)
+=====================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a427464. It adds the spare cells, the identity register, the grid fix beside the FIFO's pins and flat timing at every corner (runs/eco_readiness.rst, runs/band.rst, runs/flat_timing.rst). Later commits change only documents and run records.
+
+Run M3 ran ``make THREADS=8 signoff`` on a clean checkout of commit e549109 in 37 minutes. Both levels gave SIGNOFF PASS with their ``record`` check passed, and the own checks passed, but the flat timing failed its 18 parasitics items: the open outputs of the 962 spare gates and of the 8 unused revision tie cells drive no load and have no wire, so the check counted them as drivers without parasitics (``flat: 393 passed, 18 failed``). Commit a427464 counts a driver whose net reaches no load apart; half a lane's extraction left out still fails the check with 35,252 drivers. Run V3 had given SIGNOFF PASS on M3's lane with ``--release``; V4, on M3's top, was stopped when M3 was superseded.
+
+Run M4 ran ``make THREADS=8 signoff`` once on a clean checkout of commit a427464, with an empty build folder, in 37 minutes (2,242 s):
+
+.. code-block:: none
+
+   SIGNOFF PASS chk_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: parasitics build/signoff/chk_lane/parasitics: SS, TT and FF are equal byte for byte, sha256 f0e191cd18b1d737
+   flat: parasitics build/signoff/chk_top/parasitics: SS, TT and FF are equal byte for byte, sha256 fc2fcd330ed719e7
+   flat: 411 passed, 0 failed
+   scan_shift: 366 passed, 0 failed
+   reset_xcheck: 11 passed, 0 failed
+   slvt_share: 3 passed, 0 failed
+   bist_gl: 37 passed, 0 failed
+   own-checks: 4 passed, 0 failed
+   signoff: 6 passed, 0 failed
+
+Both sign-offs passed their ``record`` check against the figures of runs L9 and T10, and the lane's detailed route went through the same violation counts as L9's (6,506, 3,137, 551, 164, 0). The flat timing of M4 is run F3 (runs/flat_timing.rst). Its worst figures for the strip, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +40.0
+     - +125.0
+     - +146.4
+   * - func hold
+     - +13.5
+     - +9.7
+     - +4.6
+   * - bist setup
+     - +40.0
+     - +125.0
+     - +146.4
+   * - bist hold
+     - +13.8
+     - +9.8
+     - +4.6
+   * - shift setup
+     - +836.7
+     - +876.0
+     - +897.4
+   * - shift hold
+     - +14.5
+     - +9.8
+     - +4.6
+
+The worst hold at FF, +4.6 ps, is at the top's own registers, whose hold at the top's sign-off was +9.7 ps with the lanes' views; inside each lane copy hold is +9.5 ps at FF and setup +40.0 ps at SS. The places of the spare groups had +60.1 ps of setup at SS at each resolve loop, +134.5 ps at each lane's ring station, +81.0 ps at the arbiter, +438.6 ps at the top's station and +4,459.4 ps at the ring root, in func.
+
+Runs V5 and V6 ran ``signoff run --release`` on each level of M4's build, and run H3 ran ``make THREADS=4 handoff`` on it, in 109 seconds:
+
+.. code-block:: none
+
+   SIGNOFF PASS chk_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan report: 10 chains, 2882 flops, 0 on no chain, 0 failures, in build/handoff/chk_lane_scan.txt
+   scan report: 48 chains, 1749 flops, 0 on no chain, 0 failures, in build/handoff/chk_top_scan.txt
+   read-back: build/handoff/chk_top.gds, top cell chk_top, 193 cells, 4 x chk_lane with the lane's 307023 instances and 233362 shapes
+   handoff: 27 views of run local at commit a427464e3ae329a0a85e3cd7b535b1a45dc4a71a in build/handoff/manifest.csv
+
+The scan reports count the spare flops on their chains (16 in the lane, 10 at the top). The manifest names the run ``local`` because H3 set no run name. The excerpts are in runs/excerpts/make_signoff_M4.txt and runs/excerpts/release_V5_V6.txt.
+
+What was not run for release 1.1: the kit's whole DRC deck on either GDS (sign-off samples windows), a metal-only change with the spare cells, and any timing with the memories' slow or fast views, which the kit does not have.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ece2d2a. Later commits change only documents and run records.
 

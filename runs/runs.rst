@@ -578,6 +578,39 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - 1,289
      - `eco_readiness.rst`_
+   * - M3
+     - e549109
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, own checks passed, flat 393 passed, 18 failed on the spares' open outputs (37 min)
+     - 0 (lane +18.0, top +55.6)
+     - 0
+     - +9.5, +9.7
+     - 0
+     - 0
+     - 2,483 a lane, 1,289 top
+     - `release.rst`_
+   * - M4
+     - a427464
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, flat 411 passed (F3), own checks 4 passed (37 min)
+     - 0 (lane +18.0, top +55.6, flat +40.0)
+     - 0
+     - +9.5, +9.7, flat +4.6
+     - 0
+     - 0
+     - 2,483 a lane, 1,289 top
+     - `release.rst`_
+   * - V3 to V6, H3
+     - e549109, a427464
+     - lane, top
+     - signoff run --release on M3's lane (V3) and on M4's build (V5, V6; V4 stopped); make handoff on M4's build: 27 views read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
