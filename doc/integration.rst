@@ -3,7 +3,7 @@ Integration notes
 
 ``chk_top`` is the chunker as one hard block: four copies of the lane partition ``chk_lane`` about a central spine that holds the ingress and descriptor paths, the arbiter, the BIST sequencer, the reset synchronisers and the root of the register ring. These notes are for you if you place it in the offload chip. The ports and registers are given in the Newtown-CHK interface and the function in the Newtown-CHK specification.
 
-Every figure below names the run that produced it. Run M2 is the ``make signoff`` of release 1.0 from a clean checkout (commit ece2d2a); runs marked M1 had the outline before the present one.
+Every figure below names the run that produced it. Run M4 is the ``make signoff`` of release 1.1 from a clean checkout (commit a427464), and run M2 that of release 1.0 (commit ece2d2a); runs marked M1 had the outline before the present one. Figures of release 1.0 runs describe layouts without the spare cells.
 
 Views
 -----
@@ -365,24 +365,24 @@ Flat timing times the strip as one design, with the lane's netlist in each of it
 
 Every mode is timed for setup and hold at SS, TT and FF. Each mode and corner has a session of its own that loads only that corner's cell views and that corner's parasitics file of each level, because a session with several corners mixes their clock latencies. There are nine sessions, run one after another on ``FLAT_THREADS`` threads each (4 unless you set it). On 2 threads a session takes about two minutes and the whole run about 18 minutes, in under 1.4 GB. The reports go to ``FLAT_REPORTS`` (``build/top/flat/`` unless you set it): ``tables.txt`` holds a table for each copy and one for the strip, with every mode and corner, and each session leaves its log, its annotation report, the strip's worst setup and hold paths (``MODE_CORNER.setup.txt`` and ``MODE_CORNER.hold.txt``) the worst path of each kind in each copy (``MODE_CORNER.copies.txt``) and, at SS, the worst path to each spare place (``MODE_SS.places.txt``).
 
-The kit's extraction rules have a single process corner, so sign-off extracts each level once and the three parasitics files of a level can be equal. The run compares them by checksum and states for each level, in its log and at the head of ``tables.txt``, whether they differ. For release 1.0 they are equal byte for byte at both levels, so the corners differ only in the cells' views, and the flat figures contain no corner-specific wire model.
+The kit's extraction rules have a single process corner, so sign-off extracts each level once and the three parasitics files of a level can be equal. The run compares them by checksum and states for each level, in its log and at the head of ``tables.txt``, whether they differ. For releases 1.0 and 1.1 they are equal byte for byte at both levels, so the corners differ only in the cells' views, and the flat figures contain no corner-specific wire model.
 
 The order of the parasitics matters. Every net that crosses a lane pin is split between the two extractions. Read after the top's, the lane's part is joined to the top's at the pin. Read before it, one part replaces the other, and the wire beyond the pin on the side away from the driver is lost, on the lanes' clock nets too.
 
 The run fails when:
 
 - a session reads parasitics other than its corner's own files, or reads the lanes' before the top's,
-- a driver or a load of any net has no parasitics,
+- a driver or a load of any net that reaches a load has no parasitics (the open outputs of the spare and revision cells are counted apart),
 - a register of a copy has no clock, a copy has fewer timed endpoints than registers, or the four copies have different counts of timed endpoints,
 - a slack in the tables is missing or negative, for setup or hold at any corner,
 - a spare place has no register that matches its pattern, no timed path to its registers, or a negative setup slack at SS.
 
-For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F2 read the netlists and parasitics that sign-off wrote for release 1.0 (``build/signoff/chk_lane`` and ``build/signoff/chk_top``) and each mode's constraints of the top. The four copies meet the same budgets at every corner:
+For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F3, part of run M4, read the netlists and parasitics that sign-off wrote for release 1.1 (``build/signoff/chk_lane`` and ``build/signoff/chk_top``) and each mode's constraints of the top. The four copies meet the same budgets at every corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Functional mode, run F2, setup (ps)
+   * - Functional mode, run F3, setup (ps)
      - SS, through the pins
      - SS, inside
      - TT, through the pins
@@ -390,52 +390,52 @@ For each copy the run gives the worst slack of the paths through its pins (from 
      - FF, through the pins
      - FF, inside
    * - ``u_lane0``
-     - +178.2
-     - +27.4
-     - +319.9
-     - +266.0
-     - +395.2
-     - +378.8
+     - +203.1
+     - +40.0
+     - +342.3
+     - +261.6
+     - +403.3
+     - +368.0
    * - ``u_lane1``
-     - +128.2
-     - +27.4
-     - +245.6
-     - +266.0
-     - +314.7
-     - +378.8
+     - +147.7
+     - +40.0
+     - +284.7
+     - +261.6
+     - +359.6
+     - +368.0
    * - ``u_lane2``
-     - +189.7
-     - +27.4
-     - +329.4
-     - +266.0
-     - +397.7
-     - +378.8
+     - +183.9
+     - +40.0
+     - +321.0
+     - +261.6
+     - +392.2
+     - +368.0
    * - ``u_lane3``
-     - +151.8
-     - +27.4
-     - +278.9
-     - +266.0
-     - +356.1
-     - +378.8
+     - +175.1
+     - +40.0
+     - +297.4
+     - +261.6
+     - +368.6
+     - +368.0
    * - top's own registers
-     - +22.1
+     - +55.6
      -
-     - +206.7
+     - +192.0
      -
-     - +255.6
+     - +251.5
      -
    * - strip's output ports
-     - +79.1
+     - +85.7
      -
-     - +120.9
+     - +125.0
      -
-     - +144.2
+     - +146.4
      -
 
 .. list-table::
    :header-rows: 1
 
-   * - Functional mode, run F2, hold (ps)
+   * - Functional mode, run F3, hold (ps)
      - SS, through the pins
      - SS, inside
      - TT, through the pins
@@ -443,56 +443,56 @@ For each copy the run gives the worst slack of the paths through its pins (from 
      - FF, through the pins
      - FF, inside
    * - ``u_lane0``
-     - +64.2
-     - +29.0
-     - +46.2
-     - +17.3
+     - +57.6
+     - +27.7
+     - +35.4
+     - +16.9
+     - +23.5
+     - +9.5
+   * - ``u_lane1``
+     - +75.1
+     - +27.7
+     - +51.2
+     - +16.9
+     - +36.0
+     - +9.5
+   * - ``u_lane2``
+     - +60.1
+     - +27.7
      - +36.1
-     - +9.5
-   * - ``u_lane1``
-     - +58.8
-     - +29.0
-     - +42.9
-     - +17.3
-     - +32.5
-     - +9.5
-   * - ``u_lane2``
-     - +62.8
-     - +29.0
-     - +42.6
-     - +17.3
-     - +34.2
+     - +16.9
+     - +22.0
      - +9.5
    * - ``u_lane3``
-     - +62.1
-     - +29.0
-     - +42.8
-     - +17.3
-     - +31.2
+     - +80.7
+     - +27.7
+     - +53.4
+     - +16.9
+     - +37.9
      - +9.5
    * - top's own registers
-     - +28.4
+     - +13.5
      -
-     - +17.0
+     - +9.7
      -
-     - +9.5
+     - +4.6
      -
    * - strip's output ports
-     - +84.2
+     - +95.9
      -
-     - +60.0
+     - +64.8
      -
-     - +46.7
+     - +44.7
      -
 
-At every corner the bist mode gives setup figures within 0.6 ps of these, the shift mode more than 800 ps of setup, and both modes hold figures no lower than these. Setup binds at SS and hold at FF. The strip's worst setup path at SS is the top's own, the ``bytes`` counter of stream 2 (``u_ingress2.accepted_bytes[0]`` to ``u_counters.bytes[143]``). At TT and FF it is the strip's feed-through from ``s2_axis_tlast`` to ``s2_axis_tready``, whose port budgets are fixed times and do not shrink with the cells. The strip's worst setup and hold slacks in this mode equal those of the top's own sign-off at every corner. Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net.
+At every corner the bist mode gives setup figures within 0.3 ps of these, the shift mode more than 800 ps of setup, and both modes hold figures no lower than these. Setup binds at SS and hold at FF. The strip's worst setup at SS, +40.0 ps, lies inside each lane copy, and the top's own registers have +55.6 ps, as at the top's own sign-off. At FF the top's own registers have +4.6 ps of hold in the flat run against +9.7 ps at the top's sign-off, which reads the lanes' timing views; that difference is what the flat run is there to show, and it leaves less hold margin at the top than its sign-off suggests. Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net that drives a load.
 
-A fix made from spare cells must meet timing with LVT gates (Spare cells and revision in the specification). In every mode the SS sessions therefore also give the worst setup slack of the paths that end at the registers of the resolve loop and the ring station of each copy, and of the arbiter, the ring station and the ring root of the top. From these you can tell whether a foreseen fix at a place has room for two more LVT gates and the wire from its spare group. Each place is found by the names of its registers in the flat design, and in func and bist the four copies gave the same figures in run F2:
+A fix made from spare cells must meet timing with LVT gates (Spare cells and revision in the specification). In every mode the SS sessions therefore also give the worst setup slack of the paths that end at the registers of the resolve loop and the ring station of each copy, and of the arbiter, the ring station and the ring root of the top. From these you can tell whether a foreseen fix at a place has room for two more LVT gates and the wire from its spare group. Each place is found by the names of its registers in the flat design, and in func and bist the four copies gave the same figures in run F3:
 
 .. list-table::
    :header-rows: 1
 
-   * - Place, run F2, setup at SS (ps)
+   * - Place, run F3, setup at SS (ps)
      - Registers (instance names)
      - Registers
      - func
@@ -501,33 +501,33 @@ A fix made from spare cells must meet timing with LVT gates (Spare cells and rev
    * - Resolve loop, each copy
      - ``u_laneN/u_resolve*``
      - 182
-     - +70.6
-     - +70.6
-     - +4,181.6
+     - 182
+     - +60.1
+     - +60.1
    * - Ring station, each copy
      - ``u_laneN/u_station*``
      - 121
-     - +84.4
-     - +84.4
-     - +2,536.2 to +2,666.6
+     - 121
+     - +134.5
+     - +134.5 to +134.5
    * - Arbiter
      - ``u_arbiter*``
      - 136
-     - +112.0
-     - +111.5
-     - +2,191.1
+     - 136
+     - +81.0
+     - +81.2
    * - Ring station of the top
      - ``u_station*``
      - 121
-     - +498.0
-     - +498.0
-     - +2,344.6
+     - 121
+     - +438.6
+     - +438.6
    * - Ring root
      - ``u_ring_root*``
      - 104
-     - +4,385.2
-     - +4,385.2
-     - +2,385.2
+     - 104
+     - +4459.4
+     - +4459.4
 
 The run judges these slacks against 0 ps only. The room that a fix needs depends on the fix, so the figures are there for you to weigh, not a budget.
 
@@ -549,7 +549,7 @@ Every flop of both levels is a scan flop, and each chain stays inside one level 
      - ``*_sync.stage1*``
      - They sample another clock's signal and can go metastable.
 
-From the final layout of release 1.0 (run H2, ``make handoff`` after run M2), every flop is on a chain:
+From the final layout of release 1.1 (run H3, ``make handoff`` after run M4), every flop is on a chain, the spare flops among them:
 
 .. list-table::
    :header-rows: 1
@@ -561,25 +561,25 @@ From the final layout of release 1.0 (run H2, ``make handoff`` after run M2), ev
      - Chains on ``clk``
      - Chains on ``ring_clk``
    * - Lane
-     - 2,866
-     - 2,866
+     - 2,882, 16 of them spare
+     - 2,882
      - 0
-     - 9 of 307 or 308
-     - 1 of 102
+     - 9 of 308 or 309
+     - 1 of 104
    * - Top, its own flops
-     - 1,739
-     - 1,739
+     - 1,749, 10 of them spare
+     - 1,749
      - 0
-     - 7 of 221 or 222
-     - 1 of 190
+     - 7 of 222 or 223
+     - 1 of 193
    * - Strip, with four lanes
-     - 13,203
-     - 13,203
+     - 13,277
+     - 13,277
      - 0
      - 43, 36 of them through the lanes
      - 5, 4 of them through the lanes
 
-``make check-scan`` then shifts through all 48 chains of the final netlists and leaves test mode under both resets: 366 items passed in run M2.
+``make check-scan`` then shifts through all 48 chains of the final netlists and leaves test mode under both resets: 366 items passed in run M4.
 
 The three synchroniser first stages of each lane and the three of the top are on chains, and none ends one. The top's two reset synchronisers (four flops) are on chains too, because ``test_mode`` takes the resets past them while the chains shift.
 
@@ -594,48 +594,48 @@ To run memory BIST, you set ``mbist_mode`` to 1 with ``test_mode`` and ``scan_en
 
 The simulation has no cell or wire delays. It shows that the netlists do the function at the core clock's period, and the timing of the bist mode rests on sign-off's static timing. The fault hook can only hold a read bit at 1, so stuck-at-0, coupling and address faults are not injected.
 
-Run G1 took the final netlists of run M1 (commit 422621f), and run M2 repeated the 37 runs on the final netlists of release 1.0 with the same results. Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
+Run G1 took the final netlists of run M1 (commit 422621f), run M2 repeated the 37 runs on the final netlists of release 1.0, and run M4 on those of release 1.1, with the same results. Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
 
 .. csv-table::
    :header: "Macro", "Lane", "Fail bit", "Read bit stuck at 1", "Result", "Run"
 
-   "none", "", "", "", "all 36 bits clear", "G1 and M2, ``none``"
-   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1 and M2, ``lane0-gear1``"
-   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1 and M2, ``lane0-gear2``"
-   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1 and M2, ``lane0-gear3``"
-   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1 and M2, ``lane0-gear4``"
-   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1 and M2, ``lane0-gear5``"
-   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1 and M2, ``lane0-gear6``"
-   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1 and M2, ``lane0-gear7``"
-   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1 and M2, ``lane0-gear8``"
-   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1 and M2, ``lane0-fifo``"
-   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1 and M2, ``lane1-gear1``"
-   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1 and M2, ``lane1-gear2``"
-   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1 and M2, ``lane1-gear3``"
-   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1 and M2, ``lane1-gear4``"
-   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1 and M2, ``lane1-gear5``"
-   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1 and M2, ``lane1-gear6``"
-   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1 and M2, ``lane1-gear7``"
-   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1 and M2, ``lane1-gear8``"
-   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1 and M2, ``lane1-fifo``"
-   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1 and M2, ``lane2-gear1``"
-   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1 and M2, ``lane2-gear2``"
-   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1 and M2, ``lane2-gear3``"
-   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1 and M2, ``lane2-gear4``"
-   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1 and M2, ``lane2-gear5``"
-   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1 and M2, ``lane2-gear6``"
-   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1 and M2, ``lane2-gear7``"
-   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1 and M2, ``lane2-gear8``"
-   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1 and M2, ``lane2-fifo``"
-   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1 and M2, ``lane3-gear1``"
-   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1 and M2, ``lane3-gear2``"
-   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1 and M2, ``lane3-gear3``"
-   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1 and M2, ``lane3-gear4``"
-   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1 and M2, ``lane3-gear5``"
-   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1 and M2, ``lane3-gear6``"
-   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1 and M2, ``lane3-gear7``"
-   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1 and M2, ``lane3-gear8``"
-   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1 and M2, ``lane3-fifo``"
+   "none", "", "", "", "all 36 bits clear", "G1, M2 and M4, ``none``"
+   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1, M2 and M4, ``lane0-gear1``"
+   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1, M2 and M4, ``lane0-gear2``"
+   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1, M2 and M4, ``lane0-gear3``"
+   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1, M2 and M4, ``lane0-gear4``"
+   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1, M2 and M4, ``lane0-gear5``"
+   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1, M2 and M4, ``lane0-gear6``"
+   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1, M2 and M4, ``lane0-gear7``"
+   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1, M2 and M4, ``lane0-gear8``"
+   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1, M2 and M4, ``lane0-fifo``"
+   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1, M2 and M4, ``lane1-gear1``"
+   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1, M2 and M4, ``lane1-gear2``"
+   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1, M2 and M4, ``lane1-gear3``"
+   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1, M2 and M4, ``lane1-gear4``"
+   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1, M2 and M4, ``lane1-gear5``"
+   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1, M2 and M4, ``lane1-gear6``"
+   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1, M2 and M4, ``lane1-gear7``"
+   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1, M2 and M4, ``lane1-gear8``"
+   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1, M2 and M4, ``lane1-fifo``"
+   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1, M2 and M4, ``lane2-gear1``"
+   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1, M2 and M4, ``lane2-gear2``"
+   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1, M2 and M4, ``lane2-gear3``"
+   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1, M2 and M4, ``lane2-gear4``"
+   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1, M2 and M4, ``lane2-gear5``"
+   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1, M2 and M4, ``lane2-gear6``"
+   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1, M2 and M4, ``lane2-gear7``"
+   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1, M2 and M4, ``lane2-gear8``"
+   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1, M2 and M4, ``lane2-fifo``"
+   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1, M2 and M4, ``lane3-gear1``"
+   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1, M2 and M4, ``lane3-gear2``"
+   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1, M2 and M4, ``lane3-gear3``"
+   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1, M2 and M4, ``lane3-gear4``"
+   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1, M2 and M4, ``lane3-gear5``"
+   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1, M2 and M4, ``lane3-gear6``"
+   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1, M2 and M4, ``lane3-gear7``"
+   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1, M2 and M4, ``lane3-gear8``"
+   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1, M2 and M4, ``lane3-fifo``"
 
 Memories
 --------
