@@ -31,6 +31,7 @@ buffer_ports
 # Repair slew, capacitance and fanout, scan_en's tree included
 estimate_parasitics -placement
 repair_design
+keep_spare_flops 1
 
 # Cap the cell density of the band under the macro row while the repair buffers are placed
 # Without the cap, the incremental placement moved 3,000 to 4,100 cells into the band,

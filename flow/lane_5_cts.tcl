@@ -37,7 +37,9 @@ puts "clock tree: [llength $macro_clocks] memory clock pins taken off for the tr
 # the typical corner that sign-off holds to 60 ps. A tighter limit adds a level to the tree,
 # and the 5% derates then cost the port paths more than the sharper edges gain.
 set_max_transition -clock_path $clock_max_slew [all_clocks]
+keep_spare_flops 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+keep_spare_flops 1
 
 # Hang each memory clock pin on the register tree
 # Each pin gets a copy of the leaf buffer nearest to it, driven by that buffer's own input,

@@ -180,7 +180,7 @@ proc insert_spare_cells {} {
             }
 
             # Keep the gates, the tie cell and its net through every repair
-            # The flop stays free, because the clock tree builder stops on a dont_touch flop.
+            # The flop is kept once the chains are stitched (keep_spare_flops).
             foreach inst $cells {
                 if {[$inst findITerm CLK] ne "NULL"} continue
                 set_dont_touch [get_cells [$inst getName]]
@@ -292,13 +292,27 @@ proc hold_spare_cells {status} {
     }
 }
 
+# Keep the spare flops out of every repair, or free them for the clock tree builder
+# Timing repair resized a spare flop when it was free, and the clock tree builder stops on a
+# dont_touch flop, so the flag is lifted for the tree alone.
+proc keep_spare_flops {keep} {
+    set flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $::spare_pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        $inst setDoNotTouch $keep
+        incr flops
+    }
+    if {!$flops} { stage_fail "no spare flop found" }
+    puts "spares: $flops spare flops [expr {$keep ? {kept} : {freed}}]"
+}
+
 # Revision tie cells that the level must hold, two a bit
 proc expected_revision_cells {design} {
     return [expr {2 * [dict get $::revision_bits $design]}]
 }
 
 # Count the spare cells by master and check that each is whole: master, place, tied inputs,
-# dont_touch on the gates and ties, a clock and a chain for the flop
+# dont_touch on every cell and tie net, a clock and a chain for the flop
 proc check_spare_cells {stage} {
     global spare_groups spare_kinds spare_pattern revision_pattern build_dir
     set block [ord::get_db_block]
@@ -329,7 +343,7 @@ proc check_spare_cells {stage} {
                         lappend faults "$name is outside the logic area"
                     }
                     set flop [expr {[$inst findITerm CLK] ne "NULL"}]
-                    if {!$flop && ![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
+                    if {![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
                     foreach iterm [$inst getITerms] {
                         if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
                         set pin [[$iterm getMTerm] getName]

@@ -31,6 +31,7 @@ buffer_ports -inputs -outputs
 # Repair slew, capacitance and fanout, scan_en's tree included
 estimate_parasitics -placement
 repair_design
+keep_spare_flops 1
 
 # Place the repair buffers
 # The spare groups are held at their places, which detailed placement then legalizes.

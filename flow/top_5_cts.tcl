@@ -19,7 +19,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the trees of clk and ring_clk
 set_max_transition -clock_path $clock_max_slew [all_clocks]
+keep_spare_flops 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+keep_spare_flops 1
 global_connect
 detailed_placement
 check_placement
