@@ -37,10 +37,20 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Start the ports east of the macro row and its keep-out
+# A port under the macro row entered the band there, whose east end has no routing to spare.
+set macro_row_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gear_master} continue
+    set macro_row_east [expr {max($macro_row_east, [[$inst getBBox] xMax] / double($dbu))}]
+}
+if {$macro_row_east == 0} { stage_fail "no $gear_master placed before the ports" }
+set x [expr {max($die_width - $port_window, $macro_row_east + $macro_halo) + $port_corner_gap}]
+set x_first $x
+set x_last [expr {$die_width - $port_corner_gap}]
+
 # Place the ports on M5 tracks, clear of the straps
 # Only M5 keeps its tracks in step in every orientation of the lane at the top.
-set x [expr {$die_width - $port_window + $port_corner_gap}]
-set x_last [expr {$die_width - $port_corner_gap}]
 foreach name $ordered {
     while 1 {
         set track_x [expr {$port_track_offset + round(($x - $port_track_offset) / $port_track_pitch) * $port_track_pitch}]
@@ -56,5 +66,4 @@ foreach name $ordered {
     place_pin -pin_name $name -layer $port_layer -location [list $track_x [expr {$pin_length / 2}]] \
         -pin_size [list $port_pin_width $pin_length]
 }
-puts [format "pins: %d ports from x %.3f to %.3f on %s" [llength $ordered] \
-    [expr {$die_width - $port_window + $port_corner_gap}] $track_x $port_layer]
+puts [format "pins: %d ports from x %.3f to %.3f on %s" [llength $ordered] $x_first $track_x $port_layer]
