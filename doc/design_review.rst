@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,58 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Open: the capacity and the carry-save chain's demand are to be derived from the lane's global route, and the section must then give both and the margin.
      - the band record (runs K1 to K21, runs/band.rst): the count is written, and the band has no margin inside the outline, which stays open for a decision
+   * - R5-1
+     - The 16-cycle bound rests on how fast a descriptor gets from the FIFO back to the output register, which the text did not give, nor the latency of a beat's second descriptor. With a refill of four edges the aligned burst ends one cycle late.
+     - serious
+     - The specification (Latency) gives the refill, a FIFO read at the edge after the write and the output register at the edge after that, and the second descriptor's three cycles. Without the stage the worst case is 15 cycles.
+     - in part: the bench's latency bound in ``workload``, ``cases`` and ``short_files`` (largest measured 11); no run forces the aligned four-stream burst, so the worst case rests on the argument
+   * - R5-2
+     - Three paths across the macro row would have had to close in one cycle with no stage to spare: h_0 to the adder of byte 1, the prefix chain along the row, and the lane's input register to gear macro 1's address, longer once the ports move east.
+     - serious
+     - The first two are closed with the stage, which was not taken. The input register's path stays, with the ports east of the macro row (specification, Floorplan).
+     - the lane flow's setup at every stage and sign-off ``timing`` of the lane (runs K26 and L10, runs/band.rst)
+   * - R5-3
+     - The flow-control count and the latency bound assume ``MIN_SIZE`` of 64 or more, while any value from 9 is accepted. Below 64 a beat-by-beat count of descriptors is no longer bounded by the count of beats.
+     - serious
+     - The specification (Descriptor queue) states that no descriptor is lost only with ``MIN_SIZE`` of 64 or more, and that below 64 a write to a full FIFO is dropped while the output is held back.
+     - not covered: no run holds the output back with ``MIN_SIZE`` below 64; ``size_limits`` covers the refused writes below 9
+   * - R5-4
+     - The text did not say where ``in_tready`` acts, which cycle's count lowers it, or how many places there are, so the count of beats in flight could not be checked.
+     - minor
+     - The specification (Descriptor queue) states that the skid register holds the refused beat, that the count of the cycle lowers ``in_tready`` at the next edge, the 130 places and the six beats not yet counted.
+     - ``backpressure``, which fills the FIFO with ``m_axis_tready`` low and checks every descriptor
+   * - R5-5
+     - Without backpressure the FIFO never fills, so a coverage goal of a full FIFO can be met only with the output held back.
+     - minor
+     - The specification (Descriptor queue) says the FIFO holds a few descriptors at most without backpressure.
+     - ``backpressure``
+   * - R5-6
+     - The register timing gives no rule for a change that spans several registers, such as a mask's two halves.
+     - minor
+     - The interface (register timing) states that such a change is mixed for the beats between the accesses.
+     - not covered: the bench changes masks and sizes only between files
+   * - R5-7
+     - The excerpt showed "Gear table access" without its text.
+     - editorial
+     - None: the section is whole in the specification; the excerpt given to the review had lost it.
+     - not applicable
+   * - R5-8
+     - Bubbles, reset, ``mbist_mode`` and the byte count would have had to travel beside the match bits.
+     - minor
+     - Closed with the stage, which was not taken.
+     - not applicable
+   * - R5-9
+     - The place of the match registers was ambiguous; beside the macros they would have left the long wire in the resolve loop's cycle.
+     - minor
+     - Closed with the stage, which was not taken.
+     - not applicable
+   * - R5-10
+     - The steady-state argument counted file ends only, not cuts inside a file.
+     - minor
+     - The specification (Latency) bounds a stream's descriptors in any w beats by 2 + floor((w - 1) / 4), so four streams make at most w + 7 in w cycles and none waits more than 7 cycles behind the pipeline's 8.
+     - the argument; the bench's latency bound as for R5-1
+   * - R5-11
+     - Wording: the uncontended latency was stated twice, a figure had no run, and the count of hash bits assumed a 64-bit hash.
+     - editorial
+     - Closed with the stage's text, which was not taken; the Latency section states the uncontended latency once.
+     - not applicable

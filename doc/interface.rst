@@ -209,8 +209,8 @@ Top registers
    * - 0x006
      - ``ID``
      - RO
-     - 0x4348_4B01
-     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x01 in release 1.1
+     - 0x4348_4B02
+     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x02 in release 1.2
    * - 0x010 + 8s
      - ``BYTES_LO[s]``
      - RO, W clears
@@ -314,7 +314,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
 
 The size and mask registers and ``GEAR_STAGE`` return to their reset values when the lane's core domain is reset. The gear tables are not cleared by any reset, and their contents after power-up are undefined until written.
 
-A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A test that changes sizes or masks under traffic must tolerate either value for the beats within a few cycles of the write, because the edge is not visible at the ports.
+A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. Each register switches at one edge, but a change that spans several registers (the two halves of a mask, or a mask and a size) is mixed for the beats between their accesses. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A test that changes sizes or masks under traffic must tolerate either value for the beats within a few cycles of the write, because the edge is not visible at the ports.
 
 A gear table access (read or write of ``GEAR[i]``) lowers ``in_tready`` of the lane for one cycle and uses the macros in the following cycle, when no beat is waiting for them. Every beat accepted by the lane before that cycle looks up the old entry, and every beat after it the new one. At the top ports, a beat accepted on ``sN_axis`` at least 16 cycles after the write's response sees the new entry, and a beat accepted before the request was sent sees the old one.
 

@@ -98,7 +98,7 @@ Descriptor queue
 
 A beat can make two descriptors while the FIFO macro has one write port, so the second goes to a hold register and writes the FIFO in the next cycle. A descriptor bypasses the FIFO into the output register only when the FIFO and the hold register are empty and the output register is empty or being emptied in that cycle. Otherwise it is written to the FIFO, which holds 128 descriptors, and the output register is refilled from the FIFO.
 
-The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register. It is low in a cycle when fewer than 8 places are free, counting as taken every place that holds a descriptor and every descriptor already decided at E6. The beats in flight when it falls can make at most 8 descriptors (seven beats, one of which may close two chunks), so no descriptor is ever lost, and a full FIFO stops the stream without a gap in the data.
+The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. The beats not yet counted are those at E1 to E5 and the one that the input register takes at that edge, six beats, which the count bounds by seven. With ``MIN_SIZE`` of 64 or more they make at most 8 descriptors, because only one of them can close two chunks, so no descriptor is lost. A write to the FIFO while it is full is dropped, so with ``MIN_SIZE`` below 64 descriptors can be lost while the output is held back. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
 
 Gear table access
 ~~~~~~~~~~~~~~~~~
@@ -116,9 +116,9 @@ Each stream has an ingress register (E0) and a skid register, so that ``sN_axis_
 Latency
 ~~~~~~~
 
-An uncontended beat reaches ``m_axis`` 8 cycles after E0: the cut latency, from the edge that accepts the beat holding a cut's last byte to the edge after which its descriptor is valid on ``m_axis``, is 8.
+The cut latency runs from the edge that accepts the beat holding a cut's last byte to the edge after which its descriptor is valid on ``m_axis``. Uncontended it is 8, the register at E8. A beat's second descriptor goes through the hold register and the FIFO and reaches ``m_axis`` three cycles after the first. A descriptor written to the FIFO at an edge is read at the next one and loads the output register at the edge after, when that register is free.
 
-The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk that is not the tail of a file has at least ``MIN_SIZE`` = 64 bytes, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. The output runs at one descriptor a cycle while the throttle admits at most one file end per stream per 4 cycles, so the queue does not grow and no descriptor waits more than 16 cycles in any traffic without backpressure.
+The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk that is not the tail of a file has at least ``MIN_SIZE`` = 64 bytes, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. In general a stream makes at most 2 + floor((w - 1) / 4) descriptors in any w consecutive beats, because a cut that does not end a file needs 64 bytes since its chunk began and a file end needs 4 cycles since the last one. Four streams therefore make at most w + 7 descriptors in w cycles against an output of one a cycle, so none waits more than 7 cycles behind the 8 of the pipeline, and no descriptor takes more than 15 cycles in any traffic without backpressure, one inside the bound of 16.
 
 Without the throttle, four streams of one-beat files would make four descriptors a cycle against an output of one, and the queues would grow without bound. Holding the refused beat inside the top instead of refusing it would count its wait as latency, which is why the throttle acts on ``tready``.
 
@@ -302,7 +302,7 @@ Floorplan
 
 The subsystem is a 4:1 east-west strip between the host DMA to the north and the fingerprint cluster to the south. The lanes stand as two mirrored pairs on either side of a central spine that runs east to west: ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY), ``u_lane2`` (south-west, MX) and ``u_lane3`` (south-east, R180), so every lane's port corner faces the middle of the strip, where the ingress registers and the arbiter sit. The channel between the lanes of a pair is at most 12 um wide. Ingress ports are at the middle of the north edge, descriptor ports at the middle of the south edge, and the ring and test ports on the west edge.
 
-Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports.
+Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports. The ports start east of the macro row and its keep-out, beside the logic area, so that the ingress beat does not enter the band.
 
 The lane's spare groups stand in its logic area at that inner end, four each at the resolve loop, the descriptor path, the ring station and lane registers, and the BIST engine. None stands in a pin channel or in the band. The top's spare groups stand along the spine, at the arbiter, the counters and the ring root (Spare cells and revision).
 
