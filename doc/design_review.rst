@@ -158,10 +158,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The first two are closed with the stage, which was not taken. The input register's path stays, with the ports east of the macro row (specification, Floorplan).
      - the lane flow's setup at every stage and sign-off ``timing`` of the lane (runs K26 and L10, runs/band.rst)
    * - R5-3
-     - The flow-control count and the latency bound assume ``MIN_SIZE`` of 64 or more, while any value from 9 is accepted. Below 64 a beat-by-beat count of descriptors is no longer bounded by the count of beats.
+     - The flow-control count and the latency bound seemed to assume ``MIN_SIZE`` of 64 or more, while any value from 9 is accepted.
      - serious
-     - The specification (Descriptor queue) states that no descriptor is lost only with ``MIN_SIZE`` of 64 or more, and that below 64 a write to a full FIFO is dropped while the output is held back.
-     - not covered: no run holds the output back with ``MIN_SIZE`` below 64; ``size_limits`` covers the refused writes below 9
+     - The specification (Descriptor queue) states that the count of 8 descriptors in seven beats holds for every accepted size, 9 or more, and that the latency bound alone needs ``MIN_SIZE`` of 64 or more.
+     - the search over all beat sequences for sizes of 1 to 19 (runs/rtl_freeze.rst, Other size combinations) and ``size_limits``, which runs traffic with sizes of 9 and 63 and checks every descriptor
    * - R5-4
      - The text did not say where ``in_tready`` acts, which cycle's count lowers it, or how many places there are, so the count of beats in flight could not be checked.
      - minor

@@ -98,7 +98,7 @@ Descriptor queue
 
 A beat can make two descriptors while the FIFO macro has one write port, so the second goes to a hold register and writes the FIFO in the next cycle. A descriptor bypasses the FIFO into the output register only when the FIFO and the hold register are empty and the output register is empty or being emptied in that cycle. Otherwise it is written to the FIFO, which holds 128 descriptors, and the output register is refilled from the FIFO.
 
-The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. The beats not yet counted are those at E1 to E5 and the one that the input register takes at that edge, six beats, which the count bounds by seven. With ``MIN_SIZE`` of 64 or more they make at most 8 descriptors, because only one of them can close two chunks, so no descriptor is lost. A write to the FIFO while it is full is dropped, so with ``MIN_SIZE`` below 64 descriptors can be lost while the output is held back. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
+The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. The beats not yet counted are those at E1 to E5 and the one that the input register takes at that edge, six beats, which the count bounds by seven. With ``MIN_SIZE`` and ``MAX_SIZE`` of 9 or more, which the ring enforces, seven consecutive beats make at most 8 descriptors, because between two beats that close two chunks lies one that closes none, so no descriptor is lost. The latency bound below needs ``MIN_SIZE`` of 64 or more as well. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
 
 Gear table access
 ~~~~~~~~~~~~~~~~~
