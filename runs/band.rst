@@ -202,7 +202,7 @@ VSS dropped 0.48%. The worst point is a clock buffer at the west end of pin chan
 
 K7's settings turn the two failures that the release settings left to the detailed route (K3, K4) into a clean route (K10) and into an overflow that the global route reports (K8, K9). They do not give the band margin: every overflow lay at the band's east end, under gear macro 8 and the first 11 um of the port window, and the short edges lacked one or two tracks of about 27. Earlier trials at global route behaved alike: M4 0.18 alone left 3 edges short with seed 2, a routability target of 0.9 left 2, and a partial placement blockage over the band stopped the detailed placement on the tap cells under it. The flow therefore keeps the release settings.
 
-Where the detailed route failed (K4, K5, K15), its violations lay along the band's M6 pair (y under 2 um, 9,000 to 11,000 on M6) and just above the band over the macros' lower edge (y 7.7 to 10 um, 8,700 to 10,200 on M6 with 1,800 to 1,900 on V5). The middle of the band stayed nearly clean (see the violation map of K4).
+Where the detailed route failed (K4, K5, K15), its violations lay along the band's M6 pair (y under 2 um, 9,000 to 11,000 on M6) and just above the band over the macros' lower edge (y 7.7 to 10 um, 8,700 to 10,200 on M6 with 1,800 to 1,900 on V5). The middle of the band stayed nearly clean (doc/images/band_violations_k4.png, one block a gcell over the lane's lowest 20 um, drawn by ``flow/band_maps.py violations`` from K4's router report, which is not kept).
 
 Spare cells and the band's density cap (K16 to K21)
 ----------------------------------------------------
@@ -283,3 +283,232 @@ Not run
 -------
 
 K8 and K9 have no detailed route with K7's settings, because the global route stops them. K3 was stopped after 26 passes with 54 violations left, so whether it would have closed is not known. The drop of K11 to K15 was not measured. The obstruction of K4 and K10 rebuilds O13 from its record; its exact shape in O13 is not known. Sign-off's ``drc`` group samples windows and does not cover the whole lane. Every drop figure rests on the memories' typical views and is an estimate.
+
+Census of the band's east end (release 1.2)
+-------------------------------------------
+
+``flow/lane_census.tcl`` counts the nets that cross four cuts through the band (x = 140, 150, 160 and 168 um, from the die's bottom to the macro row's lower edge, since the router also uses the empty row under the core) and the macro row's lower edge from x 140 um to the band's east end. On a routed stage a net crosses where one of its wire segments crosses the cut; on a placed stage, where its pins lie on both sides and its pins' box reaches into the band. A net takes the class of the registers, ports and memories behind it (the majority, traced back through every logic cell), except that a net loaded by a clock pin is clock, one whose only loads are scan inputs is scan, and one that loads a gear macro's input is gear address or write data. So the prefix adders' inner nets count as gear read data. The script stops on a missing database, a cut outside the die or a cut that is not a number (each seen once), and writes ``STAGE_census.txt`` beside the database. ``flow/top_census.tcl`` does the same for the top.
+
+Release 1.1's lane (run L9, seed 2, routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - x = 140
+     - x = 150
+     - x = 160
+     - x = 168
+     - Lower edge
+   * - gear read data and prefix adders
+     - 179
+     - 157
+     - 145
+     - 109
+     - 163
+   * - hashes
+     - 53
+     - 56
+     - 62
+     - 48
+     - 45
+   * - prefix sums and carries
+     - 43
+     - 39
+     - 38
+     - 25
+     - 23
+   * - masks
+     - 28
+     - 17
+     - 20
+     - 20
+     - 33
+   * - ingress beat
+     - 2
+     - 9
+     - 7
+     - 12
+     - 54
+   * - gear address and write data
+     - 14
+     - 40
+     - 30
+     - 26
+     - 38
+   * - ring, scan, BIST, clock, reset, descriptor, state, other
+     - 29
+     - 42
+     - 42
+     - 49
+     - 37
+   * - total
+     - 348
+     - 360
+     - 344
+     - 289
+     - 393
+
+Gear read data flows east (155 of 179 at x = 140), masks west (25 of 28), and all 54 ingress nets at the lower edge go north from the ports, which began at x 155.27 um, under gear macro 8. The pins' estimate on the seed 1 placement of K16 gives 544 to 551 nets at the x cuts, against 512 to 571 on seed 2's placement, so seed 1's failure does not follow from a larger count at the cuts. The band's east part (x 140 to 165.76 um) held 443 cells in L9: 110 of the prefix rows, 108 of gear read data, 69 of the ingress beat, 52 of the gear addresses and 52 of the hashes.
+
+Changes tried (K22 to K27)
+--------------------------
+
+Two changes follow from the census. The ingress ports move east of the macro row, which takes the 54 ingress nets off the lower edge. The hashes and their mask tests would be formed at each byte position, so that only 16 match bits cross the x cuts in place of the hashes (about 60) and the gear read data and prefix sums of the bytes whose rows stand east (about 200). The second needs a pipeline stage for the match bits, which takes the worst contended cut latency to 16 cycles, the bound itself; its specification text was reviewed (design review, R5-1 to R5-11).
+
+Each run started from synthesis at the release settings (no layer held back, seed 2 unless stated). Setup is the flow's figure at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Detailed route
+   * - K22
+     - match stage and ports east of the macro row
+     - no overflow, setup +13.2
+     - 3,502 left after 10 passes, at x 110 to 160 over gear macros 6 and 7 and in the band below them
+   * - K23
+     - K22, each byte's hash register held under its gear macro (and the state under macro 7) through global placement
+     - stops: 1,180 nets must cross x 149.3 um against 879 tracks
+     - not run
+   * - K24
+     - K22 with M3 0.13, M4 0.24, M5 0.10 held back; seed 2 and seed 1
+     - 97 and 8 edges short
+     - not run
+   * - K25
+     - match stage alone
+     - no overflow
+     - 33,292 left
+   * - K26
+     - ports east of the macro row alone
+     - no overflow, setup +3.8
+     - 0 after 5 passes; setup +13.7, hold +9.6
+   * - K27
+     - neither (spare flops kept out of repair only)
+     - no overflow
+     - 0 after 11 passes
+
+The match stage did not move the byte positions' logic. In K22 the prefix rows and hash registers of bytes 5 to 8 still stood in the logic area, so their gear read data still crossed the band's east end, and the mask tests added the masks' 128 wires west to every byte position. Holding the hash registers under their macros (K23) left the prefix rows and their 946 registers east, and the wires between them and the hash adders overflowed the macro row's east edge: at the placement density, the band and the pin channels hold about 1,270 um2 of cells, and the byte positions' logic takes about 1,250 um2 of it before any other cell. The stage was therefore not taken, and the RTL of release 1.1 stands.
+
+The ports' move takes the 54 ingress nets off the lower edge and 68 ingress cells out of the band's east end. Counted on K26 after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - x = 140
+     - x = 150
+     - x = 160
+     - x = 168
+     - Lower edge
+     - Band cells x 140 to 165.76
+   * - L9 (release 1.1)
+     - 348
+     - 360
+     - 344
+     - 289
+     - 393
+     - 443
+   * - K26 (ports east)
+     - 356
+     - 362
+     - 363
+     - 296
+     - 362
+     - 374
+
+The ingress nets at the lower edge fall from 54 to none; masks (38 at x = 140) and prefix sums take part of the room. Counted by ``flow/lane_capacity.tcl`` on the global routes of L9 and L10, the demand in the band's east part (x 140 um on) falls on the vertical layers, where the ingress bytes rose from the ports (M3 5.93 to 5.19, M5 3.68 to 3.12 tracks a gcell), and stays on the horizontal ones, where the routes run short (M2 10.29 and 10.26, M4 9.71 and 9.86, M6 7.30 and 7.29). Over the whole band it barely moves (M2 7.87 to 7.76, M3 4.00 to 3.69, M4 8.09 to 8.14, M5 1.92 to 1.80, M6 5.79 to 5.78). The flow takes the ports' move (release 1.2, run L10, which repeats K26 exactly at 8 threads). doc/images/band_demand_release_1_1.png and band_demand_release_1_2.png map the global demand of L9 and L10 over the free tracks of M2, M4 and M6, one block a gcell (``flow/band_maps.py demand``).
+
+Margin (K28 to K31)
+-------------------
+
+The count on K26 gives the shares that detailed routing cannot use in the band as M3 0.11, M4 0.24 and M5 0.10. The runs with shares held back took the release 1.1 count, M3 0.13, M4 0.24, M5 0.10, which is as large or larger on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Shares held back
+     - Global route
+     - Detailed route
+   * - K28
+     - seed 2
+     - yes
+     - 1 edge short
+     - not run
+   * - K29
+     - seed 1
+     - yes
+     - 26 edges short, x 148.8 to 165.9 um in the band, one track of 19 to 29
+     - not run
+   * - K26 (L10)
+     - seed 2
+     - no
+     - no overflow, setup +3.8
+     - 0 after 5 passes; setup +13.7, hold +9.6
+   * - K30
+     - seed 1
+     - no
+     - no overflow, setup +9.3
+     - 0 after 12 passes (7,135 at the first), then 28 after the repair and 0 again; setup +17.1, hold +10.1
+   * - K31
+     - seed 2, placement density 0.60
+     - no
+     - no overflow, setup +6.0
+     - 0 after 5 passes; setup +12.7, hold +9.9
+
+Without held-back shares, all three placements route clean, where release 1.1 lost one of three (K16); seed 1 took 12 passes against 5. With the shares held back, the global route still reports the band's east end one track short in both placements tried, so by the measure of held-back shares the band has no margin inside the outline, and a third placement with shares was not run. The changes that the census justified took one cause away (the ingress beat) and leave the gear read data, the prefix sums and the hashes, which the outline's band and channels cannot hold beside their macros. The flow therefore keeps no layer back, as in release 1.1, and the decision on the band stays open.
+
+The spine (T11 to T13)
+----------------------
+
+``flow/top_census.tcl`` counts the top's nets that cross the middle of the strip within the spine (x 220.212 um, y 49.95 to 62.37 um) and those that pass under each of the 82 M7 straps over the spine on M2 to M6. Every strap leaves 282 M2, 259 M4 and 182 M6 tracks across the spine. In release 1.1 (run T10) the busiest strap was the VSS strap at x 251.1 um, under which seed 1 had left five gcell edges one track short (T7), with 590 nets: 169 of the ingress beat, 128 of the ring, 84 of the counters and registers, 73 descriptors, 57 of the arbiter and 48 of scan. It stands at the west end of the east lanes' port window, where the ingress bytes of ``u_lane1`` and ``u_lane3`` ran past their own descriptor, ring and test ports to the ingress group at the far end.
+
+The lane's ports now start east of its macro row (from x 167.76 um in the lane), so each lane's port window lies 12.5 um nearer the middle of the strip, and the ingress group's wires along the spine are that much shorter. With the lanes of run L10, the top's run T11 (seed 2) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - T10 (release 1.1)
+     - T11 (release 1.2)
+   * - Strap at x 251.1 um
+     - 590 nets (M2 224, M4 207, M6 155)
+     - 458 (M2 129, M4 188, M6 143)
+   * - Busiest strap
+     - 590 at x 251.1
+     - 546 at x 170.1 (M2 178, M4 216, M6 156)
+   * - Middle of the strip
+     - 388
+     - 381
+
+Three placements of the top that differ before placement, each with the lanes of L10 and the flow's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global route
+     - Detailed route
+     - Setup, hold after routing (ps)
+   * - T11
+     - seed 2
+     - no overflow, setup +2.4
+     - 0 after 10 passes
+     - +25.9, +10.2
+   * - T12
+     - seed 1
+     - no overflow, setup +19.1
+     - 0 after 20 passes (5,486 at the first), then 7 after the repair and 0 again
+     - +30.1, +10.1
+   * - T13
+     - seed 2, placement density 0.58
+     - no overflow, setup +4.5
+     - 0 after 8 passes
+     - +29.5, +10.1
+
+Seed 1, which left five edges short under the strap at x 251.1 um with the release 1.1 lanes (T7), now routes. The busiest strap still carries 546 nets against 723 tracks, with M4 at 216 of 259 and M6 at 156 of 182, about 15% of either to spare at the busiest column. No share of the spine's tracks that detailed routing cannot use has been counted, so the top's global routes ran without any layer held back.
