@@ -11,6 +11,10 @@ module chk_tb;
   localparam int UNCONTENDED_LATENCY = 8;
   localparam int LATENCY_BOUND = 16;
   localparam int FIFO_DEPTH = 128;
+  // A lane's places for descriptors are its FIFO, hold register and output register.
+  // in_tready falls when fewer than READY_PLACES of them are free.
+  localparam int QUEUE_PLACES = FIFO_DEPTH + 2;
+  localparam int READY_PLACES = 8;
   localparam int BIST_CYCLE_LIMIT = 4000;
   localparam int WORKLOAD_BEATS = 16384;
   // Runs that load or read back whole gear tables clock the ring at 1 ns to save time.
@@ -955,6 +959,73 @@ module chk_tb;
     print_latency();
   endtask
 
+  // Wait until no stream has had a beat accepted for 200 cycles
+  task automatic wait_streams_stopped(string label, int limit);
+    int waited;
+    clk_cycles(300);
+    waited = 300;
+    while (edge_count - last_beat_edge < 200 && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: the streams still ran after %0d cycles of m_axis stall", label, limit));
+  endtask
+
+  task automatic read_levels(string label, int low, int high);
+    logic [31:0] status;
+    int level;
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      ring_read(lane_address(lane, STATUS), status);
+      level = int'(status[23:16]);
+      $display("bench: backpressure: %s, lane %0d FIFO level %0d, %0d descriptors outstanding",
+               label, lane, level, reference.expected[lane].size());
+      if (level < low || level > high)
+        fail($sformatf("%s: lane %0d FIFO level %0d, expected %0d to %0d", label, lane, level, low, high));
+    end
+  endtask
+
+  // Fill every queue with m_axis stalled, first slowly, then with a descriptor from almost every beat
+  task automatic fill_queues();
+    logic [63:0] ones;
+    int lead;
+    ones = reference.width_mask;
+    ready_percent = 100;
+
+    // One descriptor every 16 beats, so none is in flight when in_tready falls. Each lane then
+    // stops with exactly READY_PLACES - 1 places free, and its output register holds one of the rest.
+    $display("bench: backpressure: filling the queues with one descriptor every 16 beats");
+    program_sizes(ALL_LANES, 131071, 131071, 131071, ones, ones);
+    traffic.defaults();
+    traffic.size_choices = '{128};
+    sink_stall = 1'b1;
+    start_generators('1);
+    wait_streams_stopped("slow fill", 6000);
+    read_levels("slow fill", QUEUE_PLACES - READY_PLACES, QUEUE_PLACES - READY_PLACES);
+    sink_stall = 1'b0;
+    drain("slow fill", 5000);
+
+    // Chunks of 9 bytes give a cut in seven beats of eight, and the last beat of each 64-byte
+    // file closes two chunks. The one-byte files ahead of them move the point where in_tready
+    // falls through every beat of the file.
+    program_sizes(ALL_LANES, 9, 9, 9, ones, ones);
+    for (int round = 0; round < 9; round++) begin
+      $display("bench: backpressure: fast fill, round %0d", round);
+      sink_stall = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        lead = (round + 2 * s) % 9;
+        for (int file = 0; file < lead; file++)
+          traffic.queue_file(s, 1);
+        for (int file = 0; file < 20; file++)
+          traffic.queue_file(s, 64);
+      end
+      wait_streams_stopped($sformatf("fast fill, round %0d", round), 3000);
+      read_levels($sformatf("fast fill, round %0d", round), QUEUE_PLACES - READY_PLACES, FIFO_DEPTH + 1);
+      sink_stall = 1'b0;
+      wait_core_idle($sformatf("fast fill, round %0d", round), 3000);
+    end
+  endtask
+
   // Backpressure
   task automatic run_backpressure();
     logic [31:0] status;
@@ -981,7 +1052,7 @@ module chk_tb;
         ring_read(lane_address(lane, STATUS), status);
         level = int'(status[23:16]);
         $display("bench: backpressure: round %0d, lane %0d FIFO level %0d", round, lane, level);
-        if (level < FIFO_DEPTH - 8 || level > FIFO_DEPTH)
+        if (level < QUEUE_PLACES - READY_PLACES || level > FIFO_DEPTH + 1)
           fail($sformatf("lane %0d FIFO level %0d after a long stall", lane, level));
       end
 
@@ -1008,6 +1079,10 @@ module chk_tb;
     end
     check_counters("backpressure");
     check_status("backpressure");
+
+    fill_queues();
+    check_counters("queue fills");
+    check_status("queue fills");
   endtask
 
   // Short files
