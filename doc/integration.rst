@@ -709,7 +709,7 @@ A group is 15 spare cells placed beside one module's logic. Each copy of the lan
 
 That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst). In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
-The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.1 bit 0 alone is on its high cell.
+The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell.
 
 Making the change
 ~~~~~~~~~~~~~~~~~
@@ -722,7 +722,7 @@ The script takes these steps:
 
 1. Read the level's final database, the constraints of each mode and sign-off's extraction of the layout (``parasitics/SS.spef`` and ``FF.spef`` in the level's sign-off folder, each with ``read_spef -corner``), so that the change is timed on the wires that sign-off saw.
 2. Start an incremental global route (``global_route -start_incremental``) before the first edit.
-3. Reconnect each spare pin that the fix uses from its tie net to the logic, with ``disconnect_pin`` and ``connect_pin``. A gate's output joins the net that it is to drive once the old driver is taken off that net. The pins that the fix does not use stay on the tie net.
+3. Reconnect each spare pin that the fix uses from its tie net to the logic, with ``disconnect_pin`` and ``connect_pin``. Every spare cell and tie net is dont_touch, the flops too from release 1.2, so clear the flag (``unset_dont_touch``) on the cells and nets that the fix uses first. A gate's output joins the net that it is to drive once the old driver is taken off that net. The pins that the fix does not use stay on the tie net.
 4. Move the wires of the ``REVISION`` bits that change, in the top's database (see below).
 5. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), the tie nets included. The ECO stage (flow/lane_7_eco.tcl) finds such nets by their signatures before and after.
 6. End the incremental global route (``global_route -end_incremental``) and route in detail with the level's routing layers, iterations and seed, as the ECO stage does.
@@ -742,7 +742,7 @@ Sign-off's frozen check makes the comparison in the change's configuration. Its 
 Revision
 ~~~~~~~~
 
-Every metal-only change gives ``REVISION`` a new value in the same change, so that software can tell the new layout from the old one through ``ID`` (Newtown-CHK interface, Top registers). For each bit that changes, you disconnect the bit's output net from the pin of one tie cell and connect it to the pin of the other, and its wire is destroyed and routed again with the others. Going from 0x01 to 0x02, for example, moves bit 0 from ``u_tie_high`` to ``u_tie_low`` and bit 1 from ``u_tie_low`` to ``u_tie_high``. The change's RTL patch sets the localparam ``REVISION`` of ``chk_ring_root`` to the new value, and its test patch the value that the bench expects, so that the RTL, the netlists and the bench agree.
+Every metal-only change gives ``REVISION`` a new value in the same change, so that software can tell the new layout from the old one through ``ID`` (Newtown-CHK interface, Top registers). For each bit that changes, you disconnect the bit's output net from the pin of one tie cell and connect it to the pin of the other, and its wire is destroyed and routed again with the others. Going from 0x02 to 0x03, for example, moves bit 0 from ``u_tie_low`` to ``u_tie_high``. The change's RTL patch sets the localparam ``REVISION`` of ``chk_ring_root`` to the new value, and its test patch the value that the bench expects, so that the RTL, the netlists and the bench agree.
 
 Checking the result
 ~~~~~~~~~~~~~~~~~~~

@@ -202,7 +202,7 @@ VSS dropped 0.48%. The worst point is a clock buffer at the west end of pin chan
 
 K7's settings turn the two failures that the release settings left to the detailed route (K3, K4) into a clean route (K10) and into an overflow that the global route reports (K8, K9). They do not give the band margin: every overflow lay at the band's east end, under gear macro 8 and the first 11 um of the port window, and the short edges lacked one or two tracks of about 27. Earlier trials at global route behaved alike: M4 0.18 alone left 3 edges short with seed 2, a routability target of 0.9 left 2, and a partial placement blockage over the band stopped the detailed placement on the tap cells under it. The flow therefore keeps the release settings.
 
-Where the detailed route failed (K4, K5, K15), its violations lay along the band's M6 pair (y under 2 um, 9,000 to 11,000 on M6) and just above the band over the macros' lower edge (y 7.7 to 10 um, 8,700 to 10,200 on M6 with 1,800 to 1,900 on V5). The middle of the band stayed nearly clean (doc/images/band_violations_k4.png, one block a gcell over the lane's lowest 20 um, drawn by ``flow/band_maps.py violations`` from K4's router report, which is not kept).
+Where the detailed route failed (K4, K5, K15), its violations lay along the band's M6 pair (y under 2 um, 9,000 to 11,000 on M6) and just above the band over the macros' lower edge (y 7.7 to 10 um, 8,700 to 10,200 on M6 with 1,800 to 1,900 on V5). The middle of the band stayed nearly clean (doc/images/band_violations_k4.png, one block a gcell over the lane's lowest 20 um, drawn from K4's router report, which is not kept, with the mapping of ``flow/band_maps.py violations``).
 
 Spare cells and the band's density cap (K16 to K21)
 ----------------------------------------------------
@@ -421,7 +421,7 @@ The ports' move takes the 54 ingress nets off the lower edge and 68 ingress cell
 
 The ingress nets at the lower edge fall from 54 to none; masks (38 at x = 140) and prefix sums take part of the room. Counted by ``flow/lane_capacity.tcl`` on the global routes of L9 and L10, the demand in the band's east part (x 140 um on) falls on the vertical layers, where the ingress bytes rose from the ports (M3 5.93 to 5.19, M5 3.68 to 3.12 tracks a gcell), and stays on the horizontal ones, where the routes run short (M2 10.29 and 10.26, M4 9.71 and 9.86, M6 7.30 and 7.29). Over the whole band it barely moves (M2 7.87 to 7.76, M3 4.00 to 3.69, M4 8.09 to 8.14, M5 1.92 to 1.80, M6 5.79 to 5.78). The flow takes the ports' move (release 1.2, run L10, which repeats K26 exactly at 8 threads). doc/images/band_demand_release_1_1.png and band_demand_release_1_2.png map the global demand of L9 and L10 over the free tracks of M2, M4 and M6, one block a gcell (``flow/band_maps.py demand``).
 
-Margin (K28 to K31)
+Margin (K28 to K33)
 -------------------
 
 The count on K26 gives the shares that detailed routing cannot use in the band as M3 0.11, M4 0.24 and M5 0.10. The runs with shares held back took the release 1.1 count, M3 0.13, M4 0.24, M5 0.10, which is as large or larger on every layer.
@@ -444,6 +444,16 @@ The count on K26 gives the shares that detailed routing cannot use in the band a
      - yes
      - 26 edges short, x 148.8 to 165.9 um in the band, one track of 19 to 29
      - not run
+   * - K32
+     - K29 with global placement routability-driven
+     - yes
+     - 26 edges short, as K29
+     - not run
+   * - K33
+     - K29 with the band's east end (x 139.8 to 165.8 um) held to 30% cell density through both global placements
+     - yes
+     - 7 edges short: 2 horizontal at the band's east edge (x 165.3 um), 5 vertical in pin channel 4 (x 143 to 149 um, y 16 to 17 um)
+     - not run
    * - K26 (L10)
      - seed 2
      - no
@@ -460,7 +470,7 @@ The count on K26 gives the shares that detailed routing cannot use in the band a
      - no overflow, setup +6.0
      - 0 after 5 passes; setup +12.7, hold +9.9
 
-Without held-back shares, all three placements route clean, where release 1.1 lost one of three (K16); seed 1 took 12 passes against 5. With the shares held back, the global route still reports the band's east end one track short in both placements tried, so by the measure of held-back shares the band has no margin inside the outline, and a third placement with shares was not run. The changes that the census justified took one cause away (the ingress beat) and leave the gear read data, the prefix sums and the hashes, which the outline's band and channels cannot hold beside their macros. The flow therefore keeps no layer back, as in release 1.1, and the decision on the band stays open.
+K28's one short edge is vertical, in pin channel 4 (x 147 um), and K29's 26 are all horizontal, in the band under gear macro 8 (x 148 to 166 um). The routability option changed nothing, because the flow sets the shares only at global route, where the placer does not see them. A density cap over the band's east end (K33) took most cells out of it and cleared all but two of K29's edges there, but the cells moved up into pin channel 4, whose vertical tracks then fell short, since that channel already carries the read and write data of gear macros 7 and 8 down to the band. Without held-back shares, all three placements route clean, where release 1.1 lost one of three (K16); seed 1 took 12 passes against 5. With the shares held back, the global route still reports the band's east end one track short in both placements tried, so by the measure of held-back shares the band has no margin inside the outline, and a third placement with shares was not run. The changes that the census justified took one cause away (the ingress beat) and leave the gear read data, the prefix sums and the hashes, which the outline's band and channels cannot hold beside their macros. The flow therefore keeps no layer back, as in release 1.1, and the decision on the band stays open.
 
 The spine (T11 to T13)
 ----------------------

@@ -611,6 +611,61 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - \-
      - \-
      - `release.rst`_
+   * - K22 to K25
+     - after 2bbf881
+     - lane
+     - a match stage for the mask tests, byte positions held under their macros, the ports east of the macro row, the counted shares
+     - K22 +13.2 at global route
+     - \-
+     - \-
+     - K23 stops (1,180 nets over 879 tracks); K24: 97 and 8 edges short
+     - K22: 3,502; K25: 33,292
+     - \-
+     - `band.rst`_
+   * - K26, K27
+     - after 2bbf881
+     - lane
+     - ports east of the macro row alone (K26), neither change (K27)
+     - K26 +3.8 at global route, +13.7 after route
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - \-
+     - `band.rst`_
+   * - K28 to K33
+     - after 2bbf881
+     - lane
+     - ports east: three placements with the counted shares held back and without them, the band's east end capped
+     - K30 +17.1, K31 +12.7 after route
+     - 0
+     - +10.1, +9.9
+     - K28: 1 edge short; K29: 26; K33: 7; K30, K31: 0
+     - K30, K31: 0
+     - \-
+     - `band.rst`_
+   * - L10
+     - ba2e58d
+     - lane
+     - sign-off with --record: SIGNOFF PASS (the release 1.2 lane, K26 repeated at 8 threads)
+     - 0 (slack +18.2)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,511
+     - `band.rst`_
+   * - T11 to T13
+     - ba2e58d
+     - top
+     - three placements with the lanes of L10 (seed 2, seed 1, density 0.58), routed
+     - T11 +25.9, T12 +30.1, T13 +29.5 after route
+     - 0
+     - +10.2, +10.1, +10.1
+     - 0
+     - 0
+     - \-
+     - `band.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
