@@ -126,6 +126,47 @@ module chk_tb;
     .scan_out(scan_out)
   );
 
+  // Bench lane for the ring frame checks
+  // The frames between stations never reach the top's ports, and the bench must not look
+  // inside dut. A second lane is therefore driven on its ring ports by the bench alone.
+  logic frame_in_valid = 1'b0;
+  logic [15:0] frame_in_data = '0;
+  wire frame_out_valid;
+  wire [15:0] frame_out_data;
+  wire frame_lane_tready;
+  wire [63:0] frame_lane_desc_tdata;
+  wire frame_lane_desc_tvalid;
+  wire frame_lane_bist_done;
+  wire [8:0] frame_lane_bist_fail;
+  wire [9:0] frame_lane_scan_out;
+
+  chk_lane frame_lane (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .in_tdata(64'd0),
+    .in_tkeep(8'd0),
+    .in_tlast(1'b0),
+    .in_tvalid(1'b0),
+    .in_tready(frame_lane_tready),
+    .desc_tdata(frame_lane_desc_tdata),
+    .desc_tvalid(frame_lane_desc_tvalid),
+    .desc_tready(1'b1),
+    .ring_in_valid(frame_in_valid),
+    .ring_in_data(frame_in_data),
+    .ring_out_valid(frame_out_valid),
+    .ring_out_data(frame_out_data),
+    .bist_start(1'b0),
+    .bist_done(frame_lane_bist_done),
+    .bist_fail(frame_lane_bist_fail),
+    .test_mode(1'b0),
+    .mbist_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(10'd0),
+    .scan_out(frame_lane_scan_out)
+  );
+
   // Run state
   string test_name = "";
   int seed = 1;
@@ -559,6 +600,138 @@ module chk_tb;
     ring_post(1'b0, addr, '0, RING_OK, 1'b0, '0, "register read");
     ring_wait();
     rdata = ring_result_rdata;
+  endtask
+
+  // Ring frame monitor on the bench lane
+  logic [15:0] frame_taken [4];
+  logic [15:0] frame_held [4];
+  logic [15:0] frame_sent [4];
+  int frame_in_flits = 0;
+  int frame_out_flits = 0;
+  bit frame_holding = 1'b0;
+  bit frame_reset_before = 1'b0;
+  int frames_checked = 0;
+
+  function automatic string frame_text(logic [15:0] frame [4]);
+    return $sformatf("%h %h %h %h", frame[0], frame[1], frame[2], frame[3]);
+  endfunction
+
+  // Judge a frame sent on against the frame taken, by the rules of the ring frame
+  function automatic void check_frame(logic [15:0] taken [4], logic [15:0] sent [4]);
+    logic [1:0] kind;
+    logic [3:0] hops;
+    bit request;
+    string pair;
+    kind = taken[0][15:14];
+    hops = taken[0][11:8];
+    request = kind == 2'd1 || kind == 2'd2;
+    pair = $sformatf("took %s, sent %s", frame_text(taken), frame_text(sent));
+    frames_checked = frames_checked + 1;
+
+    if (sent[0][7:0] !== 8'h00)
+      fail($sformatf("bench lane: flit 0 bits 7:0 not zero: %s", pair));
+    if (!request) begin
+      if ({sent[0], sent[1], sent[2], sent[3]} !== {taken[0], taken[1], taken[2], taken[3]})
+        fail($sformatf("bench lane: a frame other than a request changed on its way: %s", pair));
+    end else if (taken[0][13]) begin
+      if (sent[0][15:13] !== taken[0][15:13] || sent[0][11:8] !== hops)
+        fail($sformatf("bench lane: broadcast sent on with another kind or hops: %s", pair));
+      if (taken[0][12] && sent[0][12] !== 1'b1)
+        fail($sformatf("bench lane: broadcast sent on without the error it came with: %s", pair));
+      if (sent[1] !== taken[1] || sent[2] !== taken[2] || sent[3] !== taken[3])
+        fail($sformatf("bench lane: broadcast sent on with another address or data: %s", pair));
+    end else if (hops == 4'd0) begin
+      if (sent[0][15:13] !== 3'b110 || sent[0][11:8] !== hops || sent[1] !== taken[1])
+        fail($sformatf("bench lane: response does not carry kind 3, the request's hops and address: %s", pair));
+    end else begin
+      if (sent[0] !== {taken[0][15:12], hops - 4'd1, taken[0][7:0]} || sent[1] !== taken[1] || sent[2] !== taken[2] || sent[3] !== taken[3])
+        fail($sformatf("bench lane: request for a later station not passed on with hops one less: %s", pair));
+    end
+  endfunction
+
+  // Collect whole frames at both ring ports
+  // The lane registers ring_rst_n once more, so an edge just after the release still counts as reset.
+  always @(posedge ring_clk) begin : frame_monitor
+    if (ring_rst_n !== 1'b1 || !frame_reset_before) begin
+      frame_in_flits = 0;
+      frame_out_flits = 0;
+      frame_holding = 1'b0;
+    end else begin
+      if (frame_in_valid === 1'b1) begin
+        frame_taken[frame_in_flits] = frame_in_data;
+        frame_in_flits = frame_in_flits + 1;
+        if (frame_in_flits == 4) begin
+          if (frame_holding)
+            fail($sformatf("bench lane: frame %s arrived before the lane answered %s", frame_text(frame_taken), frame_text(frame_held)));
+          frame_held = frame_taken;
+          frame_holding = 1'b1;
+          frame_in_flits = 0;
+        end
+      end else if (frame_in_flits != 0) begin
+        fail($sformatf("bench lane: incoming frame cut after %0d flits", frame_in_flits));
+        frame_in_flits = 0;
+      end
+
+      if ($isunknown(frame_out_valid)) begin
+        fail("bench lane: ring_out_valid is unknown");
+      end else if (frame_out_valid) begin
+        frame_sent[frame_out_flits] = frame_out_data;
+        frame_out_flits = frame_out_flits + 1;
+        if (frame_out_flits == 4) begin
+          if (!frame_holding)
+            fail($sformatf("bench lane: sent frame %s without taking one", frame_text(frame_sent)));
+          else
+            check_frame(frame_held, frame_sent);
+          frame_holding = 1'b0;
+          frame_out_flits = 0;
+        end
+      end else if (frame_out_flits != 0) begin
+        fail($sformatf("bench lane: outgoing frame cut after %0d flits", frame_out_flits));
+        frame_out_flits = 0;
+      end
+    end
+    frame_reset_before = ring_rst_n === 1'b1;
+  end
+
+  // Send one frame into the bench lane and wait for the frame it sends on
+  task automatic send_frame(logic [1:0] kind, bit broadcast, bit error, logic [3:0] hops, logic [15:0] addr, logic [31:0] data);
+    logic [15:0] flits [4];
+    int waited;
+    flits = '{{kind, broadcast, error, hops, 8'h00}, addr, data[15:0], data[31:16]};
+    for (int flit = 0; flit < 4; flit++) begin
+      @(negedge ring_clk);
+      frame_in_valid = 1'b1;
+      frame_in_data = flits[flit];
+    end
+    @(negedge ring_clk);
+    frame_in_valid = 1'b0;
+    frame_in_data = '0;
+    waited = 0;
+    while ((frame_holding || frame_in_flits != 0) && waited < 400) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    if (waited >= 400)
+      fail($sformatf("bench lane: no frame sent on within 400 ring_clk cycles of %s", frame_text(flits)));
+  endtask
+
+  // Every kind of frame a lane meets, served and passed on
+  task automatic check_ring_frames();
+    int start;
+    start = frames_checked;
+    $display("bench: ring: frames through the bench lane");
+    send_frame(2'd1, 1'b0, 1'b0, 4'd3, 16'h3010, 32'h0000_0000);
+    send_frame(2'd2, 1'b0, 1'b0, 4'd1, 16'h1004, 32'hA5C3_0F96);
+    send_frame(2'd3, 1'b0, 1'b1, 4'd0, 16'h2008, 32'h1234_5678);
+    send_frame(2'd1, 1'b0, 1'b0, 4'd0, {4'h1, INFO}, 32'h0000_0000);
+    send_frame(2'd2, 1'b0, 1'b0, 4'd0, {4'h1, 12'h0FF}, 32'hDEAD_BEEF);
+    for (int hops = 15; hops >= 8; hops--) begin
+      send_frame(2'd2, 1'b1, 1'b0, 4'(hops), {4'hF, 12'h0FF}, 32'h0F0F_0000 | 32'(hops));
+      send_frame(2'd2, 1'b1, 1'b1, 4'(hops), {4'hF, 12'h0FF}, 32'h00FF_0000 | 32'(hops));
+    end
+    $display("bench: ring: %0d frames sent on by the bench lane, each checked against the frame it took", frames_checked - start);
+    if (frames_checked - start != 21)
+      fail($sformatf("bench lane: %0d frames checked, expected 21", frames_checked - start));
   endtask
 
   // Clock and reset waits
@@ -1384,6 +1557,7 @@ module chk_tb;
     check_top_registers();
     check_lane_registers();
     check_ring_errors();
+    check_ring_frames();
 
     // PROTOCOL_ERROR is sticky and clears on a written 1
     program_sizes(ALL_LANES, 64, 128, 256, 64'd0, 64'd0);
