@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -201,4 +201,69 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Wording: the uncontended latency was stated twice, a figure had no run, and the count of hash bits assumed a 64-bit hash.
      - editorial
      - Closed with the stage's text, which was not taken; the Latency section states the uncontended latency once.
+     - not applicable
+   * - R6-1
+     - As written, byte k of the input register went to macro k's address during a write too, so each macro would store the entry at another index.
+     - serious
+     - The specification (Gear table access) states that the collar's address mux takes entry i for every macro during the access; the write data bytes reach only the write data pins then.
+     - ``ring``: every entry of every macro is written and read back through ``GEAR_READ_SEL`` (check_gear_tables), and gear writes and reads in traffic
+   * - R6-2
+     - The valid, keep and last fields of the input register at the access edge were not given; taken from ``in_tvalid`` alone, the write data would count as a beat.
+     - serious
+     - The specification states that the valid bit is 0 at that edge, because ``in_tready`` was low in the cycle before, and the top's skid register keeps the refused beat.
+     - ``ring`` (gear writes in traffic, with every descriptor and counter checked) and ``cases``
+   * - R6-3
+     - The path from the input register to the macros had no budget, and each wire now reaches all eight macros, with hold at the nearest one.
+     - serious
+     - The specification states that the path is timed in one cycle with no exception; setup at SS and hold at FF are sign-off's slack items.
+     - sign-off ``timing`` (slack) of the lane, in every mode and corner
+   * - R6-4
+     - The crossing from the ring side now ends at the lane's input register, with no rule for the data's stability.
+     - serious
+     - The station holds the write data from the request to the acknowledge, and the bound on every crossing into the core covers this path (specification, Gear table access and Clocks).
+     - sign-off ``crossings`` and ``exceptions`` of the lane
+   * - R6-5
+     - A reset during the access had no stated outcome.
+     - serious
+     - The outcome is that of a request in flight (specification, Resets): it gets no response, and its write may or may not take effect.
+     - in part: ``resets`` cuts ring accesses at several points, but no run places a reset on a gear write's access cycle
+   * - R6-6
+     - The ingress port path now has a select in front of the input register.
+     - minor
+     - The select comes from registers (the access step and the station's write flag), and the port budget is unchanged; sign-off times the path.
+     - sign-off ``timing`` of the lane (the port paths are its worst)
+   * - R6-7
+     - The alignment of ``in_tready`` with the top's skid register was questioned.
+     - minor
+     - None: the change does not alter ``in_tready`` or the skid register.
+     - ``backpressure``, ``ring``
+   * - R6-8
+     - The spacing of accesses and the latency across an access were not stated.
+     - minor
+     - None: both are as before the change; each access costs one cycle of ``in_tready``.
+     - ``ring`` (gear writes in traffic, with the latency bound)
+   * - R6-9
+     - An access while ``mbist_mode`` is 1 was not addressed.
+     - minor
+     - None: unchanged by this change; the collars give the macros to the BIST engine then.
+     - ``bist``
+   * - R6-10
+     - The read data's return path and the routing count before and after were not given.
+     - minor
+     - The read path is unchanged (capture registers to the lane registers); the count is in the band's run record.
+     - runs K34 to K41 (runs/band.rst)
+   * - R6-11
+     - The width and bit order of ``{wdata, GEAR_STAGE}`` were not given.
+     - minor
+     - The specification gives ``wdata`` in bits 63:32; the interface gives each register's bits.
+     - ``ring``
+   * - R6-12
+     - The write data pins and the 64 wires now switch every cycle, which adds power.
+     - minor
+     - The specification says so; sign-off's power of the lane includes it.
+     - sign-off ``power`` of the lane (run L11 against L10)
+   * - R6-13
+     - The Floorplan's "the ingress beat does not enter the band" conflicts with the wires along the row, and the E2 row of the pipeline table was not updated.
+     - editorial
+     - The Floorplan says that no port enters the band; the E2 row gives the access's address and write data.
      - not applicable

@@ -68,10 +68,10 @@ Edges are counted from E0, the edge at which the top accepts a beat. Every stage
      - port to register
    * - E1
      - lane input register
-     - spine into the lane port
+     - spine into the lane port, or the gear write data (Gear table access)
    * - E2
      - gear macros (their own input registers)
-     - BIST collar mux, byte k to macro k
+     - BIST collar mux, byte k to macro k; in a gear access, entry i and the write data to every macro
    * - E3
      - gear capture registers, in the pin channel of each macro
      - macro read
@@ -104,6 +104,8 @@ Gear table access
 ~~~~~~~~~~~~~~~~~
 
 A gear write or read from the ring lowers ``in_tready`` for one cycle. In the following cycle the input register holds no beat, and the access owns the eight macros: a write sends ``{wdata, GEAR_STAGE}`` to entry i of all eight, a read sends address i to the macro that ``GEAR_READ_SEL`` selects and returns its data two cycles later. Beats taken before the access look up the old entry and beats after it the new one.
+
+The write data travels on the ingress wires. At the edge that starts the access, the lane's input register takes ``{wdata, GEAR_STAGE}`` (``wdata`` in bits 63:32) in place of a beat. No beat is lost or taken twice, because ``in_tready`` was low in the cycle before that edge, so the register's valid bit is 0 and the top's skid register still holds the refused beat. Every macro's write data comes from that register through its collar, while the address of every macro is entry i, which the collar's address mux takes in place of the beat's byte. Each of the register's 64 wires therefore runs to all eight macros, byte k also to macro k's address mux, and no second 64-bit bus runs along the macro row (Floorplan). The write data is held by the ring station from the request to the acknowledge, so its path from the ring side into the input register is bounded like every other crossing into the core (Clocks). The path from the input register to the macros is timed in one cycle with no exception, and so is the ingress port path through the register's select. A reset during the access has the outcome given under Resets for a request in flight. Since the macros' write data now follows the beats, its pins switch in every cycle, which the power figures include.
 
 Top
 ---
@@ -302,7 +304,7 @@ Floorplan
 
 The subsystem is a 4:1 east-west strip between the host DMA to the north and the fingerprint cluster to the south. The lanes stand as two mirrored pairs on either side of a central spine that runs east to west: ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY), ``u_lane2`` (south-west, MX) and ``u_lane3`` (south-east, R180), so every lane's port corner faces the middle of the strip, where the ingress registers and the arbiter sit. The channel between the lanes of a pair is at most 12 um wide. Ingress ports are at the middle of the north edge, descriptor ports at the middle of the south edge, and the ring and test ports on the west edge.
 
-Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports. The ports start east of the macro row and its keep-out, beside the logic area, so that the ingress beat does not enter the band.
+Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports. The ports start east of the macro row and its keep-out, beside the logic area, so that no port enters the band.
 
 The lane's spare groups stand in its logic area at that inner end, four each at the resolve loop, the descriptor path, the ring station and lane registers, and the BIST engine. None stands in a pin channel or in the band. The top's spare groups stand along the spine, at the arbiter, the counters and the ring root (Spare cells and revision).
 
