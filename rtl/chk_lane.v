@@ -56,6 +56,8 @@ module chk_lane #(
 
     wire       gear_request;
     wire       places_short;
+    wire       gear_load;
+    wire [63:0] gear_wdata;
 
     always @(posedge clk) begin
         core_reset_n <= rst_n;
@@ -79,7 +81,9 @@ module chk_lane #(
             bist_start_q <= bist_start;
         end
 
-        in_data_q <= in_tdata;
+        // Take the gear write data at the edge that takes no beat
+        // The macros' write data then shares the ingress wires along the macro row.
+        in_data_q <= gear_load ? gear_wdata : in_tdata;
         in_keep_q <= in_tkeep;
         in_last_q <= in_tlast;
     end
@@ -153,7 +157,6 @@ module chk_lane #(
     wire         gear_write;
     wire [2:0]   gear_select;
     wire [7:0]   gear_index;
-    wire [63:0]  gear_wdata;
     reg  [511:0] gear_capture;
 
     chk_ring_station #(
@@ -198,6 +201,7 @@ module chk_lane #(
         .mask_loose    (mask_loose),
         .gear_request  (gear_request),
         .gear_drive    (gear_drive),
+        .gear_load     (gear_load),
         .gear_write    (gear_write),
         .gear_select   (gear_select),
         .gear_index    (gear_index),
@@ -255,7 +259,7 @@ module chk_lane #(
         .func_ce   (gear_ce[0]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[7:0]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -269,7 +273,7 @@ module chk_lane #(
         .func_ce   (gear_ce[1]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[15:8]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -283,7 +287,7 @@ module chk_lane #(
         .func_ce   (gear_ce[2]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[23:16]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -297,7 +301,7 @@ module chk_lane #(
         .func_ce   (gear_ce[3]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[31:24]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -311,7 +315,7 @@ module chk_lane #(
         .func_ce   (gear_ce[4]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[39:32]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -325,7 +329,7 @@ module chk_lane #(
         .func_ce   (gear_ce[5]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[47:40]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -339,7 +343,7 @@ module chk_lane #(
         .func_ce   (gear_ce[6]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[55:48]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),
@@ -353,7 +357,7 @@ module chk_lane #(
         .func_ce   (gear_ce[7]),
         .func_we   (gear_drive & gear_write),
         .func_addr (gear_addr[63:56]),
-        .func_wdata(gear_wdata),
+        .func_wdata(in_data_q),
         .bist_ce   (bist_gear_ce),
         .bist_we   (bist_gear_we),
         .bist_addr (bist_gear_addr),

@@ -22,6 +22,7 @@ module chk_lane_regs #(
     output [HASH_WIDTH-1:0] mask_loose,
     output                  gear_request,
     output                  gear_drive,
+    output                  gear_load,
     output                  gear_write,
     output [2:0]            gear_select,
     output [7:0]            gear_index,
@@ -169,6 +170,7 @@ module chk_lane_regs #(
     assign mask_loose = mask_loose_q;
 
     assign gear_drive = gear_step[2];
+    assign gear_load = gear_step[1] & core_write;
     assign gear_write = core_write;
     assign gear_select = gear_read_select_q[2:0];
     assign gear_index = core_addr[7:0];
