@@ -17,6 +17,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Legalize and improve
 detailed_placement
 optimize_mirroring
+
+# Fix the spare cells at their legal places
+# Left free, a later legalization moved a whole group out of the logic area.
+hold_spare_cells FIRM
 check_placement -verbose
 
 # Check and report
