@@ -88,10 +88,10 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Placement
-set place_density 0.62
-# The band under the macro row has no routing margin (specification, Floorplan). With the spare
-# cells, seed 1 left 1,074 violations at the band's east end after detailed routing and seed 2
-# routed clean (runs K16 and K17), so the layout is made with seed 2.
+# With the shares below held back, seed 1 at 0.62 left eight gcell edges short (run K35), and
+# at 0.60 seeds 1 and 2 route globally without overflow (K39, L11). The band still has no
+# margin to spare: seed 3 and a density of 0.58 leave four and one edges short (K41, K40).
+set place_density 0.60
 set place_seed 2
 
 # Clock tree
@@ -107,13 +107,12 @@ set macro_clock_pins {clk wclk rclk}
 set abstract_layers {M1 M2 M3 M4 M5 M6}
 
 # Global route
-# No layer is held back. Counted a gcell in the band under the macro row, the router sees about
-# the tracks that are free, but a route across the band finds fewer: the stacks' M4 landings cut
-# the tracks beside every rail once a strap pitch, and detailed routing spends tracks inside each
-# gcell. Held back by that count (M3 0.13, M4 0.24, M5 0.10), the band's east end overflows in
-# every placement tried, so the band has no spare capacity, and a change before placement can
-# leave it unroutable while the global route reports no overflow (specification, Floorplan).
-set route_adjustments {M2-M6 0.0}
+# The shares that detailed routing cannot use are held back. Counted a gcell in the band under
+# the macro row, the router sees about the tracks that are free, but a route across the band
+# finds fewer: the stacks' M4 landings cut the tracks beside every rail once a strap pitch, and
+# detailed routing spends tracks inside each gcell (specification, Floorplan). A global route
+# without overflow at these shares leaves the band's detailed route that margin.
+set route_adjustments {M2-M6 0.0 M3 0.13 M4 0.24 M5 0.10}
 set route_congestion_iterations 100
 
 # Detailed route
