@@ -484,16 +484,20 @@ The lane's ports now start east of its macro row (from x 167.76 um in the lane),
 
    * - Place
      - T10 (release 1.1)
-     - T11 (release 1.2)
+     - T11 (ports east)
+     - T14 (release 1.2)
    * - Strap at x 251.1 um
      - 590 nets (M2 224, M4 207, M6 155)
      - 458 (M2 129, M4 188, M6 143)
+     - 475 (M2 127, M4 201, M6 150)
    * - Busiest strap
      - 590 at x 251.1
      - 546 at x 170.1 (M2 178, M4 216, M6 156)
+     - 572 at x 170.1 (M2 189, M4 230, M6 155)
    * - Middle of the strip
      - 388
      - 381
+     - 388
 
 Three placements of the top that differ before placement, each with the lanes of L10 and the flow's settings:
 
@@ -521,4 +525,89 @@ Three placements of the top that differ before placement, each with the lanes of
      - 0 after 8 passes
      - +29.5, +10.1
 
-Seed 1, which left five edges short under the strap at x 251.1 um with the release 1.1 lanes (T7), now routes. The busiest strap still carries 546 nets against 723 tracks, with M4 at 216 of 259 and M6 at 156 of 182, about 15% of either to spare at the busiest column. No share of the spine's tracks that detailed routing cannot use has been counted, so the top's global routes ran without any layer held back.
+Seed 1, which left five edges short under the strap at x 251.1 um with the release 1.1 lanes (T7), now routes. The busiest strap in T11 still carries 546 nets against 723 tracks, with M4 at 216 of 259 and M6 at 156 of 182, about 15% of either to spare at the busiest column; in T14 it carries 572, with M4 at 230 (11% to spare). The busiest column is now over the west lanes' ingress ports (263 ingress nets at x 170.1 um in T14), where the top's ingress registers in the middle of the strip reach the west lanes. No share of the spine's tracks that detailed routing cannot use has been counted, so the top's global routes ran without any layer held back.
+
+The write data on the ingress wires (K34 to K45, L11)
+-----------------------------------------------------
+
+The census leaves one class of the band's traffic that the data flow does not need twice: the 64 wires of a gear write's data, which ran from the lane registers at the east end to all eight macros beside the ingress bytes that reach every macro's address. The lane's input register takes no beat in the cycle of a gear access, so it now takes the write data and feeds every macro's collar (specification, Gear table access; review R6). That takes 64 wires off every cut along the macro row and, through synthesis, 175 cells off the lane (12,695 against 12,870). Counted on the routed K39, 339 and 324 nets cross x = 150 and 160 um in the band, against 362 and 363 in K26.
+
+Each run below carries the ports east of the macro row, the write data on the ingress wires, the spare flops kept out of repair and the shares M3 0.13, M4 0.24, M5 0.10 held back, at 2 to 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global route
+     - Detailed route
+   * - K34
+     - seed 2, density 0.62
+     - no overflow, setup +7.3
+     - not run
+   * - K35
+     - seed 1, density 0.62
+     - 8 edges short: 3 horizontal in the band's top row under gear macro 4, 5 vertical in pin channel 4 (x 144 to 145 um, y 14 to 20 um)
+     - not run
+   * - K36
+     - seed 2, density 0.60
+     - no overflow, setup +12.7
+     - not run
+   * - K37
+     - seed 1, density 0.60
+     - first stopped at the clock tree by the spare check, a group moved out of the logic area; with the spares fixed after detailed placement, no overflow, setup +23.4
+     - not run
+   * - K38
+     - seed 3, density 0.60, spares not yet fixed
+     - no overflow, setup +4.1
+     - not run
+   * - K39
+     - seed 1, density 0.60 (the release flow)
+     - no overflow, setup +23.4
+     - 0 after 6 passes (4,027 at the first), then 147 after the repair and 0 again; setup +19.3, hold +10.2
+   * - L11
+     - seed 2, density 0.60 (the release flow, 8 threads)
+     - no overflow, setup +8.1
+     - 0 after 7 passes (3,373 at the first, against 8,226 in L10), then 6 after the repair and 0 again; setup +21.0, hold +10.1
+   * - K40
+     - seed 2, density 0.58
+     - 1 edge short, vertical in pin channel 4 (x 145.9 um, y 14.8 um)
+     - not run
+   * - K41
+     - seed 3, density 0.60
+     - 4 edges short: 3 vertical in pin channel 4 and at gear macro 8's east edge, 1 horizontal in the band's top row under macro 8
+     - not run
+   * - K42 to K45
+     - pin channel 4 one M5 strap pitch wider (10.7 um), the logic area as much narrower; seeds 2, 1, 3 and density 0.58
+     - 2, 3, 21 and no edges short
+     - not run
+
+With the write data moved, the band's east end no longer decides: both seeds of the flow route globally with the shares held back, and seed 1's detailed route closed in 6 passes against 12 without the change (K30). What is left short lies in pin channel 4 and at gear macro 8's edges, one track of 10 to 23 in each edge. Counted on K39 across pin channel 4 at y = 16 um, 259 nets rise or fall through the channel, 169 of them gear read data (43 straight from the macros' outputs): the capture registers of gear macros 7 and 8 stand low in the channel, nearer their loads, and their read data runs down to them. Widening the channel (K42 to K45) took room from the logic area and made three of four placements worse, so the channel keeps its width.
+
+The flow therefore holds the shares back and places at 0.60. Two placements of the four tried route without overflow and route in detail to no violation; the other two miss by one track on one and four gcell edges. The band has more room than in release 1.1, where every placement overflowed with the shares held back, but not the full margin, and the decision on it stays open. 
+
+With the lanes of L11 (the write data on the ingress wires), the top's three placements again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global route
+     - Detailed route
+     - Setup, hold after routing (ps)
+   * - T14
+     - seed 2 (the release)
+     - no overflow, setup +4.5
+     - 0 after 19 passes (2,638 at the first), then 157 after the repair and 0 again
+     - +25.4, +10.1
+   * - T15
+     - seed 1
+     - no overflow, setup +1.0
+     - 0 after 10 passes (3,402 at the first), then 23 after the repair and 0 again
+     - +35.5, +10.2
+   * - T16
+     - seed 2, placement density 0.58
+     - no overflow, setup +10.7
+     - 0 after 13 passes (2,583 at the first)
+     - +31.0, +10.1
