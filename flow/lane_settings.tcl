@@ -88,9 +88,9 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Placement
-# With the shares below held back, seed 1 at 0.62 left eight gcell edges short (run K35), and
-# at 0.60 seeds 1 and 2 route globally without overflow (K39, L11). The band still has no
-# margin to spare: seed 3 and a density of 0.58 leave four and one edges short (K41, K40).
+# With the counted shares held back, seeds 1, 2 and 3 route globally without overflow at 0.60
+# (runs K47 to K49). At 0.62 seed 1 left edges short in pin channel 4 (K35), and at 0.58 the
+# placer spreads the byte positions' logic into the band, which leaves 31 edges short (K50).
 set place_density 0.60
 set place_seed 2
 
@@ -110,9 +110,10 @@ set abstract_layers {M1 M2 M3 M4 M5 M6}
 # The shares that detailed routing cannot use are held back. Counted a gcell in the band under
 # the macro row, the router sees about the tracks that are free, but a route across the band
 # finds fewer: the stacks' M4 landings cut the tracks beside every rail once a strap pitch, and
-# detailed routing spends tracks inside each gcell (specification, Floorplan). A global route
-# without overflow at these shares leaves the band's detailed route that margin.
-set route_adjustments {M2-M6 0.0 M3 0.13 M4 0.24 M5 0.10}
+# detailed routing spends tracks inside each gcell (specification, Floorplan). The shares are
+# those that flow/lane_capacity.tcl counts on this lane routed without any (run K46). A global
+# route without overflow at these shares leaves the band's detailed route that margin.
+set route_adjustments {M2-M6 0.0 M3 0.11 M4 0.27 M5 0.11}
 set route_congestion_iterations 100
 
 # Detailed route

@@ -4,34 +4,34 @@ chk_lane,bench_bytes_per_cycle,32
 chk_lane,bench_cut_latency_cycles,11
 chk_lane,bench_workload_end_ns,56733
 chk_lane,bench_workload_start_ns,42168
-chk_lane,cell_area_um2,2510.62
+chk_lane,cell_area_um2,2515.08
 chk_lane,core_area_um2,10587.2
 chk_lane,die_area_um2,10702.9
 chk_lane,excepted_endpoints,2430
 chk_lane,exceptions,21
-chk_lane,hold_slack_ns,0.008218
+chk_lane,hold_slack_ns,0.008453
 chk_lane,max_delays_ns,5.889
 chk_lane,period_ns,0.889
-chk_lane,power_mw,48.5728
-chk_lane,setup_slack_ns,0.025115
+chk_lane,power_mw,48.6161
+chk_lane,setup_slack_ns,0.025707
 chk_lane,synth_cells,12686
 chk_lane,timed_endpoints,19560
-chk_lane,wire_length_um,229692
+chk_lane,wire_length_um,230529
 chk_top,bench_bist_cycles,2566
 chk_top,bench_bytes_per_cycle,32
 chk_top,bench_cut_latency_cycles,11
 chk_top,bench_workload_end_ns,56733
 chk_top,bench_workload_start_ns,42168
-chk_top,cell_area_um2,1276.81
+chk_top,cell_area_um2,1262.85
 chk_top,core_area_um2,4518.75
 chk_top,die_area_um2,49468.4
 chk_top,excepted_endpoints,4398
 chk_top,exceptions,29
-chk_top,hold_slack_ns,0.006468
+chk_top,hold_slack_ns,0.009546
 chk_top,max_delays_ns,5.889
 chk_top,period_ns,0.889
-chk_top,power_mw,199.07
-chk_top,setup_slack_ns,0.027617
+chk_top,power_mw,199.272
+chk_top,setup_slack_ns,0.054165
 chk_top,synth_cells,6704
 chk_top,timed_endpoints,12181
-chk_top,wire_length_um,144040
+chk_top,wire_length_um,148051
