@@ -91,7 +91,9 @@ Not checked in R1: the layout of either level, so whether the layout keeps each 
 
 The ``ID`` change came after R1 and has no figures in the table above. The top's synthesis of it gave 6,815 cells (1,739 registers) and 966.2 um2, against 6,658 cells and 957.2 um2 from the same script on the RTL before it. A trial build with ``ID`` as a plain constant, without the tie cells, gave 6,708 cells and 964.8 um2, so most of the difference in count is synthesis settling on another structure at the same 1 to 2 ps of slack, not the 16 tie cells. Sign-off's checks, the layout and the mutants have not been run on this change.
 
-Release 1.2 changes one line of RTL: ``REVISION`` becomes 0x02, because the lane's ports move and every later layout takes a new value (specification, Spare cells and revision). The band's record (runs K22 to K25) gave the reason for a second change that was tried and not taken: a stage of match registers for the mask tests, so that only 16 match bits would leave the macro row. It made the lane's detailed routing worse (3,502 and 33,292 violations left, against none without it), so the lane's RTL stays that of release 1.1.
+Release 1.2 changes one line of RTL: ``REVISION`` becomes 0x02, because the lane's ports move and every later layout takes a new value (specification, Spare cells and revision). The band's record (runs K22 to K25) gave the reason for a second change that was tried and not taken: a stage of match registers for the mask tests, so that only 16 match bits would leave the macro row. It made the lane's detailed routing worse (3,502 and 33,292 violations left, against none without it), so that stage stays out.
+
+The band's record (runs K34 to K41) gave the reason for the second line that changed: the lane's input register takes a gear write's data at the access edge, which takes no beat, and feeds every macro's write data, in place of the lane registers' own 64-bit bus along the macro row (specification, Gear table access). The function is the same at every port: ``make sim`` passes all 14 runs, the model's cases pass, and sign-off's bench, coverage and mutants pass at both levels (runs L11 and T14; the lane's mutants 30 of 30 and 20 of 20, the top's 28 of 30 and 19 of 20 with the three survivors of release 1.1). Synthesis gives the lane 12,686 cells against 12,861, because the lane registers' write data no longer fans out to the eight collars.
 
 Other size combinations
 ~~~~~~~~~~~~~~~~~~~~~~~
