@@ -3,7 +3,7 @@ Integration notes
 
 ``chk_top`` is the chunker as one hard block: four copies of the lane partition ``chk_lane`` about a central spine that holds the ingress and descriptor paths, the arbiter, the BIST sequencer, the reset synchronisers and the root of the register ring. These notes are for you if you place it in the offload chip. The ports and registers are given in the Newtown-CHK interface and the function in the Newtown-CHK specification.
 
-Every figure below names the run that produced it. Run M4 is the ``make signoff`` of release 1.1 from a clean checkout (commit a427464), and run M2 that of release 1.0 (commit ece2d2a); runs marked M1 had the outline before the present one. Figures of release 1.0 runs describe layouts without the spare cells.
+Every figure below names the run that produced it. Run M6 is the ``make signoff`` of release 1.2 from a clean checkout (commit f805b25), run M4 that of release 1.1 (commit a427464) and run M2 that of release 1.0 (commit ece2d2a); runs marked M1 had the outline before the present one. Figures of release 1.0 runs describe layouts without the spare cells.
 
 Views
 -----
@@ -377,12 +377,12 @@ The run fails when:
 - a slack in the tables is missing or negative, for setup or hold at any corner,
 - a spare place has no register that matches its pattern, no timed path to its registers, or a negative setup slack at SS.
 
-For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F3, part of run M4, read the netlists and parasitics that sign-off wrote for release 1.1 (``build/signoff/chk_lane`` and ``build/signoff/chk_top``) and each mode's constraints of the top. The four copies meet the same budgets at every corner:
+For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F5, part of run M6, read the netlists and parasitics that sign-off wrote for release 1.2 (``build/signoff/chk_lane`` and ``build/signoff/chk_top``) and each mode's constraints of the top. The four copies meet the same budgets at every corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Functional mode, run F3, setup (ps)
+   * - Functional mode, run F5, setup (ps)
      - SS, through the pins
      - SS, inside
      - TT, through the pins
@@ -390,52 +390,52 @@ For each copy the run gives the worst slack of the paths through its pins (from 
      - FF, through the pins
      - FF, inside
    * - ``u_lane0``
-     - +203.1
-     - +40.0
-     - +342.3
-     - +261.6
-     - +403.3
-     - +368.0
-   * - ``u_lane1``
-     - +147.7
-     - +40.0
-     - +284.7
-     - +261.6
-     - +359.6
-     - +368.0
-   * - ``u_lane2``
-     - +183.9
-     - +40.0
-     - +321.0
-     - +261.6
+     - +184.1
+     - +73.2
+     - +317.2
+     - +293.2
      - +392.2
-     - +368.0
+     - +320.3
+   * - ``u_lane1``
+     - +126.5
+     - +73.2
+     - +269.3
+     - +293.2
+     - +352.1
+     - +320.3
+   * - ``u_lane2``
+     - +174.5
+     - +73.2
+     - +311.0
+     - +293.2
+     - +389.1
+     - +320.3
    * - ``u_lane3``
-     - +175.1
-     - +40.0
-     - +297.4
-     - +261.6
-     - +368.6
-     - +368.0
+     - +137.8
+     - +73.2
+     - +287.2
+     - +293.2
+     - +368.9
+     - +320.3
    * - top's own registers
-     - +55.6
+     - +54.2
      -
-     - +192.0
+     - +224.7
      -
-     - +251.5
+     - +270.4
      -
    * - strip's output ports
-     - +85.7
+     - +72.8
      -
-     - +125.0
+     - +111.8
      -
-     - +146.4
+     - +132.6
      -
 
 .. list-table::
    :header-rows: 1
 
-   * - Functional mode, run F3, hold (ps)
+   * - Functional mode, run F5, hold (ps)
      - SS, through the pins
      - SS, inside
      - TT, through the pins
@@ -443,56 +443,56 @@ For each copy the run gives the worst slack of the paths through its pins (from 
      - FF, through the pins
      - FF, inside
    * - ``u_lane0``
-     - +57.6
-     - +27.7
-     - +35.4
-     - +16.9
-     - +23.5
-     - +9.5
+     - +57.9
+     - +29.9
+     - +38.8
+     - +17.2
+     - +28.0
+     - +9.3
    * - ``u_lane1``
-     - +75.1
-     - +27.7
-     - +51.2
-     - +16.9
-     - +36.0
-     - +9.5
-   * - ``u_lane2``
-     - +60.1
-     - +27.7
-     - +36.1
-     - +16.9
-     - +22.0
-     - +9.5
-   * - ``u_lane3``
-     - +80.7
-     - +27.7
-     - +53.4
-     - +16.9
+     - +57.1
+     - +29.9
      - +37.9
-     - +9.5
+     - +17.2
+     - +28.2
+     - +9.3
+   * - ``u_lane2``
+     - +55.8
+     - +29.9
+     - +36.4
+     - +17.2
+     - +27.4
+     - +9.3
+   * - ``u_lane3``
+     - +44.2
+     - +29.9
+     - +32.4
+     - +17.2
+     - +25.7
+     - +9.3
    * - top's own registers
-     - +13.5
+     - +11.9
      -
-     - +9.7
+     - +7.7
      -
-     - +4.6
+     - +4.7
      -
    * - strip's output ports
-     - +95.9
+     - +95.0
      -
-     - +64.8
+     - +67.0
      -
-     - +44.7
+     - +50.9
      -
 
-At every corner the bist mode gives setup figures within 0.3 ps of these, the shift mode more than 800 ps of setup, and both modes hold figures no lower than these. Setup binds at SS and hold at FF. The strip's worst setup at SS, +40.0 ps, lies inside each lane copy, and the top's own registers have +55.6 ps, as at the top's own sign-off. At FF the top's own registers have +4.6 ps of hold in the flat run against +9.7 ps at the top's sign-off, which reads the lanes' timing views; that difference is what the flat run is there to show, and it leaves less hold margin at the top than its sign-off suggests. Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net that drives a load.
+At every corner the bist mode gives setup figures within 0.4 ps of these, the shift mode more than 800 ps of setup, and both modes hold figures no lower than these. Setup binds at SS and hold at FF. The strip's worst setup at SS, +54.2 ps, lies at the top's own registers, as at the top's own sign-off, and the worst inside each lane copy is +73.2 ps. At FF the top's own registers have +4.7 ps of hold in the flat run against +9.5 ps at the top's sign-off, which reads the lanes' timing views; that difference is what the flat run is there to show, and it leaves less hold margin at the top than its sign-off suggests. Run F1, on the layout of run M1, found that the flat run had read the lanes' parasitics before the top's and so lost the wire beyond every lane pin; it now reads the top's first and fails on any unannotated net that drives a load.
 
-A fix made from spare cells must meet timing with LVT gates (Spare cells and revision in the specification). In every mode the SS sessions therefore also give the worst setup slack of the paths that end at the registers of the resolve loop and the ring station of each copy, and of the arbiter, the ring station and the ring root of the top. From these you can tell whether a foreseen fix at a place has room for two more LVT gates and the wire from its spare group. Each place is found by the names of its registers in the flat design, and in func and bist the four copies gave the same figures in run F3:
+A fix made from spare cells must meet timing with LVT gates (Spare cells and revision in the specification). In every mode the SS sessions therefore also give the worst setup slack of the paths that end at the registers of the resolve loop and the ring station of each copy, and of the arbiter, the ring station and the ring root of the top. From these you can tell whether a foreseen fix at a place has room for two more LVT gates and the wire from its spare group. Each place is found by the names of its registers in the flat design, and in func and bist the four copies gave the same figures in run F5:
 
 .. list-table::
    :header-rows: 1
 
-   * - Place, run F3, setup at SS (ps)
+   * - Place, run F5, setup at SS (ps)
      - Registers (instance names)
      - Registers
      - func
@@ -501,33 +501,33 @@ A fix made from spare cells must meet timing with LVT gates (Spare cells and rev
    * - Resolve loop, each copy
      - ``u_laneN/u_resolve*``
      - 182
-     - 182
-     - +60.1
-     - +60.1
+     - +110.8
+     - +110.8
+     - +4221.8
    * - Ring station, each copy
      - ``u_laneN/u_station*``
      - 121
-     - 121
-     - +134.5
-     - +134.5 to +134.5
+     - +141.1
+     - +141.1
+     - +2604.4 to +2693.8
    * - Arbiter
      - ``u_arbiter*``
      - 136
-     - 136
-     - +81.0
-     - +81.2
+     - +138.0
+     - +138.3
+     - +2263.5
    * - Ring station of the top
      - ``u_station*``
      - 121
-     - 121
-     - +438.6
-     - +438.6
+     - +337.5
+     - +337.5
+     - +2393.5
    * - Ring root
      - ``u_ring_root*``
      - 104
-     - 104
-     - +4459.4
-     - +4459.4
+     - +4484.6
+     - +4484.6
+     - +2484.6
 
 The run judges these slacks against 0 ps only. The room that a fix needs depends on the fix, so the figures are there for you to weigh, not a budget.
 
@@ -549,7 +549,7 @@ Every flop of both levels is a scan flop, and each chain stays inside one level 
      - ``*_sync.stage1*``
      - They sample another clock's signal and can go metastable.
 
-From the final layout of release 1.1 (run H3, ``make handoff`` after run M4), every flop is on a chain, the spare flops among them:
+From the final layout of release 1.2 (run H5, ``make handoff`` after run M6), as from that of release 1.1 (run H3), every flop is on a chain, the spare flops among them:
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +579,7 @@ From the final layout of release 1.1 (run H3, ``make handoff`` after run M4), ev
      - 43, 36 of them through the lanes
      - 5, 4 of them through the lanes
 
-``make check-scan`` then shifts through all 48 chains of the final netlists and leaves test mode under both resets: 366 items passed in run M4.
+``make check-scan`` then shifts through all 48 chains of the final netlists and leaves test mode under both resets: 366 items passed in runs M4 and M6.
 
 The three synchroniser first stages of each lane and the three of the top are on chains, and none ends one. The top's two reset synchronisers (four flops) are on chains too, because ``test_mode`` takes the resets past them while the chains shift.
 
@@ -594,48 +594,48 @@ To run memory BIST, you set ``mbist_mode`` to 1 with ``test_mode`` and ``scan_en
 
 The simulation has no cell or wire delays. It shows that the netlists do the function at the core clock's period, and the timing of the bist mode rests on sign-off's static timing. The fault hook can only hold a read bit at 1, so stuck-at-0, coupling and address faults are not injected.
 
-Run G1 took the final netlists of run M1 (commit 422621f), run M2 repeated the 37 runs on the final netlists of release 1.0, and run M4 on those of release 1.1, with the same results. Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
+Run G1 took the final netlists of run M1 (commit 422621f), run M2 repeated the 37 runs on the final netlists of release 1.0, run M4 on those of release 1.1 and run M6 on those of release 1.2, with the same results. Every run read ``BIST_CYCLES`` as 2,566, equal to the count at the lane ports and to the RTL bench's figure (run B1), against the limit of 4,000. The read bit of each fault is (7 x fail bit) mod 64, so that both halves of the word are covered.
 
 .. csv-table::
    :header: "Macro", "Lane", "Fail bit", "Read bit stuck at 1", "Result", "Run"
 
-   "none", "", "", "", "all 36 bits clear", "G1, M2 and M4, ``none``"
-   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1, M2 and M4, ``lane0-gear1``"
-   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1, M2 and M4, ``lane0-gear2``"
-   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1, M2 and M4, ``lane0-gear3``"
-   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1, M2 and M4, ``lane0-gear4``"
-   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1, M2 and M4, ``lane0-gear5``"
-   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1, M2 and M4, ``lane0-gear6``"
-   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1, M2 and M4, ``lane0-gear7``"
-   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1, M2 and M4, ``lane0-gear8``"
-   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1, M2 and M4, ``lane0-fifo``"
-   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1, M2 and M4, ``lane1-gear1``"
-   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1, M2 and M4, ``lane1-gear2``"
-   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1, M2 and M4, ``lane1-gear3``"
-   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1, M2 and M4, ``lane1-gear4``"
-   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1, M2 and M4, ``lane1-gear5``"
-   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1, M2 and M4, ``lane1-gear6``"
-   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1, M2 and M4, ``lane1-gear7``"
-   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1, M2 and M4, ``lane1-gear8``"
-   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1, M2 and M4, ``lane1-fifo``"
-   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1, M2 and M4, ``lane2-gear1``"
-   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1, M2 and M4, ``lane2-gear2``"
-   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1, M2 and M4, ``lane2-gear3``"
-   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1, M2 and M4, ``lane2-gear4``"
-   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1, M2 and M4, ``lane2-gear5``"
-   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1, M2 and M4, ``lane2-gear6``"
-   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1, M2 and M4, ``lane2-gear7``"
-   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1, M2 and M4, ``lane2-gear8``"
-   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1, M2 and M4, ``lane2-fifo``"
-   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1, M2 and M4, ``lane3-gear1``"
-   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1, M2 and M4, ``lane3-gear2``"
-   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1, M2 and M4, ``lane3-gear3``"
-   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1, M2 and M4, ``lane3-gear4``"
-   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1, M2 and M4, ``lane3-gear5``"
-   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1, M2 and M4, ``lane3-gear6``"
-   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1, M2 and M4, ``lane3-gear7``"
-   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1, M2 and M4, ``lane3-gear8``"
-   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1, M2 and M4, ``lane3-fifo``"
+   "none", "", "", "", "all 36 bits clear", "G1, M2, M4 and M6, ``none``"
+   "gear macro 1", "0", "0", "0", "bit 0 alone set", "G1, M2, M4 and M6, ``lane0-gear1``"
+   "gear macro 2", "0", "1", "7", "bit 1 alone set", "G1, M2, M4 and M6, ``lane0-gear2``"
+   "gear macro 3", "0", "2", "14", "bit 2 alone set", "G1, M2, M4 and M6, ``lane0-gear3``"
+   "gear macro 4", "0", "3", "21", "bit 3 alone set", "G1, M2, M4 and M6, ``lane0-gear4``"
+   "gear macro 5", "0", "4", "28", "bit 4 alone set", "G1, M2, M4 and M6, ``lane0-gear5``"
+   "gear macro 6", "0", "5", "35", "bit 5 alone set", "G1, M2, M4 and M6, ``lane0-gear6``"
+   "gear macro 7", "0", "6", "42", "bit 6 alone set", "G1, M2, M4 and M6, ``lane0-gear7``"
+   "gear macro 8", "0", "7", "49", "bit 7 alone set", "G1, M2, M4 and M6, ``lane0-gear8``"
+   "descriptor FIFO", "0", "8", "56", "bit 8 alone set", "G1, M2, M4 and M6, ``lane0-fifo``"
+   "gear macro 1", "1", "9", "63", "bit 9 alone set", "G1, M2, M4 and M6, ``lane1-gear1``"
+   "gear macro 2", "1", "10", "6", "bit 10 alone set", "G1, M2, M4 and M6, ``lane1-gear2``"
+   "gear macro 3", "1", "11", "13", "bit 11 alone set", "G1, M2, M4 and M6, ``lane1-gear3``"
+   "gear macro 4", "1", "12", "20", "bit 12 alone set", "G1, M2, M4 and M6, ``lane1-gear4``"
+   "gear macro 5", "1", "13", "27", "bit 13 alone set", "G1, M2, M4 and M6, ``lane1-gear5``"
+   "gear macro 6", "1", "14", "34", "bit 14 alone set", "G1, M2, M4 and M6, ``lane1-gear6``"
+   "gear macro 7", "1", "15", "41", "bit 15 alone set", "G1, M2, M4 and M6, ``lane1-gear7``"
+   "gear macro 8", "1", "16", "48", "bit 16 alone set", "G1, M2, M4 and M6, ``lane1-gear8``"
+   "descriptor FIFO", "1", "17", "55", "bit 17 alone set", "G1, M2, M4 and M6, ``lane1-fifo``"
+   "gear macro 1", "2", "18", "62", "bit 18 alone set", "G1, M2, M4 and M6, ``lane2-gear1``"
+   "gear macro 2", "2", "19", "5", "bit 19 alone set", "G1, M2, M4 and M6, ``lane2-gear2``"
+   "gear macro 3", "2", "20", "12", "bit 20 alone set", "G1, M2, M4 and M6, ``lane2-gear3``"
+   "gear macro 4", "2", "21", "19", "bit 21 alone set", "G1, M2, M4 and M6, ``lane2-gear4``"
+   "gear macro 5", "2", "22", "26", "bit 22 alone set", "G1, M2, M4 and M6, ``lane2-gear5``"
+   "gear macro 6", "2", "23", "33", "bit 23 alone set", "G1, M2, M4 and M6, ``lane2-gear6``"
+   "gear macro 7", "2", "24", "40", "bit 24 alone set", "G1, M2, M4 and M6, ``lane2-gear7``"
+   "gear macro 8", "2", "25", "47", "bit 25 alone set", "G1, M2, M4 and M6, ``lane2-gear8``"
+   "descriptor FIFO", "2", "26", "54", "bit 26 alone set", "G1, M2, M4 and M6, ``lane2-fifo``"
+   "gear macro 1", "3", "27", "61", "bit 27 alone set", "G1, M2, M4 and M6, ``lane3-gear1``"
+   "gear macro 2", "3", "28", "4", "bit 28 alone set", "G1, M2, M4 and M6, ``lane3-gear2``"
+   "gear macro 3", "3", "29", "11", "bit 29 alone set", "G1, M2, M4 and M6, ``lane3-gear3``"
+   "gear macro 4", "3", "30", "18", "bit 30 alone set", "G1, M2, M4 and M6, ``lane3-gear4``"
+   "gear macro 5", "3", "31", "25", "bit 31 alone set", "G1, M2, M4 and M6, ``lane3-gear5``"
+   "gear macro 6", "3", "32", "32", "bit 32 alone set", "G1, M2, M4 and M6, ``lane3-gear6``"
+   "gear macro 7", "3", "33", "39", "bit 33 alone set", "G1, M2, M4 and M6, ``lane3-gear7``"
+   "gear macro 8", "3", "34", "46", "bit 34 alone set", "G1, M2, M4 and M6, ``lane3-gear8``"
+   "descriptor FIFO", "3", "35", "53", "bit 35 alone set", "G1, M2, M4 and M6, ``lane3-fifo``"
 
 Memories
 --------
@@ -707,7 +707,7 @@ A group is 15 spare cells placed beside one module's logic. Each copy of the lan
      - 3
      - ``ring_clk``
 
-That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst). In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
+That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst), and the global placement stage prints each group's place (``spares:`` lines in its log); from release 1.2 the groups are fixed once detailed placement has legalized them. In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
 The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell.
 
@@ -762,12 +762,14 @@ The items below are open or were left unchecked, each in the record of the run n
 
    * - Weakness
      - Run
-   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. The other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample; the lane's grid now leaves those vias out.
-     - T5, L9
-   * - The lane's drop is within its 0.5% share by 0.06%, and every power and drop figure rests on the memories' typical views.
-     - L9
-   * - The band under the lane's macro row has no routing margin: of three placements that differ before placement, one leaves 1,074 violations, and no change inside the outline was shown to give margin. The spine has none either (five short gcell edges at seed 1). Both levels are made with seed 2. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - O5 to O8, O13, K1 to K21, T7
+   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. Release 1.2 was read with five draws at the lane (about 58 windows) and three at the top (about 171); the other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample; the lane's grid now leaves those vias out.
+     - T5, L9, L12, T17, D1 to D6
+   * - The lane's drop is within its 0.5% share by 0.04% (0.46% of VDD, at a cell in pin channel 4), and every power and drop figure rests on the memories' typical views.
+     - L12
+   * - The band under the lane's macro row keeps its routing margin only near the flow's placement density: with the counted shares held back, three seeds route, and a density of 0.58 overflows. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
+     - K46 to K50
+   * - The spine has no routing margin with the release's lanes: of the top's three placements, seed 1 and density 0.58 leave 1 and 8 violations beside the M7 strap at x 240.3 um, at the east lanes' descriptor ports. The top is made with seed 2, which routes. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T17 to T19
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
    * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.

@@ -353,9 +353,9 @@ Lane utilization is the standard-cell area over the core area outside the macros
 Routing capacity of the band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The band under the macro row is the lane's tightest routing area. Counted in gcells of 0.57 um, it leaves 12.9 M2, 14.3 M3, 11.0 M4, 9.8 M5 and 7.9 M6 tracks after the rails, the stacks' landings, the straps and its M6 pair. On M4 only 8.4 of them run free past the stacks, because the landings cut the tracks beside every rail once a strap pitch. The global router counts about what each gcell leaves, so it does not see that cut, nor the tracks that detailed routing spends inside each gcell. The release 1.0 lane's global route used 90 to 100% of the router's M4 and M6 capacity from x 60 um to the band's east end, and almost all of that demand comes from the nets of the band's own cells. Held back by what detailed routing cannot use (M3 13%, M4 24%, M5 10%), the band's east end, under gear macro 8 and the first 11 um of the port window, lacks one or two of about 27 tracks in each gcell row. The band therefore has no spare capacity, and a change before placement can leave it unroutable while the global route reports no overflow.
+The band under the macro row is the lane's tightest routing area. Counted in gcells of 0.57 um, it leaves 12.9 M2, 14.3 M3, 11.0 M4, 9.8 M5 and 7.9 M6 tracks after the rails, the stacks' landings, the straps and its M6 pair. On M4 only 8.4 of them run free past the stacks, because the landings cut the tracks beside every rail once a strap pitch. The global router counts about what each gcell leaves, so it does not see that cut, nor the tracks that detailed routing spends inside each gcell. The release 1.0 lane's global route used 90 to 100% of the router's M4 and M6 capacity from x 60 um to the band's east end, and almost all of that demand comes from the nets of the band's own cells. In release 1.1, held back by what detailed routing could not use (M3 13%, M4 24%, M5 10%), the band's east end, under gear macro 8 and the first 11 um of the port window, lacked one or two of about 27 tracks in each gcell row, so a change before placement could leave it unroutable while the global route reported no overflow.
 
-The flow holds the band's cell density at 65% while it places the repair buffers, which keeps the band at about 2,400 to 2,700 cells, against 3,188 in release 1.0, and it keeps no layer back in the global route, because with the shares above every placement tried overflowed. Of three placements that differ before placement (the seed, and an M4 obstruction beside the FIFO's pins), two route clean and one does not, so the band is still without margin. Margin needs about 15% more horizontal capacity at the band's east end. A band one M4 grid step taller (9.84 um) gives 28% on every layer, but the lane must then widen to 222.7 um to keep the strip's ratio, which takes the lane to 11,603 um2 and the strip to 53,328 um2, over the specification's ceilings of 10,800 and 51,000 um2. The count, the runs and the other changes weighed are in the run record of the band.
+The flow holds the band's cell density at 65% while it places the repair buffers, and the global route holds back the shares of each layer that detailed routing cannot use, as counted on the lane routed without them (M3 11%, M4 27%, M5 11% in release 1.2). Two changes of the data flow made the room for it: the ports start east of the macro row, so the ingress beat no longer rises through the band, and a gear write's data travels on the ingress wires (Gear table access), which takes 64 wires off the macro row. With the shares held back, three placements that differ by their seed route globally without overflow and in detail to no violation. A placement density of 0.58 instead of 0.60 still overflows, so the margin holds near the flow's density, and any change of data flow or density needs the shares counted again. The count, the census of the band's east end and the runs are in the run record of the band.
 
 Power
 -----

@@ -419,7 +419,7 @@ The ports' move takes the 54 ingress nets off the lower edge and 68 ingress cell
      - 362
      - 374
 
-The ingress nets at the lower edge fall from 54 to none; masks (38 at x = 140) and prefix sums take part of the room. Counted by ``flow/lane_capacity.tcl`` on the global routes of L9 and L10, the demand in the band's east part (x 140 um on) falls on the vertical layers, where the ingress bytes rose from the ports (M3 5.93 to 5.19, M5 3.68 to 3.12 tracks a gcell), and stays on the horizontal ones, where the routes run short (M2 10.29 and 10.26, M4 9.71 and 9.86, M6 7.30 and 7.29). Over the whole band it barely moves (M2 7.87 to 7.76, M3 4.00 to 3.69, M4 8.09 to 8.14, M5 1.92 to 1.80, M6 5.79 to 5.78). The flow takes the ports' move (release 1.2, run L10, which repeats K26 exactly at 8 threads). doc/images/band_demand_release_1_1.png and band_demand_release_1_2.png map the global demand of L9 and L10 over the free tracks of M2, M4 and M6, one block a gcell (``flow/band_maps.py demand``).
+The ingress nets at the lower edge fall from 54 to none; masks (38 at x = 140) and prefix sums take part of the room. Counted by ``flow/lane_capacity.tcl`` on the global routes of L9 and L10, the demand in the band's east part (x 140 um on) falls on the vertical layers, where the ingress bytes rose from the ports (M3 5.93 to 5.19, M5 3.68 to 3.12 tracks a gcell), and stays on the horizontal ones, where the routes run short (M2 10.29 and 10.26, M4 9.71 and 9.86, M6 7.30 and 7.29). Over the whole band it barely moves (M2 7.87 to 7.76, M3 4.00 to 3.69, M4 8.09 to 8.14, M5 1.92 to 1.80, M6 5.79 to 5.78). The flow takes the ports' move (release 1.2, run L10, which repeats K26 exactly at 8 threads). doc/images/band_demand_release_1_1.png and band_demand_release_1_2.png map the global demand of L9 and of the release 1.2 lane (L12, below, with the counted shares held back) over the free tracks of M2, M4 and M6, one block a gcell (``flow/band_maps.py demand``). In L9, 46 of the band's gcells ask for more than they leave, the 95th percentile is 0.97 and the largest 1.11; in L12, 2 gcells, 0.91 and 1.04.
 
 Margin (K28 to K33)
 -------------------
@@ -584,7 +584,64 @@ Each run below carries the ports east of the macro row, the write data on the in
 
 With the write data moved, the band's east end no longer decides: both seeds of the flow route globally with the shares held back, and seed 1's detailed route closed in 6 passes against 12 without the change (K30). What is left short lies in pin channel 4 and at gear macro 8's edges, one track of 10 to 23 in each edge. Counted on K39 across pin channel 4 at y = 16 um, 259 nets rise or fall through the channel, 169 of them gear read data (43 straight from the macros' outputs): the capture registers of gear macros 7 and 8 stand low in the channel, nearer their loads, and their read data runs down to them. Widening the channel (K42 to K45) took room from the logic area and made three of four placements worse, so the channel keeps its width.
 
-The flow therefore holds the shares back and places at 0.60. Two placements of the four tried route without overflow and route in detail to no violation; the other two miss by one track on one and four gcell edges. The band has more room than in release 1.1, where every placement overflowed with the shares held back, but not the full margin, and the decision on it stays open. 
+At the shares counted on release 1.1's data flow (M3 0.13, M4 0.24, M5 0.10), two placements of the four tried route without overflow and route in detail to no violation, and the other two miss by one track on one and four gcell edges.
+
+The shares counted again (K46 to K50)
+-------------------------------------
+
+The count on K26 described the lane before the write data moved, and L11 was routed with shares held back, which changes what its global route asks for. Run K46 therefore routed the release 1.2 lane (seed 2, density 0.60) with no share held back, and ``flow/lane_capacity.tcl`` counted on it. Its detailed route closed after 6 passes (4,066 at the first), then 48 after the repair and 0 again, setup +22.4 ps. The band's counted shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global demand (tracks a gcell)
+     - Detailed route took
+     - Share held back
+   * - M3
+     - 3.15
+     - 5.23
+     - 0.11
+   * - M4
+     - 8.02
+     - 8.95
+     - 0.27
+   * - M5
+     - 1.54
+     - 2.67
+     - 0.11
+
+On M3 the share falls (0.13 to 0.11), because the ingress bytes no longer rise from the ports through the band. On M4 it rises (0.24 to 0.27), because the band's horizontal wires that remain run longer in detail than the global route planned. With these shares held back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global route
+     - Detailed route
+     - Setup, hold after routing (ps)
+   * - K47
+     - seed 2
+     - no overflow, setup +8.1
+     - 0 after 7 passes (3,935 at the first), then 9 after the repair and 0 again
+     - +21.6, +10.1
+   * - K48
+     - seed 1
+     - no overflow, setup +3.7
+     - 0 after 5 passes (4,062 at the first), then 157 after the repair and 0 again
+     - +21.3, +9.8
+   * - K49
+     - seed 3
+     - no overflow, setup +1.8
+     - 0 after 12 passes (3,472 at the first), then 3 after the repair and 0 again
+     - +9.4, +10.2
+   * - K50
+     - seed 2, placement density 0.58
+     - 31 edges short
+     - not run
+
+Three placements that differ before placement, by their seed, route globally without overflow with the counted shares held back, and each routes in detail to no violation with setup and hold met. The flow takes these shares. Run L12, the release 1.2 lane at 8 threads, repeats K47 pass for pass, and the clean build of run M6 gave the same final layout; at sign-off it has setup +25.7 ps, hold +8.5 ps and a drop of 0.46% on VDD and 0.44% on VSS. A global route without overflow now leaves the band's detailed route the share that it cannot use. A lower placement density (K50) still overflows: the placer then spreads the byte positions' logic further into the band and the pin channels, so the band keeps its margin only near the flow's density of 0.60. The margin is counted against the band's own count, and a change of data flow or density must be counted again.
 
 With the lanes of L11 (the write data on the ingress wires), the top's three placements again:
 
@@ -611,3 +668,28 @@ With the lanes of L11 (the write data on the ingress wires), the top's three pla
      - no overflow, setup +10.7
      - 0 after 13 passes (2,583 at the first)
      - +31.0, +10.1
+
+With the lanes of the release (L12, the counted shares held back), the top's three placements once more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global route
+     - Detailed route
+   * - T17
+     - seed 2 (the release)
+     - no overflow, setup +22.7
+     - 0 after 41 passes (3,114 at the first); setup +38.8 after the ECO stage, hold +10.2
+   * - T18
+     - seed 1
+     - no overflow, setup +48.9
+     - 1 left (an M2 short at x 241.2 um, y 59.3 um); the router rests
+   * - T19
+     - seed 2, placement density 0.58
+     - no overflow, setup +50.6
+     - 8 left (5 shorts, 3 end-of-line), all at x 241.0 to 243.9 um in the spine
+
+
+The lanes' pins and outline are those of L11, so the change came with the lanes' timing views, which move the top's port buffers and its repair. Every violation left lies beside the M7 VSS strap at x 240.3 um, at the west end of the east lanes' port window (their descriptor ports, x 238.4 um on), where the strap's via stacks and the descriptor pins share the spine's M2 to M4. The spine therefore has no margin at that strap with the release's lanes: one placement of three routes. Moving the straps off the port windows, or the descriptor ports off the strap, is the next step there; neither has been tried.

@@ -1,5 +1,62 @@
-Releases 1.1 and 1.0 (runs M3, M4, V3 to V6, H2, H3)
-=====================================================
+Releases 1.2, 1.1 and 1.0 (runs M3 to M6, V3 to V10, H2 to H5)
+===============================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is commit f805b25. It moves the lane's ports east of its macro row, carries a gear write's data to the macros on the ingress wires, holds back in the lane's global route the shares of each layer that detailed routing cannot use in the band, keeps the spare flops out of repair and fixes the spare cells after detailed placement, and sets ``REVISION`` to 0x02 (runs/band.rst, runs/bench_b5.rst, runs/eco_readiness.rst). Later commits change only documents and run records.
+
+Run M5 ran ``make THREADS=8 signoff`` on a clean checkout of commit 43bfaf3, the same design with the shares of release 1.1 held back: both levels gave SIGNOFF PASS with their ``record`` check, the flat timing passed 411 items and the own checks 4 (``signoff: 6 passed, 0 failed``). The shares were then counted again on the new lane (runs K46 to K50), which changed the layout, so M5 stands only as the clean build of that intermediate design.
+
+Run M6 ran ``make THREADS=8 signoff`` once on a clean checkout of commit f805b25, with an empty build folder, in 54 minutes (3,249 s, with other runs sharing the machine):
+
+.. code-block:: none
+
+   SIGNOFF PASS chk_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: parasitics build/signoff/chk_lane/parasitics: SS, TT and FF are equal byte for byte, sha256 056d7270f5e5e01e
+   flat: parasitics build/signoff/chk_top/parasitics: SS, TT and FF are equal byte for byte, sha256 401e5c8529ebd034
+   flat: 411 passed, 0 failed
+   scan_shift: 366 passed, 0 failed
+   reset_xcheck: 11 passed, 0 failed
+   PASS lane: 18.7% SLVT (3028 of 16153 cells), limit 32%
+   PASS top: 8.0% SLVT (687 of 8616 cells), limit 32%
+   PASS strip: 17.5% SLVT (12799 of 73228 cells), limit 32%
+   bist_gl: 37 passed, 0 failed
+   own-checks: 4 passed, 0 failed
+   signoff: 6 passed, 0 failed
+
+Both sign-offs passed their ``record`` check against the figures of runs L12 and T17, and the final DEF of each level is the same file as that of L12 and T17, byte for byte. The flat timing of M6 is run F5 (doc/integration.rst, Flat timing): 411 items passed, worst setup +54.2 ps at SS at the top's own registers, +73.2 ps inside each lane copy, worst hold +4.7 ps at FF at the top's own registers.
+
+``signoff run --release`` on M6's build then gave SIGNOFF PASS on the lane (run V9, -j 4) and on the top (run V10, -j 6), with nothing open (runs/excerpts/release_V9_V10.txt). Run H5 ran ``make THREADS=4 handoff`` on the same build: 27 views built and each read back once, in 104 s (``handoff: 27 views of run local at commit f805b25``).
+
+The drc group was run again on each level's release layout with other draws of windows, each in a folder of its own (``signoff run ... --only drc --seed N``). Each draw reads 36 of the lane's 110 windows or 108 of the top's 540. flow/drc_windows.py gives each window's box from the files that the run keeps, as far as they show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Draw
+     - Result
+     - Markers in rules that stock blocks break too, not judged
+   * - Lane, L12
+     - the default
+     - PASS, 0 violations
+     - 27,393
+   * - Lane, D1 to D4
+     - ``--seed`` 2, 3, 4 and 5
+     - PASS, 0 violations in each
+     - 26,483, 26,317, 26,225 and 26,667
+   * - Top, T17
+     - the default
+     - PASS, 0 violations
+     - 166,079
+   * - Top, D5 and D6
+     - ``--seed`` 2 and 3
+     - PASS, 0 violations in each
+     - 165,515 and 163,819
+
+By the windows' boxes that flow/drc_windows.py reads from each run's window files, the five lane draws cover about 58 of the lane's 110 windows, most of them drawn two to four times, and the three top draws about 171 of the top's 540, about half of the drawn windows in the spine and the rest over the lanes. The boxes are those of the shapes in each window file, so a window with few shapes shows a smaller box, and the counts are estimates. The other windows of each die are unchecked: about 52 of the lane's and 369 of the top's. The lane's GDS was the layout of L12, whose final DEF is the one of M6; the top's was that of T17, likewise.
 
 Release 1.1
 -----------

@@ -666,6 +666,94 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - \-
      - `band.rst`_
+   * - K34 to K45
+     - after ba2e58d
+     - lane
+     - the write data on the ingress wires with the shares of release 1.1 held back; densities 0.62, 0.60, 0.58; seeds 1 to 3; pin channel 4 widened
+     - K36 +12.7 at global route
+     - \-
+     - \-
+     - K34, K36 to K39: none; K35: 8 edges short; K40: 1; K41: 4; K42 to K45: 2, 3, 21, 0
+     - K39: 0
+     - \-
+     - `band.rst`_
+   * - L11, T14 to T16
+     - 43bfaf3
+     - lane, top
+     - sign-off with --record: SIGNOFF PASS at both levels; the top's three placements routed
+     - 0 (lane +25.1, top +27.6)
+     - 0
+     - +8.2, +6.5
+     - 0
+     - 0
+     - 2,511 a lane, 1,277 top
+     - `band.rst`_
+   * - M5
+     - 43bfaf3
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, flat 411 passed, own checks 4 passed; superseded by the shares counted again
+     - 0
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+     - `release.rst`_
+   * - K46 to K50
+     - after 43bfaf3
+     - lane
+     - the shares counted on the release 1.2 lane (M3 0.11, M4 0.27, M5 0.11) and three seeds and density 0.58 with them held back
+     - K47 +21.6, K48 +21.3, K49 +9.4 after route
+     - 0
+     - +10.1, +9.8, +10.2
+     - K47 to K49: none; K50: 31 edges short
+     - K46 to K49: 0
+     - \-
+     - `band.rst`_
+   * - L12, T17 to T19
+     - f805b25
+     - lane, top
+     - sign-off with --record of the release 1.2 lane and top; the top's three placements
+     - 0 (lane +25.7, top +54.2)
+     - 0
+     - +8.5, +9.5
+     - 0
+     - T17: 0; T18: 1; T19: 8
+     - 2,515 a lane, 1,263 top
+     - `band.rst`_
+   * - B5
+     - 43bfaf3
+     - RTL
+     - bench with the queue fill and the ring frame checks: make sim 14 of 14, model cases, four-state 14 of 14
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_b5.rst`_
+   * - M6
+     - f805b25
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, flat 411 passed (F5), own checks 4 passed (54 min, machine shared)
+     - 0 (lane +25.7, top +54.2, flat +54.2)
+     - 0
+     - +8.5, +9.5, flat +4.7
+     - 0
+     - 0
+     - 2,515 a lane, 1,263 top
+     - `release.rst`_
+   * - V9, V10, H5, D1 to D6
+     - f805b25
+     - lane, top
+     - signoff run --release on M6's build (both PASS); make handoff (27 views read back); the drc group with seeds 2 to 5 (lane) and 2, 3 (top), each PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -685,3 +773,4 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
 .. _band.rst: band.rst
 .. _eco_readiness.rst: eco_readiness.rst
 .. _bench_b4.rst: bench_b4.rst
+.. _bench_b5.rst: bench_b5.rst
