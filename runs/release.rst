@@ -56,7 +56,7 @@ The drc group was run again on each level's release layout with other draws of w
      - PASS, 0 violations in each
      - 165,515 and 163,819
 
-By the windows' boxes that flow/drc_windows.py reads from each run's window files, the five lane draws cover about 58 of the lane's 110 windows, most of them drawn two to four times, and the three top draws about 171 of the top's 540, about half of the drawn windows in the spine and the rest over the lanes. The boxes are those of the shapes in each window file, so a window with few shapes shows a smaller box, and the counts are estimates. The other windows of each die are unchecked: about 52 of the lane's and 369 of the top's. The lane's GDS was the layout of L12, whose final DEF is the one of M6; the top's was that of T17, likewise.
+By the windows' boxes that flow/drc_windows.py reads from each run's window files, the five lane draws cover about 58 of the lane's 110 windows, most of them drawn two to four times, and the three top draws about 171 of the top's 540, about half of the drawn windows in the spine and the rest over the lanes. The boxes are those of the shapes in each window file, so a window with few shapes shows a smaller box, and the counts are estimates. runs/drc_windows_1_2.csv lists every window of every draw with its box. The other windows of each die are unchecked: about 52 of the lane's and 369 of the top's. The lane's GDS was the layout of L12, whose final DEF is the one of M6; the top's was that of T17, likewise.
 
 Release 1.1
 -----------
