@@ -77,7 +77,7 @@ The strip holds 1,110 spare cells. Each group was put at the centre of a slice o
 
 The resolve loop's and the descriptor queue's slices lie mostly in the FIFO's clearance at the lane's east end, so their groups stand against the east edge of the logic area (x 195.91). The lane's spare flops sit on chains 5 (2), 7 (12) and 9 (2, ``ring_clk``), whose lengths are 309, 309 and 104. The top's sit on chains 42 (1), 43 (4), 44 (1), 46 (1) and 47 (3, ``ring_clk``), of 222, 223, 222, 223 and 193. Every chain stays under 400.
 
-The stage check was seen to fail on a layout with one spare removed, one with a gate's dont_touch cleared, one with a tied input moved to another net, one with a group moved out of the logic area and one with a spare flop resized; the untouched layout passed. It also stopped two trial runs in which timing repair resized a spare flop to ``SDFHx2`` (K20 in the band record, and a top trial at a placement density of 0.57). The flop is left free for the clock tree builder, so repair may size it, and the flow then stops rather than carry a group that differs from the specification. From release 1.2 the flow marks every spare flop dont_touch right after the first repair of slew and fanout, lifts the flag only around the clock tree builder, which stops on a dont_touch flop, and the stage check holds the flops to it as well as the gates. On K20's placement (the counted shares and routability-driven global placement, seed 2) the global placement stage now passes the spare check with all 240 cells whole, where it had stopped on ``spare_g05_sdfh_1`` resized to ``SDFHx2``. The flag comes after the first repair because with it set earlier the input buffering of ``scan_en`` refused the port (its fanout reaches the spare flops' SE pins). The spare cells are also fixed once detailed placement has legalized them: in run K37 (runs/band.rst) the clock tree stage's legalization moved a whole group of the lane out of its logic area, and the check stopped the flow.
+The stage check was seen to fail on a layout with one spare removed, one with a gate's dont_touch cleared, one with a tied input moved to another net, one with a group moved out of the logic area and one with a spare flop resized; the untouched layout passed. It also stopped two trial runs in which timing repair resized a spare flop to ``SDFHx2`` (K20 in the band record, and a top trial at a placement density of 0.57). The flop is left free for the clock tree builder, so repair may size it, and the flow then stops rather than carry a group that differs from the specification. From release 1.2 the flow marks every spare flop dont_touch right after the first repair of slew and fanout, lifts the flag only around the clock tree builder, which stops on a dont_touch flop, and the stage check holds the flops to it as well as the gates; on the release 1.2 lane's placement with the flag cleared on ``spare_g05_sdfh_1`` it stops with "spare_g05_sdfh_1 is not dont_touch". On K20's placement (the counted shares and routability-driven global placement, seed 2) the global placement stage now passes the spare check with all 240 cells whole, where it had stopped on ``spare_g05_sdfh_1`` resized to ``SDFHx2``. The flag comes after the first repair because with it set earlier the input buffering of ``scan_en`` refused the port (its fanout reaches the spare flops' SE pins). The spare cells are also fixed once detailed placement has legalized them: in run K37 (runs/band.rst) the clock tree stage's legalization moved a whole group of the lane out of its logic area, and the check stopped the flow.
 
 The equivalence of the lane's placed netlist to the RTL (``make lane-equiv``) passes with the spare cells in the netlist: the checker leaves them out as logic that reaches no output.
 
