@@ -209,8 +209,8 @@ Top registers
    * - 0x006
      - ``ID``
      - RO
-     - 0x4348_4B02
-     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x02 in release 1.2
+     - 0x4348_4B03
+     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x03 in release 1.3
    * - 0x010 + 8s
      - ``BYTES_LO[s]``
      - RO, W clears

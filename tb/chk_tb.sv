@@ -48,7 +48,7 @@ module chk_tb;
   localparam logic [11:0] GEAR_STAGE = 12'h00C;
   localparam logic [11:0] GEAR_READ_SEL = 12'h00D;
   localparam logic [11:0] GEAR_BASE = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4348_4B02;
+  localparam logic [31:0] ID_VALUE = 32'h4348_4B03;
 
   // Ring access outcomes
   localparam int RING_OK = 0;
