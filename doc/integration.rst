@@ -763,7 +763,7 @@ The items below are open or were left unchecked, each in the record of the run n
    * - Weakness
      - Run
    * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. Release 1.2 was read with five draws at the lane (about 58 windows) and three at the top (about 171); the other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample; the lane's grid now leaves those vias out.
-     - T5, L9, L12, T17, D1 to D6
+     - T5, L9, L12, T17, C1 to C6
    * - The lane's drop is within its 0.5% share by 0.04% (0.46% of VDD, at a cell in pin channel 4), and every power and drop figure rests on the memories' typical views.
      - L12
    * - The band under the lane's macro row keeps its routing margin only near the flow's placement density: with the counted shares held back, three seeds route, and a density of 0.58 overflows. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.

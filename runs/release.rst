@@ -43,7 +43,7 @@ The drc group was run again on each level's release layout with other draws of w
      - the default
      - PASS, 0 violations
      - 27,393
-   * - Lane, D1 to D4
+   * - Lane, C1 to C4
      - ``--seed`` 2, 3, 4 and 5
      - PASS, 0 violations in each
      - 26,483, 26,317, 26,225 and 26,667
@@ -51,7 +51,7 @@ The drc group was run again on each level's release layout with other draws of w
      - the default
      - PASS, 0 violations
      - 166,079
-   * - Top, D5 and D6
+   * - Top, C5 and C6
      - ``--seed`` 2 and 3
      - PASS, 0 violations in each
      - 165,515 and 163,819

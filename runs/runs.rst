@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
+One row per run that decided something. A run's name is a letter for its kind and a number that counts up and is never given to another run: S synthesis, D and P the first placements, B bench, G gate-level BIST, F flat timing, R the RTL freeze, U, O and W the outline, I the top's grid and drop, K the lane's band, L and T sign-off layouts of the lane and the top, M ``make signoff`` from a clean checkout, V ``signoff run --release``, H ``make handoff`` and C sign-off's DRC on further draws of windows. A letter with a suffix (O11b, U1p) is a second try of that run's placement. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - not routed
      - 2,323
      - `first_placement.rst`_
-   * - P1
+   * - P2
      - b94b78a
      - top
      - detailed placement
@@ -743,7 +743,7 @@ One row per run that decided something. Setup slack is at the SS corner with 5% 
      - 0
      - 2,515 a lane, 1,263 top
      - `release.rst`_
-   * - V9, V10, H5, D1 to D6
+   * - V9, V10, H5, C1 to C6
      - f805b25
      - lane, top
      - signoff run --release on M6's build (both PASS); make handoff (27 views read back); the drc group with seeds 2 to 5 (lane) and 2, 3 (top), each PASS
