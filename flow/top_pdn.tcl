@@ -58,6 +58,232 @@ add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
 
+# Move the spine's M5 straps off the lanes' port pins
+# Laid out from the die's edge, the straps stood on the M5 tracks of 26 pins of each mirrored
+# east lane and 9 of each west lane, whose nets then had to leave the pin within the keep-out,
+# beside the straps' stacks. Each half of the spine shifts its straps, with their stacks, by
+# the least step that keeps every pin clear of them.
+set die_box [$block getDieArea]
+set spine_low 0
+set spine_high [$die_box yMax]
+foreach inst [lane_instances] {
+    set box [$inst getBBox]
+    if {[$box yMin] > [$die_box yMax] / 2} {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    } else {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+}
+set middle_x [expr {[$die_box xMax] / 2}]
+set m4 [[ord::get_db_tech] findLayer M4]
+set m5 [[ord::get_db_tech] findLayer M5]
+
+# Find each pin's keep-out: its own M5 track and its landing on M4, each one spacing away
+set pin_via [[ord::get_db_tech] findVia VIA45]
+if {$pin_via eq "NULL"} { stage_fail "no VIA45 in the technology" }
+set pin_reach {}
+foreach box [$pin_via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ni [list $m4 $m5]} continue
+    dict set pin_reach [$layer getName] [expr {[$box xMax] + [$layer getSpacing]}]
+}
+if {[dict size $pin_reach] != 2} { stage_fail "VIA45 has no landing on M4 or M5" }
+set pins {west {} east {}}
+foreach inst [lane_instances] {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[$geometry getTechLayer] ne $m5} continue
+                set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+                $transform apply $rect
+                set half [expr {[$rect xCenter] < $middle_x ? "west" : "east"}]
+                dict lappend pins $half [$rect xCenter]
+            }
+        }
+    }
+}
+
+# Collect the straps that lie wholly in the spine as VSS and VDD pairs
+set straps {west {} east {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getWireShapeType] ne "STRIPE"} continue
+            if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} continue
+            set half [expr {[$box xMax] < $middle_x ? "west" : "east"}]
+            dict lappend straps $half [list $swire [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
+set pair_gap [expr {round($m5_strap_spacing * $dbu)}]
+set pairs {west {} east {}}
+foreach half {west east} {
+    set sorted [lsort -integer -index 1 [dict get $straps $half]]
+    for {set index 0} {$index < [llength $sorted]} {incr index} {
+        set strap [lindex $sorted $index]
+        set next [lindex $sorted [expr {$index + 1}]]
+        if {[llength $next] && [lindex $next 1] - [lindex $strap 2] == $pair_gap} {
+            dict lappend pairs $half [list $strap $next]
+            incr index
+        } else {
+            dict lappend pairs $half [list $strap]
+        }
+    }
+}
+
+# Take the stacks and patches on a strap with it
+proc strap_shapes {strap} {
+    lassign $strap swire x0 x1 y0 y1
+    set shapes {}
+    foreach box [$swire getWires] {
+        if {[$box yMin] < $y0 - 1 || [$box yMax] > $y1 + 1} continue
+        if {[$box isVia]} {
+            lassign [$box getViaXY] x y
+            if {$x <= $x0 || $x >= $x1} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[[$via getBottomLayer] getRoutingLevel] < 2 || [[$via getTopLayer] getRoutingLevel] > 6} continue
+        } elseif {[$box xMin] < $x0 || [$box xMax] > $x1} {
+            continue
+        }
+        lappend shapes $box
+    }
+    return $shapes
+}
+
+# Reduce a pair's shapes to their spans on M4 and M5
+proc pair_spans {pair} {
+    set spans {}
+    foreach strap $pair {
+        foreach box [strap_shapes $strap] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] x y
+                set parts [lmap part [$via getBoxes] { list [$part getTechLayer] [expr {$x + [$part xMin]}] [expr {$x + [$part xMax]}] }]
+            } else {
+                set parts [list [list [$box getTechLayer] [$box xMin] [$box xMax]]]
+            }
+            foreach part $parts {
+                lassign $part layer x0 x1
+                if {$layer eq "NULL" || ![dict exists $::pin_reach [$layer getName]]} continue
+                lappend spans [list [dict get $::pin_reach [$layer getName]] $x0 $x1]
+            }
+        }
+    }
+    return [lsort -unique $spans]
+}
+
+# Measure the least room left between a shifted pair and the pins near it
+proc pair_clearance {spans shift pin_xs} {
+    set clearance 1e9
+    foreach span $spans {
+        lassign $span reach x0 x1
+        foreach pin_x $pin_xs {
+            set clearance [expr {min($clearance, max($x0 + $shift - $pin_x, $pin_x - $x1 - $shift) - $reach)}]
+        }
+    }
+    return $clearance
+}
+
+# Find each half's shift and each pair's trim around it
+# A common shift keeps the straps' pitch. The pins stand every third M5 track with gaps only
+# at the lane's own straps, whose places fall on the track grid unevenly, so each pair near
+# the pins may then trim its place by less than two tracks to sit inside its gap.
+set step [expr {round(0.004 * $dbu)}]
+set max_shift [expr {round($m5_strap_pitch * $dbu / 2)}]
+set max_trim [expr {round(0.08 * $dbu)}]
+set pair_shift {}
+foreach half {west east} {
+    set pin_xs [dict get $pins $half]
+    if {![llength $pin_xs]} { stage_fail "no lane pin on M5 in the $half half" }
+    set window [list [tcl::mathfunc::min {*}$pin_xs] [tcl::mathfunc::max {*}$pin_xs]]
+    set near {}
+    foreach pair [dict get $pairs $half] {
+        set x0 [lindex $pair 0 1]
+        set x1 [lindex $pair end 2]
+        if {$x1 + $max_shift + $max_trim < [lindex $window 0] - $max_shift || $x0 - $max_shift - $max_trim > [lindex $window 1] + $max_shift} continue
+        set close {}
+        foreach pin_x $pin_xs {
+            if {$pin_x > $x0 - 2 * $max_shift && $pin_x < $x1 + 2 * $max_shift} { lappend close $pin_x }
+        }
+        lappend near [list $pair [pair_spans $pair] $close]
+    }
+    set chosen {}
+    for {set size 0} {$size <= $max_shift && ![llength $chosen]} {incr size $step} {
+        foreach shift [lsort -unique [list $size [expr {-$size}]]] {
+            set trims {}
+            foreach item $near {
+                lassign $item pair spans close
+                set found ""
+                for {set trim 0} {$trim <= $max_trim && $found eq ""} {incr trim $step} {
+                    foreach candidate [lsort -unique [list $trim [expr {-$trim}]]] {
+                        if {[pair_clearance $spans [expr {$shift + $candidate}] $close] >= 0} { set found $candidate; break }
+                    }
+                }
+                if {$found eq ""} break
+                lappend trims $found
+            }
+            if {[llength $trims] == [llength $near]} { set chosen [list $shift $trims]; break }
+        }
+    }
+    if {![llength $chosen]} { stage_fail "no shift within half a strap pitch clears the $half lanes' pins of the spine's M5 straps" }
+    lassign $chosen shift trims
+    foreach pair [dict get $pairs $half] { dict set pair_shift $pair $shift }
+    foreach item $near trim $trims { dict set pair_shift [lindex $item 0] [expr {$shift + $trim}] }
+    puts [format "grid: %s spine straps shifted by %.3f um, %d pairs near %d pins in x %.3f to %.3f um trimmed by up to %.3f um" \
+        $half [expr {$shift / double($dbu)}] [llength $near] [llength $pin_xs] \
+        [expr {[lindex $window 0] / double($dbu)}] [expr {[lindex $window 1] / double($dbu)}] \
+        [expr {[tcl::mathfunc::max 0 {*}[lmap trim $trims { expr {abs($trim)} }]] / double($dbu)}]]
+}
+
+# Shift the straps with their stacks
+dict for {pair shift} $pair_shift {
+    if {$shift == 0} continue
+    foreach strap $pair {
+        set swire [lindex $strap 0]
+        foreach box [strap_shapes $strap] {
+            set type [$box getWireShapeType]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] x y
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $via [expr {$x + $shift}] $y $type
+            } else {
+                lassign [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] layer x0 y0 x1 y1
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 $type
+            }
+        }
+    }
+}
+
+# Check the spacing between the spine's straps after the shift
+foreach half {west east} {
+    set edges {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box yMax] <= $spine_low || [$box yMin] >= $spine_high} continue
+                if {($half eq "west") != ([$box xMax] < $middle_x)} continue
+                lappend edges [list [$box xMin] [$box xMax] [$box getWidth]]
+            }
+        }
+    }
+    set edges [lsort -integer -index 0 [lsort -unique $edges]]
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set needed [$m5 getSpacing [expr {max([lindex $left 2], [lindex $right 2])}] [expr {$spine_high - $spine_low}]]
+        if {[lindex $right 0] < [lindex $left 1]} continue
+        if {[lindex $right 0] - [lindex $left 1] < $needed} {
+            stage_fail [format "M5 straps %.3f um apart at x %.3f um in the spine, %.3f needed" \
+                [expr {([lindex $right 0] - [lindex $left 1]) / double($dbu)}] [expr {[lindex $left 1] / double($dbu)}] [expr {$needed / double($dbu)}]]
+        }
+    }
+}
+
 # Place the bumps
 # Both nets' bumps stand in columns a bump pitch apart about the middle of the strip, so
 # that a column is near the inner ends of all four lanes. The nets take turns every half
