@@ -261,6 +261,50 @@ dict for {pair shift} $pair_shift {
     }
 }
 
+# Join each spine strap to every second rail of its net, the next strap to the others
+# A stack's landings take about 30% of the M4 tracks across the spine at every strap, where
+# detailed routing used 169 of the 177 left (run T31). Each rail is then joined every two
+# strap pitches.
+set m3_level [[[ord::get_db_tech] findLayer M3] getRoutingLevel]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set net_straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getWireShapeType] ne "STRIPE"} continue
+            if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} continue
+            lappend net_straps [list $swire [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    set removed 0
+    set index 0
+    foreach strap [lsort -integer -index 1 $net_straps] {
+        set rows {}
+        foreach box [strap_shapes $strap] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[[$via getTopLayer] getRoutingLevel] > 5} continue
+                set y [lindex [$box getViaXY] 1]
+            } else {
+                if {[[$box getTechLayer] getRoutingLevel] > 4 || [[$box getTechLayer] getRoutingLevel] < $m3_level} continue
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            dict lappend rows $y $box
+        }
+        set row 0
+        foreach y [lsort -integer [dict keys $rows]] {
+            if {($row + $index) % 2} {
+                foreach box [dict get $rows $y] { odb::dbSBox_destroy $box }
+                incr removed
+            }
+            incr row
+        }
+        incr index
+    }
+    puts "grid: $net_name spine straps joined to every second rail, $removed stacks of $index straps left out"
+}
+
 # Check the spacing between the spine's straps after the shift
 foreach half {west east} {
     set edges {}
