@@ -40,6 +40,10 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 hold_spare_cells PLACED
 estimate_parasitics -placement
 
+# Repair again what the placement moved apart
+# At density 0.58 it left one buffer 100 um from the six spare flops' scan enables (469 ps, run T30).
+repair_design
+
 # Repair setup against ideal clocks
 repair_timing -setup
 
