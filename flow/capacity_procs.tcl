@@ -4,6 +4,10 @@
 # were made; owned takes the east or north edge of every gcell of the region inside the die.
 set capacity_edges inner
 
+# Free tracks that the shares start from: through counts those free over a strap pitch, left
+# those free in each gcell
+set capacity_free_measure through
+
 # Collect the signal wires of a routed stage
 # Each wire and via landing takes the tracks it blocks, by the same rule as the fixed shapes.
 proc capacity_wires {} {
@@ -514,7 +518,7 @@ set routed_gcells {}
 # router should therefore count through - (routed - demand), and the layer keeps back the rest.
 proc keep_back {region layer count edges} {
     if {$::routed || ![dict exists $::routed_totals "$region $layer"] || !$edges} { return - }
-    set left [expr {[dict get $::totals $region $layer through] / double($count)}]
+    set left [expr {[dict get $::totals $region $layer $::capacity_free_measure] / double($count)}]
     set spent [expr {[dict get $::routed_totals "$region $layer"] / double($count) - [dict get $::totals $region $layer demand] / double($edges)}]
     set router [expr {[dict get $::router_capacity $region $layer] / double($edges)}]
     if {$router <= 0} { return - }

@@ -6,6 +6,12 @@ source flow/top_procs.tcl
 source flow/capacity_procs.tcl
 set_thread_count $threads
 set capacity_edges owned
+# The spine's wires are short and pass the straps' stacks with jogs: with no share held back,
+# run T20's detailed route took 10.29 M4 tracks a gcell in the west port window, where 8.43 stay
+# free over a strap pitch, and the shares counted from those 8.43 left all three placements
+# congested at global route (T23 to T25). The spine's shares therefore start from each gcell's
+# free tracks.
+set capacity_free_measure left
 
 # Check the stage, the views and the output folder
 set stage [expr {[info exists ::env(TOP_CAPACITY_STAGE)] ? $::env(TOP_CAPACITY_STAGE) : "6_groute"}]
@@ -192,26 +198,29 @@ proc say {text} {
     foreach channel [list stdout $::report] { puts $channel $text }
 }
 
-# Write the shares of the inner regions as region adjustments
-# The rows that the lanes' edges cut are left out, since the router adds tracks there for the
-# lanes' pins.
+# Write the shares as layer adjustments
+# Each layer holds back the largest share of the spine's regions. The lanes block M1 to M6
+# everywhere else, so a layer adjustment acts on the spine and the channel alone. A region
+# adjustment cost the gcells at its box's first row and column more than the share: boxes that
+# abut left 7 and 9 edges over at x 225.7 um (T28, T29), and one box over the spine left 3 to 6
+# in the row below it at the channel (T38, T39, T41). The rows that the lanes' edges cut are not
+# counted, since the router adds tracks there for the lanes' pins.
 set adjustments {}
-dict for {region spans} [dict filter $regions script {region spans} { expr {[dict get $groups $region] eq "inner"} }] {
-    set count [region_gcells $spans]
-    foreach layer $layers {
-        set share [keep_back $region $layer $count [dict get $totals $region $layer edges]]
-        if {$share eq "-" || $share == 0} continue
-        foreach span $spans {
-            lappend adjustments [format "set_global_routing_region_adjustment {%.3f %.3f %.3f %.3f} -layer %s -adjustment %s" {*}[router_box $span] $layer $share]
-        }
+foreach layer $layers {
+    set largest 0
+    dict for {region spans} $regions {
+        if {[dict get $groups $region] ne "inner"} continue
+        set share [keep_back $region $layer [region_gcells $spans] [dict get $totals $region $layer edges]]
+        if {$share ne "-" && $share > $largest} { set largest $share }
     }
+    lappend adjustments [format "set_global_routing_layer_adjustment %s %s" $layer $largest]
 }
 if {!$routed && [dict size $routed_totals]} {
     set file [open $out_dir/${stage}_spine_adjustments.tcl w]
     puts $file "# Spine shares counted by flow/top_capacity.tcl on $build_dir/$stage.odb"
     puts $file [join $adjustments \n]
     close $file
-    say "capacity: shares as region adjustments ([llength $adjustments]), in $out_dir/${stage}_spine_adjustments.tcl"
+    say "capacity: shares as layer adjustments, in $out_dir/${stage}_spine_adjustments.tcl"
     foreach line $adjustments { say "  $line" }
 }
 

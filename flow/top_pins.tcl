@@ -5,9 +5,9 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # Order the ports along each edge
-# North, west to east: the streams of the west lanes, clock and reset at the middle, then the
-# streams of the east lanes. West, north to south: the chains of the north lanes, the ring,
-# the test controls with the top's chains, and the chains of the south lanes.
+# North, west to east: the streams of the west lanes, clock and reset, then the streams of the
+# east lanes. West, north to south: the chains of the north lanes, the ring, the test controls
+# with the top's chains, and the chains of the south lanes.
 proc chain_ports {first last} {
     set names {}
     for {set chain $first} {$chain <= $last} {incr chain} { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }
@@ -75,6 +75,7 @@ proc on_supply {layer x0 y0 x1 y1} {
 }
 
 # Collect the free slots on every few tracks of each layer
+set gcell [expr {round($router_gcell * $dbu)}]
 set die [$block getDieArea]
 set slots {north {} south {} west {}}
 dict for {edge layers} $edge_port_layers {
@@ -99,24 +100,64 @@ dict for {edge layers} $edge_port_layers {
             }
             if {[lindex $box 0] < [$die xMin] || [lindex $box 2] > [$die xMax] || [lindex $box 1] < [$die yMin] || [lindex $box 3] > [$die yMax]} continue
             if {$layer_name ni $lane_free_layers && [over_lane {*}$box]} continue
+            if {$edge ne "west" && [lindex $box 0] / $gcell != ([lindex $box 2] - 1) / $gcell} continue
             if {[on_supply $layer_name {*}$box]} continue
             dict lappend slots $edge [list $position $layer_name]
         }
     }
 }
 
-# Place each edge's ports on the slots nearest its middle
-# North and south centre on the channel, west on the spine.
-set middle [dict create \
-    north [expr {([$die xMin] + [$die xMax]) / 2}] \
-    south [expr {([$die xMin] + [$die xMax]) / 2}] \
-    west [expr {([$die yMin] + [$die yMax]) / 2}]]
+# Find the middle of the west and the east lanes' ingress pins
+# A stream's ports stand over its lane's ingress pins, so that the top's ingress registers sit
+# between the two and the beat does not run along the spine past the lane's other ports.
+set ingress_x {west {} east {}}
+foreach inst [lane_instances] {
+    set box [$inst getBBox]
+    set side [expr {[$box xMax] <= ([$die xMin] + [$die xMax]) / 2 ? "west" : "east"}]
+    foreach iterm [$inst getITerms] {
+        if {![string match in_* [[$iterm getMTerm] getName]]} continue
+        dict lappend ingress_x $side [[$iterm getBBox] xCenter]
+    }
+}
+foreach side {west east} {
+    set xs [dict get $ingress_x $side]
+    if {![llength $xs]} { stage_fail "no ingress pin found on the $side lanes" }
+    dict set ingress_x $side [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+}
+
+# Group the ports of each edge around a centre
+# North centres the streams on their lanes' ingress pins and the clock and reset on the
+# channel, south centres on the channel and west on the spine.
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set port_groups {}
+foreach {edge patterns centre} [list \
+    north {clk rst_n} $middle_x \
+    north {s0_axis_* s2_axis_*} [dict get $ingress_x west] \
+    north {s1_axis_* s3_axis_*} [dict get $ingress_x east] \
+    south {*} $middle_x \
+    west {*} $middle_y] {
+    set names {}
+    foreach name [dict get $edge_ports $edge] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend names $name; break }
+        }
+    }
+    dict set edge_ports $edge [lmap name [dict get $edge_ports $edge] { if {$name in $names} continue; set name }]
+    lappend port_groups [list $edge $names $centre]
+}
 dict for {edge names} $edge_ports {
-    set centre [dict get $middle $edge]
+    if {[llength $names]} { stage_fail "$edge edge: no group for [join $names {, }]" }
+}
+
+# Place each group's ports on the free slots nearest its centre
+foreach group $port_groups {
+    lassign $group edge names centre
     set free [dict get $slots $edge]
     if {[llength $free] < [llength $names]} { stage_fail "$edge edge: [llength $names] ports for [llength $free] free slots" }
     set ranked [lsort -integer -index 0 [lmap slot $free { list [expr {abs([lindex $slot 0] - $centre)}] {*}$slot }]]
     set chosen [lsort -integer -index 1 [lrange $ranked 0 [expr {[llength $names] - 1}]]]
+    dict set slots $edge [lmap slot [lrange $ranked [llength $names] end] { lrange $slot 1 end }]
     # West counts from the north, so that the order above runs down the edge
     if {$edge eq "west"} { set chosen [lreverse $chosen] }
     foreach name $names slot $chosen {
@@ -130,6 +171,7 @@ dict for {edge names} $edge_ports {
         }
     }
     set span [lmap slot $chosen { expr {[lindex $slot 1] / double($dbu)} }]
-    puts [format "pins: %s edge, %d ports from %.3f to %.3f um on %s" $edge [llength $names] \
-        [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span] [join [lsort -unique [lmap slot $chosen { lindex $slot 2 }]] " and "]]
+    puts [format "pins: %s edge, %d ports from %.3f to %.3f um on %s, about %.3f um" $edge [llength $names] \
+        [tcl::mathfunc::min {*}$span] [tcl::mathfunc::max {*}$span] [join [lsort -unique [lmap slot $chosen { lindex $slot 2 }]] " and "] \
+        [expr {$centre / double($dbu)}]]
 }

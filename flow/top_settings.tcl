@@ -47,6 +47,11 @@ set edge_port_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
 # on every second track a 10.8 um spine held only 153 of the 186.
 set edge_track_step {north 3 south 3 west 1}
 set lane_free_layers {M7}
+# The global router's gcells are 0.57 um from the die's origin (GCELLGRID of the routed DEF).
+# A port on M7 over a lane whose pin crossed a gcell edge was given the gcell beside its track,
+# where no layer runs along the edge, and left one edge over (run T36), so ports keep inside
+# one gcell.
+set router_gcell 0.57
 
 # Power grid
 # M7 straps over the spine and the channel as before, and over each lane in pairs at its
@@ -98,8 +103,11 @@ set place_seed 2
 set clock_max_skew 30
 
 # Global route
-# As in the lane, no layer is held back for detailed routing.
-set route_adjustments {M2-M7 0.0}
+# The lanes block M1 to M6, so the top routes on them only in the spine and the channel. There
+# the global route holds back the shares of each layer that detailed routing cannot use, the
+# largest of the spine's regions as flow/top_capacity.tcl counted them on a top routed without
+# them (run T37).
+set route_adjustments {M2 0.15 M3 0.17 M4 0.16 M5 0.11 M6 0.15 M7 0.0}
 set route_congestion_iterations 100
 
 # Detailed route
