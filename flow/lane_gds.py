@@ -63,7 +63,10 @@ def main():
         print("ERROR: more than one top cell is left")
         return 1
 
-    layout.write(args.out)
+    # Write no date stamps, so that a layout streamed again is the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: {args.out} written, {layout.cells()} cells")
     return 0
 
