@@ -175,8 +175,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R5-6
      - The register timing gives no rule for a change that spans several registers, such as a mask's two halves.
      - minor
-     - The interface (register timing) states that such a change is mixed for the beats between the accesses.
-     - not covered: the bench changes masks and sizes only between files
+     - The interface (Lane registers) states that such a change is mixed for the beats between the accesses, and that each register switches at an edge between the request's acceptance and its response.
+     - ``register_switch``: mask halves alone, a mask half with a size, and broadcasts, written while every stream runs; for each lane and write, one edge of that window must give exactly the descriptors seen
    * - R5-7
      - The excerpt showed "Gear table access" without its text.
      - editorial
@@ -225,8 +225,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R6-5
      - A reset during the access had no stated outcome.
      - serious
-     - The outcome is that of a request in flight (specification, Resets): it gets no response, and its write may or may not take effect.
-     - in part: ``resets`` cuts ring accesses at several points, but no run places a reset on a gear write's access cycle
+     - The outcome is that of a request in flight (specification, Resets): it gets no response, and its write may or may not take effect. The interface (Lane registers) adds that the entry holds its old or its new value in all eight macros, and when ``rst_n`` alone answers the write.
+     - ``gear_reset``: each reset alone and both together in every cycle from 8 before to 3 after a gear write's access cycle, found at the ports, at two ring clock rates in traffic; every macro is read back after each reset
    * - R6-6
      - The ingress port path now has a select in front of the input register.
      - minor

@@ -314,9 +314,11 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
 
 The size and mask registers and ``GEAR_STAGE`` return to their reset values when the lane's core domain is reset. The gear tables are not cleared by any reset, and their contents after power-up are undefined until written.
 
-A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. Each register switches at one edge, but a change that spans several registers (the two halves of a mask, or a mask and a size) is mixed for the beats between their accesses. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A test that changes sizes or masks under traffic must tolerate either value for the beats within a few cycles of the write, because the edge is not visible at the ports.
+A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. The edge falls after the ``ring_clk`` edge that accepts the request and before the one that gives its response, and the ports do not show where. A beat enters the resolve loop five cycles after the ingress accepts it, so a beat accepted 6 or more cycles before the request is accepted uses the old value, and a beat accepted 5 or fewer cycles before the response, or after it, uses the new one. A broadcast write switches each lane at its own edge inside the window of the whole broadcast. Each register switches at one edge, but a change that spans several registers (the two halves of a mask, or a mask and a size) is mixed for the beats between their accesses. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A beat that cuts under the new value moves every later cut of its file, so a test that changes sizes or masks under traffic cannot accept either value beat by beat. It must find, for each lane and each write, one edge in the window that gives exactly the descriptors seen.
 
 A gear table access (read or write of ``GEAR[i]``) lowers ``in_tready`` of the lane for one cycle and uses the macros in the following cycle, when no beat is waiting for them. Every beat accepted by the lane before that cycle looks up the old entry, and every beat after it the new one. At the top ports, a beat accepted on ``sN_axis`` at least 16 cycles after the write's response sees the new entry, and a beat accepted before the request was sent sees the old one.
+
+A reset that meets a gear write leaves entry i either as it was or holding ``{wdata, GEAR_STAGE}``, the same in all eight macros, and changes no other entry. Which of the two it holds depends on where the reset falls against the access and is not specified. A write cut by ``rst_n`` alone is answered, with ``error`` unless the access finished before the reset reached the lane's ring station, and a write answered without ``error`` has taken effect. A write in flight when ``ring_rst_n`` is asserted, alone or with ``rst_n``, gets no response. A gear access offered once the last of the resets has ended is served normally.
 
 BIST registers are not in the lane: each lane reports ``bist_done`` and ``bist_fail[8:0]`` to the top.
 
@@ -438,6 +440,8 @@ Order of events on shared resources
      - the access waits one cycle with ``in_tready`` low, then owns the macros for one cycle; beats before use the old entry, beats after the new one
    * - Register write and a beat in the resolve loop
      - the write takes effect at one edge; beats are wholly before or after it
+   * - Reset during a gear write
+     - entry i holds its old or its new value, the same in all eight macros; no response once ``ring_rst_n`` is asserted (Lane registers)
    * - Counter read and increment in one cycle
      - the read returns the value before that edge's increment
    * - Counter clear and increment in one cycle

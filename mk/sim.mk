@@ -25,7 +25,9 @@ BENCH_RUNS := \
 	test=random,seed=2 \
 	test=random,seed=3 \
 	test=size_limits \
-	test=identity
+	test=identity \
+	test=gear_reset \
+	test=register_switch
 
 # Runs repeated from a random start state of chk_top
 BENCH_RANDOM_START_RUNS := test=resets test=short_files test=bist

@@ -255,7 +255,8 @@ module chk_tb;
     end
     if (trace)
       $display("edge %0d stream %0d beat data %h keep %h last %0d", edge_count, stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream]);
-    reference.predict(stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream], edge_count);
+    if (!switch_take_beat(stream))
+      reference.predict(stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream], edge_count);
     beats_accepted = beats_accepted + 1;
     if (first_beat_edge < 0) begin
       first_beat_edge = edge_count;
@@ -279,6 +280,7 @@ module chk_tb;
       fail($sformatf("m_axis_tdata has unknown bits: %h", value));
       return;
     end
+    switch_take_descriptor(value);
     if (reference.expected[stream].size() == 0) begin
       fail($sformatf("unexpected descriptor %s", describe(value)));
       return;
@@ -2424,6 +2426,737 @@ module chk_tb;
     check_status("size_limits");
   endtask
 
+  // Ring clock locked to clk
+  // ring_clk runs at a whole number of clk periods and rises a quarter period after clk, so
+  // that every ring edge meets clk in the same phase and a ring access takes the same clk
+  // cycles each time. The simulator rounds each delay to the picosecond, so the phase is
+  // allowed a few picoseconds.
+  localparam int PHASE_SLACK_PS = 5;
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  function automatic void check_ring_phase(string label);
+    int phase_ps;
+    phase_ps = int'(($realtime - clk_rise_time) * 1000.0);
+    if (phase_ps < clk_period_ps / 4 - PHASE_SLACK_PS || phase_ps > clk_period_ps / 4 + PHASE_SLACK_PS)
+      fail($sformatf("%s: ring_clk rose %0d ps after clk, locked at %0d", label, phase_ps, clk_period_ps / 4));
+  endfunction
+
+  task automatic lock_ring_clock(int clk_periods, bit quiet = 1'b0);
+    longint clk_ps;
+    longint fall_ps;
+    longint next_ps;
+    ring_wait();
+    clk_ps = longint'(clk_period_ps);
+
+    // Stretch one low phase so that the next rise lands on the phase
+    @(posedge ring_clk);
+    fall_ps = longint'(($realtime + ring_high) * 1000.0 + 0.5);
+    next_ps = longint'(clk_low * 1000.0 + 0.5) + clk_ps / 4;
+    next_ps = next_ps + ((fall_ps + 300 - next_ps + clk_ps - 1) / clk_ps) * clk_ps;
+    ring_low = (next_ps - fall_ps) / 1000.0;
+    @(negedge ring_clk);
+
+    ring_period_ps = clk_periods * clk_period_ps;
+    ring_high = (ring_period_ps / 2) / 1000.0;
+    ring_low = (ring_period_ps - ring_period_ps / 2) / 1000.0;
+    repeat (3) begin
+      @(posedge ring_clk);
+      check_ring_phase("ring clock lock");
+    end
+    if (!quiet)
+      $display("bench: ring_clk locked at %0d clk periods (%0d ps), rising %0d ps after clk", clk_periods, ring_period_ps, clk_period_ps / 4);
+  endtask
+
+  // Resets on a gear write's access cycle
+  // The access cycle is found at the ports. A gear write lowers the lane's in_tready for one
+  // cycle, so the top's skid register fills and sN_axis_tready is low in the next cycle, the
+  // one in which the access owns the macros. That is the only refused beat of a stream that
+  // offers a beat in every cycle, in files too long for the tlast throttle.
+  // rst_n reaches the lane's registers three edges after it falls (two synchroniser flops and
+  // the lane's own), and the specification bounds that path at three cycles to the ingress.
+  // Asserting it from 8 cycles before the access cycle to 3 after therefore lands it on the
+  // access cycle and on both neighbours for any path of up to 7 cycles.
+  localparam int GEAR_ENTRY = 167;
+  localparam int WINDOW_BEFORE = 8;
+  localparam int WINDOW_AFTER = 3;
+  localparam int CORE_RESET = 0;
+  localparam int RING_RESET = 1;
+  localparam int BOTH_RESETS = 2;
+  // Read-backs run on a fast ring and then return to the ring of the sweep, to save time
+  localparam int READ_RING_PERIODS = 2;
+
+  int sweep_ring_periods = READ_RING_PERIODS;
+  int access_cycle = -1;
+  int answer_cycle = -1;
+  int gear_read_select [STREAMS] = '{0, 0, 0, 0};
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      CORE_RESET: return "rst_n";
+      RING_RESET: return "ring_rst_n";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  // A value whose halves both differ from the entry's
+  function automatic logic [63:0] fresh_gear_value(logic [63:0] old_value);
+    logic [63:0] value;
+    do
+      value = program_random.next();
+    while (value[31:0] == old_value[31:0] || value[63:32] == old_value[63:32]);
+    return value;
+  endfunction
+
+  // Stage the low half, post the write of the high half and return the cycle of its acceptance
+  task automatic post_gear_write(int lane, logic [63:0] value, string label, output int accepted);
+    ring_write(lane_address(lane, GEAR_STAGE), value[31:0], "GEAR_STAGE write");
+    ring_wait();
+    reference.stage_value[lane] = value[31:0];
+    ring_post(1'b1, lane_address(lane, GEAR_BASE + 12'(GEAR_ENTRY)), value[63:32], EITHER, 1'b0, '0, label);
+    wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+    accepted = edge_count;
+    check_ring_phase(label);
+  endtask
+
+  // Read both halves of the entry from each of the eight macros
+  task automatic read_gear_entry(int lane, output logic [63:0] macro_value [8]);
+    logic [31:0] half;
+    if (sweep_ring_periods != READ_RING_PERIODS)
+      lock_ring_clock(READ_RING_PERIODS, 1'b1);
+    for (int select = 0; select < 16; select++) begin
+      ring_write(lane_address(lane, GEAR_READ_SEL), 32'(select), "GEAR_READ_SEL write");
+      ring_read(lane_address(lane, GEAR_BASE + 12'(GEAR_ENTRY)), half);
+      if (select < 8)
+        macro_value[select][31:0] = half;
+      else
+        macro_value[select - 8][63:32] = half;
+    end
+    gear_read_select[lane] = 15;
+    if (sweep_ring_periods != READ_RING_PERIODS)
+      lock_ring_clock(sweep_ring_periods, 1'b1);
+  endtask
+
+  // Gear writes without a reset, to find the access cycle and see each write land
+  task automatic calibrate_access(int lane);
+    logic [63:0] value;
+    logic [63:0] macro_value [8];
+    int accepted;
+    int refused [$];
+    int idle;
+    int result;
+    logic [31:0] rdata;
+    access_cycle = -1;
+    for (int round = 0; round < 4; round++) begin
+      value = fresh_gear_value(reference.gear[lane][GEAR_ENTRY]);
+      post_gear_write(lane, value, "calibration gear write", accepted);
+      refused.delete();
+      idle = 0;
+      while (ring_completions != ring_posted) begin
+        @(negedge clk);
+        if (s_tvalid[lane] !== 1'b1)
+          idle = idle + 1;
+        else if (s_tready[lane] === 1'b0)
+          refused.push_back(edge_count - accepted);
+      end
+      ring_finish(result, rdata);
+      if (result != RING_OK)
+        fail($sformatf("calibration gear write to lane %0d: %s", lane, outcome(result)));
+      if (idle > 0)
+        fail($sformatf("calibration: stream %0d offered no beat in %0d cycles of the write", lane, idle));
+      if (refused.size() != 1)
+        fail($sformatf("calibration: stream %0d refused %0d beats during a gear write, expected 1", lane, refused.size()));
+      else if (access_cycle < 0)
+        access_cycle = refused[0];
+      else if (refused[0] != access_cycle)
+        fail($sformatf("calibration: access in cycle %0d after acceptance, earlier %0d", refused[0], access_cycle));
+      answer_cycle = edge_count - accepted;
+
+      // The write lands in all eight macros
+      read_gear_entry(lane, macro_value);
+      for (int macro = 0; macro < 8; macro++)
+        if (macro_value[macro] !== value)
+          fail($sformatf("calibration: lane %0d macro %0d entry %0d reads %h, written %h", lane, macro + 1, GEAR_ENTRY, macro_value[macro], value));
+      reference.gear[lane][GEAR_ENTRY] = value;
+      clk_cycles(program_random.range(10, 40));
+    end
+    $display("bench: gear_reset: lane %0d gear write accepted in cycle 0 owns the macros in cycle %0d, answered in cycle %0d",
+             lane, access_cycle, answer_cycle);
+    if (access_cycle <= WINDOW_BEFORE)
+      fail($sformatf("calibration: access cycle %0d leaves no room for the window before it", access_cycle));
+  endtask
+
+  task automatic wait_until(realtime moment);
+    if ($realtime < moment)
+      #(moment - $realtime);
+  endtask
+
+  // One reset in cycle access_cycle + shift of a gear write, then the first access and a read-back
+  task automatic reset_on_gear_write(int lane, int kind, int shift, output string note);
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] macro_value [8];
+    logic [31:0] rdata;
+    logic [31:0] old_half;
+    logic [31:0] new_half;
+    int accepted;
+    int refused;
+    int result;
+    int answer;
+    int select;
+    bit landed;
+    bit mixed;
+    realtime asserted;
+    string label;
+    old_value = reference.gear[lane][GEAR_ENTRY];
+    new_value = fresh_gear_value(old_value);
+    label = $sformatf("%s in cycle %0d of the access, lane %0d", reset_name(kind), shift, lane);
+    post_gear_write(lane, new_value, label, accepted);
+
+    // Watch the stream up to the reset's cycle
+    refused = -1;
+    forever begin
+      @(negedge clk);
+      if (s_tvalid[lane] === 1'b1 && s_tready[lane] === 1'b0 && refused < 0)
+        refused = edge_count - accepted;
+      if (edge_count - accepted >= access_cycle + shift)
+        break;
+    end
+
+    // Assert in the middle of the cycle
+    if (kind != RING_RESET)
+      rst_n = 1'b0;
+    if (kind != CORE_RESET)
+      ring_rst_n = 1'b0;
+    asserted = $realtime;
+    if (refused >= 0 && refused != access_cycle)
+      fail($sformatf("%s: beat refused in cycle %0d, the access is in cycle %0d", label, refused - access_cycle, access_cycle));
+    else if (shift >= 0 && refused < 0)
+      fail($sformatf("%s: no beat refused in the access cycle", label));
+
+    // Judge the cut write: rst_n alone answers it, ring_rst_n leaves it unanswered
+    ring_finish(answer, rdata);
+    if (kind == CORE_RESET ? answer != RING_OK && answer != RING_ERROR : answer != RING_CUT)
+      fail($sformatf("%s: the write got %s", label, outcome(answer)));
+
+    // Release, offering the first access at once
+    if (kind != RING_RESET)
+      gear_read_select = '{0, 0, 0, 0};
+    select = gear_read_select[lane];
+    if (kind == CORE_RESET) begin
+      wait_until(asserted + core_reset_length());
+      rst_n = 1'b1;
+      ring_post(1'b0, lane_address(lane, GEAR_BASE + 12'(GEAR_ENTRY)), '0, EITHER, 1'b0, '0, {label, ": first access"});
+    end else begin
+      wait (ring_reset_edges >= 4);
+      ring_post(1'b0, lane_address(lane, GEAR_BASE + 12'(GEAR_ENTRY)), '0, EITHER, 1'b0, '0, {label, ": first access"});
+      if (kind == BOTH_RESETS) begin
+        wait_until(asserted + core_reset_length());
+        rst_n = 1'b1;
+        clk_cycles(10);
+      end
+      wait_until(asserted + ring_reset_length());
+      ring_rst_n = 1'b1;
+    end
+    ring_finish(result, rdata);
+    old_half = select >= 8 ? old_value[63:32] : old_value[31:0];
+    new_half = select >= 8 ? new_value[63:32] : new_value[31:0];
+    if (result != RING_OK)
+      fail($sformatf("%s: first access after the reset: %s", label, outcome(result)));
+    else if (rdata !== old_half && rdata !== new_half)
+      fail($sformatf("%s: first access reads %h, expected %h or %h", label, rdata, old_half, new_half));
+
+    // Check for the old or the new value, the same in every macro
+    read_gear_entry(lane, macro_value);
+    landed = macro_value[0] === new_value;
+    mixed = 1'b0;
+    for (int macro = 0; macro < 8; macro++)
+      if (macro_value[macro] !== macro_value[0] || (macro_value[macro] !== old_value && macro_value[macro] !== new_value))
+        mixed = 1'b1;
+    if (mixed)
+      fail($sformatf("%s: macros 1 to 8 read %h %h %h %h %h %h %h %h, old %h, new %h", label,
+                     macro_value[0], macro_value[1], macro_value[2], macro_value[3],
+                     macro_value[4], macro_value[5], macro_value[6], macro_value[7], old_value, new_value));
+    else if (answer == RING_OK && !landed)
+      fail($sformatf("%s: the write was answered without error but the entry kept %h", label, old_value));
+    reference.gear[lane][GEAR_ENTRY] = macro_value[0];
+    note = $sformatf("%0d", shift);
+    if (answer == RING_OK)
+      note = {note, " answered"};
+    else if (answer == RING_ERROR)
+      note = {note, " error"};
+    else
+      note = {note, " cut"};
+    if (mixed)
+      note = {note, " mixed"};
+    else if (landed)
+      note = {note, " new"};
+    else
+      note = {note, " old"};
+  endtask
+
+  // Every entry of the lane once, entry i from macro i mod 8 in the half that bit 3 of i selects
+  task automatic check_other_entries(int lane);
+    $display("bench: gear_reset: lane %0d, every entry read back from one macro", lane);
+    for (int select = 0; select < 16; select++) begin
+      ring_write(lane_address(lane, GEAR_READ_SEL), 32'(select), "GEAR_READ_SEL write");
+      for (int i = select; i < ENTRIES; i += 16)
+        ring_expect(lane_address(lane, GEAR_BASE + 12'(i)), select >= 8 ? reference.gear[lane][i][63:32] : reference.gear[lane][i][31:0],
+                    $sformatf("lane %0d gear macro %0d entry %0d after the resets", lane, select % 8 + 1, i));
+      ring_wait();
+    end
+  endtask
+
+  task automatic sweep_gear_resets(int lane);
+    string note;
+    string line;
+    for (int kind = CORE_RESET; kind <= BOTH_RESETS; kind++) begin
+      line = "";
+      for (int shift = -WINDOW_BEFORE; shift <= WINDOW_AFTER; shift++) begin
+        reset_on_gear_write(lane, kind, shift, note);
+        line = {line, line == "" ? "" : ", ", note};
+        clk_cycles(program_random.range(20, 60));
+      end
+      $display("bench: gear_reset: %s in cycles %0d to %0d of the access: %s", reset_name(kind), -WINDOW_BEFORE, WINDOW_AFTER, line);
+    end
+  endtask
+
+  task automatic run_gear_reset();
+    int ring_cycles_list [2];
+    int lanes [2];
+    $display("bench: gear_reset: rst_n, ring_rst_n and both in and around a gear write's access cycle, in traffic");
+    power_up(1'b0);
+    latency_bound_on = 1'b1;
+    traffic.avoid_value = 8'(GEAR_ENTRY);
+    traffic.avoid_on = 1'b1;
+    traffic.alphabet.delete();
+    random_gear_target();
+    load_gear(ALL_LANES);
+    program_sizes(ALL_LANES, 64, 200, 600, random_mask(4), random_mask(2));
+    traffic.defaults();
+    traffic.size_low = 100;
+    traffic.size_high = 3000;
+    start_generators('1);
+    clk_cycles(100);
+
+    // A fast ring, then one near the ring's own 100 MHz
+    ring_cycles_list = '{2, 11};
+    lanes = '{1, 2};
+    foreach (ring_cycles_list[i]) begin
+      sweep_ring_periods = ring_cycles_list[i];
+      lock_ring_clock(ring_cycles_list[i]);
+      calibrate_access(lanes[i]);
+      sweep_gear_resets(lanes[i]);
+    end
+    drain("gear_reset", 20000);
+    lock_ring_clock(READ_RING_PERIODS);
+    foreach (lanes[i])
+      check_other_entries(lanes[i]);
+    check_counters("gear_reset");
+    check_status("gear_reset");
+    print_latency();
+  endtask
+
+  // Size and mask writes under traffic
+  // A lane takes a write at one clk edge that the ports do not show, after the ring edge that
+  // accepts the request and before the one that gives its response. A beat accepted at edge e
+  // enters the resolve loop at e + 5 and uses the new value when the write's edge is at or
+  // before that. The bench keeps a view of the lane for every split of its beats that such an
+  // edge can make, drops a view at the first descriptor that it does not predict, and merges
+  // views that have come to the same state.
+  localparam int RESOLVE_EDGE = 5;
+  localparam int NO_EDGE = 1 << 30;
+
+  bit switch_on [STREAMS] = '{0, 0, 0, 0};
+  lane_view switch_views [STREAMS][$];
+  bit switch_open [STREAMS] = '{0, 0, 0, 0};
+  int switch_change [STREAMS];
+  int switch_accepted [STREAMS];
+  int switch_last_beat [STREAMS];
+  int change_count = 0;
+  logic [11:0] change_register [SWITCH_CHANGES];
+  logic [31:0] change_value [SWITCH_CHANGES];
+  int change_lane [SWITCH_CHANGES];
+  bit change_broadcast [SWITCH_CHANGES];
+  int change_accepted [SWITCH_CHANGES];
+  int change_answered [SWITCH_CHANGES];
+  int change_splits [SWITCH_CHANGES];
+
+  function automatic string register_name(logic [11:0] offset);
+    case (offset)
+      MIN_SIZE: return "MIN_SIZE";
+      NORMAL_SIZE: return "NORMAL_SIZE";
+      MAX_SIZE: return "MAX_SIZE";
+      MASK_STRICT_LO: return "MASK_STRICT_LO";
+      MASK_STRICT_HI: return "MASK_STRICT_HI";
+      MASK_LOOSE_LO: return "MASK_LOOSE_LO";
+      default: return "MASK_LOOSE_HI";
+    endcase
+  endfunction
+
+  function automatic void apply_change(lane_view view, int change);
+    logic [31:0] value;
+    value = change_value[change];
+    case (change_register[change])
+      MIN_SIZE: view.min_size = int'(value[16:0]);
+      NORMAL_SIZE: view.normal_size = int'(value[16:0]);
+      MAX_SIZE: view.max_size = int'(value[16:0]);
+      MASK_STRICT_LO: view.strict[31:0] = value;
+      MASK_STRICT_HI: view.strict[63:32] = value;
+      MASK_LOOSE_LO: view.loose[31:0] = value;
+      default: view.loose[63:32] = value;
+    endcase
+    view.strict = view.strict & reference.width_mask;
+    view.loose = view.loose & reference.width_mask;
+  endfunction
+
+  // Keep one view of each state, and show the first to the rest of the bench
+  function automatic void merge_views(int lane);
+    lane_view kept [$];
+    bit merged;
+    for (int i = 0; i < switch_views[lane].size(); i++) begin
+      merged = 1'b0;
+      for (int j = 0; j < kept.size() && !merged; j++)
+        if (kept[j].same(switch_views[lane][i])) begin
+          kept[j].merge(switch_views[lane][i]);
+          merged = 1'b1;
+        end
+      if (!merged)
+        kept.push_back(switch_views[lane][i]);
+    end
+    switch_views[lane] = kept;
+    kept[0].give(reference, lane);
+  endfunction
+
+  // Predict an accepted beat in every view, after branching off a view that switches before it
+  function automatic bit switch_take_beat(int stream);
+    lane_view branch;
+    logic [47:0] bytes_before;
+    int change;
+    int views;
+    if (!switch_on[stream])
+      return 1'b0;
+    change = switch_change[stream];
+    views = switch_views[stream].size();
+    if (switch_open[stream])
+      for (int i = 0; i < views; i++)
+        if (!switch_views[stream][i].switched) begin
+          branch = switch_views[stream][i].copy();
+          apply_change(branch, change);
+          branch.switched = 1'b1;
+          branch.earliest[change] = switch_last_beat[stream] + RESOLVE_EDGE + 1;
+          branch.latest[change] = edge_count + RESOLVE_EDGE;
+          if (switch_accepted[stream] > branch.earliest[change])
+            branch.earliest[change] = switch_accepted[stream];
+          switch_views[stream].push_back(branch);
+          change_splits[change] = change_splits[change] + 1;
+        end
+
+    bytes_before = reference.bytes[stream];
+    for (int i = 0; i < switch_views[stream].size(); i++) begin
+      switch_views[stream][i].give(reference, stream);
+      reference.bytes[stream] = bytes_before;
+      reference.predict(stream, s_tdata[stream], s_tkeep[stream], s_tlast[stream], edge_count);
+      switch_views[stream][i].take(reference, stream);
+    end
+    switch_last_beat[stream] = edge_count;
+    merge_views(stream);
+    return 1'b1;
+  endfunction
+
+  // Keep the views that predict this descriptor next
+  function automatic void switch_take_descriptor(logic [63:0] value);
+    int stream;
+    lane_view kept [$];
+    expected_t head;
+    stream = int'(value[1:0]);
+    if (!switch_on[stream])
+      return;
+    for (int i = 0; i < switch_views[stream].size(); i++)
+      if (switch_views[stream][i].expected.size() > 0 && switch_views[stream][i].expected[0].descriptor === value) begin
+        head = switch_views[stream][i].expected.pop_front();
+        kept.push_back(switch_views[stream][i]);
+      end
+    if (kept.size() == 0) begin
+      fail($sformatf("stream %0d: %s fits no edge of the register writes in flight (%0d views, first expects %s)",
+                     stream, describe(value), switch_views[stream].size(),
+                     switch_views[stream][0].expected.size() > 0 ? describe(switch_views[stream][0].expected[0].descriptor) : "none"));
+      // Go on with the first view, so that the run ends with its errors counted once
+      kept.push_back(switch_views[stream][0]);
+      if (kept[0].expected.size() > 0)
+        head = kept[0].expected.pop_front();
+      else
+        head.accepted_edge = edge_count - UNCONTENDED_LATENCY;
+      head.descriptor = value;
+    end
+    switch_views[stream] = kept;
+    kept[0].give(reference, stream);
+    reference.expected[stream].push_front(head);
+  endfunction
+
+  // Follow every lane with one view
+  function automatic void switch_start();
+    lane_view view;
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      view = new();
+      view.take(reference, lane);
+      for (int change = 0; change < SWITCH_CHANGES; change++) begin
+        view.earliest[change] = NO_EDGE;
+        view.latest[change] = -NO_EDGE;
+      end
+      switch_views[lane].delete();
+      switch_views[lane].push_back(view);
+      switch_on[lane] = 1'b1;
+      switch_open[lane] = 1'b0;
+      switch_last_beat[lane] = edge_count;
+    end
+    change_count = 0;
+  endfunction
+
+  // Write one register of a lane, or of all four, while the views branch
+  task automatic switch_write(int lane, logic [11:0] offset, logic [31:0] value);
+    int first;
+    ring_wait();
+    first = change_count;
+    for (int l = 0; l < STREAMS; l++) begin
+      if (lane >= 0 && lane != l)
+        continue;
+      if (change_count >= SWITCH_CHANGES)
+        $fatal(1, "BENCH FAIL: more than %0d register changes in one phase", SWITCH_CHANGES);
+      change_register[change_count] = offset;
+      change_value[change_count] = value;
+      change_lane[change_count] = l;
+      change_broadcast[change_count] = lane < 0;
+      change_splits[change_count] = 0;
+      switch_change[l] = change_count;
+      switch_accepted[l] = -NO_EDGE;
+      switch_open[l] = 1'b1;
+      for (int i = 0; i < switch_views[l].size(); i++)
+        switch_views[l][i].switched = 1'b0;
+      change_count = change_count + 1;
+    end
+    ring_write(lane_address(lane, offset), value, $sformatf("%s write in traffic", register_name(offset)));
+
+    // Drop the views that switch before the acceptance
+    wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+    for (int change = first; change < change_count; change++) begin
+      int l;
+      lane_view kept [$];
+      kept.delete();
+      l = change_lane[change];
+      change_accepted[change] = edge_count;
+      switch_accepted[l] = edge_count;
+      for (int i = 0; i < switch_views[l].size(); i++)
+        if (!switch_views[l][i].switched || switch_views[l][i].latest[change] >= edge_count) begin
+          if (switch_views[l][i].switched && switch_views[l][i].earliest[change] < edge_count)
+            switch_views[l][i].earliest[change] = edge_count;
+          kept.push_back(switch_views[l][i]);
+        end
+      switch_views[l] = kept;
+      merge_views(l);
+    end
+
+    // Switch every view by the response, and drop those that switch after it
+    ring_wait();
+    for (int change = first; change < change_count; change++) begin
+      int l;
+      lane_view kept [$];
+      kept.delete();
+      l = change_lane[change];
+      change_answered[change] = edge_count;
+      for (int i = 0; i < switch_views[l].size(); i++) begin
+        if (!switch_views[l][i].switched && switch_last_beat[l] + RESOLVE_EDGE < edge_count) begin
+          apply_change(switch_views[l][i], change);
+          switch_views[l][i].switched = 1'b1;
+          switch_views[l][i].earliest[change] = switch_last_beat[l] + RESOLVE_EDGE + 1;
+          if (switch_views[l][i].earliest[change] < switch_accepted[l])
+            switch_views[l][i].earliest[change] = switch_accepted[l];
+          switch_views[l][i].latest[change] = edge_count;
+        end
+        if (switch_views[l][i].switched && switch_views[l][i].earliest[change] <= edge_count) begin
+          if (switch_views[l][i].latest[change] > edge_count)
+            switch_views[l][i].latest[change] = edge_count;
+          kept.push_back(switch_views[l][i]);
+        end
+      end
+      if (kept.size() == 0)
+        $fatal(1, "BENCH FAIL: lane %0d: no view left inside the window of %s", l, register_name(change_register[change]));
+      switch_views[l] = kept;
+      switch_open[l] = 1'b0;
+      merge_views(l);
+    end
+  endtask
+
+  // After the drain: a view must have predicted every descriptor, and its registers must read back
+  task automatic switch_finish(string label);
+    int narrowed;
+    narrowed = 0;
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      lane_view kept [$];
+      lane_view view;
+      kept.delete();
+      for (int i = 0; i < switch_views[lane].size(); i++)
+        if (switch_views[lane][i].expected.size() == 0)
+          kept.push_back(switch_views[lane][i]);
+      if (kept.size() == 0) begin
+        fail($sformatf("%s: lane %0d: every view still waits for a descriptor, first %s", label, lane,
+                       describe(switch_views[lane][0].expected[0].descriptor)));
+        kept.push_back(switch_views[lane][0]);
+      end
+      switch_views[lane] = kept;
+      merge_views(lane);
+      view = switch_views[lane][0];
+      switch_on[lane] = 1'b0;
+
+      for (int change = 0; change < change_count; change++)
+        if (change_lane[change] == lane)
+          $display("bench: register_switch: %s: lane %0d %s %h%s: edges 0 to %0d after acceptance, %0d splits of the beats, descriptors fit edges %0d to %0d",
+                   label, lane, register_name(change_register[change]), change_value[change], broadcast_note(change),
+                   change_answered[change] - change_accepted[change], change_splits[change] + 1,
+                   view.earliest[change] - change_accepted[change], view.latest[change] - change_accepted[change]);
+      for (int change = 0; change < change_count; change++)
+        if (change_lane[change] == lane && (view.earliest[change] > change_accepted[change] || view.latest[change] < change_answered[change]))
+          narrowed = narrowed + 1;
+      if (switch_views[lane].size() > 1)
+        fail($sformatf("%s: lane %0d ends with %0d different views", label, lane, switch_views[lane].size()));
+
+      ring_expect(lane_address(lane, MIN_SIZE), 32'(view.min_size), $sformatf("%s: lane %0d MIN_SIZE", label, lane));
+      ring_expect(lane_address(lane, NORMAL_SIZE), 32'(view.normal_size), $sformatf("%s: lane %0d NORMAL_SIZE", label, lane));
+      ring_expect(lane_address(lane, MAX_SIZE), 32'(view.max_size), $sformatf("%s: lane %0d MAX_SIZE", label, lane));
+      ring_expect(lane_address(lane, MASK_STRICT_LO), view.strict[31:0], $sformatf("%s: lane %0d MASK_STRICT_LO", label, lane));
+      ring_expect(lane_address(lane, MASK_STRICT_HI), view.strict[63:32], $sformatf("%s: lane %0d MASK_STRICT_HI", label, lane));
+      ring_expect(lane_address(lane, MASK_LOOSE_LO), view.loose[31:0], $sformatf("%s: lane %0d MASK_LOOSE_LO", label, lane));
+      ring_expect(lane_address(lane, MASK_LOOSE_HI), view.loose[63:32], $sformatf("%s: lane %0d MASK_LOOSE_HI", label, lane));
+    end
+    ring_wait();
+
+    // A change that moves no cut leaves every edge of its window open and tests nothing
+    $display("bench: register_switch: %s: %0d of %0d changes moved a descriptor and narrowed their edge", label, narrowed, change_count);
+    if (narrowed == 0)
+      fail($sformatf("%s: no change moved a descriptor", label));
+  endtask
+
+  function automatic string broadcast_note(int change);
+    if (change_broadcast[change])
+      return " by broadcast";
+    return "";
+  endfunction
+
+  // A new half for one of the masks, with a few bits set
+  function automatic logic [31:0] new_mask_half(logic [11:0] offset, int bits);
+    logic [63:0] mask;
+    mask = add_high_bit(random_mask(bits));
+    return offset == MASK_STRICT_LO || offset == MASK_LOOSE_LO ? mask[31:0] : mask[63:32];
+  endfunction
+
+  task automatic switch_traffic(int idle_percent);
+    traffic.defaults();
+    traffic.size_low = 300;
+    traffic.size_high = 4000;
+    traffic.idle_percent = idle_percent;
+    traffic.idle_high = 3;
+    start_generators('1);
+    switch_start();
+    clk_cycles(200);
+  endtask
+
+  task automatic switch_phase_end(string label);
+    drain(label, 20000);
+    switch_finish(label);
+    check_counters(label);
+    check_status(label);
+  endtask
+
+  task automatic run_register_switch();
+    logic [11:0] halves [4];
+    logic [11:0] sizes [3];
+    $display("bench: register_switch: mask halves, a mask with a size, and broadcasts written while every stream runs");
+    power_up(1'b0);
+    latency_bound_on = 1'b1;
+    random_alphabet(24);
+    load_gear(ALL_LANES);
+    program_sizes(ALL_LANES, 64, 96, 2048, random_mask(5), random_mask(3));
+    lock_ring_clock(11);
+    halves = '{MASK_STRICT_LO, MASK_STRICT_HI, MASK_LOOSE_LO, MASK_LOOSE_HI};
+    sizes = '{MIN_SIZE, NORMAL_SIZE, MAX_SIZE};
+
+    // Each mask half alone, in every lane, with and without gaps between beats
+    for (int round = 0; round < 2; round++) begin
+      $display("bench: register_switch: each mask half alone, round %0d", round);
+      switch_traffic(round == 0 ? 0 : 20);
+      for (int lane = 0; lane < STREAMS; lane++)
+        foreach (halves[h]) begin
+          switch_write(lane, halves[h], new_mask_half(halves[h], halves[h] <= MASK_STRICT_HI ? 5 : 3));
+          clk_cycles(program_random.range(30, 200));
+        end
+      switch_phase_end($sformatf("mask halves, round %0d", round));
+    end
+
+    // Dense cuts under one mask, so that a change moves a cut in many beats
+    for (int loose_only = 0; loose_only < 2; loose_only++) begin
+      logic [11:0] low;
+      string mask_name;
+      low = loose_only ? MASK_LOOSE_LO : MASK_STRICT_LO;
+      mask_name = register_name(low);
+      $display("bench: register_switch: %s and its high half with a cut a few bytes after MIN_SIZE", mask_name);
+      program_sizes(ALL_LANES, 64, loose_only ? 64 : 131071, 131071, random_mask(2), random_mask(2));
+      switch_traffic(0);
+      for (int round = 0; round < (loose_only ? 4 : 12); round++)
+        for (int lane = 0; lane < STREAMS; lane++)
+          for (int high = 0; high < 2; high++) begin
+            switch_write(lane, low + 12'(high), new_mask_half(low + 12'(high), 2));
+            clk_cycles(program_random.range(30, 120));
+          end
+      switch_phase_end($sformatf("dense cuts under %s", mask_name));
+    end
+    program_sizes(ALL_LANES, 64, 96, 2048, random_mask(5), random_mask(3));
+
+    // A mask half and a size back to back
+    $display("bench: register_switch: a mask half and a size together");
+    switch_traffic(0);
+    for (int lane = 0; lane < STREAMS; lane++)
+      foreach (sizes[z]) begin
+        logic [11:0] half;
+        int size;
+        half = halves[program_random.range(0, 3)];
+        case (sizes[z])
+          MIN_SIZE: size = program_random.range(64, 160);
+          NORMAL_SIZE: size = program_random.range(64, 200);
+          default: size = program_random.range(70, 300);
+        endcase
+        if (program_random.chance(50)) begin
+          switch_write(lane, half, new_mask_half(half, 4));
+          switch_write(lane, sizes[z], 32'(size));
+        end else begin
+          switch_write(lane, sizes[z], 32'(size));
+          switch_write(lane, half, new_mask_half(half, 4));
+        end
+        clk_cycles(program_random.range(30, 200));
+      end
+    switch_phase_end("mask and size");
+
+    // Broadcasts, alone and in pairs
+    $display("bench: register_switch: broadcasts to all four lanes");
+    switch_traffic(10);
+    for (int round = 0; round < 3; round++) begin
+      foreach (halves[h]) begin
+        switch_write(ALL_LANES, halves[h], new_mask_half(halves[h], 4));
+        clk_cycles(program_random.range(30, 200));
+      end
+      switch_write(ALL_LANES, MIN_SIZE, 32'(program_random.range(64, 160)));
+      switch_write(ALL_LANES, MASK_STRICT_LO, new_mask_half(MASK_STRICT_LO, 4));
+      clk_cycles(program_random.range(30, 200));
+      switch_write(ALL_LANES, NORMAL_SIZE, 32'(program_random.range(64, 200)));
+      switch_write(ALL_LANES, MAX_SIZE, 32'(program_random.range(70, 300)));
+      clk_cycles(program_random.range(30, 200));
+    end
+    switch_phase_end("broadcasts");
+    print_latency();
+  endtask
+
   // Main sequence
   initial begin : main
     real period_ns;
@@ -2486,6 +3219,7 @@ module chk_tb;
     case (test_name)
       "ring", "cases": watchdog_us = 1500;
       "resets", "random": watchdog_us = 800;
+      "gear_reset", "register_switch": watchdog_us = 600;
       default: watchdog_us = 300;
     endcase
     // Allow for a slow ring clock, since loading the gear tables takes most of a run
@@ -2510,6 +3244,8 @@ module chk_tb;
       "identity": run_identity();
       "random": run_random();
       "size_limits": run_size_limits();
+      "gear_reset": run_gear_reset();
+      "register_switch": run_register_switch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d beats, %0d descriptors, %0d ring accesses, %0.1f us", beats_accepted, descriptors_seen, ring_accepts, $realtime / 1000.0);

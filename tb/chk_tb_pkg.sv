@@ -413,4 +413,88 @@ package chk_tb_pkg;
     endfunction
   endclass
 
+  // One lane's cut state, as one guess at the edge where a register write took effect
+  localparam int SWITCH_CHANGES = 128;
+
+  class lane_view;
+    int min_size;
+    int normal_size;
+    int max_size;
+    logic [63:0] strict;
+    logic [63:0] loose;
+    logic [63:0] hash;
+    int count;
+    logic [39:0] offset;
+    expected_t expected [$];
+    bit switched;
+    // Edges at which each change of the run may have taken effect in this view
+    int earliest [SWITCH_CHANGES];
+    int latest [SWITCH_CHANGES];
+
+    function void take(chunk_reference model, int lane);
+      min_size = model.min_size[lane];
+      normal_size = model.normal_size[lane];
+      max_size = model.max_size[lane];
+      strict = model.strict[lane];
+      loose = model.loose[lane];
+      hash = model.hash[lane];
+      count = model.count[lane];
+      offset = model.offset[lane];
+      expected = model.expected[lane];
+    endfunction
+
+    function void give(chunk_reference model, int lane);
+      model.min_size[lane] = min_size;
+      model.normal_size[lane] = normal_size;
+      model.max_size[lane] = max_size;
+      model.strict[lane] = strict;
+      model.loose[lane] = loose;
+      model.hash[lane] = hash;
+      model.count[lane] = count;
+      model.offset[lane] = offset;
+      model.expected[lane] = expected;
+    endfunction
+
+    function lane_view copy();
+      lane_view twin;
+      twin = new();
+      twin.min_size = min_size;
+      twin.normal_size = normal_size;
+      twin.max_size = max_size;
+      twin.strict = strict;
+      twin.loose = loose;
+      twin.hash = hash;
+      twin.count = count;
+      twin.offset = offset;
+      twin.expected = expected;
+      twin.switched = switched;
+      twin.earliest = earliest;
+      twin.latest = latest;
+      return twin;
+    endfunction
+
+    // Same state and same descriptors to come, so the two views behave alike from here on
+    function bit same(lane_view other);
+      if (min_size != other.min_size || normal_size != other.normal_size || max_size != other.max_size ||
+          strict !== other.strict || loose !== other.loose || hash !== other.hash ||
+          count != other.count || offset !== other.offset || switched != other.switched ||
+          expected.size() != other.expected.size())
+        return 1'b0;
+      foreach (expected[i])
+        if (expected[i] !== other.expected[i])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Take over the edges of a view that behaves alike
+    function void merge(lane_view other);
+      for (int change = 0; change < SWITCH_CHANGES; change++) begin
+        if (other.earliest[change] < earliest[change])
+          earliest[change] = other.earliest[change];
+        if (other.latest[change] > latest[change])
+          latest[change] = other.latest[change];
+      end
+    endfunction
+  endclass
+
 endpackage
