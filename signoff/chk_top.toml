@@ -110,3 +110,18 @@ top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=identity"]
+
+# Resets on a gear write's access cycle, and register writes under traffic
+# Both stand outside the design's list of twelve, whose runs together keep under the bench's
+# 40 s, and count for coverage and mutants only.
+[[extra_bench]]
+top = "chk_tb"
+files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gear_reset"]
+
+[[extra_bench]]
+top = "chk_tb"
+files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=register_switch"]
