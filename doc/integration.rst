@@ -53,7 +53,7 @@ Outline and ports
 
 The strip lies east to west, with the host DMA to the north and the fingerprint cluster to the south. The outline is 440.424 x 112.32 um, a width over height of 3.921, with the lanes as two mirrored pairs on either side of the spine (specification, Floorplan). ``chk_top.lef`` gives the same outline.
 
-Each edge's ports take the free slots nearest the middle of the edge, which on the west edge is the spine, in the order below (flow/top_pins.tcl). Within a group the ports follow in the order of their names, and each scan chain's ``scan_in`` and ``scan_out`` stand together. Take the exact positions from ``chk_top.lef``.
+Each group of ports takes the free slots nearest its centre, in the order below (flow/top_pins.tcl). The centre is the middle of the edge for the south edge, the west edge (the spine) and ``clk`` with ``rst_n``, and the middle of its lanes' ingress pins for each pair of streams, so that a stream enters right over the lane that takes it. Within a group the ports follow in the order of their names, and each scan chain's ``scan_in`` and ``scan_out`` stand together. Take the exact positions from ``chk_top.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Each edge's ports take the free slots nearest the middle of the edge, which on t
    * - North, west to east
      - ``s0_axis_*``, ``s2_axis_*``, ``clk``, ``rst_n``, ``s1_axis_*``, ``s3_axis_*``
      - 302
-     - M5 and M7 on every third track over the channel, M7 alone over the lanes' inner ends
+     - M7 on every third track over the lanes, M5 and M7 over the channel; no pin crosses an edge of the router's 0.57 um gcells
    * - South
      - ``m_axis_*``
      - 66
@@ -75,7 +75,7 @@ Each edge's ports take the free slots nearest the middle of the edge, which on t
      - 186
      - M4 and M6 on every track, on the 5.4 um of the spine's edge that no lane covers
 
-The streams of the west lanes (0 and 2) enter west of ``clk`` and ``rst_n``, and those of the east lanes (1 and 3) east of them. On the floorplan of run I3 the north ports spanned 188.4 to 250.2 um from the west edge.
+The streams of the west lanes (0 and 2) enter over those lanes, and those of the east lanes (1 and 3) over theirs. In release 1.3 (run T45) ``s0_axis_*`` and ``s2_axis_*`` span 153.2 to 194.5 um from the west edge, ``clk`` and ``rst_n`` stand at 220.2 um, and ``s1_axis_*`` and ``s3_axis_*`` span 246.0 to 287.1 um. Up to release 1.2 all north ports stood together at 188.4 to 250.4 um.
 
 ``sN_axis_tready`` depends on ``sN_axis_tlast`` in the same cycle (the file-end throttle). The DMA must not make ``tlast`` depend on ``tready``.
 

@@ -357,10 +357,15 @@ The band under the macro row is the lane's tightest routing area. Counted in gce
 
 The flow holds the band's cell density at 65% while it places the repair buffers, and the global route holds back the shares of each layer that detailed routing cannot use, as counted on the lane routed without them (M3 11%, M4 27%, M5 11% in release 1.2). Two changes of the data flow made the room for it: the ports start east of the macro row, so the ingress beat no longer rises through the band, and a gear write's data travels on the ingress wires (Gear table access), which takes 64 wires off the macro row. With the shares held back, three placements that differ by their seed route globally without overflow and in detail to no violation. A placement density of 0.58 instead of 0.60 still overflows, so the margin holds near the flow's density, and any change of data flow or density needs the shares counted again. The count, the census of the band's east end and the runs are in the run record of the band.
 
+Routing capacity of the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes block M1 to M6, so the top routes on those layers only in the spine and the channel, and every net between the west and the east half of the strip crosses the middle of the spine. The top's ports and grid are arranged to leave the spine's tracks to that traffic. Each stream's ports stand on the north edge over its lanes' ingress pins, so the ingress registers sit between the two and the beat does not run along the spine past the lanes' other ports. The spine's M5 straps stand clear of the lanes' port pins and join every second rail (Power). The global route holds back, on each of M2 to M6, the largest share that detailed routing could not use in any region of the spine, as counted on the top routed without them (M2 15%, M3 17%, M4 16%, M5 11%, M6 15% in release 1.3). With these shares held back, the middle of the spine has the least room: about 380 nets cross it, and placements other than the flow's can leave a few gcell edges there one or two tracks short at global route, while detailed routing without the shares closes in six or seven passes on each of them. The count and the runs are in the run record of the band.
+
 Power
 -----
 
-The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7 straps over the spine, the channel and the lanes. Over a lane they stand in pairs at both of its ends, beside its middle and every 5.36 um between, and land on the lane's M6 pins. M8 and M9 carry only the supplies, as 2 um straps 1 um apart. In the spine the lanes' M5 straps go on, every 2.7 um with a stack to the rails at each rail, and they must stand clear of the lanes' port pins. Laid out from the die's edge, they stood on the tracks of 26 pins of each mirrored east lane, most of them descriptor pins, and of 9 pins of each west lane. Each half of the spine therefore shifts its straps by the least common step that keeps every pin's M5 track and its landing on M4 a spacing away from the straps and their stacks, and each pair near the pins moves by at most 0.08 um more to sit in the gap that the lane leaves at its own straps. The west half moves 0.052 um west and the east half 1.240 um east. Each net has 18 bumps, 50 um apart in columns about the middle of the strip, and the two nets take turns every 25 um down a column. A 16 um pad is drawn on M9 under each bump, and sign-off feeds the net at nine points of each pad (Static drop of the top, The new grid). The 2.5% static drop per rail is shared as 0.5% inside a lane and 2.0% in the top, because the two drops add. Sign-off analyses the drop at the 0.7 V supply, where the shares are 3.5 mV and 14 mV; at the slow corner's 0.63 V the same shares are 3.15 mV and 12.6 mV. The top's share includes the drop along the lanes' M6 supply pins between the top's M7 straps.
+The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7 straps over the spine, the channel and the lanes. Over a lane they stand in pairs at both of its ends, beside its middle and every 5.36 um between, and land on the lane's M6 pins. M8 and M9 carry only the supplies, as 2 um straps 1 um apart. In the spine the lanes' M5 straps go on, every 2.7 um with a stack to the rails at each rail, and they must stand clear of the lanes' port pins. Laid out from the die's edge, they stood on the tracks of 26 pins of each mirrored east lane, most of them descriptor pins, and of 9 pins of each west lane. Each half of the spine therefore shifts its straps by the least common step that keeps every pin's M5 track and its landing on M4 a spacing away from the straps and their stacks, and each pair near the pins moves by at most 0.08 um more to sit in the gap that the lane leaves at its own straps. The west half moves 0.052 um west and the east half 1.240 um east. Each spine strap joins every second rail of its net, and the next strap of that net the others, so that the stacks' landings take half as many M4 tracks across the spine at each strap and every rail is still joined every 5.4 um. Each net has 18 bumps, 50 um apart in columns about the middle of the strip, and the two nets take turns every 25 um down a column. A 16 um pad is drawn on M9 under each bump, and sign-off feeds the net at nine points of each pad (Static drop of the top, The new grid). The 2.5% static drop per rail is shared as 0.5% inside a lane and 2.0% in the top, because the two drops add. Sign-off analyses the drop at the 0.7 V supply, where the shares are 3.5 mV and 14 mV; at the slow corner's 0.63 V the same shares are 3.15 mV and 12.6 mV. The top's share includes the drop along the lanes' M6 supply pins between the top's M7 straps.
 
 The requirements give 2.0 mW for each gear macro and 1.5 mW for each FIFO macro at full rate. The kit's memory views give more than that at 1.125 GHz from their clock energy alone, about 3.0 mW for each ``fakeram_256x64`` and 6.1 mW for each ``fakeregfile_128x64``. The power and drop analysis therefore takes the views' own figures and adds nothing to them, which loads the grid with about 35% more current than the required figures would. These views are typical only, so every memory power figure, and every drop that rests on it, is an estimate.
 

@@ -203,7 +203,7 @@ proc say {text} {
 # everywhere else, so a layer adjustment acts on the spine and the channel alone. A region
 # adjustment cost the gcells at its box's first row and column more than the share: boxes that
 # abut left 7 and 9 edges over at x 225.7 um (T28, T29), and one box over the spine left 3 to 6
-# in the row below it at the channel (T38, T39, T41). The rows that the lanes' edges cut are not
+# in the row below it at the channel (T49, T50, T52). The rows that the lanes' edges cut are not
 # counted, since the router adds tracks there for the lanes' pins.
 set adjustments {}
 foreach layer $layers {

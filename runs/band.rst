@@ -693,3 +693,135 @@ With the lanes of the release (L12, the counted shares held back), the top's thr
 
 
 The lanes' pins and outline are those of L11, so the change came with the lanes' timing views, which move the top's port buffers and its repair. Every violation left lies beside the M7 VSS strap at x 240.3 um, at the west end of the east lanes' port window (their descriptor ports, x 238.4 um on), where the strap's via stacks and the descriptor pins share the spine's M2 to M4. The spine therefore has no margin at that strap with the release's lanes: one placement of three routes. Moving the straps off the port windows, or the descriptor ports off the strap, is the next step there; neither has been tried.
+
+The spine's straps, ports and shares (T20 to T52, release 1.3)
+--------------------------------------------------------------
+
+The violations of T18 and T19 did not lie at the M7 strap itself. That strap reaches the spine's rails only through the M6 pair and the M5 straps, and its own vias (M6 to M8) take no M2 to M4 track. They lay on the M5 strap pairs at x 241.1 and 243.9 um, whose stacks join every rail. The spine's M5 straps were laid out from the die's edge at the lane's pitch, and the east lanes are mirrored, so the straps stood on the M5 tracks of 26 pins of each east lane (most of them descriptor pins) and of 9 pins of each west lane. Those nets could not run down their own track past the strap's end, 1 um from the lane's edge, and had to leave it there, beside the stacks. flow/top_capacity.tcl, the spine's counterpart of the band's count, gives the cost at those columns on T17: M4 kept 9.0 tracks a gcell at the strap columns of the port windows against 11.9 elsewhere, the strap columns at x 241.1 and 243.4 to 244.0 um had 177 M4 tracks across the spine against 250, and T17's detailed route used 176 of them.
+
+The grid script now finds the pins by query and moves each half's spine straps, with their stacks, by the least shift that keeps every pin's M5 track and its landing on M4 a spacing away; each pair near the pins then trims its place by at most 0.08 um into the gap that the lane leaves at its own straps. The west half moved 0.052 um and the east half 1.240 um, and no pin stands on a strap's footprint any more (0 of 213 on each lane). The M7 straps did not move, since none takes a track that the pins need. Three further changes followed from the counts and the maps:
+
+- Each spine strap joins every second rail of its net, the next strap the others, so that the landings at each strap column take half as many M4 tracks (10.5 left a gcell in the port windows against 9.0, run T37). Each rail is still joined every 5.4 um.
+- Each stream's ports stand on the north edge over its lanes' ingress pins, not all at the middle (doc/integration.rst, Outline and ports). The beat had run from ports at x 190 to 250 um to ingress registers at x 130 to 170 um and back to the lanes' pins along the port windows; the first detailed pass fell from 2,183 violations (T20) to 851 (T27). A port over a lane keeps inside one gcell, since one that crossed a gcell edge was given the gcell beside its track, where no layer runs along the edge (T36).
+- The placement repairs slew once more after its incremental placement (T30, below).
+
+The shares were counted as in the band, on a top routed without them, and held back at global route. The band's rule starts from the tracks that stay free over a strap pitch, and in the spine that failed: detailed routing took 10.3 M4 tracks a gcell in the west port window where 8.4 stay free over a pitch, because the spine's wires are short and pass the stacks with jogs, and the shares so counted (M4 0.37) left all three placements congested at global route (T23 to T25). The spine's shares therefore start from each gcell's free tracks. The router takes a region adjustment at a box's first row and column as more than the share (boxes that abut left 7 and 9 edges over where they meet, T28 and T29, and one box over the spine left 3 to 6 in the row below it, T49, T50 and T52), so the flow holds back the largest of the regions' shares as layer adjustments, which act on the spine and the channel alone because the lanes block M1 to M6. Counted on T37: M2 0.15, M3 0.17, M4 0.16, M5 0.11, M6 0.15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change, placement
+     - Global route
+     - Detailed route
+     - Setup, hold after routing (ps)
+   * - T20
+     - straps off the pins, seed 2, no share held back
+     - no overflow
+     - 0 after 6 passes (2,183 at the first)
+     - +35.9, +10.1
+   * - T21
+     - as T20, seed 1
+     - no overflow
+     - 0 after 7 passes (2,302), 0 again after the repair
+     - +20.9, +9.9
+   * - T22
+     - as T20, density 0.58
+     - no overflow
+     - 0 after 8 passes (2,240)
+     - +42.6, +10.1
+   * - T23 to T25
+     - shares counted on T20 by the band's rule (M4 0.37), seeds 2 and 1, density 0.58
+     - congested (GRT-0116, GRT-0116, 2,487 edges)
+     - not run
+     -
+   * - T46 to T48
+     - shares counted on T20 from each gcell's free tracks, as region boxes
+     - 432, 438 and 453 edges over at x 160 to 250 um, where the beat ran along the windows
+     - not run
+     -
+   * - T26
+     - ports over the ingress pins, T46's shares
+     - 9 edges over, all at x 225.7 um where two boxes meet
+     - not run
+     -
+   * - T27
+     - ports over the ingress pins, no share held back
+     - no overflow
+     - 0 after 6 passes (851)
+     - +49.4, +10.1
+   * - T28 to T30
+     - regions' shares counted on T27, seed 2, seed 1, density 0.58
+     - 9 and 7 edges over at x 225.7 um; T30 stopped at the clock tree (slew of 469 ps at six spare flops' scan enables)
+     - not run
+     -
+   * - T31
+     - repair after the incremental placement, no share held back
+     - no overflow
+     - 0 after 7 passes (765)
+     - +44.0, +10.1
+   * - T32 to T35
+     - one box over the spine with the largest share counted on T31, seeds 2, 1, density 0.58, seed 3
+     - 11, 18, 4 and 191 edges over, in the row below the box at the channel and at x 200 to 240 um
+     - not run
+     -
+   * - T36
+     - straps joined to every second rail
+     - stopped: a north port over a lane crossed a gcell edge
+     - not run
+     -
+   * - T37
+     - ports kept inside a gcell, no share held back
+     - no overflow
+     - 0 after 6 passes (670)
+     - +53.8, +10.2
+   * - T49 to T52
+     - one box over the spine with the largest share counted on T37, seeds 2, 1, 3, density 0.58
+     - 4, 6, 85 and 3 edges over, in the row below the box at the channel
+     - not run
+     -
+   * - T38
+     - the release flow: T37's shares as layer adjustments, seed 2
+     - no overflow, setup +51.5
+     - 0 after 6 passes (694), 0 again after the repair
+     - +70.3, +10.1
+   * - T39
+     - as T38, seed 1
+     - 5 edges over, at x 224 um
+     - not run
+     -
+   * - T40
+     - as T38, seed 3
+     - 86 edges over, at x 210 to 232 um
+     - not run
+     -
+   * - T41
+     - as T38, density 0.58
+     - 1 edge over, at x 224 um
+     - not run
+     -
+   * - T42 to T44
+     - as T38 with no share held back: seed 1, seed 3, density 0.58
+     - no overflow
+     - 0 after 6 passes each (719, 1,221 and 739 at the first)
+     - +45.4, +51.5, +50.2; hold +10.1 each
+
+At the shares held back, the spine's place with the least room is now its middle, x 210 to 232 um, which every net between the two halves crosses: 383 nets in T38 (123 of the ring, 87 of the arbiter, 68 of the counters and registers, 56 of scan), against 388 in T14. Seed 2 routes globally there without overflow, and seed 1, seed 3 and density 0.58 leave 5, 86 and 1 gcell edges one or two tracks over. The layer adjustments hold back the largest region's share everywhere, 0.16 on M4 where the middle's own counts were 0.12 (channel) and 0.05 (the rest), since this router cannot hold back a share by region cleanly. Without the shares held back all four placements route in detail to no violation in six passes, where release 1.2 needed 41 at seed 2 and left 1 and 8 violations at the others, so detailed routing has margin in the spine; the margin that the counted shares ask of the global route is met by one placement of four. The spine's height is bound by the strip's ratio (specification, Floorplan), so more room at the middle would have to come from fewer nets across it, which no run has tried.
+
+The release top, T45, is T38's flow run in the project's build at 8 threads; its final DEF equals T38's byte for byte.
+
+Demand over free tracks on M2 to M4 in the spine from x 160 to 280 um, as flow/band_maps.py draws it from flow/top_capacity.tcl's counts of each stage's global route (green low, red at the tracks, magenta over), in release 1.2 (T17: mean 0.57, largest 1.17, 8 gcells over) and in release 1.3 (T45: mean 0.41, largest 0.83, none over):
+
+.. image:: ../doc/images/spine_demand_release_1_2.png
+   :alt: Spine demand over free tracks in release 1.2, run T17
+
+.. image:: ../doc/images/spine_demand_release_1_3.png
+   :alt: Spine demand over free tracks in release 1.3, run T45
+
+The strap at x 240 um with the east lanes' descriptor pins, drawn by flow/spine_closeup.tcl from x 230 to 252 um and y 48 to 64 um: in T19 the M5 strap pairs stand under the pins, with the eight violations marked, and in T45 they stand in the gaps between the pins.
+
+.. image:: ../doc/images/spine_closeup_release_1_2.png
+   :alt: Spine close-up of run T19 with its violations
+
+.. image:: ../doc/images/spine_closeup_release_1_3.png
+   :alt: Spine close-up of run T45

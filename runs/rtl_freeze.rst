@@ -95,6 +95,8 @@ Release 1.2 changes one line of RTL: ``REVISION`` becomes 0x02, because the lane
 
 The band's record (runs K34 to K41) gave the reason for the second line that changed: the lane's input register takes a gear write's data at the access edge, which takes no beat, and feeds every macro's write data, in place of the lane registers' own 64-bit bus along the macro row (specification, Gear table access). The function is the same at every port: ``make sim`` passes all 14 runs, the model's cases pass, and sign-off's bench, coverage and mutants pass at both levels (runs L11 and T14; the lane's mutants 30 of 30 and 20 of 20, the top's 28 of 30 and 19 of 20 with the three survivors of release 1.1). Synthesis gives the lane 12,686 cells against 12,861, because the lane registers' write data no longer fans out to the eight collars.
 
+Release 1.3 changes one line of RTL: ``REVISION`` becomes 0x03, because the top's layout is new (specification, Spare cells and revision). The top's grid, ports and global route changed for the spine's routing margin (run record of the band, The spine's straps, ports and shares), and the lane is unchanged. ``ID`` reads 0x4348_4B03 in ``test=identity``, ``test=ring`` and ``test=resets``.
+
 Other size combinations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
