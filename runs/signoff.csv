@@ -22,16 +22,16 @@ chk_top,bench_bytes_per_cycle,32
 chk_top,bench_cut_latency_cycles,11
 chk_top,bench_workload_end_ns,56733
 chk_top,bench_workload_start_ns,42168
-chk_top,cell_area_um2,1262.85
+chk_top,cell_area_um2,1291.35
 chk_top,core_area_um2,4518.75
 chk_top,die_area_um2,49468.4
 chk_top,excepted_endpoints,4398
 chk_top,exceptions,29
-chk_top,hold_slack_ns,0.009546
+chk_top,hold_slack_ns,0.009943
 chk_top,max_delays_ns,5.889
 chk_top,period_ns,0.889
-chk_top,power_mw,199.272
-chk_top,setup_slack_ns,0.054165
-chk_top,synth_cells,6704
+chk_top,power_mw,4.46141
+chk_top,setup_slack_ns,0.076506
+chk_top,synth_cells,6892
 chk_top,timed_endpoints,12181
-chk_top,wire_length_um,148051
+chk_top,wire_length_um,117805
