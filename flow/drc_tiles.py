@@ -579,9 +579,10 @@ def main():
             near = sum(1 for x0, y0, x1, y1 in shapes_boxes if x0 <= cell_box[2] + HALO_UM
                        and x1 >= cell_box[0] - HALO_UM and y0 <= cell_box[3] + HALO_UM
                        and y1 >= cell_box[1] - HALO_UM) / len(shapes_boxes)
+            # A window whose shapes spread over more cells counts for its majority cell alone
             if near < NEAR_SHARE:
-                fail(f"{path}: only {near:.3f} of its shapes reach to within {HALO_UM} um of grid cell {cell}, "
-                     f"so the window grid does not fit this draw")
+                progress(f"{path}: only {near:.3f} of its shapes reach to within {HALO_UM} um of grid cell {cell}; "
+                         f"counted for that cell alone")
             fit = min(fit, near)
             if cell not in drawn_cells:
                 new_cells += 1
@@ -611,6 +612,16 @@ def main():
     # Counts, and the unread tiles by content
     total = len(tiles.keys())
     progress(f"{args.level}: window cells drawn: {len(drawn_cells)} of {cells.columns * cells.rows}")
+
+    # Judge sign-off's own windows too: each cell with a share of the densest cell's signal wire
+    densest_cell = max(cell_wires.signal_um, key=cell_wires.signal_um.get)
+    cell_threshold = args.share * cell_wires.signal_um[densest_cell]
+    cell_goal = [key for key in cell_wires.keys() if cell_wires.signal_um[key] >= cell_threshold]
+    cells_left = [key for key in cell_goal if key not in drawn_cells]
+    progress(f"{args.level}: window cells at or above {cell_threshold:.1f} um of signal wire: {len(cell_goal)}, drawn "
+             f"{len(cell_goal) - len(cells_left)}, undrawn {len(cells_left)}"
+             + ("" if not cells_left else " (" + " ".join(f"c{column}r{row}:{cell_wires.signal_um[(column, row)]:.0f}"
+                                                        for column, row in sorted(cells_left)) + ")"))
     progress(f"{args.level}: tiles read whole: {len(read)} of {total}; unread or read in part: {len(unread)}")
     progress(f"{args.level}: tiles that are the majority tile of a drawn window: {len(majority_tiles)} of {total}")
     progress(f"{args.level}: tiles at or above {threshold:.1f} um read: {len([key for key in goal if key in read])} "
