@@ -805,12 +805,12 @@ In runs B3 and M2 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 1
      - Why it survives
    * - ``chk_bist_seq.v:47``, ``finished[1]`` toggled while busy
      - lane 1's fail bits are lost when all lanes finish on an odd count from the start
-     - Every lane runs the same fixed-length March from one start pulse, so the count is 2,566 in every run, where the mutant keeps the bits. No legal input moves one lane against the others, and no proof was tried.
+     - Every lane runs the same fixed-length March from one start pulse, so the count is 2,566 in every run, where the mutant keeps the bits. No legal input moves one lane against the others, because the lanes share the clock, the synchronised reset, ``mbist_mode`` and the start. The ``bist`` runs start a second March while every lane still holds ``bist_done``, and it takes the same count. No proof was tried.
    * - ``chk_clock_gate.v:10``, lane 0's BIST engine's clock gate held open
      - the engine is clocked while idle
-     - With ``mbist_mode`` at 0 the engine's registers stay at a fixed point, so nothing changes at the ports. The equivalence checker gave no answer in 900 s, nor in 2,400 s with the clock gate taken as an enable, and an undecided proof is no pass.
+     - With ``mbist_mode`` at 0 the engine's registers stay at a fixed point, so nothing changes at the ports. An idle engine meets a start in functional mode only when the start reaches the lanes just after ``mbist_mode`` has fallen under both resets. The plain ``bist`` run steps both resets through a start one ``clk`` cycle at a time to meet that case, but the reset clears the engine, and the counters it keeps are loaded again by the next start before any compare. The equivalence checker gave no answer in 900 s, nor in 2,400 s with the clock gate taken as an enable, and an undecided proof is no pass.
    * - ``chk_gear_ram.v:18``, gear macro 1 of lane 0 enabled on bubbles
      - the macro reads in every cycle without a beat
-     - Only the macro's pins and its power change. Sign-off's analysis did not finish, and the equivalence checker compares macros at their pins, so it cannot prove the mutant equal.
+     - Only the macro's pins and its power change. A bubble's read reaches the capture register, but a beat or a gear read takes that register at the edge after its own macro access, and the hash state and the descriptors load only with a valid beat. The ``ring`` run reads every macro while the idle streams carry new data in every cycle, which a read on a bubble takes as its address, and the reads stay right. Sign-off's analysis did not finish, and the equivalence checker compares macros at their pins, so it cannot prove the mutant equal.
 
-Checkers for the last two, bound into the clock gate cell and the gear macro model, passed on the RTL but were refused by sign-off's design check because they reach inside the design.
+Checkers for the last two, bound into the clock gate cell and the gear macro model, passed on the RTL but were refused by sign-off's design check because they reach inside the design. The specification states the rules that these two mutants break, a gate closed while its BIST logic is idle (Clocks) and a macro enabled only for an edge that uses it (Power), and a breach of either changes no port.

@@ -203,10 +203,12 @@ A ring write of 1 to ``BIST_CTRL`` starts BIST. The top's sequencer pulses ``bis
 
 That is 10 operations an address, 2,560 cycles for a gear macro of 256 entries. The engine steps all nine macros with one address counter, and the FIFO takes part only at addresses below 128. Each read is compared with its expected word from the capture register behind the macro (for the FIFO, the lane's output register), so the collar adds no load on the macro outputs. A lane raises ``bist_done`` when all nine macros are done, with ``bist_fail[m]`` set for each macro that gave a wrong word. The sequencer counts the cycles from ``bist_start`` to the last ``bist_done`` into ``BIST_CYCLES``, which must stay within 4,000. BIST leaves zeros in the gear tables, so they must be written again before traffic.
 
+A start clears the result of the previous run in the sequencer and in every lane, also when the lanes still hold ``bist_done``. While BIST runs, ``BIST_STATUS`` reads 2 (``busy`` alone) and both ``BIST_FAIL`` registers read 0. Every run takes the same number of cycles, so ``BIST_CYCLES`` is the same from run to run.
+
 Clocks
 ------
 
-``clk`` enters at the middle of the north edge and its root buffer sits at the middle of the spine, with the four lane clock pins symmetric about it. Inside a lane the macros' clock pins join the register tree. ``ring_clk`` enters on the west edge and runs along the spine. It is asynchronous to ``clk``, and every crossing goes through a two-flop synchroniser (``chk_sync``) or is data held stable under a synchronised handshake. Clock gates are ASAP7 ICG cells behind the wrapper ``chk_clock_gate``, with the test enable tied to ``test_mode``.
+``clk`` enters at the middle of the north edge and its root buffer sits at the middle of the spine, with the four lane clock pins symmetric about it. Inside a lane the macros' clock pins join the register tree. ``ring_clk`` enters on the west edge and runs along the spine. It is asynchronous to ``clk``, and every crossing goes through a two-flop synchroniser (``chk_sync``) or is data held stable under a synchronised handshake. Clock gates are ASAP7 ICG cells behind the wrapper ``chk_clock_gate``, with the test enable tied to ``test_mode``. Only the BIST logic is gated. The sequencer's gate is open in reset, at a start and while a run is busy, and a March engine's gate is open in reset, while ``mbist_mode`` is 1 and while its run is busy. In functional mode the BIST logic therefore takes no clock edge once reset has ended.
 
 The spare flops are clocked like the logic beside them: the two groups at the lane's ring station (``u_station``) and the three at the top's ring root on ``ring_clk``, every other group on ``clk``. The two lane groups at the lane registers (``u_regs``) are on ``clk`` because they serve the core side of the station's handshake. The ring root has no group on ``clk``, so a fix on the core side of the top's station takes its flop from a group at the counters. Every spare flop hangs on the ungated part of its clock's tree, never behind a ``chk_clock_gate``, and a fix controls when it loads through the AO22 in front of D. Their D is tied low, so in functional operation they load 0, and they drive nothing but their scan chain. Because each one is a sink of its clock's tree from the start, a fix that uses it needs no change to the tree. The revision tie cells carry no state and take no clock.
 
@@ -363,6 +365,8 @@ Power
 The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7 straps over the spine, the channel and the lanes. Over a lane they stand in pairs at both of its ends, beside its middle and every 5.36 um between, and land on the lane's M6 pins. M8 and M9 carry only the supplies, as 2 um straps 1 um apart. Each net has 18 bumps, 50 um apart in columns about the middle of the strip, and the two nets take turns every 25 um down a column. A 16 um pad is drawn on M9 under each bump, and sign-off feeds the net at nine points of each pad (Static drop of the top, The new grid). The 2.5% static drop per rail is shared as 0.5% inside a lane and 2.0% in the top, because the two drops add. Sign-off analyses the drop at the 0.7 V supply, where the shares are 3.5 mV and 14 mV; at the slow corner's 0.63 V the same shares are 3.15 mV and 12.6 mV. The top's share includes the drop along the lanes' M6 supply pins between the top's M7 straps.
 
 The requirements give 2.0 mW for each gear macro and 1.5 mW for each FIFO macro at full rate. The kit's memory views give more than that at 1.125 GHz from their clock energy alone, about 3.0 mW for each ``fakeram_256x64`` and 6.1 mW for each ``fakeregfile_128x64``. The power and drop analysis therefore takes the views' own figures and adds nothing to them, which loads the grid with about 35% more current than the required figures would. These views are typical only, so every memory power figure, and every drop that rests on it, is an estimate.
+
+A gear macro is enabled only for an edge that reads or writes it: the E2 edge of a beat, the access edge of a gear write (all eight macros) or of a gear read (the selected macro alone), or a March operation. The FIFO macro is written only for a descriptor that enters it and read only to fetch one. A bubble therefore leaves every macro idle. A macro enabled, or a clock gate left open (Clocks), against these rules changes no port, only the power.
 
 The spare cells add little power. The gates and tie cells add leakage only, because their inputs are held low and their outputs are open. The spare flops are clocked, so each also draws one flop's clock power at every edge and adds one sink to its clock tree. No figure has been taken yet. The spares' share will be measured at sign-off in the power report.
 

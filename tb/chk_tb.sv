@@ -183,6 +183,7 @@ module chk_tb;
   random_source program_random;
   random_source sink_random;
   random_source mask_random;
+  random_source idle_random;
   traffic_source traffic;
   chunk_reference reference;
 
@@ -235,6 +236,7 @@ module chk_tb;
   int shown_edge = 0;
   int descriptors_seen = 0;
   bit compare_case = 1'b0;
+  bit idle_data_on = 1'b0;
   logic [63:0] case_expect_q [STREAMS][$];
   bit trace = 1'b0;
 
@@ -373,6 +375,8 @@ module chk_tb;
           traffic.after_beat(s);
         if (traffic.in_gap(s)) begin
           s_tvalid[s] <= 1'b0;
+          if (idle_data_on)
+            s_tdata[s] <= idle_random.next();
         end else if (traffic.next_beat(s, beat)) begin
           s_tvalid[s] <= 1'b1;
           s_tdata[s] <= beat.data;
@@ -381,6 +385,8 @@ module chk_tb;
           beat_avoids[s] = traffic.avoid_on;
         end else begin
           s_tvalid[s] <= 1'b0;
+          if (idle_data_on)
+            s_tdata[s] <= idle_random.next();
         end
       end
     end
@@ -1548,6 +1554,27 @@ module chk_tb;
       fail($sformatf("lane %0d gear macro %0d entry %0d reads %h in traffic, expected %h", lane, select % 8 + 1, index, value, expected));
   endtask
 
+  // Gear reads of every macro while the idle streams carry new data in every cycle
+  // The lane's input register follows the idle data, so a macro read on a bubble would take its
+  // bytes as addresses.
+  task automatic gear_reads_on_idle_data();
+    int index;
+    $display("bench: ring: gear reads with new data on the idle streams in every cycle");
+    idle_data_on = 1'b1;
+    for (int lane = 0; lane < STREAMS; lane++) begin
+      for (int select = 0; select < 16; select++) begin
+        ring_write(lane_address(lane, GEAR_READ_SEL), 32'(select));
+        for (int n = 0; n < 2; n++) begin
+          index = idle_random.range(0, ENTRIES - 1);
+          ring_expect(lane_address(lane, GEAR_BASE + 12'(index)), select >= 8 ? reference.gear[lane][index][63:32] : reference.gear[lane][index][31:0],
+                      $sformatf("lane %0d gear macro %0d entry %0d %s half on idle data", lane, select % 8 + 1, index, select >= 8 ? "high" : "low"));
+        end
+      end
+    end
+    ring_wait();
+    idle_data_on = 1'b0;
+  endtask
+
   task automatic run_ring();
     logic [31:0] value;
     $display("bench: ring: registers, errors, gear tables and gear writes in traffic");
@@ -1594,6 +1621,7 @@ module chk_tb;
     check_counters("counters after clearing stream 1");
 
     check_gear_tables();
+    gear_reads_on_idle_data();
     check_core_reset_errors();
 
     // Gear writes and reads in traffic
@@ -1623,18 +1651,124 @@ module chk_tb;
   endtask
 
   // Memory BIST
+  // Change mbist_mode under both resets, held for the longer of the two minimum lengths
+  task automatic change_mode(bit bist);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #1;
+    mbist_mode = bist;
+    #(ring_reset_length());
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    clk_cycles(10);
+    ring_cycles(6);
+  endtask
+
+  // Run March C- once from BIST_CTRL and compare its result
+  // An expected count of 0 takes any count from 2,560 to the limit.
+  task automatic march(string label, logic [35:0] expected_fail, int expected_cycles, output int cycles);
+    logic [31:0] status;
+    logic [31:0] running;
+    logic [31:0] fail_low;
+    logic [31:0] fail_high;
+    logic [31:0] count;
+    int polls;
+
+    ring_write(top_address(BIST_CTRL), 32'd1, {label, ": BIST start"});
+
+    // The start clears the result of the run before
+    ring_read(top_address(BIST_STATUS), status);
+    if (status !== 32'h2)
+      fail($sformatf("%s: BIST_STATUS reads %h while BIST runs, expected 00000002", label, status));
+    ring_read(top_address(BIST_FAIL_LO), fail_low);
+    ring_read(top_address(BIST_FAIL_HI), fail_high);
+    ring_read(top_address(BIST_STATUS), running);
+    if (running[1] === 1'b1 && (fail_low !== 32'd0 || fail_high !== 32'd0))
+      fail($sformatf("%s: BIST fail bits %h_%h while BIST runs", label, fail_high, fail_low));
+    ring_expect_error(1'b1, top_address(BIST_CTRL), {label, ": BIST start while BIST runs"});
+
+    polls = 0;
+    do begin
+      ring_read(top_address(BIST_STATUS), status);
+      polls = polls + 1;
+    end while (status[0] !== 1'b1 && polls < 200);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: BIST did not finish", label));
+
+    ring_read(top_address(BIST_FAIL_LO), fail_low);
+    ring_read(top_address(BIST_FAIL_HI), fail_high);
+    ring_read(top_address(BIST_CYCLES), count);
+    cycles = int'(count);
+    $display("bench: bist: %s: status %h, fail bits %h_%h, %0d cycles", label, status, fail_high, fail_low, cycles);
+    if ({fail_high[3:0], fail_low} !== expected_fail || fail_high[31:4] !== '0)
+      fail($sformatf("%s: BIST fail bits %h_%h, expected %h", label, fail_high, fail_low, expected_fail));
+    if (status[2] !== (expected_fail != 0) || status[1] !== 1'b0)
+      fail($sformatf("%s: BIST_STATUS %h at the end", label, status));
+    if (expected_cycles == 0 && (cycles < 2560 || cycles > BIST_CYCLE_LIMIT))
+      fail($sformatf("%s: BIST_CYCLES %0d", label, cycles));
+    else if (expected_cycles != 0 && cycles != expected_cycles)
+      fail($sformatf("%s: BIST_CYCLES %0d, expected %0d as in the first run", label, cycles, expected_cycles));
+  endtask
+
+  // Cut a BIST start with both resets, one clk cycle later each time, and leave BIST mode under them
+  // The steps cover the cycles in which the start pulse reaches the lanes as mbist_mode falls. They
+  // end at the first start answered before the resets, since it has reached the core long before.
+  task automatic cut_bist_starts(logic [35:0] expected_fail, int expected_cycles);
+    int result;
+    logic [31:0] rdata;
+    realtime asserted;
+    int steps;
+    int limit;
+    int cycles;
+    $display("bench: bist: BIST starts cut by both resets, mbist_mode lowered under them");
+    change_mode(1'b1);
+    ring_read(top_address(BIST_STATUS), rdata);
+    limit = ring_latency * ring_period_ps / clk_period_ps + 2;
+    steps = 0;
+    result = RING_CUT;
+    while (result == RING_CUT && steps < limit) begin
+      ring_start(1'b1, top_address(BIST_CTRL), 32'd1);
+      wait (ring_state == RING_WAIT || ring_completions == ring_posted);
+      clk_cycles(steps);
+
+      // Assert both resets, then lower mbist_mode under them
+      @(negedge clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      asserted = $realtime;
+      #0.1;
+      mbist_mode = 1'b0;
+      ring_finish(result, rdata);
+      if (result == RING_TIMEOUT || result == RING_ERROR)
+        fail($sformatf("BIST start cut at step %0d: %s", steps, outcome(result)));
+      #(asserted + ring_reset_length() - $realtime);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      clk_cycles(10);
+      ring_cycles(6);
+
+      // Look for a trace of the start in functional mode
+      ring_expect(top_address(BIST_STATUS), 32'd0, $sformatf("BIST_STATUS after the start cut at step %0d", steps));
+      ring_wait();
+      change_mode(1'b1);
+      steps = steps + 1;
+    end
+    $display("bench: bist: %0d steps, the last start answered with %s before the resets", steps, outcome(result));
+    if (result == RING_CUT)
+      fail($sformatf("every BIST start in %0d steps was cut before its response", steps));
+    march("after the cut starts", expected_fail, expected_cycles, cycles);
+  endtask
+
   task automatic run_bist();
     string fault;
     int fault_bit;
     int lane;
     int macro;
     logic [35:0] expected_fail;
-    logic [31:0] status;
-    logic [31:0] fail_low;
-    logic [31:0] fail_high;
-    logic [31:0] cycles;
     logic [31:0] value;
-    int polls;
+    int cycles;
+    int again;
 
     expected_fail = '0;
     fault = "";
@@ -1657,32 +1791,13 @@ module chk_tb;
     traffic.defaults();
     start_generators('1);
     ring_expect(top_address(BIST_STATUS), 32'd0, "BIST_STATUS before the start");
-    ring_write(top_address(BIST_CTRL), 32'd1);
-    ring_read(top_address(BIST_STATUS), status);
-    if (status[1] !== 1'b1 || status[0] !== 1'b0)
-      fail($sformatf("BIST_STATUS reads %h while BIST runs", status));
-    ring_expect_error(1'b1, top_address(BIST_CTRL), "BIST start while BIST runs");
-    polls = 0;
-    do begin
-      ring_read(top_address(BIST_STATUS), status);
-      polls = polls + 1;
-    end while (status[0] !== 1'b1 && polls < 200);
-    if (status[0] !== 1'b1)
-      fail("BIST did not finish");
+    march("first run", expected_fail, 0, cycles);
     for (int s = 0; s < STREAMS; s++)
       traffic.enabled[s] = 1'b0;
-
-    ring_read(top_address(BIST_FAIL_LO), fail_low);
-    ring_read(top_address(BIST_FAIL_HI), fail_high);
-    ring_read(top_address(BIST_CYCLES), cycles);
-    $display("bench: bist: status %h, fail bits %h_%h, %0d cycles", status, fail_high, fail_low, cycles);
-    if ({fail_high[3:0], fail_low} !== expected_fail || fail_high[31:4] !== '0)
-      fail($sformatf("BIST fail bits %h_%h, expected %h", fail_high, fail_low, expected_fail));
-    if (status[2] !== (expected_fail != 0) || status[1] !== 1'b0)
-      fail($sformatf("BIST_STATUS %h at the end", status));
-    if (cycles < 32'd2560 || cycles > BIST_CYCLE_LIMIT)
-      fail($sformatf("BIST_CYCLES %0d", cycles));
     $display("FIGURE bist_cycles %0d", cycles);
+
+    // Start again while every lane still holds bist_done
+    march("second run, started while every lane holds bist_done", expected_fail, cycles, again);
 
     // Back to functional mode under both resets
     $display("bench: bist: functional traffic on the zeroed gear tables");
@@ -1691,16 +1806,7 @@ module chk_tb;
         reference.gear[l][i] = '0;
         reference.gear_known[l][i] = 1'b1;
       end
-    @(negedge clk);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #1;
-    mbist_mode = 1'b0;
-    #(ring_reset_length());
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    clk_cycles(10);
-    ring_cycles(6);
+    change_mode(1'b0);
     for (int l = 0; l < STREAMS; l++) begin
       logic [31:0] expected;
       expected = expected_fail[9 * l + l * 2] && fault_bit < 32 ? 32'd1 << fault_bit : 32'd0;
@@ -1721,6 +1827,10 @@ module chk_tb;
     clk_cycles(1500);
     drain("after BIST", 3000);
     check_counters("after BIST");
+
+    // The plain run alone steps through the cut starts, to keep the fault runs short
+    if (fault == "")
+      cut_bist_starts(expected_fail, cycles);
     print_latency();
   endtask
 
@@ -2439,6 +2549,7 @@ module chk_tb;
     program_random = new(seed, 0);
     sink_random = new(seed, 2);
     mask_random = new(seed, 3);
+    idle_random = new(seed, 4);
     traffic = new(seed);
     reference = new();
     ring_ops = new();
