@@ -30,7 +30,7 @@ chk_top,exceptions,29
 chk_top,hold_slack_ns,0.009943
 chk_top,max_delays_ns,5.889
 chk_top,period_ns,0.889
-chk_top,power_mw,4.46141
+chk_top,power_mw,198.926
 chk_top,setup_slack_ns,0.076506
 chk_top,synth_cells,6892
 chk_top,timed_endpoints,12181
