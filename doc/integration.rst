@@ -768,8 +768,8 @@ The items below are open or were left unchecked, each in the record of the run n
      - L12
    * - The band under the lane's macro row keeps its routing margin only near the flow's placement density: with the counted shares held back, three seeds route, and a density of 0.58 overflows. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
      - K46 to K50
-   * - The spine has no routing margin with the release's lanes: of the top's three placements, seed 1 and density 0.58 leave 1 and 8 violations beside the M7 strap at x 240.3 um, at the east lanes' descriptor ports. The top is made with seed 2, which routes. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - T17 to T19
+   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. With the counted shares held back as layer adjustments, seed 2 routes globally without overflow, and seed 1, seed 3 and density 0.58 leave 5, 86 and 1 gcell edges over there; without the shares all four route in detail to no violation in six passes. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. The top is made with seed 2. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T37 to T44, T49 to T52
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
    * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.
@@ -786,8 +786,8 @@ The items below are open or were left unchecked, each in the record of the run n
      - H1
    * - The gate-level BIST runs have no cell or wire delays and inject only read bits stuck at 1.
      - G1, M2
-   * - Sign-off's bench list holds twelve runs, so the third random seed stands as an extra bench, which the mutant and coverage checks run and the bench check does not. The lane's configuration has no extra bench.
-     - B3
+   * - Sign-off's bench list holds twelve runs, so the third random seed, ``identity``, ``gear_reset`` and ``register_switch`` stand as extra benches, which the mutant and coverage checks run and the bench check does not. The lane's configuration has no extra bench.
+     - B3, B6
    * - Global route repairs setup to no margin at both levels, so the detailed route's repair on extracted wires and the ECO stage carry it.
      - U1
    * - A spare flop is left free for the clock tree builder, so timing repair may resize it; the spare check then stops the flow, as in two trial runs.
@@ -795,7 +795,7 @@ The items below are open or were left unchecked, each in the record of the run n
    * - No metal-only change has been made, so the steps of Metal-only changes are unproven on this design.
      - \-
 
-In runs B3 and M2 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
+In runs B3, M2 and T53 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
 
 .. list-table::
    :header-rows: 1

@@ -754,6 +754,72 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - \-
      - `release.rst`_
+   * - T20 to T22
+     - after 1f6e893
+     - top
+     - detailed route with the spine's M5 straps off the lanes' pins: seed 2, seed 1, density 0.58, no share held back
+     - 0 (+35.9, +20.9, +42.6)
+     - 0
+     - +10.1, +9.9, +10.1
+     - 0
+     - 0
+     - \-
+     - `band.rst`_
+   * - T23 to T37, T46 to T52
+     - after d60dfd2
+     - top
+     - global route with counted shares; ports over the ingress pins (T26 on), straps to every second rail (T36 on); see the record
+     - \-
+     - \-
+     - \-
+     - 0 to 2,487 edges
+     - T27, T31, T37: 0
+     - \-
+     - `band.rst`_
+   * - T38 to T44
+     - after 03750be
+     - top
+     - the release flow at seed 2 (T38, routed), seed 1, seed 3, density 0.58 with the shares (5, 86, 1 edges over); the same three without shares, each routed
+     - 0 (T38 +70.3; T42 to T44 +45.4, +51.5, +50.2)
+     - 0
+     - +10.1
+     - T38: 0
+     - 0
+     - \-
+     - `band.rst`_
+   * - L13, T45
+     - 1217853
+     - lane, top
+     - sign-off with --record: lane PASS; top FAIL only in levels, run before the lane's run had ended, with the lanes' power left out
+     - 0 (+25.7, +76.5)
+     - 0
+     - +8.5, +9.9
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `band.rst`_
+   * - L14, T53
+     - b4a57d7
+     - lane, top
+     - sign-off with --record on the GDS without date stamps: SIGNOFF PASS at both levels
+     - 0 (+25.7, +76.5)
+     - 0
+     - +8.5, +9.9
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
+   * - B6
+     - b508f13
+     - RTL
+     - bench with gear_reset, register_switch and the survivors' checks: make sim 16 of 16, four-state 16 of 16
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_b6.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -774,3 +840,4 @@ One row per run that decided something. A run's name is a letter for its kind an
 .. _eco_readiness.rst: eco_readiness.rst
 .. _bench_b4.rst: bench_b4.rst
 .. _bench_b5.rst: bench_b5.rst
+.. _bench_b6.rst: bench_b6.rst
