@@ -23,7 +23,7 @@ foreach file [list $def_file $lane_lef] {
 set target_lanes {u_lane0 {R0 west north} u_lane1 {MY east north} u_lane2 {MX west south} u_lane3 {R180 east south}}
 set target_channel 12.0
 set target_ratio {3.92 4.08}
-set target_middle_share 0.2
+set target_middle_share 0.34
 set target_edges {
     north {s*_axis_* clk rst_n}
     south {m_axis_*}
@@ -100,7 +100,7 @@ foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 judge channels [expr {![llength $faults]}] [expr {[llength $faults] ? [some $faults] : "{$widths} um, at most $target_channel"}]
 
-# Pins: every port on its edge, the north and south ones within the middle of the edge
+# Pins: every port on its edge, the north and south ones within the middle third of the edge
 set faults {}
 set counts {}
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]

@@ -304,7 +304,7 @@ The two tie cells of a bit are placed abutted beside the ring root's ``ID`` resp
 Floorplan
 ---------
 
-The subsystem is a 4:1 east-west strip between the host DMA to the north and the fingerprint cluster to the south. The lanes stand as two mirrored pairs on either side of a central spine that runs east to west: ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY), ``u_lane2`` (south-west, MX) and ``u_lane3`` (south-east, R180), so every lane's port corner faces the middle of the strip, where the ingress registers and the arbiter sit. The channel between the lanes of a pair is at most 12 um wide. Ingress ports are at the middle of the north edge, descriptor ports at the middle of the south edge, and the ring and test ports on the west edge.
+The subsystem is a 4:1 east-west strip between the host DMA to the north and the fingerprint cluster to the south. The lanes stand as two mirrored pairs on either side of a central spine that runs east to west: ``u_lane0`` (north-west, R0), ``u_lane1`` (north-east, MY), ``u_lane2`` (south-west, MX) and ``u_lane3`` (south-east, R180), so every lane's port corner faces the middle of the strip, where the ingress registers and the arbiter sit. The channel between the lanes of a pair is at most 12 um wide. The ingress ports stand on the north edge within its middle third, each stream over its lanes' ingress pins (Routing capacity of the spine), the descriptor ports at the middle of the south edge, and the ring and test ports on the west edge.
 
 Inside a lane (drawn as ``u_lane0``), the eight gear macros stand in one row along the outer edge, in back-to-back pairs that face a shared pin channel of about 8 um, macro 1 at the west end and macro 8 nearest the logic. The capture registers and collars sit in the pin channels, and the carry-save chain runs in the band between the macro row and the spine edge. The FIFO macro, the resolve loop, the BIST engine and the ring station sit at the inner end beside the ports. The ports start east of the macro row and its keep-out, beside the logic area, so that no port enters the band.
 
