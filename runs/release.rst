@@ -1,5 +1,66 @@
-Releases 1.2, 1.1 and 1.0 (runs M3 to M6, V3 to V10, H2 to H5)
-===============================================================
+Releases 1.3, 1.2, 1.1 and 1.0 (runs M3 to M8, V3 to V12, H2 to H6)
+====================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit bffa743. The lane is unchanged. The top's grid moves the spine's M5 straps off the lanes' port pins and joins each strap to every second rail, each stream's ports stand over its lanes' ingress pins, the top's global route holds back the spine's counted shares, and ``REVISION`` is 0x03 (runs/band.rst, The spine's straps, ports and shares). The bench adds runs for review cases R5-6 and R6-5 and checks for the three surviving mutants (runs/bench_b6.rst). GDS files are now written without date stamps, so a layout streamed again is the same file.
+
+Run M7 ran ``make THREADS=6 signoff`` on a clean checkout of commit b4a57d7. Both levels gave SIGNOFF PASS with their ``record`` check, and the flat timing and the own checks passed, but the strip check failed the north ports against the middle fifth of the edge (``pins: 174 faults``), since the streams' ports now stand over their lanes. Commit bffa743 holds them to the middle third, and the specification says so. Its final DEFs and GDS files were the same files, byte for byte, as those of runs L14 and T53 in the project's build.
+
+Run M8 ran ``make THREADS=8 signoff`` once on a clean checkout of commit bffa743, with an empty build folder, in 66 minutes (3,952 s, with DRC draws sharing the machine):
+
+.. code-block:: none
+
+   SIGNOFF PASS chk_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: 411 passed, 0 failed
+   scan_shift: 366 passed, 0 failed
+   reset_xcheck: 11 passed, 0 failed
+   PASS lane: 18.7% SLVT (3028 of 16153 cells), limit 32%
+   PASS top: 2.3% SLVT (205 of 8945 cells), limit 32%
+   PASS strip: 16.7% SLVT (12317 of 73557 cells), limit 32%
+   bist_gl: 37 passed, 0 failed
+   own-checks: 4 passed, 0 failed
+   signoff: 6 passed, 0 failed
+
+Its final DEF and GDS of each level are the same files, byte for byte, as those of M7, L14 and T53 (lane GDS sha256 31f03949, top 26612e3b). The flat timing of M8 is run F6: worst setup +73.2 ps at SS inside each lane copy and +76.5 ps at the top's own registers, worst hold +1.0 ps at FF at the top's own registers (+4.7 ps in release 1.2), where the top's own sign-off reads +9.9 ps.
+
+``signoff run --release`` on M7's build, whose layouts are the same files, gave SIGNOFF PASS on the lane (run V11, -j 3) and on the top (run V12, -j 4). Run H6 ran ``make THREADS=8 handoff`` on M8's build: 27 views built and each read back once (``handoff: 27 views of run local at commit bffa743``).
+
+DRC coverage
+~~~~~~~~~~~~
+
+Sign-off's drc reads a draw of windows each run: the die is cut into equal cells, 22 by 5 on the lane (9.74 by 9.99 um) and 45 by 12 on the top (9.79 by 9.36 um), and a draw takes 36 or 108 of them, favouring those with more wire segments. flow/drc_tiles.py reads each drawn window file, finds its cell (at least 95.8% of a file's shapes lie within 1 um of one cell, in all but two files, which count for their majority cell alone), checks each draw's report, and measures each cell's and each 10 um tile's signal wire from the final DEF. runs/drc_windows_1_3.csv lists every window of every draw with its cell and majority tile, and the maps below show each die read (green), unread with a tenth of the densest tile's wire (red), unread with less (orange), over a macro (grey-blue) and supply only (grey).
+
+The lane's final DEF is the same file as L12's (sha256 a04b7e11), so its draws of release 1.2 count: they read streams of that DEF with date stamps, and a stream of the same DEF differs from release 1.3's only in them. The top's draws all ran on release 1.3's GDS. Every draw passed with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Window cells drawn
+     - Cells with a tenth of the densest cell's wire, drawn
+     - 10 um tiles with a tenth of the densest tile's wire, read whole
+   * - Lane
+     - 25 (the default and seeds 2 to 25)
+     - 91 of 110
+     - 88 of 101
+     - 75 of 101
+   * - Top
+     - 23 (the default and seeds 2 to 23)
+     - 512 of 540
+     - 96 of 97
+     - 54 of 54
+
+The goal, every 10 um tile with a tenth of the densest tile's signal wire read at least once, is met at the top and not at the lane. The top's unread tiles are 88 over the lanes, whose own layout the lane's draws read, 6 that hold only supplies (x 323 to 411 um in the spine's top row) and 2 with less than a tenth (c21 r0 and r1, in the channel), and one dense window cell (c26 r10, over ``u_lane1``, where the top's port wires run on M7) was never drawn. At the lane 26 dense tiles and 13 dense window cells are unread, most of them over the memories, where the wires are long and straight, so that the window holds few segments and the draw seldom picks it; the lane's 6 other unread tiles lie mostly under a macro. Reading them would take many more draws at about ten minutes each, which were not run. The draws C1 to C4 and C7 to C26 are the lane's (seeds 2 to 25), C27 to C48 the top's (seeds 2 to 23).
+
+.. image:: ../doc/images/drc_coverage_lane_1_3.png
+   :alt: DRC coverage of the lane, release 1.3
+
+.. image:: ../doc/images/drc_coverage_top_1_3.png
+   :alt: DRC coverage of the top, release 1.3
 
 Release 1.2
 -----------

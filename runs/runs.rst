@@ -820,6 +820,39 @@ One row per run that decided something. A run's name is a letter for its kind an
      - \-
      - \-
      - `bench_b6.rst`_
+   * - M7
+     - b4a57d7
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, flat 411 passed, own checks passed, strip check failed the north ports against the middle fifth
+     - 0 (+25.7, +76.5, flat +73.2)
+     - 0
+     - +8.5, +9.9, flat +1.0
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
+   * - M8
+     - bffa743
+     - both
+     - make signoff from a clean checkout: lane PASS, top PASS, flat 411 passed (F6), own checks 4 passed (66 min)
+     - 0 (+25.7, +76.5, flat +73.2)
+     - 0
+     - +8.5, +9.9, flat +1.0
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
+   * - V11, V12, H6, C7 to C48
+     - b4a57d7, bffa743
+     - lane, top
+     - signoff run --release on M7's build (both PASS); make handoff on M8's build (27 views read back); the drc group with lane seeds 6 to 25 and top seeds 2 to 23, each PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
