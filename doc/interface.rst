@@ -161,7 +161,7 @@ A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring
 
 ``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
 
-A lane refuses a write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 9: the register keeps its value, and the response has ``error`` set. Sent to address 15, such a write is refused by every lane, so its response has ``error`` set too.
+A lane refuses a write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 64. The register keeps its value, and the response has ``error`` set. Sent to address 15, such a write is refused by every lane, so its response has ``error`` set too. Bits 31:17 of the write data play no part, so 0x0001_0005 is taken as 65,541 and 0x0002_0005 is refused. ``NORMAL_SIZE`` takes every value. Release 1.3 and earlier refused only values below 9.
 
 ``ring_req_ready`` is low while ``ring_rst_n`` or its synchronised copy is asserted, and ``ring_rsp_valid`` stays low. A request in flight when ``ring_rst_n`` is asserted gets no response, and its write may or may not have taken effect.
 
@@ -209,8 +209,8 @@ Top registers
    * - 0x006
      - ``ID``
      - RO
-     - 0x4348_4B03
-     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x03 in release 1.3
+     - 0x4348_4B04
+     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x04 in release 1.4 (0x03 in release 1.3)
    * - 0x010 + 8s
      - ``BYTES_LO[s]``
      - RO, W clears
@@ -260,7 +260,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - ``MIN_SIZE``
      - RW
      - 2048
-     - 16:0, 9 to 131,071
+     - 16:0, 64 to 131,071
    * - 0x001
      - ``NORMAL_SIZE``
      - RW
@@ -270,7 +270,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - ``MAX_SIZE``
      - RW
      - 65536
-     - 16:0, 9 to 131,071
+     - 16:0, 64 to 131,071
    * - 0x004
      - ``MASK_STRICT_LO``
      - RW

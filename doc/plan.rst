@@ -45,7 +45,7 @@ A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in 
 
 So every file ends with exactly one descriptor with ``last`` set. An empty file (a single beat with ``tlast`` and ``tkeep`` of 0) gives one descriptor of length 0 and end offset 0. A file whose last data byte was a cut, followed by an empty last beat, gives a final descriptor of length 0. After the ``tlast`` beat the count, the offset and the hash return to 0.
 
-The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. Because ``MIN_SIZE`` is at least 64, only a ``tlast`` beat can close two chunks. Every other value from 9 to 131,071 is accepted, in any order of the three sizes, and gives the outcome of the rules above taken literally. A ring write of a value below 9 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error``, and the register keeps its value (Newtown-CHK interface, Register ring). The end offset wraps at 2^40 bytes.
+The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. ``MIN_SIZE`` and ``MAX_SIZE`` accept any value from 64 to 131,071 and ``NORMAL_SIZE`` any value up to 131,071, in any order of the three sizes, and every setting gives the outcome of the rules above taken literally. A ring write of a value below 64 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error``, and the register keeps its value (Newtown-CHK interface, Register ring). A chunk closed by a cut is therefore at least 64 bytes long, and only the last chunk of a file can be shorter. The flow control and the latency bound rest on this floor (Descriptor queue, Latency). The end offset wraps at 2^40 bytes.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
@@ -98,7 +98,7 @@ Descriptor queue
 
 A beat can make two descriptors while the FIFO macro has one write port, so the second goes to a hold register and writes the FIFO in the next cycle. A descriptor bypasses the FIFO into the output register only when the FIFO and the hold register are empty and the output register is empty or being emptied in that cycle. Otherwise it is written to the FIFO, which holds 128 descriptors, and the output register is refilled from the FIFO.
 
-The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. The beats not yet counted are those at E1 to E5 and the one that the input register takes at that edge, six beats, which the count bounds by seven. With ``MIN_SIZE`` and ``MAX_SIZE`` of 9 or more, which the ring enforces, seven consecutive beats make at most 8 descriptors, because between two beats that close two chunks lies one that closes none, so no descriptor is lost. The latency bound below needs ``MIN_SIZE`` of 64 or more as well. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
+The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. The beats not yet counted are those at E1 to E5 and the one that the input register takes at that edge, six beats, which the count bounds by seven. Every beat makes at most one descriptor, except a ``tlast`` beat whose first cut falls before its last valid byte, which makes two. That cut closes a chunk of at least 64 bytes (Cut rules) with at most 7 of them in its own beat. At least 57 of its bytes then lie in earlier beats, so the seven beats before this one lie wholly inside the chunk and make no descriptor. Seven consecutive beats therefore hold at most one beat with two descriptors and make at most 8, which the 8 free places take, so no descriptor is lost. The count does not rely on the top's file-end throttle. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
 
 Gear table access
 ~~~~~~~~~~~~~~~~~
@@ -120,14 +120,16 @@ Latency
 
 The cut latency runs from the edge that accepts the beat holding a cut's last byte to the edge after which its descriptor is valid on ``m_axis``. Uncontended it is 8, the register at E8. A beat's second descriptor goes through the hold register and the FIFO and reaches ``m_axis`` three cycles after the first. A descriptor written to the FIFO at an edge is read at the next one and loads the output register at the edge after, when that register is free.
 
-The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk that is not the tail of a file has at least ``MIN_SIZE`` = 64 bytes, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. In general a stream makes at most 2 + floor((w - 1) / 4) descriptors in any w consecutive beats, because a cut that does not end a file needs 64 bytes since its chunk began and a file end needs 4 cycles since the last one. Four streams therefore make at most w + 7 descriptors in w cycles against an output of one a cycle, so none waits more than 7 cycles behind the 8 of the pipeline, and no descriptor takes more than 15 cycles in any traffic without backpressure, one inside the bound of 16.
+The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk closed by a cut has at least 64 bytes, because the lane registers refuse a ``MIN_SIZE`` or ``MAX_SIZE`` below 64, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. In general a stream makes at most 2 + floor((w - 1) / 4) descriptors in any w consecutive beats, because a cut that does not end a file needs 64 bytes since its chunk began and a file end needs 4 cycles since the last one. Four streams therefore make at most w + 7 descriptors in w cycles against an output of one a cycle, so none waits more than 7 cycles behind the 8 of the pipeline, and no descriptor takes more than 15 cycles in any traffic without backpressure, one inside the bound of 16.
+
+The bound holds for every setting that the lane registers accept. The count above needs a least chunk of about 56 bytes, where a file that closes two chunks still spans 8 beats, and the rate of 8 bytes a cycle (Throughput) needs about the same. The floor is 64, the lower end of the intended range. It leaves a margin over that size, and a value below it is one whose bits 16:6 are all zero. Release 1.3 and earlier accepted ``MIN_SIZE`` and ``MAX_SIZE`` from 9, and such small sizes fill the queues without any error. Four lanes that cut every 9 bytes make about 3.6 descriptors a cycle, while each lane's descriptor port passes one every two cycles and ``m_axis`` one a cycle, so ``in_tready`` falls and the streams lose both the latency bound and the rate.
 
 Without the throttle, four streams of one-beat files would make four descriptors a cycle against an output of one, and the queues would grow without bound. Holding the refused beat inside the top instead of refusing it would count its wait as latency, which is why the throttle acts on ``tready``.
 
 Throughput
 ~~~~~~~~~~
 
-Each lane takes one beat a cycle, 8 bytes, so the subsystem takes 32 bytes a cycle, 36 GB/s at 1.125 GHz. The throttle does not slow files of 32 bytes or more, and the FIFO never fills while ``m_axis_tready`` stays high.
+Each lane takes one beat a cycle, 8 bytes, so the subsystem takes 32 bytes a cycle, 36 GB/s at 1.125 GHz. The throttle does not slow files of 32 bytes or more, and with any sizes that the lane registers accept the FIFO never fills while ``m_axis_tready`` stays high (Latency).
 
 Register ring
 -------------

@@ -4,6 +4,7 @@ namespace eval chk_model {
     variable offset_mask 0xFFFFFFFFFF
     variable bytes_mask 0xFFFFFFFFFFFF
     variable count_mask 0xFFFFFFFF
+    variable size_floor 64
 }
 
 # Build a lane configuration
@@ -43,6 +44,25 @@ proc chk_model::config {args} {
     }
     dict set cfg table $table
     return $cfg
+}
+
+# Say whether a lane register takes a size write
+#
+# MIN_SIZE and MAX_SIZE refuse data whose bits 16:0 are below the floor and
+# answer with error. Bits 31:17 play no part, so 0x10005 is taken.
+proc chk_model::size_write_taken {key value} {
+    variable size_floor
+    switch -- $key {
+        min - max {
+            return [expr {($value & 0x1FFFF) >= $size_floor}]
+        }
+        normal {
+            return 1
+        }
+        default {
+            error "no size register $key"
+        }
+    }
 }
 
 # Lane state after reset

@@ -143,6 +143,16 @@ proc write_hex {path digits words} {
 
 # Model a case and write its four files
 proc write_case {dir name cfg streams} {
+    # Check that the lane registers take the sizes
+    # The testbench writes them through the ring and fails on a response with error.
+    foreach {key register} {min MIN_SIZE max MAX_SIZE} {
+        set value [dict get $cfg $key]
+        if {![chk_model::size_write_taken $key $value]} {
+            error "$name: $register $value is below $chk_model::size_floor,\
+                so the lane registers would refuse it"
+        }
+    }
+
     set beats [interleave $streams]
     set result [chk_model::run $cfg $beats]
     set words [dict get $result descriptors]

@@ -62,11 +62,11 @@ set zero [chk_model::config min 64 normal 128 max 256 strict 0 loose 0 gear $zer
 check "zero table, 200 bytes" [descriptors $zero [file_beats 0 200]] \
     {{0 0 64 64} {0 0 64 128} {0 0 64 192} {1 0 8 200}}
 
-# Byte 60 is byte 4 of beat 8, so the count restarts at 4 and the next cut
-# ends beat 15 at byte 120. The last beat adds bytes 121 to 130.
-set zero60 [dict replace $zero min 60]
-check "zero table, MIN 60, 130 bytes" [descriptors $zero60 [file_beats 0 130]] \
-    {{0 0 60 60} {0 0 60 120} {1 0 10 130}}
+# Byte 68 is byte 4 of beat 9, so the count restarts at 4 and the next cut
+# ends beat 17 at byte 136. The last two beats add bytes 137 to 146.
+set zero68 [dict replace $zero min 68]
+check "zero table, MIN 68, 146 bytes" [descriptors $zero68 [file_beats 0 146]] \
+    {{0 0 68 68} {0 0 68 136} {1 0 10 146}}
 
 check "cut on the last byte of a tlast beat" [descriptors $zero [file_beats 0 64]] \
     {{1 0 64 64}}
@@ -85,6 +85,8 @@ check "one-byte file" [descriptors $zero [file_beats 0 1]] {{1 0 1 1}}
 #
 # From h = 0, h_k = 2^64 - 2^k + 1 for k < 64: bits k to 63 and bit 0 are
 # set. A mask of bit j therefore first passes at byte j + 1 of the file.
+# These cuts fall below byte 64, so the tests below use a MIN_SIZE of 16,
+# which the lane registers refuse. They check the cut arithmetic only.
 set two_files [concat [file_beats 0 48] [file_beats 0 48]]
 foreach width {64 48} {
     set ones40 [chk_model::config min 16 normal 1000 max 1000 width $width \
@@ -129,6 +131,16 @@ set result [chk_model::run $zero $odd_keep]
 check "protocol error on illegal tkeep" [dict get $result protocol_error 0] 1
 set result [chk_model::run $zero [file_beats 0 13]]
 check "no protocol error on legal tkeep" [dict get $result protocol_error 0] 0
+
+# Check the size register floor
+foreach key {min max} {
+    check "$key write of 63 refused" [chk_model::size_write_taken $key 63] 0
+    check "$key write of 64 taken" [chk_model::size_write_taken $key 64] 1
+    check "$key write of 0x10005 taken" [chk_model::size_write_taken $key 0x10005] 1
+    check "$key write of 0x2003F refused" [chk_model::size_write_taken $key 0x2003F] 0
+}
+check "normal write of 0 taken" [chk_model::size_write_taken normal 0] 1
+check "unknown size register" [catch {chk_model::size_write_taken mask 64}] 1
 
 # Check end offset wrap at 2^40
 set state [chk_model::lane_reset]
