@@ -269,7 +269,7 @@ Until the resets end, no port accepts a transfer and no response or register wri
 Bring-up
 --------
 
-After reset the gear tables hold no defined contents. Software writes all 256 entries, best with the broadcast address 15, two ring writes an entry (``GEAR_STAGE``, then ``GEAR[i]``), then sets the sizes and masks if the defaults (2,048, 8,192 and 65,536 bytes) do not suit. A write of a value below 9 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error`` and leaves the register as it was (Newtown-CHK interface, Register ring). Both must be at least 64 for the latency bound of 16 cycles.
+After reset the gear tables hold no defined contents. Software writes all 256 entries, best with the broadcast address 15, two ring writes an entry (``GEAR_STAGE``, then ``GEAR[i]``), then sets the sizes and masks if the defaults (2,048, 8,192 and 65,536 bytes) do not suit. A write of a value below 64 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error`` and leaves the register as it was (Newtown-CHK interface, Register ring), because smaller sizes lose the latency bound of 16 cycles and the rate of 8 bytes a cycle. Release 1.3 and earlier refused only values below 9.
 
 Port budgets
 ------------
@@ -664,7 +664,7 @@ Each lane holds eight gear macros, the kit's ``fakeram_256x64``, and a descripto
 Metal-only changes
 ------------------
 
-Both levels carry spare cells, and the top a revision field, so that a fault found after the masks are made can be mended by changing the metal layers alone (specification, Spare cells and revision). No metal-only change has been made on this design yet, so none of the steps below has been run on it.
+Both levels carry spare cells, and the top a revision field, so that a fault found after the masks are made can be mended by changing the metal layers alone (specification, Spare cells and revision). Release 1.4 is the first such change: it raises the floor of ``MIN_SIZE`` and ``MAX_SIZE`` from 9 to 64 with one spare cell of the lane, and moves ``REVISION`` to 0x04. The steps below are those that its scripts take.
 
 Spare cells
 ~~~~~~~~~~~
@@ -709,48 +709,58 @@ A group is 15 spare cells placed beside one module's logic. Each copy of the lan
 
 That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst), and the global placement stage prints each group's place (``spares:`` lines in its log); from release 1.2 the groups are fixed once detailed placement has legalized them. In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
-The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell.
+The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell, in release 1.3 bits 0 and 1, and in release 1.4 bit 2 alone.
 
 Making the change
 ~~~~~~~~~~~~~~~~~
 
-A metal-only change is a script in OpenROAD commands on the level's final database, kept in the project as an ECO. The release's RTL and scripts stay as they are, so that make still rebuilds its database. Any change to the RTL or to the tests is a patch in eco/ that make applies to a copy, and the change has its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets.
+A metal-only change is a script in OpenROAD commands on the level's final database, kept in eco/ with the change's patches. The release's RTL, bench and scripts stay as they are, so that make still rebuilds the base exactly, and make applies the patches to a copy (``make eco-src``, in ``build/eco/src``). The released function is that copy. Each level of the change has its own sign-off configuration with the same limits and a ``[frozen]`` table (signoff/chk_lane_1_4.toml and signoff/chk_top_1_4.toml).
 
-A change in the lane is made in the lane's database and reaches all four copies. Its pins and outline must not change, so that the top can take the new lane views as they come. The revision cells are in the top's database, so every change touches the top as well, even one that mends only the lane.
+A change in the lane is made in the lane's database and reaches all four copies. Its pins and outline must not change, so that the top can place the new abstract as it comes; make compares the changed lane's abstract with the base's and stops if they differ. The revision cells are in the top's database, so every change touches the top as well, even one that mends only the lane.
 
-The script takes these steps:
+``make signoff`` runs the whole change. It builds both levels of the base, checks their final DEF and GDS files against the checksums of the base release in eco/base.sha256, runs the lane's script (eco/lane_change.tcl), writes the changed lane's GDS and views, runs the top's script (eco/top_change.tcl) with those views, synthesises the patched RTL as the reference of equivalence, and runs sign-off of both levels with the change's configurations, then flat timing and the own checks on the change.
 
-1. Read the level's final database, the constraints of each mode and sign-off's extraction of the layout (``parasitics/SS.spef`` and ``FF.spef`` in the level's sign-off folder, each with ``read_spef -corner``), so that the change is timed on the wires that sign-off saw.
-2. Start an incremental global route (``global_route -start_incremental``) before the first edit.
-3. Reconnect each spare pin that the fix uses from its tie net to the logic, with ``disconnect_pin`` and ``connect_pin``. Every spare cell and tie net is dont_touch, the flops too from release 1.2, so clear the flag (``unset_dont_touch``) on the cells and nets that the fix uses first. A gate's output joins the net that it is to drive once the old driver is taken off that net. The pins that the fix does not use stay on the tie net.
-4. Move the wires of the ``REVISION`` bits that change, in the top's database (see below).
-5. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), the tie nets included. The ECO stage (flow/lane_7_eco.tcl) finds such nets by their signatures before and after.
-6. End the incremental global route (``global_route -end_incremental``) and route in detail with the level's routing layers, iterations and seed, as the ECO stage does.
-7. Run ``filler_placement`` with the level's filler masters. It must add nothing, because no cell moved. A filler added means that a site came free, and the base layers have changed.
-8. Check the route and the antennas (``drt::check_drc``, ``check_antennas``) and run ``global_connect``. Write the DEF and the netlist before the extraction, which drops the router's patches, then extract the wires for a first look at timing.
-9. Run sign-off on the result with the change's configuration.
+The lane's script takes these steps:
 
-Leave out every command that places, sizes or adds a cell, such as ``remove_fillers``, ``repair_design``, ``repair_timing`` and ``detailed_placement``, because each of them changes the base layers. If the change misses a slew or setup limit, use the group's buffer or another spare instead of a repair.
+1. Read the level's final database (``7_eco.odb``) and its final extraction (``final.spef``) for a first look at timing. Sign-off's extraction is not read, because ``make signoff`` no longer signs off the base.
+2. Find the logic to mend by its structure and the spare to use by its distance. The script checks that exactly one gate takes the write data bits 7 to 4 and the term of bits 3:0, that its output has one load, and takes the free spare AO21 nearest to that load and the bits' flops.
+3. Start an incremental global route (``global_route -start_incremental``) before the first edit.
+4. Clear dont_touch on the spare cell and its group's tie net alone, reconnect the spare's pins through the database (``dbITerm`` connect and disconnect), and set dont_touch again. A gate's output joins the net that it is to drive once the old driver is taken off that net. The old gate then drives nothing, as a spare does, and its empty net is removed.
+5. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), the tie net included, found by their signatures before and after as the flow's ECO stage finds them.
+6. End the incremental global route and route in detail with the level's routing layers, iterations and seed.
+7. Run ``filler_placement`` with the level's filler masters, which must add nothing, and compare every cell's master, place and orientation with those before the edit. Either difference stops the script.
+8. Check the route and the antennas (``drt::check_drc``, ``check_antennas``) and run ``global_connect``. List the spares used and left in each group (``change_spares.txt``), write the database, DEF and netlists before the extraction, which drops the router's patches, then extract and report timing.
 
-Base layers
-~~~~~~~~~~~
+The script places, sizes and adds no cell, and uses none of ``remove_fillers``, ``repair_design``, ``repair_timing`` or ``detailed_placement``, because each of them changes the base layers. If a change misses a slew or setup limit, use the group's buffer or another spare instead of a repair.
 
-The base layers are the front-end layers and every layer below the first metal that the change alters. They must stay exactly as they were. The kit's cell pins are on M1, so a change that moves a pin's connection can reach down to M1 and V1. Note that the detailed router may also reroute neighbouring nets and clock trunks near the change, and fixed wires do not stop it, so the layers must be compared after the route.
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's frozen check makes the comparison in the change's configuration. Its start is the release's final database. With ``base_layers`` in its keep list it compares the cell placements and masters before and after: the instances' count, their masters and their origins must be equal, fillers included. Keep ``pins`` and ``outline`` as well, above all for the lane, whose abstract the top reads. The ``layers`` entry names the layers below the first changed metal, whose wires, vias and fill must be unchanged.
+Below 9, the compare of a size write needs bits 16:4 zero and bits 3:0 below 9, and synthesis built it as one chain of AND gates on the station's write data register, whose flops give the inverted bits. One AND5 of the chain takes bits 7 to 4 and the term of bits 3:0. Below 64, the compare needs bits 16:6 zero, which is the same chain with that gate's output replaced by bits 7 and 6 zero. The spare AO21 ``spare_g12_ao21_1`` of the ``u_regs`` group 12, 3.6 um from that logic, is that AND with its B input left on the tie net. It drives the new net ``eco_size_floor_7_6`` into the chain in place of the AND5, whose output is left open. The change rerouted four nets (the two data bits, the new net and the group's tie net) in one pass of the detailed router without a violation. The picture below shows the spare and the new wires, each net in its own colour, drawn by ``make eco-image`` from the changed lane.
+
+.. image:: images/change_closeup_1_4.png
+
+The top's script reads the top's final database with the changed lane's views and moves the ``REVISION`` bits. It reads the new value from the patched RTL (``chk_ring_root``), so the layout and the RTL cannot differ, and changes nothing else.
 
 Revision
 ~~~~~~~~
 
-Every metal-only change gives ``REVISION`` a new value in the same change, so that software can tell the new layout from the old one through ``ID`` (Newtown-CHK interface, Top registers). For each bit that changes, you disconnect the bit's output net from the pin of one tie cell and connect it to the pin of the other, and its wire is destroyed and routed again with the others. Going from 0x02 to 0x03, for example, moves bit 0 from ``u_tie_low`` to ``u_tie_high``. The change's RTL patch sets the localparam ``REVISION`` of ``chk_ring_root`` to the new value, and its test patch the value that the bench expects, so that the RTL, the netlists and the bench agree.
+Every metal-only change gives ``REVISION`` a new value in the same change, so that software can tell the new layout from the old one through ``ID`` (Newtown-CHK interface, Top registers). For each bit that changes, the bit's net moves from the pin of one tie cell to the pin of the other, the idle cell's net takes the old cell, and the bit's wire is destroyed and routed again with the others. Going from 0x03 to 0x04 moves bits 0 and 1 to ``u_tie_low`` and bit 2 to ``u_tie_high``. The change's RTL patch sets the localparam ``REVISION`` of ``chk_ring_root`` to the new value, and its test patch the value that the bench expects, so that the RTL, the netlists and the bench agree.
+
+Base layers
+~~~~~~~~~~~
+
+The base layers are the front-end layers and every layer below the first metal that the change alters. They must stay exactly as they were. The kit's cell pins are on M1, so every rewired pin takes a new V1 landing with its M1 pad, and M1 is the first metal that changes at both levels. Note that the detailed router may also reroute neighbouring nets and clock trunks near the change, and fixed wires do not stop it, so the layers must be compared after the route.
+
+Sign-off's frozen check makes the comparison in the change's configuration. Its start is the base release's final DEF. With ``base_layers`` in its keep list it compares the cell placements and masters before and after: the instances' count, their masters and their origins must be equal, fillers included. ``pins`` and ``outline`` are kept as well, above all for the lane, whose abstract the top reads. The ``layers`` entry names the routing layers below the first changed metal, whose wires, vias and fill must be unchanged; with M1 changed it names none. flow/gds_compare.py lists, cell by cell, the layers whose shapes differ between two GDS files.
 
 Checking the result
 ~~~~~~~~~~~~~~~~~~~
 
-- Sign-off of both levels, each with the change's configuration, must give SIGNOFF PASS, and flat timing (``make top-flat-timing``) must pass on the new netlists. The equivalence checks then compare the changed netlists with the patched RTL.
+- Sign-off of both levels, each with the change's configuration and ``--record``, must give SIGNOFF PASS, and flat timing (``make eco-flat-timing``) must pass on the new netlists. The equivalence checks compare the changed netlists with the synthesis of the patched RTL and with the patched RTL itself.
 - The bench's identity run (``+test=identity``) must pass on the new top netlist. Sign-off's gate-level check runs only the bench list, and the identity run is an extra bench, so you run it yourself. The check builds the bench on the final netlist in ``gatesim/final`` of the top's sign-off folder and leaves the command of each run beside its log. Run that command with ``+test=identity`` in place of the run's own plusargs, and it must end in BENCH PASS with the new ``REVISION``.
-- Gate-level BIST (``make check-bist``, on the netlists that sign-off writes) must pass all 37 runs.
-- The scan report and the scan shift (``make scan-report`` and ``make check-scan``) must pass, since a spare flop that a fix uses stays on its chain.
+- The own checks (``make eco-own-checks``) run the scan shift on the changed final layouts, the four-state reset on the patched RTL and gate-level BIST on the netlists that the change's sign-off writes. The SLVT share is counted on the base, which holds the same cells. A spare flop that a change uses stays on its chain, so the scan report (``make scan-report``, on the changed layouts) must pass too.
+- Sign-off's DRC draws windows, so run ``signoff run`` with ``--only drc`` and more seeds until every tile that the changed nets cross has been read (flow/drc_tiles.py with ``--changed-net``).
 
 Known weaknesses
 ----------------
@@ -792,8 +802,8 @@ The items below are open or were left unchecked, each in the record of the run n
      - U1
    * - A spare flop is left free for the clock tree builder, so timing repair may resize it; the spare check then stops the flow, as in two trial runs.
      - K20, T8
-   * - No metal-only change has been made, so the steps of Metal-only changes are unproven on this design.
-     - \-
+   * - The metal-only change of release 1.4 is timed for a first look on the flow's own extraction of the base, not on sign-off's, and the ECO stage of the flow and this change share the route's settings but not one script.
+     - E1, E2
 
 In runs B3, M2 and T53 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
 

@@ -124,6 +124,10 @@ def tile_grid(width, height):
     return grid
 
 
+def cells_keys(grid):
+    return [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
+
+
 # Sign-off's windows: the die cut into as many equal cells as 10 um windows would need
 def window_grid(width, height):
     return Grid(width, height, math.ceil(width / WINDOW_UM - 1e-9), math.ceil(height / WINDOW_UM - 1e-9))
@@ -516,6 +520,8 @@ def main():
     parser.add_argument("--same-def", action="store_true",
                         help="also take draws on another GDS streamed from the same DEF")
     parser.add_argument("--share", type=float, default=0.1, help="share of the densest tile's wire that must be read")
+    parser.add_argument("--changed-net", action="append", default=[],
+                        help="a net that a change rerouted; the tiles its wires cross must be read")
     args = parser.parse_args()
     if not args.draw:
         fail("no --draw given")
@@ -545,6 +551,24 @@ def main():
                     target.add_point(supply, *item[1:])
     for name, master, x0, y0, x1, y1 in layout.components:
         tiles.add_macro(x0, y0, x1, y1)
+
+    # Tiles and window cells that the changed nets' wires cross
+    changed_tiles = Tiles(tiles.grid)
+    changed_cells = Tiles(cells)
+    found = set()
+    for name, use, items in layout.nets["NETS"]:
+        if name not in args.changed_net:
+            continue
+        found.add(name)
+        for item in items:
+            for target in (changed_tiles, changed_cells):
+                if item[0] == "segment":
+                    target.add_segment(False, *item[1:])
+                else:
+                    target.add_point(False, *item[1:])
+    missing_nets = sorted(set(args.changed_net) - found)
+    if missing_nets:
+        fail(f"{args.def_path} has no net {', '.join(missing_nets)}")
     densest = max(tiles.signal_um, key=tiles.signal_um.get)
     threshold = args.share * tiles.signal_um[densest]
     goal = [key for key in tiles.keys() if tiles.signal_um[key] >= threshold]
@@ -660,6 +684,20 @@ def main():
     missing = [key for key in goal if key not in read]
     progress(f"{args.level}: " + ("every tile at or above the share has been read" if not missing else
                                   f"{len(missing)} tiles at or above the share are unread"))
+
+    # The changed nets' tiles and window cells, read or not
+    if args.changed_net:
+        crossed = [key for key in tiles.keys() if changed_tiles.signal_items[key]]
+        crossed_cells = [key for key in cells_keys(cells) if changed_cells.signal_items[key]]
+        left = [key for key in crossed if key not in read]
+        progress(f"{args.level}: the {len(args.changed_net)} changed nets cross {len(crossed)} tiles ("
+                 + " ".join(f"c{column}r{row}" for column, row in crossed) + f"), {len(crossed) - len(left)} read"
+                 + ("" if not left else "; unread: " + " ".join(f"c{column}r{row}" for column, row in left)))
+        undrawn_cells = [key for key in crossed_cells if key not in drawn_cells]
+        progress(f"{args.level}: they cross {len(crossed_cells)} window cells ("
+                 + " ".join(f"c{column}r{row}" for column, row in crossed_cells) + f"), "
+                 + f"{len(crossed_cells) - len(undrawn_cells)} drawn"
+                 + ("" if not undrawn_cells else "; undrawn: " + " ".join(f"c{column}r{row}" for column, row in undrawn_cells)))
 
 
 if __name__ == "__main__":

@@ -138,3 +138,9 @@ eco-own-checks: eco-src
 	@$(MAKE) --no-print-directory own-checks CHECKS=$(ECO)/checks \
 	    SCAN_LANE_DEF=$(ECO_LANE)/final.def SCAN_TOP_DEF=$(ECO_TOP)/final.def $(ECO_RTL_VARS) \
 	    BIST_GL_LANE_NETLIST=$(ECO_SIGNOFF_LANE)/layout/final.v BIST_GL_TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v
+
+# Close-up of the spare cells that the change uses, with their nets
+.PHONY: eco-image
+eco-image: $(ECO_LANE)/change_closeup.png
+$(ECO_LANE)/change_closeup.png: $(ECO_LANE)/final.def flow/change_closeup.tcl
+	CHANGE_CLOSEUP_DEF=$< CHANGE_CLOSEUP_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/change_closeup.tcl
