@@ -22,10 +22,30 @@ $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(wildcard rtl/*.v rtl/*.vh tb/*.sv)
 	done
 	@touch $@
 
-# The patched bench on the patched RTL
+# The patched bench on the patched RTL, with the run that shows the change's reason
 eco-sim: eco-src
 	@$(MAKE) --no-print-directory sim RTL_INCLUDE_DIR=$(ECO_SRC)/rtl BENCH_DIR=$(ECO_BENCH_DIR) \
-	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
+	    RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" \
+	    BENCH_RUNS="$(BENCH_RUNS) test=small_sizes"
+
+# The reason for the change, shown on release 1.3's RTL
+# The patched bench's small_sizes run writes sizes of 9, 32 and 55, which that RTL takes, and
+# must fail there on both the cut-latency bound and the rate.
+ECO_REASON_DIR := $(ECO)/reason
+.PHONY: eco-reason
+eco-reason: eco-src
+	@$(MAKE) --no-print-directory sim-build BENCH_DIR=$(ECO_REASON_DIR) BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
+	@log=$(ECO_REASON_DIR)/small_sizes.log; \
+	timeout $(BENCH_RUN_SECONDS) $(ECO_REASON_DIR)/verilator/V$(BENCH_TOP) +test=small_sizes +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; \
+	grep '^FIGURE small_sizes' $$log | sed 's/^/eco: /'; \
+	taken=$$(grep -c 'taken by every lane and by the broadcast' $$log); \
+	if [ $$status -ne 0 ] && [ $$taken -eq 3 ] && grep -q 'over the bound of' $$log && grep -q 'were refused in' $$log; then \
+	    echo "eco: small_sizes fails on release 1.3's RTL on the latency bound and the rate, as the change's reason says"; \
+	else \
+	    echo "eco: small_sizes did not fail on release 1.3's RTL as the change's reason says (status $$status, $$taken of 3 sizes taken), see $$log"; \
+	    exit 1; \
+	fi
 
 # The change's layout
 # This file is read before the flow's fragments, so its prerequisites name the build folders
@@ -144,3 +164,6 @@ eco-own-checks: eco-src
 eco-image: $(ECO_LANE)/change_closeup.png
 $(ECO_LANE)/change_closeup.png: $(ECO_LANE)/final.def flow/change_closeup.tcl
 	CHANGE_CLOSEUP_DEF=$< CHANGE_CLOSEUP_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/change_closeup.tcl
+
+# Keep the views that pattern rules make, which make would take as intermediate
+.SECONDARY: $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_TOP_STRIP_VIEWS)
