@@ -45,6 +45,9 @@ Each change below has its reason and the test that covers it. The figures come f
    * - The ring root answers ``ID`` (ring address 0x0006) itself in the ``ring_clk`` domain and sends no frame. A read returns 0x4348_4B01 without ``error``, and a write is ignored and answered with data 0 and no ``error``. Each ``REVISION`` bit comes from its own ``chk_revision_bit``, which holds a kept tie-high and a kept tie-low cell and takes its output from one of them. Every other address keeps its ready and response timing.
      - Release 1.1 prepares the layouts for metal-only fixes (specification, Spare cells and revision), and software must be able to tell such layouts apart. Moving one bit's output wire from one tie cell to the other is a metal-only change, so both cells of every bit stay in the netlist.
      - ``test=ring`` reads ``ID`` after a write, and ``test=resets`` offers an ``ID`` read as the first access after each of 120 ring reset releases. The synthesized top holds the 16 cells ``u_ring_root.g_revision[i].u_bit.u_tie_high`` and ``u_tie_low``, eight of them driving nothing. With each bit's wire moved to the other cell in that netlist, ``test=ring`` reads 0x4348_4BFE, so synthesis folded none of the bits into a constant.
+   * - Release 1.4, a metal-only change: a lane refuses a ring write of a value below 64 (bits 16:6 all zero) to ``MIN_SIZE`` or ``MAX_SIZE``, in place of below 9, and ``REVISION`` is 0x04. The change is eco/rtl.patch on release 1.3's rtl/.
+     - Run B7: on release 1.3 the bench's ``small_sizes`` writes sizes of 9, 32 and 55, which the lanes take, and the streams lose the cut-latency bound (524, 499 and 495 cycles against 16) and the rate (2.16, 6.02 and 7.95 bytes a cycle against 8). The least size that holds is 56.
+     - ``small_sizes`` passes on the patched RTL, its writes refused; ``size_limits`` refuses 63 and takes 64 through one lane and through address 15, and six refused writes of 63 under traffic change nothing (run B7).
 
 The crossings check has no layout to read before the next layout run, so R1 gave it each level's synthesized netlist with every flop swapped for its scan twin, and every scan input tied to one scan port in place of the stitched chains. In shift mode the check searches nothing, so no entry is needed for the bypass there. The same entries on the frozen RTL fail as quoted above.
 
@@ -96,6 +99,8 @@ Release 1.2 changes one line of RTL: ``REVISION`` becomes 0x02, because the lane
 The band's record (runs K34 to K41) gave the reason for the second line that changed: the lane's input register takes a gear write's data at the access edge, which takes no beat, and feeds every macro's write data, in place of the lane registers' own 64-bit bus along the macro row (specification, Gear table access). The function is the same at every port: ``make sim`` passes all 14 runs, the model's cases pass, and sign-off's bench, coverage and mutants pass at both levels (runs L11 and T14; the lane's mutants 30 of 30 and 20 of 20, the top's 28 of 30 and 19 of 20 with the three survivors of release 1.1). Synthesis gives the lane 12,686 cells against 12,861, because the lane registers' write data no longer fans out to the eight collars.
 
 Release 1.3 changes one line of RTL: ``REVISION`` becomes 0x03, because the top's layout is new (specification, Spare cells and revision). The top's grid, ports and global route changed for the spine's routing margin (run record of the band, The spine's straps, ports and shares), and the lane is unchanged. ``ID`` reads 0x4348_4B03 in ``test=identity``, ``test=ring`` and ``test=resets``.
+
+Release 1.4 is the first metal-only change, so its RTL change stands in eco/rtl.patch and rtl/ stays at release 1.3, from which make rebuilds the base layout exactly. ``SIZE_FLOOR`` of ``chk_lane_regs`` becomes 64 and ``REVISION`` 0x04. The layout makes the same change with one spare AO21 of the lane (doc/integration.rst, Metal-only changes), and sign-off's equivalence compares the changed netlists with the patched RTL (runs L15 and T54). The section below argues the floor of 9 of release 1.3; the specification (Descriptor queue, Latency) gives the argument for 64.
 
 Other size combinations
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -55,3 +55,11 @@ top = "chk_tb"
 files = ["build/eco/src/tb/chk_tb_pkg.sv", "build/eco/src/tb/chk_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=register_switch"]
+
+# The change's reason: MIN_SIZE and MAX_SIZE of 9, 32 and 55 must be refused, after which the
+# streams keep the latency bound and the rate
+[[extra_bench]]
+top = "chk_tb"
+files = ["build/eco/src/tb/chk_tb_pkg.sv", "build/eco/src/tb/chk_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=small_sizes"]
