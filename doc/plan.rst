@@ -122,7 +122,7 @@ The cut latency runs from the edge that accepts the beat holding a cut's last by
 
 The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk closed by a cut has at least 64 bytes, because the lane registers refuse a ``MIN_SIZE`` or ``MAX_SIZE`` below 64, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. In general a stream makes at most 2 + floor((w - 1) / 4) descriptors in any w consecutive beats, because a cut that does not end a file needs 64 bytes since its chunk began and a file end needs 4 cycles since the last one. Four streams therefore make at most w + 7 descriptors in w cycles against an output of one a cycle, so none waits more than 7 cycles behind the 8 of the pipeline, and no descriptor takes more than 15 cycles in any traffic without backpressure, one inside the bound of 16.
 
-The bound holds for every setting that the lane registers accept. The count above needs a least chunk of about 56 bytes, where a file that closes two chunks still spans 8 beats, and the rate of 8 bytes a cycle (Throughput) needs about the same. The floor is 64, the lower end of the intended range. It leaves a margin over that size, and a value below it is one whose bits 16:6 are all zero. Release 1.3 and earlier accepted ``MIN_SIZE`` and ``MAX_SIZE`` from 9, and such small sizes fill the queues without any error. Four lanes that cut every 9 bytes make about 3.6 descriptors a cycle, while each lane's descriptor port passes one every two cycles and ``m_axis`` one a cycle, so ``in_tready`` falls and the streams lose both the latency bound and the rate.
+The bound holds for every setting that the lane registers accept. The count above needs a least chunk of 56 bytes, where a file that closes two chunks still spans 8 beats, and the rate of 8 bytes a cycle (Throughput) needs the same. On release 1.3, which took such sizes, the bench's ``small_sizes`` kept both at 56 and lost both at 55, where four streams make 8 descriptors in 7 cycles (run B7). The floor is 64, the lower end of the intended range. It leaves a margin over that size, and a value below it is one whose bits 16:6 are all zero. Release 1.3 and earlier accepted ``MIN_SIZE`` and ``MAX_SIZE`` from 9, and such small sizes fill the queues without any error. Four lanes that cut every 9 bytes make about 3.6 descriptors a cycle, while each lane's descriptor port passes one every two cycles and ``m_axis`` one a cycle, so ``in_tready`` falls and the streams lose both the latency bound and the rate.
 
 Without the throttle, four streams of one-beat files would make four descriptors a cycle against an output of one, and the queues would grow without bound. Holding the refused beat inside the top instead of refusing it would count its wait as latency, which is why the throttle acts on ``tready``.
 

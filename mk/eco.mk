@@ -62,8 +62,8 @@ ECO_TOP_ENV = TOP_BUILD=$(ECO_TOP) TOP_THREADS=$(THREADS) LANE_BUILD=$(ECO_LANE)
 .PHONY: eco-base eco-lane eco-top eco-layout eco-synth
 
 eco-base: $(ECO)/base.ok
-eco-lane: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/views/abstract.ok
-eco-top: $(ECO_TOP)/final.gds
+eco-lane: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS) $(ECO_LANE)/views/abstract.ok $(ECO_LANE)/gds_compare.txt
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/gds_compare.txt
 eco-layout: eco-lane eco-top eco-synth
 eco-synth: $(ECO_LANE)/synth/synth.v $(ECO_TOP)/synth/synth.v
 
@@ -167,3 +167,10 @@ $(ECO_LANE)/change_closeup.png: $(ECO_LANE)/final.def flow/change_closeup.tcl
 
 # Keep the views that pattern rules make, which make would take as intermediate
 .SECONDARY: $(ECO_LANE_VIEWS) $(ECO_TOP_VIEWS) $(ECO_TOP_STRIP_VIEWS)
+
+# The layers whose shapes the change altered, counted from the base's GDS and the change's
+ECO_LYP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+$(ECO_LANE)/gds_compare.txt: $(BUILD)/lane/final.gds $(ECO_LANE)/final.gds flow/gds_compare.py
+	@python3 flow/gds_compare.py --before $(BUILD)/lane/final.gds --after $(ECO_LANE)/final.gds --lyp $(ECO_LYP) --out $@
+$(ECO_TOP)/gds_compare.txt: $(BUILD)/top/final.gds $(ECO_TOP)/final.gds flow/gds_compare.py
+	@python3 flow/gds_compare.py --before $(BUILD)/top/final.gds --after $(ECO_TOP)/final.gds --lyp $(ECO_LYP) --out $@
