@@ -17,6 +17,24 @@ chk_lane,setup_slack_ns,0.025707
 chk_lane,synth_cells,12686
 chk_lane,timed_endpoints,19560
 chk_lane,wire_length_um,230529
+chk_lane_1_4,bench_bist_cycles,2566
+chk_lane_1_4,bench_bytes_per_cycle,32
+chk_lane_1_4,bench_cut_latency_cycles,11
+chk_lane_1_4,bench_workload_end_ns,56733
+chk_lane_1_4,bench_workload_start_ns,42168
+chk_lane_1_4,cell_area_um2,2515.08
+chk_lane_1_4,core_area_um2,10587.2
+chk_lane_1_4,die_area_um2,10702.9
+chk_lane_1_4,excepted_endpoints,2430
+chk_lane_1_4,exceptions,21
+chk_lane_1_4,hold_slack_ns,0.008453
+chk_lane_1_4,max_delays_ns,5.889
+chk_lane_1_4,period_ns,0.889
+chk_lane_1_4,power_mw,48.6161
+chk_lane_1_4,setup_slack_ns,0.025707
+chk_lane_1_4,synth_cells,12725
+chk_lane_1_4,timed_endpoints,19560
+chk_lane_1_4,wire_length_um,230533
 chk_top,bench_bist_cycles,2566
 chk_top,bench_bytes_per_cycle,32
 chk_top,bench_cut_latency_cycles,11
@@ -35,3 +53,21 @@ chk_top,setup_slack_ns,0.076506
 chk_top,synth_cells,6892
 chk_top,timed_endpoints,12181
 chk_top,wire_length_um,117805
+chk_top_1_4,bench_bist_cycles,2566
+chk_top_1_4,bench_bytes_per_cycle,32
+chk_top_1_4,bench_cut_latency_cycles,11
+chk_top_1_4,bench_workload_end_ns,56733
+chk_top_1_4,bench_workload_start_ns,42168
+chk_top_1_4,cell_area_um2,1291.35
+chk_top_1_4,core_area_um2,4518.75
+chk_top_1_4,die_area_um2,49468.4
+chk_top_1_4,excepted_endpoints,4398
+chk_top_1_4,exceptions,29
+chk_top_1_4,hold_slack_ns,0.009943
+chk_top_1_4,max_delays_ns,5.889
+chk_top_1_4,period_ns,0.889
+chk_top_1_4,power_mw,198.926
+chk_top_1_4,setup_slack_ns,0.076506
+chk_top_1_4,synth_cells,6720
+chk_top_1_4,timed_endpoints,12181
+chk_top_1_4,wire_length_um,117805
