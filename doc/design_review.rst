@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +160,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R5-3
      - The flow-control count and the latency bound seemed to assume ``MIN_SIZE`` of 64 or more, while any value from 9 is accepted.
      - serious
-     - The specification (Descriptor queue) states that the count of 8 descriptors in seven beats holds for every accepted size, 9 or more, and that the latency bound alone needs ``MIN_SIZE`` of 64 or more.
-     - the search over all beat sequences for sizes of 1 to 19 (runs/rtl_freeze.rst, Other size combinations) and ``size_limits``, which runs traffic with sizes of 9 and 63 and checks every descriptor
+     - Release 1.3 stated that the count of 8 descriptors in seven beats holds for every accepted size, 9 or more, and that the latency bound alone needs ``MIN_SIZE`` of 64 or more. Release 1.4 refuses sizes below 64, so the bound holds for every accepted size (R7-1 to R7-8).
+     - in release 1.3, the search over all beat sequences for sizes of 1 to 19 (runs/rtl_freeze.rst, Other size combinations) and ``size_limits`` with sizes of 9 and 63; in release 1.4, ``small_sizes`` and ``size_limits`` with sizes of 64 and more (run B7)
    * - R5-4
      - The text did not say where ``in_tready`` acts, which cycle's count lowers it, or how many places there are, so the count of beats in flight could not be checked.
      - minor
-     - The specification (Descriptor queue) states that the skid register holds the refused beat, that the count of the cycle lowers ``in_tready`` at the next edge, the 130 places and the six beats not yet counted.
+     - The specification (Descriptor queue) states that the skid register holds the refused beat, that the count of the cycle lowers ``in_tready`` at the next edge, the 130 places and the beats not yet counted, seven since release 1.4 (R7-2).
      - ``backpressure``, which fills the FIFO with ``m_axis_tready`` low and checks every descriptor
    * - R5-5
      - Without backpressure the FIFO never fills, so a coverage goal of a full FIFO can be met only with the output held back.
@@ -267,3 +267,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - editorial
      - The Floorplan says that no port enters the band; the E2 row gives the access's address and write data.
      - not applicable
+   * - R7-1
+     - The change held only the RTL patch, and the bench still expected ``ID`` 0x4348_4B03, the floor of 9 and sizes below 64: on the patched RTL ``identity``, ``ring``, ``size_limits``, ``backpressure`` (its fast fill at 9), ``short_files`` (``MAX_SIZE`` 9) and ``random`` failed.
+     - serious
+     - The bench patch (eco/tb.patch) expects 0x4348_4B04, tests 63 refused and 64 taken, and moves every run to sizes of 64 or more.
+     - ``make eco-sim``, 17 of 17 runs on the patched RTL (run B7)
+   * - R7-2
+     - ``in_tready`` is a register, so at the last cycle whose count is 122 or less seven beats are not yet counted, not six. A lane driven without the throttle, its port held, takes a cut-and-tail beat at E5 and six one-beat files behind it: the places taken reach 130 and nothing is lost, but the text's bound of seven reads as a beat of margin that is not there.
+     - minor
+     - The specification (Descriptor queue) counts seven beats, which make at most 8 descriptors and fill the 8 free places exactly.
+     - ``backpressure`` fills the FIFO only as fast as the throttle allows (3 descriptors in 5 beats), so the case without the throttle rests on the argument (run B7)
+   * - R7-3
+     - The integration notes (Bring-up) still said that writes below 9 are refused.
+     - minor
+     - They give the floor of 64.
+     - ``size_limits``
+   * - R7-4
+     - R5-3 gave the floor of 9 as the rule in force, and its covering runs used sizes that release 1.4 refuses.
+     - minor
+     - R5-3 now says what each release states and names the runs of release 1.4.
+     - not applicable
+   * - R7-5
+     - The Cut rules did not say that the floor reads bits 16:0, so a write of 0x0002_0005 seemed to be taken as 131,077.
+     - editorial
+     - The Cut rules say bits 16:0, as the interface does.
+     - ``size_limits``, with 0x0002_0040 taken and 0xFFFE_003F refused
+   * - R7-6
+     - The Cut rules said that the flow control rests on the floor of 64, but it needs a least chunk of only 8; the latency bound and the rate need 56.
+     - editorial
+     - The Cut rules name the latency bound and the rate.
+     - the argument; ``backpressure``
+   * - R7-7
+     - The README still described release 1.3 and ``ID`` 0x4348_4B03 after the change was specified.
+     - editorial
+     - The README describes release 1.4.
+     - not applicable
+   * - R7-8
+     - The Latency section gave the least chunk as about 56 bytes. It is exactly 56: at 55 one stream makes 4 descriptors in 8 beats against the bound of 3 (a 2-byte ``tlast`` beat cut at byte 1, six full beats, an 8-byte ``tlast`` beat cut at byte 7).
+     - editorial
+     - The Latency section gives 56.
+     - ``small_sizes`` on release 1.3: 56 holds the bound, 55 does not (run B7)

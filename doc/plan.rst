@@ -45,7 +45,7 @@ A beat with ``tlast`` and n valid bytes (n = 0 to 8, see the ``tkeep`` rules in 
 
 So every file ends with exactly one descriptor with ``last`` set. An empty file (a single beat with ``tlast`` and ``tkeep`` of 0) gives one descriptor of length 0 and end offset 0. A file whose last data byte was a cut, followed by an empty last beat, gives a final descriptor of length 0. After the ``tlast`` beat the count, the offset and the hash return to 0.
 
-The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. ``MIN_SIZE`` and ``MAX_SIZE`` accept any value from 64 to 131,071 and ``NORMAL_SIZE`` any value up to 131,071, in any order of the three sizes, and every setting gives the outcome of the rules above taken literally. A ring write of a value below 64 to ``MIN_SIZE`` or ``MAX_SIZE`` is refused with ``error``, and the register keeps its value (Newtown-CHK interface, Register ring). A chunk closed by a cut is therefore at least 64 bytes long, and only the last chunk of a file can be shorter. The flow control and the latency bound rest on this floor (Descriptor queue, Latency). The end offset wraps at 2^40 bytes.
+The sizes are meant to be set with 64 <= ``MIN_SIZE`` <= ``NORMAL_SIZE`` <= ``MAX_SIZE`` <= 131,071. ``MIN_SIZE`` and ``MAX_SIZE`` accept any value from 64 to 131,071 and ``NORMAL_SIZE`` any value up to 131,071, in any order of the three sizes, and every setting gives the outcome of the rules above taken literally. A ring write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 64 is refused with ``error``, and the register keeps its value (Newtown-CHK interface, Register ring). A chunk closed by a cut is therefore at least 64 bytes long, and only the last chunk of a file can be shorter. The latency bound and the rate rest on this floor (Latency). The flow control needs far less (Descriptor queue). The end offset wraps at 2^40 bytes.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
@@ -98,7 +98,7 @@ Descriptor queue
 
 A beat can make two descriptors while the FIFO macro has one write port, so the second goes to a hold register and writes the FIFO in the next cycle. A descriptor bypasses the FIFO into the output register only when the FIFO and the hold register are empty and the output register is empty or being emptied in that cycle. Otherwise it is written to the FIFO, which holds 128 descriptors, and the output register is refilled from the FIFO.
 
-The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. The beats not yet counted are those at E1 to E5 and the one that the input register takes at that edge, six beats, which the count bounds by seven. Every beat makes at most one descriptor, except a ``tlast`` beat whose first cut falls before its last valid byte, which makes two. That cut closes a chunk of at least 64 bytes (Cut rules) with at most 7 of them in its own beat. At least 57 of its bytes then lie in earlier beats, so the seven beats before this one lie wholly inside the chunk and make no descriptor. Seven consecutive beats therefore hold at most one beat with two descriptors and make at most 8, which the 8 free places take, so no descriptor is lost. The count does not rely on the top's file-end throttle. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
+The pipeline cannot stall, so the lane stops taking beats early enough. A beat taken by the lane occupies stages E1 to E6 for six cycles before its descriptors reach a place (the output register, the hold register or the FIFO). ``in_tready`` is a register, and the top's skid register holds the beat that it refuses, so it gates the move from E0 into the lane's input register. The lane counts in every cycle the descriptors that its places hold and those already decided at E6, and lowers ``in_tready`` at the next edge when the count exceeds 122, that is when fewer than 8 of its 130 places (128 FIFO entries, the hold register and the output register) are free. Because ``in_tready`` is itself a register, the count of a cycle holds back the beat at the edge after next, so at the last cycle whose count is 122 or less the beats not yet counted are those at E1 to E5 and the two that the input register takes at the next two edges, seven beats. Every beat makes at most one descriptor, except a ``tlast`` beat whose first cut falls before its last valid byte, which makes two. That cut closes a chunk of at least 64 bytes (Cut rules) with at most 7 of them in its own beat. At least 57 of its bytes then lie in earlier beats, so the seven beats before this one lie wholly inside the chunk and make no descriptor. Seven consecutive beats therefore hold at most one beat with two descriptors and make at most 8, which fill the 8 free places exactly, so no descriptor is lost, with no place to spare. The count does not rely on the top's file-end throttle. In traffic without backpressure the FIFO holds a few descriptors at most (Latency).
 
 Gear table access
 ~~~~~~~~~~~~~~~~~
