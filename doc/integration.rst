@@ -803,7 +803,7 @@ The items below are open or were left unchecked, each in the record of the run n
    * - A spare flop is left free for the clock tree builder, so timing repair may resize it; the spare check then stops the flow, as in two trial runs.
      - K20, T8
    * - The metal-only change of release 1.4 is timed for a first look on the flow's own extraction of the base, not on sign-off's, and the ECO stage of the flow and this change share the route's settings but not one script.
-     - E1, E2
+     - E1, L16, T55
 
 In runs B3, M2 and T53 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. A run's name is a letter for its kind and a number that counts up and is never given to another run: S synthesis, D and P the first placements, B bench, G gate-level BIST, F flat timing, R the RTL freeze, U, O and W the outline, I the top's grid and drop, K the lane's band, L and T sign-off layouts of the lane and the top, M ``make signoff`` from a clean checkout, V ``signoff run --release``, H ``make handoff`` and C sign-off's DRC on further draws of windows. A letter with a suffix (O11b, U1p) is a second try of that run's placement. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
+One row per run that decided something. A run's name is a letter for its kind and a number that counts up and is never given to another run: S synthesis, D and P the first placements, B bench, G gate-level BIST, F flat timing, R the RTL freeze, U, O and W the outline, I the top's grid and drop, K the lane's band, L and T sign-off layouts of the lane and the top, M ``make signoff`` from a clean checkout, V ``signoff run --release``, H ``make handoff``, C sign-off's DRC on further draws of windows and E the layout of a metal-only change. A letter with a suffix (O11b, U1p) is a second try of that run's placement. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -853,6 +853,50 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - \-
      - `release.rst`_
+   * - B7
+     - 0495ca1
+     - RTL
+     - release 1.4's bench: small_sizes fails on release 1.3's RTL (latency 524, 499, 495 at sizes 9, 32, 55; 56 holds) and passes on the patched RTL; make eco-sim 17 of 17, four-state 17 of 17
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_b7.rst`_
+   * - E1
+     - before ad5126c
+     - both
+     - make eco-layout on release 1.3's build: the lane's change with spare_g12_ao21_1 and the top's REVISION 0x04, each routed in one pass with no violation and no cell moved
+     - 0 (+21.6, +70.3, the flow's extraction)
+     - 0
+     - +10.1, +10.1
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
+   * - L15, T54, C49 to C51
+     - before ad5126c
+     - lane, top
+     - sign-off of E1 without the function group, each PASS (frozen, equivalence to the patched RTL, timing, layout, DRC, LVS); the drc group with lane seeds 2 to 4, each PASS
+     - 0 (+25.7, +76.5)
+     - 0
+     - +8.5, +9.9
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
+   * - L16, T55
+     - 0495ca1, e94742f
+     - lane, top
+     - sign-off of E1 with the change's configurations and --record: lane PASS (29 checks), top PASS (30 checks); identity passes on T55's final netlist
+     - 0 (+25.7, +76.5)
+     - 0
+     - +8.5, +9.9
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -874,3 +918,4 @@ One row per run that decided something. A run's name is a letter for its kind an
 .. _bench_b4.rst: bench_b4.rst
 .. _bench_b5.rst: bench_b5.rst
 .. _bench_b6.rst: bench_b6.rst
+.. _bench_b7.rst: bench_b7.rst
