@@ -742,6 +742,13 @@ Below 9, the compare of a size write needs bits 16:4 zero and bits 3:0 below 9, 
 
 The top's script reads the top's final database with the changed lane's views and moves the ``REVISION`` bits. It reads the new value from the patched RTL (``chk_ring_root``), so the layout and the RTL cannot differ, and changes nothing else.
 
+The change differed from the steps planned before it in these points:
+
+- The script times its result on the flow's own extraction of the base, not on sign-off's, since ``make signoff`` no longer signs off the base. Sign-off then times the change on its own extraction.
+- The pins are reconnected through the database's ``dbITerm`` calls rather than ``connect_pin`` and ``disconnect_pin``, and the empty net of the old gate's output is removed, so that no net is left with a driver and no load.
+- A ``REVISION`` bit swaps the drivers of two nets, the bit's and the idle cell's, so that every tie cell keeps an output net as before.
+- make compares the changed lane's abstract with the base's before the top's change reads it.
+
 Revision
 ~~~~~~~~
 
