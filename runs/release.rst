@@ -1,6 +1,110 @@
-Releases 1.3, 1.2, 1.1 and 1.0 (runs M3 to M8, V3 to V12, H2 to H6)
-====================================================================
+Releases 1.4, 1.3, 1.2, 1.1 and 1.0 (runs M3 to M9, V3 to V14, H2 to H8)
+=========================================================================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 1ad9888, a metal-only change on release 1.3's final layout of both levels. Later commits change only documents and run records. A lane refuses a write below 64 (bits 16:0) to ``MIN_SIZE`` or ``MAX_SIZE`` with ``error``, and ``REVISION`` is 0x04. Its reason is run B7 (runs/bench_b7.rst): on release 1.3 the bench's ``small_sizes`` at sizes of 9, 32 and 55 lost the cut-latency bound and 8 bytes a cycle without any error, and 56 is the least size that holds. The RTL and bench changes are eco/rtl.patch and eco/tb.patch, and rtl/ and tb/ stay at release 1.3. The specification, interface and model describe the released function, and the review of the changed specification added the cases R7-1 to R7-8 (doc/design_review.rst).
+
+The change
+~~~~~~~~~~
+
+Run E1 ran ``make eco-layout`` on release 1.3's build, whose final DEF and GDS files match eco/base.sha256. In the lane, one AND5 of the size compare took write data bits 7 to 4 and the term of bits 3:0. The spare AO21 ``spare_g12_ao21_1`` (group 12, a ``u_regs`` group at 178.6, 35.5 um), the nearest free AO21 at 3.6 um from that logic, now takes bits 7 and 6 with its B input on the tie net and drives the chain in its place, so the compare becomes bits 16:6 zero. The AND5's output is left open. Four nets were rerouted (the two data bits, the new net ``eco_size_floor_7_6`` and the group's tie net), in the detailed router's first pass with no violation, and ``filler_placement`` added nothing. At the top, ``REVISION`` bits 0 and 1 moved to their low tie cells and bit 2 to its high cell, three nets rerouted the same way. Neither script moved, added or resized a cell.
+
+.. code-block:: none
+
+   change: spare_g12_ao21_1 taken, 3.6 um from the logic, tie net spare_g12_tie
+   change: spare_g12_ao21_1 drives eco_size_floor_7_6 from _00399_ and _00400_; _16931_ drives nothing
+   change: 72275 cells, each with its master and place unchanged
+   change: REVISION bit 0, net _02535_, now on u_ring_root.g_revision\[0\].u_bit.u_tie_low
+   change: REVISION bit 1, net _02539_, now on u_ring_root.g_revision\[1\].u_bit.u_tie_low
+   change: REVISION bit 2, net _02543_, now on u_ring_root.g_revision\[2\].u_bit.u_tie_high
+   change: 121099 cells, each with its master and place unchanged
+
+Spares used and left, in each copy of the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Used
+     - Left
+   * - ``chk_lane``
+     - group 12 (``u_regs``)
+     - ``spare_g12_ao21_1``
+     - 13 of its 14 cells besides the tie cell
+   * - ``chk_lane``
+     - the other 15 groups
+     - none
+     - 14 cells each besides the tie cell
+   * - ``chk_top``
+     - all 10 groups
+     - none
+     - 150 cells
+
+The layers whose shapes changed, from flow/gds_compare.py on the base's and the change's GDS files. The rewired pins take new V1 landings with their M1 pads, so M1 is the first metal that changed at both levels and the frozen check's ``layers`` names none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, cell
+     - Wires (shapes removed, added)
+     - Via instances (removed, added)
+   * - ``chk_lane``
+     - M2 16, 18; M3 19, 17; M4 7, 11; M5 1, 6; M6 0, 1
+     - V1 6, 6; V2 16, 16; V3 9, 10; V4 2, 6; V5 0, 2
+   * - ``chk_top``, its own cell
+     - M2 3, 4; M3 4, 4; M4 1, 3; M5 0, 1
+     - V1 3, 3; V2 3, 3; V3 2, 2; V4 0, 2
+
+Sign-off
+~~~~~~~~
+
+Runs L15 and T54 signed off E1 without the function group, and L16 and T55 in full with the change's configurations and ``--record``:
+
+.. code-block:: none
+
+   SIGNOFF PASS chk_lane_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS chk_top_1_4: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       3 of 3 items passed (base_layers, pins, outline: 0 changes)
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+
+The frozen check counts no cell added, removed, resized or moved, and 5 nets rerouted in the lane (the AND5's removed net among them). Equivalence compares each changed netlist with the synthesis of the patched RTL, and the ``rtl`` check with the patched RTL. The figures equal release 1.3's at both levels: setup +25.7 and +76.5 ps, hold +8.5 and +9.9 ps, drop 0.46% and 1.27% of VDD, power 48.6 mW a lane and 198.9 mW for the strip. Coverage and mutants did not fall: 99.5% and 99.5% at the lane, 99.7% and 99.4% at the top, the lane's mutants 30 of 30 and 20 of 20, the top's 28 of 30 and 19 of 20 with the same three survivors (9, 17 and 90). The identity run on T55's final top netlist (the bench in ``gatesim/final`` with ``+test=identity``, seeds 1 and 2) read 0x4348_4B04 and ended in BENCH PASS.
+
+The change's own checks were each seen to fail once on a bad input: a checksum file with one changed digit fails the base check (``lane/final.def: FAILED``), a scratch copy of the lane's script that moves one cell by a site stops at ``filler placement added 1 cells``, and the top's script on the changed top stops at ``every REVISION bit already reads 0x04``.
+
+Flat timing across both levels on L16's and T55's netlists and extractions (run F7) passed 411 items, with worst setup +73.2 ps at SS inside each lane copy and +76.5 ps at the top's own registers and worst hold +1.0 ps at FF at the top's own registers, as in release 1.3 (F6).
+
+Sign-off's DRC was drawn on the changed GDS files until every tile that the changed nets cross had been read: in the lane, the tiles c17r3, c18r3 and c17r4 (x 170 to 190 um, y 30 to 49.95 um) through window cells c17r3, c18r3, c19r3 and c17r4, read by L15's draw and the draws C49 to C51 (seeds 2 to 4); at the top, tile c0r5 (x 0 to 10 um, y 50 to 60 um) through window cells c0r5 and c0r6, read by T54's draw. Each draw passed with no violation. The four copies of the lane in the top's GDS hold the lane's change, which the lane's draws read.
+
+Release run
+~~~~~~~~~~~
+
+Run M9 ran ``make THREADS=8 signoff`` once on a clean checkout of commit 1ad9888, with an empty build folder, in 60 minutes (3,621 s, with CI sharing the machine). It built both levels of the base, found them equal to release 1.3's checksums, made the change and signed it off:
+
+.. code-block:: none
+
+   eco: lane/final.def: OK
+   eco: lane/final.gds: OK
+   eco: top/final.def: OK
+   eco: top/final.gds: OK
+   SIGNOFF PASS chk_lane_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top_1_4: 31 passed; not applicable: antenna, rebuilt, faults
+   flat: 411 passed, 0 failed
+   scan_shift: 366 passed, 0 failed
+   reset_xcheck: 11 passed, 0 failed
+   PASS lane: 18.7% SLVT (3028 of 16153 cells), limit 32%
+   PASS top: 2.3% SLVT (205 of 8945 cells), limit 32%
+   PASS strip: 16.7% SLVT (12317 of 73557 cells), limit 32%
+   bist_gl: 37 passed, 0 failed
+   own-checks: 4 passed, 0 failed
+   signoff: 7 passed, 0 failed
+
+Its changed DEF and GDS files of each level are the same files, byte for byte, as E1's, which L16 and T55 signed off (lane GDS sha256 87e92af2, top 5a05b87e). Both sign-offs compared their figures with runs/signoff.csv and passed their ``record`` check. Its flat timing (run F8) gave the figures of F7. The scan shift ran on the changed final layouts, the four-state reset on the patched RTL and the gate-level BIST on the netlists of the change's sign-off.
+
+``signoff run --release`` on M9's build gave SIGNOFF PASS on the lane (run V13, -j 6, 1,241 s) and on the top (run V14, -j 8, 1,127 s). Run H8 ran ``make THREADS=4 handoff`` on M9's build in 146 s: 27 views of the changed layouts built and each read back once (``handoff: 27 views of run H8 at commit 1ad9888``), the scan reports of both changed levels among them with 0 failures. runs/excerpts/make_signoff_M9_release_V13_V14.txt holds the report lines.
 Release 1.3
 -----------
 

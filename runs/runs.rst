@@ -897,6 +897,39 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 2,515 a lane, 1,291 top
      - `release.rst`_
+   * - F7
+     - e94742f
+     - both
+     - flat timing on L16's and T55's netlists and extractions: 411 passed
+     - 0 (flat +73.2)
+     - 0
+     - flat +1.0
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - M9
+     - 1ad9888
+     - both
+     - make signoff from a clean checkout: the base equal to release 1.3's checksums, the change equal to E1, lane PASS, top PASS, flat 411 passed (F8), own checks 4 passed (60 min)
+     - 0 (+25.7, +76.5, flat +73.2)
+     - 0
+     - +8.5, +9.9, flat +1.0
+     - 0
+     - 0
+     - 2,515 a lane, 1,291 top
+     - `release.rst`_
+   * - V13, V14, H8
+     - 1ad9888
+     - lane, top
+     - signoff run --release on M9's build (both PASS); make handoff on M9's build (27 views of the change read back)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
