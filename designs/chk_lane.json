@@ -64,6 +64,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "CHK_EXPECTED_REVISION=5"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=cases",

@@ -299,7 +299,7 @@ Revision field
 
 The identity register ``ID`` at the ring root (Newtown-CHK interface, Top registers) holds the block's name in bits 31:8, fixed in the RTL, and the eight-bit ``REVISION`` field in bits 7:0, which only the metal sets. Each bit comes from its own instance of the wrapper ``chk_revision_bit``. The wrapper holds two kept tie cells, ``TIEHIx1_ASAP7_75t_L u_tie_high`` and ``TIELOx1_ASAP7_75t_L u_tie_low``, and its parameter ``VALUE`` wires its output to one of them. The other cell's output is left open. You flip a bit by moving the output wire from one cell's pin to the other's, which changes the metal alone.
 
-The eight instances form the generate block ``g_revision`` of ``chk_ring_root``, each named ``u_bit``, and the root's localparam ``REVISION`` gives their values. Scripts find the 16 tie cells by the pattern ``*g_revision*u_tie_*``. ``REVISION`` is 0x01 in the release 1.1 layout, and every later layout gets a new value. A metal-only change moves these wires in the same change, and its RTL patch sets ``REVISION`` to the same value, so that equivalence and the identity test check the new layout. A change of the base layers sets the new value in the localparam ``REVISION``.
+The eight instances form the generate block ``g_revision`` of ``chk_ring_root``, each named ``u_bit``, and the root's localparam ``REVISION`` gives their values. Scripts find the 16 tie cells by the pattern ``*g_revision*u_tie_*``. ``REVISION`` is 0x01 in the release 1.1 layout, and every later layout gets a new value. A metal-only change moves these wires in the same change, and its RTL patch sets ``REVISION`` to the same value, so that equivalence and the identity test check the new layout. A change of the base layers sets the new value in the localparam ``REVISION``. The testbench holds no revision of its own: each configuration that runs it defines ``CHK_EXPECTED_REVISION``, a name that the RTL never reads, and a run without it fails.
 
 The two tie cells of a bit are placed abutted beside the ring root's ``ID`` response logic before global placement and are then fixed, because the open cell has no net that would pull it there. A flip is then a wire of a few tracks, and a layout check reports every pair that is not abutted.
 

@@ -10,6 +10,10 @@ BENCH_PERIOD_NS := 0.889
 BENCH_RUN_SECONDS := 300
 BENCH_RANDOM_SEED ?= 1
 
+# The ID's revision that every run expects, set here and in each sign-off configuration
+BENCH_EXPECTED_REVISION ?= 5
+BENCH_DEFINES = CHK_EXPECTED_REVISION=$(BENCH_EXPECTED_REVISION)
+
 # One word a run: its plusargs without the plus signs, joined by commas
 BENCH_RUNS := \
 	test=workload \
@@ -27,7 +31,8 @@ BENCH_RUNS := \
 	test=size_limits \
 	test=identity \
 	test=gear_reset \
-	test=register_switch
+	test=register_switch \
+	test=small_sizes
 
 # Runs repeated from a random start state of chk_top
 BENCH_RANDOM_START_RUNS := test=resets test=short_files test=bist
@@ -56,14 +61,18 @@ endef
 
 .PHONY: sim sim-build sim-fourstate sim-random-start
 
+# Rebuild the bench when its defines change
+$(BENCH_DIR)/defines.txt: FORCE
+	@mkdir -p $(@D) && echo "$(BENCH_DEFINES)" > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 sim-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(RTL_INCLUDE_DIR)/chk_params.vh
+$(BENCH_BINARY): $(BENCH_SOURCES) $(RTL_INCLUDE_DIR)/chk_params.vh $(BENCH_DIR)/defines.txt
 	@test -n "$(strip $(RTL_FILES))" || { echo "sim: RTL_FILES lists no design files"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/verilator
 	@echo "sim: building $(BENCH_TOP) in Verilator"
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  -I$(RTL_INCLUDE_DIR) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
+	  -I$(RTL_INCLUDE_DIR) $(addprefix +define+,$(BENCH_DEFINES)) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
 # Every run in Verilator, as sign-off builds and runs the bench
@@ -76,9 +85,9 @@ sim: $(BENCH_BINARY)
 	echo "sim: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
-$(BENCH_FILE_LIST): $(BENCH_SOURCES)
+$(BENCH_FILE_LIST): $(BENCH_SOURCES) $(BENCH_DIR)/defines.txt
 	@mkdir -p $(BENCH_DIR)
-	@{ echo "+incdir+$(RTL_INCLUDE_DIR)"; for file in $(BENCH_SOURCES); do echo $$file; done; } > $@
+	@{ echo "+incdir+$(RTL_INCLUDE_DIR)"; for define in $(BENCH_DEFINES); do echo "+define+$$define"; done; for file in $(BENCH_SOURCES); do echo $$file; done; } > $@
 
 # Every run in the team's simulator
 sim-fourstate: $(BENCH_FILE_LIST)

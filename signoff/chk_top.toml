@@ -21,6 +21,7 @@ lib = { slow = "build/top/views/chk_lane_SS.lib", typical = "build/top/views/chk
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=5"]
 plusargs = ["+test=random", "+seed=3"]
 
 # The identity register, read through the ring in and out of both resets
@@ -29,6 +30,7 @@ plusargs = ["+test=random", "+seed=3"]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=5"]
 plusargs = ["+test=identity"]
 
 # Resets on a gear write's access cycle, and register writes under traffic
@@ -38,10 +40,20 @@ plusargs = ["+test=identity"]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=5"]
 plusargs = ["+test=gear_reset"]
 
 [[extra_bench]]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=5"]
 plusargs = ["+test=register_switch"]
+
+# Sizes below the floor are refused, after which the streams keep the latency bound and the rate
+[[extra_bench]]
+top = "chk_tb"
+files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=5"]
+plusargs = ["+test=small_sizes"]
