@@ -3,9 +3,8 @@
 # This file is read before the top's fragment, so its paths name the build folders directly.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUN ?= local
-# The hand-off takes the metal-only change of release 1.4, not its base
-HANDOFF_LANE := $(BUILD)/eco/lane
-HANDOFF_TOP := $(BUILD)/eco/top
+HANDOFF_LANE := $(BUILD)/lane
+HANDOFF_TOP := $(BUILD)/top
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func bist shift

@@ -2,14 +2,15 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-lane-change signoff-top-change
+.PHONY: signoff signoff-lane signoff-top release-check
 
-# Release 1.3's layout of both levels, the metal-only change of release 1.4 on it, sign-off of
-# the changed lane and then the changed top, then the project's own checks on the change
+RELEASE := 1.5
+
+# The release's revision, both levels to GDS, sign-off of the lane and then the top, then the project's own checks
 # Each step runs even when an earlier one fails, so that one run lists every miss.
 signoff:
 	@passed=0; failed=0; \
-	for step in lane-layout top-layout eco-layout signoff-lane-change signoff-top-change eco-flat-timing eco-own-checks; do \
+	for step in release-check lane-layout signoff-lane top-layout signoff-top top-flat-timing own-checks; do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "signoff: $$step passed"; \
@@ -26,9 +27,7 @@ signoff-lane: $(BUILD)/lane/final.gds
 signoff-top: $(BUILD)/top/final.gds
 	signoff run signoff/chk_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_top
 
-# The change's configurations, on the changed layouts
-signoff-lane-change: eco-lane eco-synth
-	signoff run signoff/chk_lane_1_4.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_lane_1_4
-
-signoff-top-change: eco-top eco-synth
-	signoff run signoff/chk_top_1_4.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_top_1_4
+# The bench configurations' expected REVISION, new to this release
+release-check:
+	python3 checks/release_revision.py --release $(RELEASE) --revision $(BENCH_EXPECTED_REVISION) \
+	    --record runs/release.rst --json design.json designs/chk_lane.json --toml signoff/chk_top.toml signoff/chk_lane.toml

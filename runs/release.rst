@@ -1,6 +1,32 @@
 Releases 1.4, 1.3, 1.2, 1.1 and 1.0 (runs M3 to M9, V3 to V14, H2 to H8)
 =========================================================================
 
+Revisions
+---------
+
+Each release's ``REVISION`` is the value that the ID register reads. A new release takes a value that no earlier release has, and ``make release-check`` compares the value that the bench configurations expect with this table. Release 1.0 had no ID register.
+
+.. revision-table
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - REVISION
+   * - 1.1
+     - a427464
+     - 0x01
+   * - 1.2
+     - f805b25
+     - 0x02
+   * - 1.3
+     - bffa743
+     - 0x03
+   * - 1.4
+     - 1ad9888
+     - 0x04
+
 Release 1.4
 -----------
 
