@@ -88,11 +88,17 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Placement
-# With the counted shares held back, seeds 1, 2 and 3 route globally without overflow at 0.60
-# (runs K47 to K49). At 0.62 seed 1 left edges short in pin channel 4 (K35), and at 0.58 the
-# placer spreads the byte positions' logic into the band, which leaves 31 edges short (K50).
+# With the counted shares held back, seeds 1, 2 and 3 routed globally without overflow at 0.60
+# on release 1.3's netlist (runs K47 to K49). At 0.62 seed 1 left edges short in pin channel 4
+# (K35), and at 0.58 the placer spreads the byte positions' logic into the band, which leaves 31
+# edges short (K50). On release 1.5's netlist seeds 1 and 2 each leave one gcell edge one track
+# over the held-back share, and seed 3 routes without overflow (runs K51 to K53).
 set place_density 0.60
-set place_seed 2
+set place_seed 3
+
+# Take another density or seed for a margin run
+if {[info exists ::env(LANE_PLACE_DENSITY)]} { set place_density $::env(LANE_PLACE_DENSITY) }
+if {[info exists ::env(LANE_PLACE_SEED)]} { set place_seed $::env(LANE_PLACE_SEED) }
 
 # Clock tree
 # The tree's wires are priced on M5, where the router lays them, rather than by the

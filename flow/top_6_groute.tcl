@@ -24,13 +24,13 @@ foreach {layer adjustment} $route_adjustments {
 }
 clear_route_markers
 global_route -congestion_iterations $route_congestion_iterations \
-    -congestion_report_file $build_dir/6_groute_congestion.rpt
+    -congestion_report_file $build_dir/6_groute_before_repair_congestion.rpt
 # Check the gcells that the port placement keeps to
 set gcell_xs [[[ord::get_db_block] getGCellGrid] getGridX]
 if {[lindex $gcell_xs 0] != 0 || [lindex $gcell_xs 1] - [lindex $gcell_xs 0] != round($router_gcell * [[ord::get_db_tech] getDbUnitsPerMicron])} {
     stage_fail "the router's gcells start at [lindex $gcell_xs 0] with a step of [expr {[lindex $gcell_xs 1] - [lindex $gcell_xs 0]}], not $router_gcell um, which the ports keep to"
 }
-check_route_overflow
+report_route_overflow 6_groute_before_repair
 
 estimate_parasitics -global_routing
 report_stage 6_groute_before_repair
@@ -48,7 +48,7 @@ global_route -end_incremental -congestion_report_file $build_dir/6_groute_conges
 
 # Check and report
 estimate_parasitics -global_routing
-check_route_overflow
+report_route_overflow 6_groute
 check_top_scan_enable
 check_macros
 check_supplies

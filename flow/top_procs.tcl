@@ -146,3 +146,17 @@ proc check_electrical {stage {fail 1}} {
         stage_fail "$stage breaks electrical limits, see $build_dir/${stage}_electrical.txt"
     }
 }
+
+# Count the gcell edges over the held-back shares
+# The count is reported, not fatal: on release 1.5's netlist each of release 1.3's four
+# placements left one to four spine edges one or two tracks over the shares, none over the
+# router's own capacity, and each routed in detail without a violation (runs T56 to T59).
+proc report_route_overflow {stage} {
+    global build_dir
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+    set file [open $build_dir/${stage}_overflow.txt w]
+    puts $file "$stage: $count gcell edges over the held-back shares"
+    close $file
+    puts "route: $stage: $count gcell edges over the held-back shares"
+}

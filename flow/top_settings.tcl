@@ -95,6 +95,10 @@ set place_density 0.60
 # 300 congestion passes did not clear them; seed 2 routes (runs T7 to T10).
 set place_seed 2
 
+# Take another density or seed for a margin run
+if {[info exists ::env(TOP_PLACE_DENSITY)]} { set place_density $::env(TOP_PLACE_DENSITY) }
+if {[info exists ::env(TOP_PLACE_SEED)]} { set place_seed $::env(TOP_PLACE_SEED) }
+
 # Clock tree
 # The tree builder balances the top's flops against the lanes' pins plus the insertion delay
 # of their views. Without a bound on skew it took ring_clk from its west port to the middle
