@@ -664,7 +664,7 @@ Each lane holds eight gear macros, the kit's ``fakeram_256x64``, and a descripto
 Metal-only changes
 ------------------
 
-Both levels carry spare cells, and the top a revision field, so that a fault found after the masks are made can be mended by changing the metal layers alone (specification, Spare cells and revision). Release 1.4 is the first such change: it raises the floor of ``MIN_SIZE`` and ``MAX_SIZE`` from 9 to 64 with one spare cell of the lane, and moves ``REVISION`` to 0x04. The steps below are those that its scripts take.
+Both levels carry spare cells, and the top a revision field, so that a fault found after the masks are made can be mended by changing the metal layers alone (specification, Spare cells and revision). Release 1.4 was the first such change: it raised the floor of ``MIN_SIZE`` and ``MAX_SIZE`` from 9 to 64 with one spare cell of the lane, and moved ``REVISION`` to 0x04. Its files stand in the repository at commit 1ad9888 and serve as the worked example below. Release 1.5 then took that function into the RTL and laid both levels out again, so release 1.4's patches, scripts and base checksums apply to release 1.3's layout alone and are no longer in the tree.
 
 Spare cells
 ~~~~~~~~~~~
@@ -709,18 +709,18 @@ A group is 15 spare cells placed beside one module's logic. Each copy of the lan
 
 That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst), and the global placement stage prints each group's place (``spares:`` lines in its log); from release 1.2 the groups are fixed once detailed placement has legalized them. In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
-The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell, in release 1.3 bits 0 and 1, and in release 1.4 bit 2 alone.
+The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell, in release 1.3 bits 0 and 1, in release 1.4 bit 2 alone, and in release 1.5 (0x05) bits 0 and 2.
 
 Making the change
 ~~~~~~~~~~~~~~~~~
 
-A metal-only change is a script in OpenROAD commands on the level's final database, kept in eco/ with the change's patches. The release's RTL, bench and scripts stay as they are, so that make still rebuilds the base exactly, and make applies the patches to a copy (``make eco-src``, in ``build/eco/src``). The released function is that copy. Each level of the change has its own sign-off configuration with the same limits and a ``[frozen]`` table (signoff/chk_lane_1_4.toml and signoff/chk_top_1_4.toml).
+A metal-only change is a script in OpenROAD commands on the level's final database, kept in eco/ with the change's patches. The release's RTL, bench and scripts stay as they are, so that make still rebuilds the base exactly, and make applies the patches to a copy (``build/eco/src`` at commit 1ad9888). The released function is that copy until a later release takes it into the RTL. Each level of the change has its own sign-off configuration with the same limits and a ``[frozen]`` table. The base checksums (eco/base.sha256) are those of the final DEF and GDS files of the release that the change mends: a change on release 1.5 takes release 1.5's, never release 1.3's. runs/release.rst records each release's checksums.
 
 A change in the lane is made in the lane's database and reaches all four copies. Its pins and outline must not change, so that the top can place the new abstract as it comes; make compares the changed lane's abstract with the base's and stops if they differ. The revision cells are in the top's database, so every change touches the top as well, even one that mends only the lane.
 
-``make signoff`` runs the whole change. It builds both levels of the base, checks their final DEF and GDS files against the checksums of the base release in eco/base.sha256, runs the lane's script (eco/lane_change.tcl), writes the changed lane's GDS and views, runs the top's script (eco/top_change.tcl) with those views, synthesises the patched RTL as the reference of equivalence, and runs sign-off of both levels with the change's configurations, then flat timing and the own checks on the change.
+At release 1.4 ``make signoff`` ran the whole change. It built both levels of the base, checked their final DEF and GDS files against the checksums of the base release in eco/base.sha256, ran the lane's script (eco/lane_change.tcl), wrote the changed lane's GDS and views, ran the top's script (eco/top_change.tcl) with those views, synthesised the patched RTL as the reference of equivalence, and ran sign-off of both levels with the change's configurations, then flat timing and the own checks on the change.
 
-The lane's script takes these steps:
+The lane's script took these steps:
 
 1. Read the level's final database (``7_eco.odb``) and its final extraction (``final.spef``) for a first look at timing. Sign-off's extraction is not read, because ``make signoff`` no longer signs off the base.
 2. Find the logic to mend by its structure and the spare to use by its distance. The script checks that exactly one gate takes the write data bits 7 to 4 and the term of bits 3:0, that its output has one load, and takes the free spare AO21 nearest to that load and the bits' flops.
@@ -736,7 +736,7 @@ The script places, sizes and adds no cell, and uses none of ``remove_fillers``, 
 Release 1.4's change
 ~~~~~~~~~~~~~~~~~~~~
 
-Below 9, the compare of a size write needs bits 16:4 zero and bits 3:0 below 9, and synthesis built it as one chain of AND gates on the station's write data register, whose flops give the inverted bits. One AND5 of the chain takes bits 7 to 4 and the term of bits 3:0. Below 64, the compare needs bits 16:6 zero, which is the same chain with that gate's output replaced by bits 7 and 6 zero. The spare AO21 ``spare_g12_ao21_1`` of the ``u_regs`` group 12, 3.6 um from that logic, is that AND with its B input left on the tie net. It drives the new net ``eco_size_floor_7_6`` into the chain in place of the AND5, whose output is left open. The change rerouted four nets (the two data bits, the new net and the group's tie net) in one pass of the detailed router without a violation. The picture below shows the spare and the new wires, each net in its own colour, drawn by ``make eco-image`` from the changed lane.
+Below 9, the compare of a size write needs bits 16:4 zero and bits 3:0 below 9, and synthesis built it as one chain of AND gates on the station's write data register, whose flops give the inverted bits. One AND5 of the chain takes bits 7 to 4 and the term of bits 3:0. Below 64, the compare needs bits 16:6 zero, which is the same chain with that gate's output replaced by bits 7 and 6 zero. The spare AO21 ``spare_g12_ao21_1`` of the ``u_regs`` group 12, 3.6 um from that logic, is that AND with its B input left on the tie net. It drives the new net ``eco_size_floor_7_6`` into the chain in place of the AND5, whose output is left open. The change rerouted four nets (the two data bits, the new net and the group's tie net) in one pass of the detailed router without a violation. The picture below shows the spare and the new wires, each net in its own colour, drawn from the changed lane by the target ``eco-image`` of that commit.
 
 .. image:: images/change_closeup_1_4.png
 
@@ -764,9 +764,9 @@ Sign-off's frozen check makes the comparison in the change's configuration. Its 
 Checking the result
 ~~~~~~~~~~~~~~~~~~~
 
-- Sign-off of both levels, each with the change's configuration and ``--record``, must give SIGNOFF PASS, and flat timing (``make eco-flat-timing``) must pass on the new netlists. The equivalence checks compare the changed netlists with the synthesis of the patched RTL and with the patched RTL itself.
+- Sign-off of both levels, each with the change's configuration and ``--record``, must give SIGNOFF PASS, and flat timing (``make top-flat-timing`` with ``TOP_SIGNOFF`` and ``LANE_SIGNOFF`` naming the change's sign-off folders) must pass on the new netlists. The equivalence checks compare the changed netlists with the synthesis of the patched RTL and with the patched RTL itself.
 - The bench's identity run (``+test=identity``) must pass on the new top netlist. Sign-off's gate-level check runs only the bench list, and the identity run is an extra bench, so you run it yourself. The check builds the bench on the final netlist in ``gatesim/final`` of the top's sign-off folder and leaves the command of each run beside its log. Run that command with ``+test=identity`` in place of the run's own plusargs, and it must end in BENCH PASS with the new ``REVISION``.
-- The own checks (``make eco-own-checks``) run the scan shift on the changed final layouts, the four-state reset on the patched RTL and gate-level BIST on the netlists that the change's sign-off writes. The SLVT share is counted on the base, which holds the same cells. A spare flop that a change uses stays on its chain, so the scan report (``make scan-report``, on the changed layouts) must pass too.
+- The own checks (``make own-checks`` with the changed layouts' DEF files and netlists, as release 1.4's ``eco-own-checks`` gave them) run the scan shift on the changed final layouts, the four-state reset on the patched RTL and gate-level BIST on the netlists that the change's sign-off writes. The SLVT share is counted on the base, which holds the same cells. A spare flop that a change uses stays on its chain, so the scan report (``make scan-report``, on the changed layouts) must pass too.
 - Sign-off's DRC draws windows, so run ``signoff run`` with ``--only drc`` and more seeds until every tile that the changed nets cross has been read (flow/drc_tiles.py with ``--changed-net``).
 
 Known weaknesses

@@ -131,6 +131,34 @@ Run M9 ran ``make THREADS=8 signoff`` once on a clean checkout of commit 1ad9888
 Its changed DEF and GDS files of each level are the same files, byte for byte, as E1's, which L16 and T55 signed off (lane GDS sha256 87e92af2, top 5a05b87e). Both sign-offs compared their figures with runs/signoff.csv and passed their ``record`` check. Its flat timing (run F8) gave the figures of F7. The scan shift ran on the changed final layouts, the four-state reset on the patched RTL and the gate-level BIST on the netlists of the change's sign-off.
 
 ``signoff run --release`` on M9's build gave SIGNOFF PASS on the lane (run V13, -j 6, 1,241 s) and on the top (run V14, -j 8, 1,127 s). Run H8 ran ``make THREADS=4 handoff`` on M9's build in 146 s: 27 views of the changed layouts built and each read back once (``handoff: 27 views of run H8 at commit 1ad9888``), the scan reports of both changed levels among them with 0 failures. runs/excerpts/make_signoff_M9_release_V13_V14.txt holds the report lines.
+Checksums
+~~~~~~~~~
+
+A rebuild of release 1.4 must reproduce these files. Later releases change the bench and the RTL, so release 1.4 is rebuilt from its own commit (1ad9888, ``make signoff``) and judged by these checksums and by its recorded sign-off runs (M9, V13 and V14), not by a later bench. The paths are those of M9's build folder, and the values are sha256.
+
+.. code-block:: none
+
+   3b47158af0684804df30f57d156bf91b0922c36fbf295cc2522187b11397ea7c  eco/lane/final.def
+   87e92af22ccb10d4cc213a60d935126d7f58a4e5dbbd9042fb7d3b560e7de13e  eco/lane/final.gds
+   64b364486250acd73542b0d1ce39579d5ea1cb226648b4d61960dbd0d14d3b4d  eco/lane/final.v
+   9be1c0be09e455613fafbe9c901a99b84d0176e9fc3ed1cd851585e44fbd6421  eco/lane/views/chk_lane_SS.lib
+   fa209604450002f388b2dce6a00192576419440eb93f3d815172ff70166b4895  eco/lane/views/chk_lane_TT.lib
+   75db3b1fb3c4971364a4f88fbd326cb306034b453e7751f2feffee7635061eaa  eco/lane/views/chk_lane_FF.lib
+   c16004f9410a7cacaebef4a06e067e4fd51a5872a5558252efbf9bd99722f961  eco/lane/views/chk_lane.lef
+   294b583a0ebb30153204ee03403d5a1dcc7489660248a7667ab8b6157063a575  eco/lane/synth/synth.v
+   23ece3afc1a16b5df7bc6fbf4a5074cd502fe5bb2204763c0a6c7cb629711f75  eco/top/final.def
+   5a05b87eadf15c9326d747edf6072f3668f13fd417f6403acee5deb5e6da3302  eco/top/final.gds
+   43acc2d9ad1f282af38307b25e1c4695c26cadbaa6e2d03468fd6b8d3562ef24  eco/top/final.v
+   2ea86ea9041f7f5df6c6174e312b6efd492221ba42f27ff4168185dce5aeb2ed  eco/top/strip/chk_top_SS.lib
+   3acbebbff2a7e2ff349bc1a1d60acb3eb8a446641b45dee95c57bf2c45c84c3b  eco/top/strip/chk_top_TT.lib
+   76db0b544fe08449febe8d237d8f3cb71aff438fe350fbb10c294b3321081a78  eco/top/strip/chk_top_FF.lib
+   5b57c86236c502701d1c587064f5779e0450c4b4803f55c701aa3e92e4fbd9cb  eco/top/strip/chk_top.lef
+   773f02ad1453d0df0b9309f0e6c0998c0e96c9abf69b72620972effcb7d7c80b  eco/top/synth/synth.v
+   6238b479bf718bb6a780acde7ac57935280aa86cbd535f09b2a62059512979e2  signoff/chk_lane_1_4/layout/final.v
+   49ae9797de118411b2c7eccf019c8a7180848cf13b429151730c1e9b16ae0fd7  signoff/chk_top_1_4/layout/final.v
+
+The hand-off views of H8 are listed with their md5 in M9's build/handoff/manifest.csv, and the GDS files there are the merged streams (lane 1a57c82f, top 186843b7 in md5).
+
 Release 1.3
 -----------
 
