@@ -185,3 +185,21 @@ check-bist-selftest:
 	done; \
 	echo "bist_gl_selftest: $$(( $(words $(BIST_GL_BAD)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Power of the strip at the sustained workload, split by component, from both levels' sign-off runs
+# The bench is built again with the memory counters, and must give sign-off's own workload window.
+# TOP_SIGNOFF and LANE_SIGNOFF are those of the flat timing.
+POWER_SPLIT ?= $(CHECKS)/power_split
+POWER_SPLIT_TOLERANCE ?= 2.0
+POWER_SPLIT_SECONDS ?= 3600
+
+.PHONY: power-split
+power-split:
+	@mkdir -p $(POWER_SPLIT)
+	@$(MAKE) --no-print-directory sim-build BENCH_DIR=$(POWER_SPLIT)/bench \
+	    BENCH_FILES="$(BENCH_FILES) checks/power_macro_count.sv" \
+	    || { echo "power_split: 0 passed, 1 failed"; exit 1; }
+	@checks/run_check.sh power_split $(POWER_SPLIT)/power_split.log $(POWER_SPLIT_SECONDS) \
+	    python3 checks/power_split.py --top $(TOP_SIGNOFF) --lane $(LANE_SIGNOFF) --out $(POWER_SPLIT) \
+	    --bench $(POWER_SPLIT)/bench/verilator/V$(BENCH_TOP) --nldm $(CHECK_PLATFORM)/lib/NLDM \
+	    --period-ns $(BENCH_PERIOD_NS) --tolerance $(POWER_SPLIT_TOLERANCE) --seconds $(POWER_SPLIT_SECONDS)

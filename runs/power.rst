@@ -1,0 +1,216 @@
+Power of the strip at the sustained workload (run P1)
+=====================================================
+
+The strip holds four copies of the lane (``u_lane0`` to ``u_lane3``) under the top. Each lane has eight gear memories (``fakeram_256x64``) and one descriptor FIFO memory (``fakeregfile_128x64``), and clk runs at 889 ps with ring_clk at 10 ns. Sign-off's power check gives 198.9 mW for the strip at the sustained workload, and that figure is split here by component. The memory figures rest on the kit's typical-only memory views, with nothing added to them, so every memory figure below is an estimate.
+
+How the split measures
+----------------------
+
+Run P1 split release 1.4's sign-off runs T55 (top) and L16 (lane). It measures exactly as sign-off's power check does:
+
+- corner TT, with the kit's RVT, LVT and SLVT views of that corner and the memories' views as the sign-off run used them (``power/macro*.lib`` of each run),
+- each run's ``layout/final.odb`` and ``parasitics/TT.spef``, with the port loads and drives of ``power/ports.sdc``,
+- activity from sign-off's own activity run, the bench run ``test=workload +ring_period_ns=10`` without cell delays, counted from the bench's workload start to its end (307,708 to 322,273 ns, 16,384 clk cycles),
+- every pin annotated (61,684 in the lane, 34,133 in the top, none left to propagation).
+
+The lane's activity is counted in the copy ``u_lane0``, and the top counts each of its four lanes with that copy's figure, so every per-lane figure below is ``u_lane0``'s. The clock pins' share of the internal power is found by measuring each register and memory a second time with the transition density of its clock pins halved. An input pin's internal power is linear in its own density, and an output's internal power only weighs its related pins against each other, so it does not change.
+
+Run P1 read the sign-off folders of the release build:
+
+.. code-block:: none
+
+   make power-split TOP_SIGNOFF=build/signoff/chk_top_1_4 LANE_SIGNOFF=build/signoff/chk_lane_1_4
+
+Without the two variables the target reads ``build/signoff/chk_top`` and ``build/signoff/chk_lane``.
+
+The target builds the bench from the release's RTL and testbench (for run P1, release 1.4's sources as its commit patched them) with ``checks/power_macro_count.sv`` bound into the memory models, and then runs ``checks/power_split.py``. That script runs the bench over sign-off's window and ``checks/power_split.tcl`` on both levels side by side, and it fails when an input is missing, a line of its inputs cannot be read, a pin has no activity of its own, the bench gives another workload window, or the sum lies more than 2% from sign-off's figure. Run P1 took one minute. A later release is measured the same way with ``make power-split`` on its own sign-off runs.
+
+The split
+---------
+
+.. list-table:: Power at TT, run P1 (mW)
+   :header-rows: 1
+
+   * - Component
+     - A lane (``u_lane0``)
+     - Four lanes
+     - Top's own cells
+     - Strip
+   * - Gear memories, clock pins
+     - 24.207
+     - 96.828
+     - 0
+     - 96.828
+   * - Gear memories, other pins' internal power
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Gear memories, switching on their outputs
+     - 0.296
+     - 1.183
+     - 0
+     - 1.183
+   * - Gear memories, leakage
+     - 1.031
+     - 4.125
+     - 0
+     - 4.125
+   * - FIFO memory, clock pins
+     - 6.052
+     - 24.207
+     - 0
+     - 24.207
+   * - FIFO memory, other pins, switching
+     - 0
+     - 0
+     - 0
+     - 0
+   * - FIFO memory, leakage
+     - 0.129
+     - 0.516
+     - 0
+     - 0.516
+   * - Clock tree buffers
+     - 1.754
+     - 7.016
+     - 0.917
+     - 7.933
+   * - Clock gates
+     - 0.0004
+     - 0.002
+     - 0.0004
+     - 0.002
+   * - Register clock pins
+     - 3.752
+     - 15.007
+     - 2.075
+     - 17.082
+   * - Sequential cells, without their clock pins
+     - 3.802
+     - 15.208
+     - 0.565
+     - 15.773
+   * - Combinational cells
+     - 7.593
+     - 30.373
+     - 0.905
+     - 31.278
+   * - Total
+     - 48.616
+     - 194.464
+     - 4.461
+     - 198.926
+   * - Sign-off (L16, T55)
+     - 48.62
+     -
+     -
+     - 198.93
+
+The sum is within 0.001% of sign-off's figure at both levels. The clock network with every clock pin (tree buffers, clock gates, register and memory clock pins) takes 146.1 mW, 73% of the strip, and the memories' clock pins alone take 121.0 mW. The memories' other input pins carry no internal power in the timer, and their write-data and address nets are counted with the cells that drive them.
+
+.. list-table:: Leakage by threshold class, run P1 (mW)
+   :header-rows: 1
+
+   * - Class
+     - A lane
+     - Top's own cells
+     - Strip
+   * - LVT
+     - 0.019
+     - 0.012
+     - 0.087
+   * - SLVT
+     - 0.036
+     - 0.002
+     - 0.144
+   * - RVT
+     - 0
+     - 0
+     - 0
+   * - Memories
+     - 1.160
+     - 0
+     - 4.640
+
+Memory activity
+---------------
+
+The bench counted every clock edge of each memory in the window, and the edges at which it was enabled, written and read. Every lane gave the same counts. Sign-off's activity of ``u_lane0`` gives the same shares from the pins' densities and duty cycles.
+
+.. list-table:: Memory activity over 16,384 cycles, every lane (run P1)
+   :header-rows: 1
+
+   * - Memory
+     - Clock pin edges
+     - Enabled
+     - Written
+     - Read
+     - Power a macro (``u_lane0``)
+   * - ``u_gear_1`` to ``u_gear_8``
+     - clk 16,384 (100%)
+     - 16,382 (99.99%)
+     - 0
+     - 16,382 (99.99%)
+     - 3.176 to 3.209 mW
+   * - ``u_fifo``
+     - wclk and rclk 16,384 each (100%)
+     - no enable of its own
+     - 0 (wen_in low)
+     - 0 (ren_in low)
+     - 6.181 mW
+
+The gear tables are written before the window (at 307,690 ns) and read in every cycle at full rate. The FIFO memory is written only when the descriptor output waits, and in this workload it never does, so the memory's clocks run in every cycle for no access.
+
+Memories against the specification
+----------------------------------
+
+.. list-table:: Power a macro, run P1 (mW, estimates from the typical-only views)
+   :header-rows: 1
+
+   * - Memory
+     - View, whole macro
+     - View, clock pins
+     - Specification at full rate
+   * - Gear (``fakeram_256x64``)
+     - 3.19
+     - 3.03
+     - 2.0
+   * - FIFO (``fakeregfile_128x64``)
+     - 6.18
+     - 6.05
+     - 1.5
+
+Both views charge 1.345 pJ on every edge of a clock pin, whether or not the memory is enabled, and the FIFO memory has two clock pins on the same clock. The gear figure at full rate is 1.6 times the specification's, and the FIFO figure, with no access at all, is 4.1 times it.
+
+Candidates for recovery
+-----------------------
+
+Each figure below is an estimate from the split, for the whole strip.
+
+.. list-table:: Ranked by the estimate, run P1
+   :header-rows: 1
+
+   * - Rank
+     - Estimate
+     - Candidate
+   * - 1
+     - 24.2 mW
+     - Gate the FIFO memory's wclk and rclk with its enables. Its clock pins run in every cycle, and it is neither written nor read in the window.
+   * - 2
+     - 5.2 mW
+     - Gate the clocks of the registers that change in fewer than 10% of the cycles (765 a lane and 1,221 in the top), in groups. Each is clocked in every cycle. The new clock gates' own power is not counted.
+   * - 3
+     - 0.14 mW
+     - Move SLVT cells to LVT where the paths have slack. This is the whole SLVT leakage, and the paths' slack was not checked.
+   * - 4
+     - 0.02 mW
+     - Hold the memories' write-data pins while no write is made. They follow the beats, and only the switching of their own drivers is counted.
+   * - 5
+     - 0.01 mW
+     - Gate the gear memories' clocks with ce_in. It is high in 99.99% of the cycles, so there is next to nothing to gain.
+
+What was not checked
+--------------------
+
+Glitch power is left out, as in sign-off, because the activity comes from a run without cell delays. Only ``u_lane0``'s activity enters the timer, and the other three copies are taken to draw the same power, as sign-off takes them. The bench showed the same memory counts in all four. The candidates' estimates do not include any logic that a change would add, and no candidate was tried on a layout.
