@@ -825,3 +825,67 @@ The strap at x 240 um with the east lanes' descriptor pins, drawn by flow/spine_
 
 .. image:: ../doc/images/spine_closeup_release_1_3.png
    :alt: Spine close-up of run T45
+
+Margins of release 1.5 (K51 to K53, T56 to T59)
+-----------------------------------------------
+
+Release 1.5 synthesises the RTL that carries the size floor of 64 and ``REVISION`` 0x05, so every cell moves, and the margins were shown again on the new netlists with the floorplans, grids, pin orders, spare groups, strap rules and counted shares of release 1.3. The lane's runs ran the flow's stages with the seed from ``LANE_PLACE_SEED`` in a build folder of their own. Where a global route left an edge over the held-back shares, a copy of the global route stage that reports the count instead of stopping took the placement on to detailed routing, so that the detailed route could be judged.
+
+On the new lane netlist, seeds 1 and 2 each leave one gcell edge one track over the shares after repair, and neither is over the router's own capacity ("all have free tracks"). Seed 1's edge lies at the band's top edge under ``u_gear_8`` (x 159.6 um, y 7.4 to 8.0 um), seed 2's on the lane's north edge over the channel between ``u_gear_5`` and ``u_gear_6`` (x 107.2 um), where timing-driven placement put part of the gear read-back multiplexer, whose outputs run east over three macros to the ring station. Seed 3 routes without overflow and is the flow's seed from this release (run L17 is its layout). All three routed in detail to no violation. Routing every net again after repair, in place of the incremental route, left seed 2's edge and raised seed 1's to 52 edges, and routability-driven global placement gave the same placements, so neither was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global route, edges over the shares after repair
+     - Detailed route, violations by pass
+     - Setup at SS after detailed route (ps)
+   * - K51
+     - seed 1
+     - 1 (105 before repair)
+     - 4,329, 1,930, 1,785, 989, 789, 44, 17, 15, 7, 5, 0; then the repair's reroute from 83 to 0
+     - +7.4, hold +9.9
+   * - K52
+     - seed 2
+     - 1
+     - 4,384, 2,807, 2,646, 1,700, 1,158, 0; then the repair's reroute from 72 to 0
+     - +22.1, hold +10.0
+   * - K53 (L17)
+     - seed 3
+     - 0 (23 before repair)
+     - 3,185, 1,441, 1,088, 606, 414, 8, 4, 3, 0
+     - +24.2, hold +9.8
+
+The top's four placements of release 1.3 (seed 2, which the flow keeps, seeds 1 and 3, and density 0.58 at seed 2) were run with the new lane's views. Each leaves one to four gcell edges one or two tracks over the shares at the middle of the spine (x 211 to 237 um, y 50 to 58 um), where every net between the two halves crosses, and none over the router's own capacity. Each routes in detail to no violation. The top's global route stage now writes the count of edges over the shares (``6_groute_before_repair_overflow.txt`` and ``6_groute_overflow.txt``) and goes on, and the detailed route's check of no violation stays the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Edges over the shares, before and after repair
+     - Detailed route, violations by pass
+     - Setup at SS after detailed route (ps)
+   * - T56
+     - seed 2 (the flow's)
+     - 1, 1
+     - 723, 154, 50, 37, 17, 1, 0; then the repair's reroute from 6 to 0
+     - +60.6, hold +10.1
+   * - T57
+     - seed 1
+     - 4, 3
+     - 624, 123, 61, 48, 20, 0; then from 1 to 0
+     - +60.6, hold +10.2
+   * - T58
+     - seed 3
+     - 2, 4
+     - 648, 101, 42, 14, 12, 5, 2, 0; then from 6 to 0
+     - +74.7, hold +10.1
+   * - T59
+     - density 0.58, seed 2
+     - 1, 1
+     - 716, 141, 60, 50, 24, 0; then from 4 to 0
+     - +61.6, hold +9.9
+
+Neither level now shows its global-route margin at the counted shares for every placement: the lane for one of three seeds, the spine for none of four, by one or two tracks at single edges. The detailed route of every placement is clean, so the shares as counted on release 1.2's lane and release 1.3's top are slightly above what these netlists leave. They were not counted again.
