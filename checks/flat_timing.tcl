@@ -19,6 +19,9 @@ set modes {func bist shift}
 set corners {SS TT FF}
 set checks {setup max hold min}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set lane_clocks {clk ring_clk}
+set classes {{top registers} {top inputs} {top outputs} {into lanes} {out of lanes} {lane to lane} {through lanes}}
+set margin 2.0
 
 # Places with spare groups whose registers are timed for setup at SS
 set places {}
@@ -32,13 +35,18 @@ proc need {file} {
 }
 
 # Kit views of one corner, the memories by their typical view
+# Where the top's sign-off keeps its own copy of a view, read that copy, as its timer does. Its
+# copies of the sequential views leave the clock gate's arcs without their when conditions, and
+# with the kit's conditions this timer loses the gated clock in shift mode.
 proc corner_libs {corner} {
-    global platform
+    global platform top_out
     set libs {}
     foreach vt {LVT SLVT} {
         foreach group {SEQ_%s_%s_nldm_220123.lib INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz \
             AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz} {
-            lappend libs [need $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]]
+            set lib [need $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]]
+            set copy $top_out/liberty[file normalize $lib]
+            lappend libs [expr {[file exists $copy] ? $copy : $lib}]
         }
     }
     lappend libs [need $platform/lib/NLDM/fakeram_256x64.lib] [need $platform/lib/NLDM/fakeregfile_128x64.lib]
@@ -52,7 +60,10 @@ if {[info exists ::env(FLAT_MODE)]} {
     set mode $::env(FLAT_MODE)
     set corner $::env(FLAT_CORNER)
     suppress_msg 1010 1212
-    foreach lib [corner_libs $corner] { read_liberty $lib }
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+        if {[string match $top_out/* $lib]} { puts "flat: read view $lib" }
+    }
     foreach netlist [list $lane_out/layout/final.v $top_out/layout/final.v] {
         read_verilog [need $netlist]
         puts "flat: read netlist $netlist"
@@ -70,7 +81,26 @@ if {[info exists ::env(FLAT_MODE)]} {
         puts "flat: read parasitics $lane_out/parasitics/$corner.spef for $lane"
     }
     set ::clock_tree_built 1
+
+    # Stop each lane's clocks at their first cells while the constraints are read
+    # The port budgets count from the register nearest the mean clock arrival. The top's sign-off
+    # sees each lane as a macro, so its mean is over the top's own registers. With the lanes' clocks
+    # stopped, the flat run takes the mean over those same registers and counts from the same one.
+    set roots {}
+    foreach lane $lanes {
+        foreach port $lane_clocks {
+            set found 0
+            foreach leaf [get_pins -quiet -of_objects [get_nets $lane/$port]] {
+                if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+                lappend roots $leaf
+                incr found
+            }
+            if {!$found} { error "no cell inside $lane takes its $port" }
+        }
+    }
+    set_disable_timing $roots
     read_sdc [need $constraint_dir/chk_top_$mode.sdc]
+    unset_disable_timing $roots
     puts "flat: read constraints $constraint_dir/chk_top_$mode.sdc"
     set_propagated_clock [all_clocks]
 
@@ -221,6 +251,130 @@ if {[info exists ::env(FLAT_MODE)]} {
             worst setup max $label "" -to $cells
         }
     }
+
+    # Name the register that the port budgets count from, for each clock
+    write_sdc -no_timestamp $stem.sdc
+    set text [read [set channel [open $stem.sdc]]]
+    close $channel
+    set references {}
+    foreach {- clock pin} [regexp -all -inline -line {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $text] {
+        dict set references $clock $pin
+    }
+
+    # Read the top's own sign-off of this mode and corner: the worst slack of each endpoint and the reference registers
+    # Its times are in ns. A lane pin is an endpoint of the lane's view.
+    set facts [need $top_out/timing/$mode/$corner/sta.tsv]
+    set scale [expr {1e-9 / [sta::time_ui_sta 1.0]}]
+    set signed {max {} min {}}
+    set nearest {}
+    set unparsed 0
+    set channel [open $facts]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "nearest"} {
+            if {![regexp {^([^,]+),(\S+)$} [lindex $fields 1] -> clock pin]} { incr unparsed; continue }
+            dict set nearest $clock $pin
+            continue
+        }
+        if {[lindex $fields 0] ne "slack"} continue
+        lassign $fields - side role port slack pin start
+        if {[llength $fields] != 7 || $side ni {max min} || $port ni {0 1} || ![string is double -strict $slack] || $pin eq ""} {
+            incr unparsed
+            if {$unparsed == 1} { puts "flat: compare cannot read \"$line\"" }
+            continue
+        }
+        set slack [expr {$slack * $scale}]
+        if {![dict exists $signed $side $pin] || $slack < [lindex [dict get $signed $side $pin] 0]} {
+            dict set signed $side $pin [list $slack $start $port]
+        }
+    }
+    close $channel
+    puts "flat: compare unparsed $unparsed"
+    foreach clock [lsort [dict keys $nearest]] {
+        set pin [expr {[dict exists $references $clock] ? [dict get $references $clock] : "none"}]
+        puts "flat: reference $clock $pin [dict get $nearest $clock]"
+    }
+
+    # Find the flat endpoints outside the lanes, and each lane's input pins
+    set flat_ends {}
+    foreach pin [sta::endpoints] {
+        set name [get_full_name $pin]
+        if {![regexp {^(u_lane\d+)/} $name]} { dict set flat_ends $name $pin }
+    }
+    set lane_inputs {}
+    foreach lane $lanes {
+        foreach pin [dict get $copy_pins $lane] {
+            if {[get_property $pin direction] eq "input"} { dict set lane_inputs [get_full_name $pin] $pin }
+        }
+    }
+
+    # Compare the two on every endpoint, grouped by where the top's worst path starts and ends
+    proc path_class {end start port} {
+        set into [regexp {^u_lane\d+/} $end]
+        set from [regexp {^u_lane\d+/} $start]
+        if {$into && $from} { return "lane to lane" }
+        if {$into} { return "into lanes" }
+        if {$from} { return "out of lanes" }
+        if {$port} { return "top outputs" }
+        if {![string match */* $start]} { return "top inputs" }
+        return "top registers"
+    }
+    # Take a lane pin's slack from its worst path, because a pin's own slack leaves out the
+    # common clock path's credit, 3.3 ps at FF from the root buffer of the top's tree.
+    proc flat_slack {name side} {
+        global flat_ends lane_inputs
+        if {[dict exists $flat_ends $name]} {
+            set slack [get_property [dict get $flat_ends $name] slack_$side]
+        } elseif {[dict exists $lane_inputs $name]} {
+            set slack ""
+            foreach end [find_timing_paths -path_delay $side -through [dict get $lane_inputs $name] -group_path_count 1] {
+                if {$slack eq "" || [get_property $end slack] < $slack} { set slack [get_property $end slack] }
+            }
+        } else {
+            return ""
+        }
+        expr {[string is double -strict $slack] && abs($slack) < 1e9 ? $slack : ""}
+    }
+    foreach {check side} $checks {
+        set found {}
+        set missing {}
+        dict for {name entry} [dict get $signed $side] {
+            lassign $entry slack start port
+            set flat [flat_slack $name $side]
+            if {$flat eq ""} {
+                lappend missing $name
+                continue
+            }
+            dict lappend found [path_class $name $start $port] [list [expr {$slack - $flat}] $name $slack $flat]
+        }
+        foreach name [concat [dict keys $flat_ends] [dict keys $lane_inputs]] {
+            if {![dict exists $signed $side $name] && [flat_slack $name $side] ne ""} { lappend missing $name }
+        }
+        puts "flat: compare $check missing [llength $missing] [lrange $missing 0 4]"
+
+        # Count the flat paths that cross a lane from an input pin to an output pin, which no view can time
+        foreach lane $lanes {
+            set inputs [lmap pin [dict get $copy_pins $lane] { if {[get_property $pin direction] ne "input"} continue; set pin }]
+            set outputs [lmap pin [dict get $copy_pins $lane] { if {[get_property $pin direction] ne "output"} continue; set pin }]
+            foreach end [find_timing_paths -path_delay $side -through $inputs -through $outputs -unique_paths_to_endpoint -group_path_count 1000] {
+                dict lappend found "through lanes" [list 1e9 [get_full_name [get_property $end endpoint]] "" [get_property $end slack]]
+            }
+        }
+
+        foreach class $classes {
+            if {![dict exists $found $class]} {
+                puts "flat: compare $check $class 0 - - - -"
+                continue
+            }
+            set rows [lsort -real -decreasing -index 0 [dict get $found $class]]
+            lassign [lindex $rows 0] difference name slack flat
+            if {$class eq "through lanes"} {
+                puts "flat: compare $check $class [llength $rows] - $name - [format %.2f $flat]"
+                continue
+            }
+            puts [format "flat: compare %s %s %d %.2f %s %.2f %.2f" $check $class [llength $rows] $difference $name $slack $flat]
+        }
+    }
     puts "flat: session $mode $corner ended"
     return
 }
@@ -301,6 +455,12 @@ foreach mode $modes {
             if {[regexp {^flat: (setup|hold) endpoints (u_lane\d+) (\d+) (\d+) (\d+)$} $line -> check lane count total open]} {
                 dict set results "$check $lane endpoints" [list $count $total $open]
             }
+            if {[regexp {^flat: compare (setup|hold) (top registers|top inputs|top outputs|into lanes|out of lanes|lane to lane|through lanes) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> check class count difference name slack flat]} {
+                dict set results "compare $check $class" [list $count $difference $name $slack $flat]
+            }
+            if {[regexp {^flat: compare (setup|hold) missing (\d+) ?(.*)$} $line -> check count names]} { dict set results "compare $check missing" [list $count $names] }
+            if {[regexp {^flat: compare unparsed (\d+)$} $line -> count]} { dict set results "compare unparsed" $count }
+            if {[regexp {^flat: reference (\S+) (\S+) (\S+)$} $line -> clock flat top]} { dict lappend results references [list $clock $flat $top] }
         }
 
         # Expect the corner's own parasitics, the top's first
@@ -347,6 +507,38 @@ foreach mode $modes {
                 set slack [dict get $results "$check $label"]
                 dict set table $mode $corner $check $label $slack
                 judge [expr {$slack >= 0}] "$tag $label" "$slack ps"
+            }
+        }
+
+        # Judge the registers that the port budgets count from: the top's own sign-off's in both runs
+        if {![dict exists $results references]} { error "the session for $mode at $corner gave no reference register" }
+        foreach reference [dict get $results references] {
+            lassign $reference clock flat top
+            judge [expr {$flat eq $top}] "reference/$mode/$corner $clock" "flat run $flat, top's sign-off $top"
+        }
+
+        # Judge the top's own sign-off against the flat run, endpoint by endpoint
+        # The top's worst slack at an endpoint may be at most the margin above the flat run's.
+        if {![dict exists $results "compare unparsed"]} { error "the session for $mode at $corner read no sign-off slacks" }
+        set unparsed [dict get $results "compare unparsed"]
+        foreach {check side} $checks {
+            set tag $check/$mode/$corner
+            if {![dict exists $results "compare $check missing"]} { error "the session for $mode at $corner gave no $check comparison" }
+            lassign [dict get $results "compare $check missing"] count names
+            judge [expr {$count == 0 && $unparsed == 0}] "$tag sign-off endpoints" \
+                "$count endpoints timed on one side only[expr {$count ? " (such as $names)" : ""}], $unparsed lines of the top's sta.tsv unread"
+            foreach class $classes {
+                if {![dict exists $results "compare $check $class"]} { error "the session for $mode at $corner gave no $check comparison for $class" }
+                lassign [dict get $results "compare $check $class"] count difference name slack flat
+                dict set compare_table $mode $corner $check $class [list $count $difference $name]
+                if {$class eq "through lanes"} {
+                    judge [expr {$count == 0}] "$tag $class" "$count flat paths from a lane's input pin to its output pin[expr {$count ? ", such as to $name" : ""}]"
+                } elseif {$count == 0} {
+                    judge 0 "$tag $class" "no endpoint to compare"
+                } else {
+                    judge [expr {$difference <= $margin}] "$tag $class" \
+                        "sign-off $slack ps, flat $flat ps at $name, worst of $count endpoints, top minus flat $difference ps"
+                }
             }
         }
 
@@ -416,6 +608,20 @@ if {"SS" in $corners} {
         set row [format "%-18s %-22s %9s" $label $pattern [dict get $place_table $label registers]]
         foreach mode $modes { append row [format " %9s" [cell [dict get $place_table $label $mode]]] }
         puts $sink $row
+    }
+}
+puts $sink ""
+puts $sink "Top's own sign-off against the flat run, the worst of sign-off minus flat slack on one endpoint, in ps"
+puts $sink [format "%-18s %-14s %9s %6s  %s" "mode check corner" class difference count endpoint]
+foreach mode $modes {
+    foreach {check side} $checks {
+        foreach corner $corners {
+            foreach class $classes {
+                lassign [dict get $compare_table $mode $corner $check $class] count difference name
+                set text [expr {[string is double -strict $difference] ? [format %+.1f $difference] : "-"}]
+                puts $sink [format "%-18s %-14s %9s %6d  %s" "$mode $check $corner" $class $text $count $name]
+            }
+        }
     }
 }
 close $sink

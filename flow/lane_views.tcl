@@ -12,10 +12,11 @@ file mkdir $view_dir
 # Read the routed lane at this corner alone
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set slow_libs [lmap lib $slow_libs { string map [list _SS_ _${corner}_] $lib }]
+set spef_file [expr {[info exists ::env(LANE_VIEW_SPEF)] ? $::env(LANE_VIEW_SPEF) : "$build_dir/final.spef"}]
 read_kit
 read_db $build_dir/7_eco.odb
-read_spef $build_dir/final.spef
-puts "views: $build_dir/7_eco.odb and final.spef at $corner, [llength $slow_libs] Liberty files"
+read_spef $spef_file
+puts "views: $build_dir/7_eco.odb and $spef_file at $corner, [llength $slow_libs] Liberty files"
 
 # Read the functional constraints without the port drivers
 set sdc_file $view_dir/chk_lane_views_$corner.sdc

@@ -31,6 +31,10 @@ set corner $::env(TOP_VIEW_CORNER)
 if {$corner ni {SS TT FF}} { stage_fail "TOP_VIEW_CORNER must be SS, TT or FF, not $corner" }
 set spef_file [expr {[info exists ::env(TOP_VIEW_SPEF)] ? $::env(TOP_VIEW_SPEF) : "$build_dir/final.spef"}]
 set slow_libs [lmap lib $slow_libs { regsub {_SS([_.])} $lib "_${corner}\\1" }]
+# Take the lanes' views from another folder where one is given
+if {[info exists ::env(TOP_VIEW_LANE_DIR)]} {
+    set slow_libs [lmap lib $slow_libs { string map [list $view_dir/ $::env(TOP_VIEW_LANE_DIR)/] $lib }]
+}
 read_kit
 read_db $build_dir/7_eco.odb
 read_spef $spef_file

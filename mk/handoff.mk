@@ -49,7 +49,7 @@ $(HANDOFF)/chk_lane.lef: $(HANDOFF_LANE)/views/chk_lane.lef
 	@$(call handoff_copy,$<)
 $(HANDOFF)/chk_top.lef: $(HANDOFF_TOP)/strip/chk_top.lef
 	@$(call handoff_copy,$<)
-$(HANDOFF)/chk_lane_%.lib: $(HANDOFF_LANE)/views/chk_lane_%.lib
+$(HANDOFF)/chk_lane_%.lib: $(HANDOFF_LANE)/signoff_views/chk_lane_%.lib
 	@$(call handoff_copy,$<)
 $(HANDOFF)/chk_top_%.lib: $(HANDOFF_TOP)/strip/chk_top_%.lib
 	@$(call handoff_copy,$<)

@@ -110,23 +110,26 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/lane_gds.py
 	@$(call lane_logged,$(TOP)/final_gds.log,python3 flow/lane_gds.py --def $< $(TOP_GDS_ARGS) --out $@)
 
 # Strip abstract and timing views for the chip, each in a session of its own
-# Each corner's view takes the lanes' views of the same corner and the top's parasitics.
+# Each corner's view takes the lanes' sign-off views of the same corner and the top's sign-off
+# extraction, as the top's sign-off times the strip.
 TOP_STRIP := $(TOP)/strip
 TOP_STRIP_VIEWS := $(TOP_STRIP)/chk_top.lef $(foreach corner,SS TT FF,$(TOP_STRIP)/chk_top_$(corner).lib)
-TOP_STRIP_INPUTS = $(TOP)/final.def $(TOP_VIEWS) $(TOP_SETTINGS) flow/top_views.tcl flow/handoff_procs.tcl
+TOP_STRIP_SPEF = $(SIGNOFF_OUT)/chk_top/parasitics
+TOP_STRIP_INPUTS = $(TOP)/final.def $(TOP_VIEWS) $(LANE_SIGNOFF_VIEWS) $(foreach corner,SS TT FF,$(TOP_STRIP_SPEF)/$(corner).spef) \
+	$(TOP_SETTINGS) flow/top_views.tcl flow/handoff_procs.tcl
 
 .PHONY: top-views
 top-views: $(TOP_STRIP_VIEWS)
 
-$(TOP_STRIP)/views.stamp: $(TOP)/final.def $(TOP_VIEWS) FORCE
+$(TOP_STRIP)/views.stamp: $(TOP)/final.def $(TOP_VIEWS) $(LANE_SIGNOFF_VIEWS) FORCE
 	@$(call lane_stamp,$(TOP_STRIP_INPUTS))
 $(TOP_STRIP)/chk_top.lef: $(TOP_STRIP)/views.stamp
 	@echo "top: strip abstract"
 	@$(call lane_logged,$(TOP_STRIP)/chk_top_lef.log,$(TOP_ENV) TOP_VIEW_LEF=$@ $(call layout,flow/top_views.tcl))
 $(TOP_STRIP)/chk_top_%.lib: $(TOP_STRIP)/views.stamp
 	@echo "top: strip $* view"
-	@$(call lane_logged,$(TOP_STRIP)/chk_top_$*.log,$(TOP_ENV) TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(TOP)/final.spef \
-		$(call layout,flow/top_views.tcl))
+	@$(call lane_logged,$(TOP_STRIP)/chk_top_$*.log,$(TOP_ENV) TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(TOP_STRIP_SPEF)/$*.spef \
+		TOP_VIEW_LANE_DIR=$(LANE)/signoff_views $(call layout,flow/top_views.tcl))
 
 # Buffers that the global-route repair added, by class of net
 top-buffers: $(TOP)/6_groute.def

@@ -13,7 +13,7 @@ gds = "build/top/final.gds"
 name = "chk_lane"
 lef = "build/top/views/chk_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/top/views/chk_lane_SS.lib", typical = "build/top/views/chk_lane_TT.lib", fast = "build/top/views/chk_lane_FF.lib" }
+lib = { slow = "build/lane/signoff_views/chk_lane_SS.lib", typical = "build/lane/signoff_views/chk_lane_TT.lib", fast = "build/lane/signoff_views/chk_lane_FF.lib" }
 
 # The third random seed
 # The design's bench list holds twelve runs, so this run counts for coverage and mutants only.
