@@ -1,34 +1,28 @@
-Power of the strip at the sustained workload (run P1)
-=====================================================
+Power of the strip at the sustained workload (runs P1 and P2)
+============================================================
 
-The strip holds four copies of the lane (``u_lane0`` to ``u_lane3``) under the top. Each lane has eight gear memories (``fakeram_256x64``) and one descriptor FIFO memory (``fakeregfile_128x64``), and clk runs at 889 ps with ring_clk at 10 ns. Sign-off's power check gives 198.9 mW for the strip at the sustained workload, and that figure is split here by component. The memory figures rest on the kit's typical-only memory views, with nothing added to them, so every memory figure below is an estimate.
+The strip holds four copies of the lane (``u_lane0`` to ``u_lane3``) under the top. Each lane has eight gear memories (``fakeram_256x64``) and one descriptor FIFO memory (``fakeregfile_128x64``), and clk runs at 889 ps with ring_clk at 10 ns. Sign-off's power check gives 195.7 mW for the strip at the sustained workload in release 1.5 (run T60), and that figure is split here by component. The memory figures rest on the kit's typical-only memory views, with nothing added to them, so every memory figure below is an estimate.
 
 How the split measures
 ----------------------
 
-Run P1 split release 1.4's sign-off runs T55 (top) and L16 (lane). It measures exactly as sign-off's power check does:
+Run P2 split release 1.5's sign-off runs T60 (top) and L18 (lane), and run P1 before it release 1.4's T55 and L16. The split measures exactly as sign-off's power check does:
 
 - corner TT, with the kit's RVT, LVT and SLVT views of that corner and the memories' views as the sign-off run used them (``power/macro*.lib`` of each run),
 - each run's ``layout/final.odb`` and ``parasitics/TT.spef``, with the port loads and drives of ``power/ports.sdc``,
 - activity from sign-off's own activity run, the bench run ``test=workload +ring_period_ns=10`` without cell delays, counted from the bench's workload start to its end (307,708 to 322,273 ns, 16,384 clk cycles),
-- every pin annotated (61,684 in the lane, 34,133 in the top, none left to propagation).
+- every pin annotated (60,783 in the lane and 33,660 in the top in P2, none left to propagation).
 
 The lane's activity is counted in the copy ``u_lane0``, and the top counts each of its four lanes with that copy's figure, so every per-lane figure below is ``u_lane0``'s. The clock pins' share of the internal power is found by measuring each register and memory a second time with the transition density of its clock pins halved. An input pin's internal power is linear in its own density, and an output's internal power only weighs its related pins against each other, so it does not change.
 
-Run P1 read the sign-off folders of the release build:
+Run P2 read the sign-off folders of the release build with ``make power-split``, which reads ``build/signoff/chk_top`` and ``build/signoff/chk_lane`` unless ``TOP_SIGNOFF`` and ``LANE_SIGNOFF`` name others. P1 named release 1.4's folders, ``build/signoff/chk_top_1_4`` and ``build/signoff/chk_lane_1_4``.
 
-.. code-block:: none
-
-   make power-split TOP_SIGNOFF=build/signoff/chk_top_1_4 LANE_SIGNOFF=build/signoff/chk_lane_1_4
-
-Without the two variables the target reads ``build/signoff/chk_top`` and ``build/signoff/chk_lane``.
-
-The target builds the bench from the release's RTL and testbench (for run P1, release 1.4's sources as its commit patched them) with ``checks/power_macro_count.sv`` bound into the memory models, and then runs ``checks/power_split.py``. That script runs the bench over sign-off's window and ``checks/power_split.tcl`` on both levels side by side, and it fails when an input is missing, a line of its inputs cannot be read, a pin has no activity of its own, the bench gives another workload window, or the sum lies more than 2% from sign-off's figure. Run P1 took one minute. A later release is measured the same way with ``make power-split`` on its own sign-off runs.
+The target builds the bench from the release's RTL and testbench (for run P1, release 1.4's sources as its commit patched them) with ``checks/power_macro_count.sv`` bound into the memory models, and then runs ``checks/power_split.py``. That script runs the bench over sign-off's window and ``checks/power_split.tcl`` on both levels side by side, and it fails when an input is missing, a line of its inputs cannot be read, a pin has no activity of its own, the bench gives another workload window, or the sum lies more than 2% from sign-off's figure. Each run took about one minute after the bench's build. A later release is measured the same way with ``make power-split`` on its own sign-off runs.
 
 The split
 ---------
 
-.. list-table:: Power at TT, run P1 (mW)
+.. list-table:: Power at TT, run P2 (mW)
    :header-rows: 1
 
    * - Component
@@ -47,10 +41,10 @@ The split
      - 0
      - 0
    * - Gear memories, switching on their outputs
-     - 0.296
-     - 1.183
+     - 0.304
+     - 1.215
      - 0
-     - 1.183
+     - 1.215
    * - Gear memories, leakage
      - 1.031
      - 4.125
@@ -72,44 +66,44 @@ The split
      - 0
      - 0.516
    * - Clock tree buffers
-     - 1.754
-     - 7.016
-     - 0.917
-     - 7.933
+     - 1.738
+     - 6.952
+     - 0.899
+     - 7.851
    * - Clock gates
      - 0.0004
      - 0.002
-     - 0.0004
+     - 0.000
      - 0.002
    * - Register clock pins
-     - 3.752
-     - 15.007
-     - 2.075
-     - 17.082
+     - 3.698
+     - 14.791
+     - 2.087
+     - 16.878
    * - Sequential cells, without their clock pins
-     - 3.802
-     - 15.208
-     - 0.565
-     - 15.773
+     - 3.564
+     - 14.255
+     - 0.569
+     - 14.824
    * - Combinational cells
-     - 7.593
-     - 30.373
-     - 0.905
-     - 31.278
+     - 7.106
+     - 28.426
+     - 0.872
+     - 29.297
    * - Total
-     - 48.616
-     - 194.464
-     - 4.461
-     - 198.926
-   * - Sign-off (L16, T55)
-     - 48.62
+     - 47.829
+     - 191.315
+     - 4.427
+     - 195.742
+   * - Sign-off (L18, T60)
+     - 47.83
      -
      -
-     - 198.93
+     - 195.74
 
-The sum is within 0.001% of sign-off's figure at both levels. The clock network with every clock pin (tree buffers, clock gates, register and memory clock pins) takes 146.1 mW, 73% of the strip, and the memories' clock pins alone take 121.0 mW. The memories' other input pins carry no internal power in the timer, and their write-data and address nets are counted with the cells that drive them.
+The sum is within 0.001% of sign-off's figure at both levels. The clock network with every clock pin (tree buffers, clock gates, register and memory clock pins) takes 145.8 mW, 74% of the strip, and the memories' clock pins alone take 121.0 mW. Run P1 on release 1.4 gave 198.926 mW for the strip and 48.616 mW a lane, also within 0.001% of sign-off's, with 146.1 mW in the clock network; release 1.5's new layouts take 3.2 mW less, 1.9 mW of it in the lanes' combinational cells. The memories' other input pins carry no internal power in the timer, and their write-data and address nets are counted with the cells that drive them.
 
-.. list-table:: Leakage by threshold class, run P1 (mW)
+.. list-table:: Leakage by threshold class, run P2 (mW)
    :header-rows: 1
 
    * - Class
@@ -121,9 +115,9 @@ The sum is within 0.001% of sign-off's figure at both levels. The clock network 
      - 0.012
      - 0.087
    * - SLVT
-     - 0.036
-     - 0.002
-     - 0.144
+     - 0.025
+     - 0.004
+     - 0.102
    * - RVT
      - 0
      - 0
@@ -138,7 +132,7 @@ Memory activity
 
 The bench counted every clock edge of each memory in the window, and the edges at which it was enabled, written and read. Every lane gave the same counts. Sign-off's activity of ``u_lane0`` gives the same shares from the pins' densities and duty cycles.
 
-.. list-table:: Memory activity over 16,384 cycles, every lane (run P1)
+.. list-table:: Memory activity over 16,384 cycles, every lane (runs P1 and P2)
    :header-rows: 1
 
    * - Memory
@@ -152,7 +146,7 @@ The bench counted every clock edge of each memory in the window, and the edges a
      - 16,382 (99.99%)
      - 0
      - 16,382 (99.99%)
-     - 3.176 to 3.209 mW
+     - 3.170 to 3.226 mW (P2)
    * - ``u_fifo``
      - wclk and rclk 16,384 each (100%)
      - no enable of its own
@@ -165,7 +159,7 @@ The gear tables are written before the window (at 307,690 ns) and read in every 
 Memories against the specification
 ----------------------------------
 
-.. list-table:: Power a macro, run P1 (mW, estimates from the typical-only views)
+.. list-table:: Power a macro, runs P1 and P2 (mW, estimates from the typical-only views)
    :header-rows: 1
 
    * - Memory
@@ -188,7 +182,7 @@ Candidates for recovery
 
 Each figure below is an estimate from the split, for the whole strip.
 
-.. list-table:: Ranked by the estimate, run P1
+.. list-table:: Ranked by the estimate, run P2
    :header-rows: 1
 
    * - Rank
@@ -198,10 +192,10 @@ Each figure below is an estimate from the split, for the whole strip.
      - 24.2 mW
      - Gate the FIFO memory's wclk and rclk with its enables. Its clock pins run in every cycle, and it is neither written nor read in the window.
    * - 2
-     - 5.2 mW
+     - 5.1 mW
      - Gate the clocks of the registers that change in fewer than 10% of the cycles (765 a lane and 1,221 in the top), in groups. Each is clocked in every cycle. The new clock gates' own power is not counted.
    * - 3
-     - 0.14 mW
+     - 0.10 mW
      - Move SLVT cells to LVT where the paths have slack. This is the whole SLVT leakage, and the paths' slack was not checked.
    * - 4
      - 0.02 mW
