@@ -48,6 +48,9 @@ Each change below has its reason and the test that covers it. The figures come f
    * - Release 1.4, a metal-only change: a lane refuses a ring write of a value below 64 (bits 16:6 all zero) to ``MIN_SIZE`` or ``MAX_SIZE``, in place of below 9, and ``REVISION`` is 0x04. The change is eco/rtl.patch on release 1.3's rtl/.
      - Run B7: on release 1.3 the bench's ``small_sizes`` writes sizes of 9, 32 and 55, which the lanes take, and the streams lose the cut-latency bound (524, 499 and 495 cycles against 16) and the rate (2.16, 6.02 and 7.95 bytes a cycle against 8). The least size that holds is 56.
      - ``small_sizes`` passes on the patched RTL, its writes refused; ``size_limits`` refuses 63 and takes 64 through one lane and through address 15, and six refused writes of 63 under traffic change nothing (run B7).
+   * - Release 1.5 takes release 1.4's change into rtl/: ``SIZE_FLOOR`` of ``chk_lane_regs`` is 64 and ``REVISION`` 0x05, and both levels are laid out again.
+     - Run B7, as for release 1.4. The released function stood in eco/ as patches on release 1.3's rtl/, so a synthesis of rtl/ took sizes below 64.
+     - ``make sim`` passes 17 of 17 runs, ``small_sizes`` and ``size_limits`` among them, and sign-off's bench, coverage and mutants pass at both levels on rtl/ (runs B8, L18, T60).
 
 The crossings check has no layout to read before the next layout run, so R1 gave it each level's synthesized netlist with every flop swapped for its scan twin, and every scan input tied to one scan port in place of the stitched chains. In shift mode the check searches nothing, so no entry is needed for the bypass there. The same entries on the frozen RTL fail as quoted above.
 
@@ -100,7 +103,7 @@ The band's record (runs K34 to K41) gave the reason for the second line that cha
 
 Release 1.3 changes one line of RTL: ``REVISION`` becomes 0x03, because the top's layout is new (specification, Spare cells and revision). The top's grid, ports and global route changed for the spine's routing margin (run record of the band, The spine's straps, ports and shares), and the lane is unchanged. ``ID`` reads 0x4348_4B03 in ``test=identity``, ``test=ring`` and ``test=resets``.
 
-Release 1.4 is the first metal-only change, so its RTL change stands in eco/rtl.patch and rtl/ stays at release 1.3, from which make rebuilds the base layout exactly. ``SIZE_FLOOR`` of ``chk_lane_regs`` becomes 64 and ``REVISION`` 0x04. The layout makes the same change with one spare AO21 of the lane (doc/integration.rst, Metal-only changes), and sign-off's equivalence compares the changed netlists with the patched RTL (runs L15 and T54). The section below argues the floor of 9 of release 1.3; the specification (Descriptor queue, Latency) gives the argument for 64.
+Release 1.4 is the first metal-only change, so its RTL change stood in eco/rtl.patch and rtl/ stayed at release 1.3, from which make rebuilt the base layout exactly. Release 1.5 applies that patch to rtl/ with ``REVISION`` 0x05. ``SIZE_FLOOR`` of ``chk_lane_regs`` becomes 64 and ``REVISION`` 0x04. The layout makes the same change with one spare AO21 of the lane (doc/integration.rst, Metal-only changes), and sign-off's equivalence compares the changed netlists with the patched RTL (runs L15 and T54). The section below argues the floor of 9 of release 1.3; the specification (Descriptor queue, Latency) gives the argument for 64.
 
 Other size combinations
 ~~~~~~~~~~~~~~~~~~~~~~~

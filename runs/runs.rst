@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. A run's name is a letter for its kind and a number that counts up and is never given to another run: S synthesis, D and P the first placements, B bench, G gate-level BIST, F flat timing, R the RTL freeze, U, O and W the outline, I the top's grid and drop, K the lane's band, L and T sign-off layouts of the lane and the top, M ``make signoff`` from a clean checkout, V ``signoff run --release``, H ``make handoff``, C sign-off's DRC on further draws of windows and E the layout of a metal-only change. A letter with a suffix (O11b, U1p) is a second try of that run's placement. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
+One row per run that decided something. A run's name is a letter for its kind and a number that counts up and is never given to another run: S synthesis, D and P the first placements, B bench, G gate-level BIST, F flat timing, R the RTL freeze, U, O and W the outline, I the top's grid and drop, K the lane's band, L and T sign-off layouts of the lane and the top, M ``make signoff`` from a clean checkout, V ``signoff run --release``, H ``make handoff``, C sign-off's DRC on further draws of windows, E the layout of a metal-only change and P the power split. A letter with a suffix (O11b, U1p) is a second try of that run's placement. Setup slack is at the SS corner with 5% OCV and 27 ps uncertainty, with ideal clocks before the clock tree. Hold before the clock tree is reported, not repaired. Area is the placed standard-cell area without macros. Each run has a record beside this file where it changed the design or the flow. A commit given as "after" is the one before the commit that took in the run's changes, because the run was made on a working copy that held them. Drop and power figures rest on the memories' typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -930,6 +930,116 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - \-
      - `release.rst`_
+   * - B8
+     - af7f3e6
+     - both
+     - the bench with CHK_EXPECTED_REVISION: 17 of 17 on the RTL with 5; identity, ring and resets fail with 4 and a run without it stops at 0 ns; identity passes with 5 and fails with 4 on T60's final top netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `bench_b8.rst`_
+   * - K51
+     - after 0eac0fb
+     - lane
+     - release 1.5 netlist, seed 1: global route 1 edge over the shares after repair (105 before), detailed route to 0 violations
+     - +7.4
+     - 0
+     - +9.9
+     - 1
+     - 0
+     - \-
+     - `band.rst`_
+   * - K52
+     - after 0eac0fb
+     - lane
+     - release 1.5 netlist, seed 2: global route 1 edge over the shares after repair, detailed route to 0 violations
+     - +22.1
+     - 0
+     - +10.0
+     - 1
+     - 0
+     - \-
+     - `band.rst`_
+   * - K53, L17
+     - after 0eac0fb
+     - lane
+     - release 1.5 netlist, seed 3, the flow's: no overflow, routed, final; sign-off FAIL on record alone (cell area and wire length below release 1.4's)
+     - +21.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,457
+     - `band.rst`_
+   * - L18
+     - 0eac0fb
+     - lane
+     - sign-off of L17's layout with --record: PASS
+     - +21.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,457
+     - `release.rst`_
+   * - T56
+     - 0eac0fb
+     - top
+     - release 1.5, seed 2 with L17's views: 1 spine edge over the shares before and after repair, routed, final; sign-off with --record PASS
+     - +65.9
+     - 0
+     - +9.3
+     - 1
+     - 0
+     - 1,278
+     - `band.rst`_
+   * - T57 to T59
+     - after 0eac0fb
+     - top
+     - seed 1, seed 3, density 0.58: 3, 4 and 1 spine edges over the shares after repair, each routed in detail to 0 violations
+     - +60.6, +74.7, +61.6
+     - 0
+     - +10.2, +10.1, +9.9
+     - 3, 4, 1
+     - 0
+     - \-
+     - `band.rst`_
+   * - F9, F10
+     - after 21462e2
+     - both
+     - release 1.4's outputs: the flat check with the same reference register and the endpoint comparison, 531 passed, 42 failed (F9); with the lanes' views from the lane's sign-off extraction in a stand-in of the top's timing, 573 passed (F10)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `flat_timing.rst`_
+   * - T60
+     - 1879899
+     - top
+     - sign-off of T56's layout with the lanes' views from L18's extraction, --record: PASS
+     - +65.9
+     - 0
+     - +9.3
+     - 1
+     - 0
+     - 1,278
+     - `release.rst`_
+   * - P1, P2
+     - 883dc57
+     - both
+     - power split at the sustained workload: 198.926 mW on T55 and L16 (P1), 195.742 mW on T60 and L18 (P2), each equal to sign-off's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
@@ -952,3 +1062,5 @@ One row per run that decided something. A run's name is a letter for its kind an
 .. _bench_b5.rst: bench_b5.rst
 .. _bench_b6.rst: bench_b6.rst
 .. _bench_b7.rst: bench_b7.rst
+.. _bench_b8.rst: bench_b8.rst
+.. _power.rst: power.rst
