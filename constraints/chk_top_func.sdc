@@ -24,6 +24,13 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# The lanes' views are models too: at their pins they read up to 2.5% of an arc away from the
+# flat timing of the lanes' cells (run F11), so their arcs carry the same doubled derate. The
+# flat timing reads the lanes' cells, which the global derate covers.
+if {[llength [get_lib_cells -quiet */chk_lane]]} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */chk_lane]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */chk_lane]
+}
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
