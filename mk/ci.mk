@@ -32,7 +32,7 @@ ci-early-lane: $(BUILD)/lane/3_place.def
 	$(SIGNOFF) run signoff/chk_lane.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/early_lane
 
 ci-early-top: $(BUILD)/top/4_detail.def
-	$(SIGNOFF) run signoff/chk_top.toml -j $(SIGNOFF_CORES) --early $< --out $(CI_OUT)/early_top
+	$(SIGNOFF) run signoff/chk_top.toml -j $(SIGNOFF_CORES) -D lane_views=$(BUILD)/top/views --early $< --out $(CI_OUT)/early_top
 
 # Memory BIST on the placed netlists, because CI stops before routing
 ci-bist: $(SCAN)/lane.v $(SCAN)/top.v

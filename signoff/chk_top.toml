@@ -3,6 +3,11 @@ include = ["signoff/chk_top.limits.toml", "signoff/chk_top.impl.toml"]
 design = "design.json"
 patience = 4
 
+# The lanes' timing views from the lane's sign-off extraction
+# CI's early check, which runs before any routing, gives the layout's views instead.
+[vars]
+lane_views = "build/lane/signoff_views"
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"
@@ -13,7 +18,7 @@ gds = "build/top/final.gds"
 name = "chk_lane"
 lef = "build/top/views/chk_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/signoff_views/chk_lane_SS.lib", typical = "build/lane/signoff_views/chk_lane_TT.lib", fast = "build/lane/signoff_views/chk_lane_FF.lib" }
+lib = { slow = "$lane_views/chk_lane_SS.lib", typical = "$lane_views/chk_lane_TT.lib", fast = "$lane_views/chk_lane_FF.lib" }
 
 # The third random seed
 # The design's bench list holds twelve runs, so this run counts for coverage and mutants only.
