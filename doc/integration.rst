@@ -8,7 +8,7 @@ Every figure below names the run that produced it. Run M6 is the ``make signoff`
 Views
 -----
 
-``make handoff`` builds every view of both levels into ``build/handoff/`` and reads each of them back once. From a clean checkout it runs the whole flow of both levels first, and it needs no sign-off run. ``build/handoff/manifest.csv`` lists each view with its level, corner or mode, size, MD5 sum, run and commit. The run is the name that you give in ``HANDOFF_RUN`` (``local`` without it), and the commit is that of the checkout, marked ``+dirty`` when the tree holds changes.
+``make handoff`` builds every view of both levels into ``build/handoff/`` and reads each of them back once. It needs both levels' sign-off runs (``make signoff``), because the timing views and the parasitics that it gives are those of sign-off's extraction. ``build/handoff/manifest.csv`` lists each view with its level, corner or mode, size, MD5 sum, run and commit. The run is the name that you give in ``HANDOFF_RUN`` (``local`` without it), and the commit is that of the checkout, marked ``+dirty`` when the tree holds changes.
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +38,11 @@ Views
      - ``chk_lane_scan.txt``
      - ``chk_top_scan.txt``
 
-Each timing view is written in a session of its own, with one corner loaded, from the routed database and the flow's extraction. With several corners loaded every view would take the slow corner's clock-to-output. The constraints are the functional mode's without ``set_driving_cell``, since a driving cell on the clock port would count its delay into every arc. The strip's view of a corner is made with the lanes' views of the same corner.
+Each timing view is written in a session of its own, with one corner loaded, from the routed database and sign-off's extraction of the level (the lane's from the lane's, the strip's from the top's with the lanes' views). With several corners loaded every view would take the slow corner's clock-to-output. The constraints are the functional mode's without ``set_driving_cell``, since a driving cell on the clock port would count its delay into every arc. The strip's view of a corner is made with the lanes' views of the same corner.
 
-A view is timed with the derates of the level that reads it on its delay arcs (clock to output, input to output) and on none of its checks (setup, hold, pulse width, period). The views therefore carry no derate on their delay arcs and their own level's derates in their checks, so that every part of a path is derated exactly once. Each view session writes its view a second time without derates and stops if a delay table differs between the two, or if no check table does. The lane's session also stops if an output port is reached from a memory, because the top would then derate the memory's delay by 5% instead of its 10%.
+A view is timed with the derates of the level that reads it on its delay arcs (clock to output, input to output) and on none of its checks (setup, hold, pulse width, period). The views therefore carry no derate on their delay arcs and their own level's derates in their checks, so that every part of a path is derated exactly once. Each view session writes its view a second time without derates and stops if a delay table differs between the two, or if no check table does. The lane's session also stops if an output port is reached from a memory, because the top would then derate the memory's delay by less than its 10%. The top's constraints give the lanes' views a derate of 10% early and late, as the memories' typical-only views have, because a view reads up to 2.5% of an arc away from the lane's cells at its pins (Flat timing); time the strip's views with the same 10%.
 
-The three parasitics files of a level are one extraction with the kit's single set of rules, the one that the timing views were made from. Sign-off makes an extraction of its own, which differs from this one by a few percent: on the lane of run M1 it has 5.3% less capacitance in all (46.2 pF against 48.8 pF) and 1.6% more resistance.
+The three parasitics files of a level are sign-off's one extraction with the kit's single set of rules, the one that the timing views were made from. The layout flow's own extraction, which the top's layout reads through the lanes' layout views, differs from it by a few percent: on the lane of release 1.4 it has 5.4% more capacitance in all and 1.5% less resistance.
 
 The constraints source the sign-off helper that gives ``at_mean_arrival``, so they need it beside them. Scan needs no constraints of its own, because the scan ports are constrained in every mode.
 
@@ -376,6 +376,9 @@ The run fails when:
 - a register of a copy has no clock, a copy has fewer timed endpoints than registers, or the four copies have different counts of timed endpoints,
 - a slack in the tables is missing or negative, for setup or hold at any corner,
 - a spare place has no register that matches its pattern, no timed path to its registers, or a negative setup slack at SS.
+- the top's own sign-off reads any endpoint more than 2 ps more optimistic than the flat run, in any mode, corner and class of path, or an endpoint is timed on one side only, or the two count the port budgets from different registers.
+
+The flat run and the top's own sign-off count the port budgets from the same register, the one nearest the mean clock arrival over the top's own registers, because no session that reads the lanes' views can see the lanes' registers. The run stops each lane's clocks at their first cells while it reads the constraints, so that the helper that picks the register sees the top's registers alone, and it reads the sequential views that sign-off's timer reads. The mean over the top's own registers lies 10.6 ps (FF) to 18.8 ps (SS) after the mean over the whole strip in release 1.4's layout, so time the strip's ports against the register that the top's sign-off names (``effective.sdc`` of each mode and corner). The lanes' views that the top's sign-off and the hand-off read are written from the lane's sign-off extraction. At the lanes' pins a view still reads up to 2.5% of an arc away from the lanes' cells (3.8 ps on release 1.5's layout, run F11), because it lumps the clock pin's net into one load and splits each boundary net at the pin, so the top's constraints give the lanes' views the doubled derate of the memories' typical-only views (0.90 early, 1.10 late). With it the top's own sign-off reads no endpoint more optimistic than the flat run by more than 2 ps (run F12, runs/flat_timing.rst). When you time the strip by its views, give the strip's and the lanes' views that derate too.
 
 For each copy the run gives the worst slack of the paths through its pins (from or to the top, the strip's ports or another copy) and of the paths wholly inside it. For the strip it gives the worst slack at the top's own registers and at the strip's output ports. Run F5, part of run M6, read the netlists and parasitics that sign-off wrote for release 1.2 (``build/signoff/chk_lane`` and ``build/signoff/chk_top``) and each mode's constraints of the top. The four copies meet the same budgets at every corner:
 
@@ -781,20 +784,22 @@ The items below are open or were left unchecked, each in the record of the run n
      - Run
    * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. Release 1.2 was read with five draws at the lane (about 58 windows) and three at the top (about 171); the other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample; the lane's grid now leaves those vias out.
      - T5, L9, L12, T17, C1 to C6
-   * - The lane's drop is within its 0.5% share by 0.04% (0.46% of VDD, at a cell in pin channel 4), and every power and drop figure rests on the memories' typical views.
-     - L12
-   * - The band under the lane's macro row keeps its routing margin only near the flow's placement density: with the counted shares held back, three seeds route, and a density of 0.58 overflows. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
-     - K46 to K50
-   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. With the counted shares held back as layer adjustments, seed 2 routes globally without overflow, and seed 1, seed 3 and density 0.58 leave 5, 86 and 1 gcell edges over there; without the shares all four route in detail to no violation in six passes. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. The top is made with seed 2. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - T37 to T44, T49 to T52
+   * - The lane's drop is within its 0.5% share by 0.06% (0.44% of VSS and VDD, beside the FIFO memory), and every power and drop figure rests on the memories' typical views.
+     - L18
+   * - The lane's global route keeps its margin at the counted shares for one placement of three on release 1.5's netlist: seeds 1 and 2 leave one gcell edge one track over the shares, seed 3, the flow's, none, and a density of 0.58 overflowed on release 1.2's. All three route in detail to no violation. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
+     - K46 to K53
+   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist none of release 1.3's four placements routes globally without an edge over the counted shares (1 to 4 edges, one or two tracks each, none over the router's own capacity), so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T37 to T44, T56 to T59
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
    * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.
      - F2
-   * - Flat timing counts the port budgets from the mean clock arrival over the strip's registers, the top's sign-off from that over the top's own. The two lay within 1 ps at run M1, but nothing holds them together.
-     - F1
-   * - The flat sessions read the kit's sequential views, while sign-off's timer reads copies in which the clock gate's ``when`` conditions are blank. The difference was not measured.
-     - F1
+   * - The port budgets count from the mean clock arrival over the top's own registers, which lies 10.6 to 18.8 ps after the mean over the whole strip. The lanes' scan registers on the strip's scan ports lay 25.9 ps from the top's mean at SS in release 1.4, inside the 30 ps that sign-off allows at the top's port registers, but sign-off cannot see them and no check holds them there.
+     - F9 to F11
+   * - The top's layout repairs against the lanes' layout views, written from the layout tool's own extraction, while its sign-off reads views written from sign-off's, about 5% lower in capacitance. The top's sign-off judges the result, and the strip's views and the hand-off need both sign-off runs first.
+     - F10, T60
+   * - The queue's case of 8 descriptors in seven beats cannot be reached at the ports with sizes of 64 or more, because a stream ends at most one file in any 4 cycles (3 descriptors in 5 beats at the fastest), so the lane's margin of 8 places rests on the argument. ``small_sizes`` forces every cut, so it does not exercise the hash cut at small sizes.
+     - B7
    * - The path from ``rst_n`` through the reset bypass is timed in func and bist although ``test_mode`` is 0 there; it meets its bound, and whether it is a false path in these modes was not checked. Each bypass stays one ``AO22x1_ASAP7_75t_L`` in the final netlist.
      - F1, M2
    * - The timing views leave out every exception with ``-through`` or ``-to``, such as the 889 ps bound between ``clk`` and ``ring_clk``, so crossing paths may be timed tighter than the constraints ask.
@@ -809,10 +814,10 @@ The items below are open or were left unchecked, each in the record of the run n
      - U1
    * - A spare flop is left free for the clock tree builder, so timing repair may resize it; the spare check then stops the flow, as in two trial runs.
      - K20, T8
-   * - The metal-only change of release 1.4 is timed for a first look on the flow's own extraction of the base, not on sign-off's, and the ECO stage of the flow and this change share the route's settings but not one script.
+   * - A metal-only change is timed in its script for a first look on the flow's own extraction, not on sign-off's, and the flow's ECO stage and such a change share the route's settings but not one script.
      - E1, L16, T55
 
-In runs B3, M2 and T53 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
+In runs B3, M2, T53 and T60 sign-off's mutant check caught 28 of 30 mutants (93.3%), and 19 of 20 in control (95%). The three below survive, none killed and none proved equal:
 
 .. list-table::
    :header-rows: 1

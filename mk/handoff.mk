@@ -66,10 +66,10 @@ $(HANDOFF)/chk_strip.v: $(HANDOFF)/chk_lane.v $(HANDOFF)/chk_top.v
 # Parasitics of the flow's own extraction
 # The kit has one set of extraction rules, so each corner's file is the same extraction,
 # the one that the timing views were made from.
-$(HANDOFF)/chk_lane_%.spef: $(HANDOFF_LANE)/final.def
-	@$(call handoff_copy,$(HANDOFF_LANE)/final.spef)
-$(HANDOFF)/chk_top_%.spef: $(HANDOFF_TOP)/final.def
-	@$(call handoff_copy,$(HANDOFF_TOP)/final.spef)
+$(HANDOFF)/chk_lane_%.spef: $(BUILD)/signoff/chk_lane/parasitics/%.spef
+	@$(call handoff_copy,$<)
+$(HANDOFF)/chk_top_%.spef: $(BUILD)/signoff/chk_top/parasitics/%.spef
+	@$(call handoff_copy,$<)
 
 # Constraints of every mode as sign-off reads them
 $(HANDOFF)/chk_lane_%.sdc: constraints/chk_lane_%.sdc
