@@ -788,8 +788,8 @@ The items below are open or were left unchecked, each in the record of the run n
      - L18
    * - The lane's global route keeps its margin at the counted shares for one placement of three on release 1.5's netlist: seeds 1 and 2 leave one gcell edge one track over the shares, seed 3, the flow's, none, and a density of 0.58 overflowed on release 1.2's. All three route in detail to no violation. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
      - K46 to K53
-   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist none of release 1.3's four placements routes globally without an edge over the counted shares (1 to 4 edges, one or two tracks each, none over the router's own capacity), so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - T37 to T44, T56 to T59
+   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T37 to T44, T56 to T64
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
    * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.

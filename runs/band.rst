@@ -826,7 +826,7 @@ The strap at x 240 um with the east lanes' descriptor pins, drawn by flow/spine_
 .. image:: ../doc/images/spine_closeup_release_1_3.png
    :alt: Spine close-up of run T45
 
-Margins of release 1.5 (K51 to K53, T56 to T59)
+Margins of release 1.5 (K51 to K53, T56 to T64)
 -----------------------------------------------
 
 Release 1.5 synthesises the RTL that carries the size floor of 64 and ``REVISION`` 0x05, so every cell moves, and the margins were shown again on the new netlists with the floorplans, grids, pin orders, spare groups, strap rules and counted shares of release 1.3. The lane's runs ran the flow's stages with the seed from ``LANE_PLACE_SEED`` in a build folder of their own. Where a global route left an edge over the held-back shares, a copy of the global route stage that reports the count instead of stopping took the placement on to detailed routing, so that the detailed route could be judged.
@@ -888,4 +888,35 @@ The top's four placements of release 1.3 (seed 2, which the flow keeps, seeds 1 
      - 716, 141, 60, 50, 24, 0; then from 4 to 0
      - +61.6, hold +9.9
 
-Neither level now shows its global-route margin at the counted shares for every placement: the lane for one of three seeds, the spine for none of four, by one or two tracks at single edges. The detailed route of every placement is clean, so the shares as counted on release 1.2's lane and release 1.3's top are slightly above what these netlists leave. They were not counted again.
+The top's constraints then gave the lanes' views the doubled derate (runs/flat_timing.rst, F11), which the top's layout reads too, so timing-driven placement and repair moved the top's cells again. The four placements were run once more with it (T61 to T64). T61 is the release's top, the same layout as run M12's. Seed 1 now routes globally without an edge over the shares, and every placement again routes in detail to no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Edges over the shares, before and after repair
+     - Detailed route, violations by pass
+     - Setup at SS after detailed route (ps)
+   * - T61
+     - seed 2 (the flow's)
+     - 6, 5
+     - 775, 168, 82, 40, 15, 0; then the repair's reroute from 3 to 0
+     - +57.6, hold +10.1
+   * - T62
+     - seed 1
+     - 0, 0
+     - 745, 162, 93, 36, 23, 0; then from 6 to 0
+     - +60.6, hold +10.1
+   * - T63
+     - seed 3
+     - 2, 2
+     - 645, 129, 57, 41, 23, 0; then from 13 to 0
+     - +55.1, hold +10.1
+   * - T64
+     - density 0.58, seed 2
+     - 1, 1
+     - 687, 113, 41, 15, 10, 0; then from 1 to 0
+     - +44.3, hold +10.1
+
+Neither level shows its global-route margin at the counted shares for every placement: the lane for one of three seeds and the spine for one of four, the top's own placement among those that do not, each by one or two tracks at one to six edges. The detailed route of every placement is clean, so the shares as counted on release 1.2's lane and release 1.3's top are slightly above what these netlists leave. They were not counted again.

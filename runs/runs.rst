@@ -1040,6 +1040,61 @@ One row per run that decided something. A run's name is a letter for its kind an
      - \-
      - \-
      - `power.rst`_
+   * - F11
+     - 252b099
+     - both
+     - flat timing with the comparison on L18 and T60 (lanes' views from L18's extraction, without their derate): 555 passed, 18 failed, 2.10 to 3.83 ps over the 2 ps bound out of the lanes and from lane to lane
+     - 0 (flat +57.5)
+     - 0
+     - flat +9.3
+     - \-
+     - \-
+     - \-
+     - `flat_timing.rst`_
+   * - M10, M11
+     - 1879899, 36a2bf0
+     - both
+     - make signoff from clean checkouts, each stopped when a later commit superseded it (the lanes' derate, the configuration's view variable)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - T61 to T64
+     - 252b099
+     - top
+     - the four placements with the lanes' views derated: seed 2 (the flow's, M12's layout), seed 1, seed 3, density 0.58; 5, 0, 2 and 1 spine edges over the shares after repair, each routed in detail to 0 violations
+     - +57.6, +60.6, +55.1, +44.3
+     - 0
+     - +10.1 each
+     - 5, 0, 2, 1
+     - 0
+     - \-
+     - `band.rst`_
+   * - C52 to C79
+     - 252b099
+     - lane
+     - sign-off's drc on L17's GDS with seeds 2 to 29, each PASS; with L18's draw 89 of the 102 dense window cells read
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `release.rst`_
+   * - V15
+     - f1dc810
+     - lane
+     - signoff run --release on the project's build, whose lane equals M12's byte for byte: PASS
+     - +21.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,457
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
