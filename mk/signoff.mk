@@ -21,12 +21,6 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-lane: $(BUILD)/lane/final.gds
-	signoff run signoff/chk_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_lane
-
-signoff-top: $(BUILD)/top/final.gds $(LANE_SIGNOFF_VIEWS)
-	signoff run signoff/chk_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_top
-
 # Lane timing views for the top's sign-off and the hand-off, from the lane's sign-off extraction
 # The layout's views take the layout tool's own extraction, whose capacitance is about 5% above
 # sign-off's. The top's sign-off, the flat timing and the chip read sign-off's, so the views
@@ -38,6 +32,12 @@ $(BUILD)/lane/signoff_views/chk_lane_%.lib: $(SIGNOFF_OUT)/chk_lane/parasitics/%
 	@$(call lane_logged,$(@D)/chk_lane_$*.log,$(LANE_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(@D) LANE_VIEW_SPEF=$< \
 		$(call layout,flow/lane_views.tcl))
 .SECONDARY: $(LANE_SIGNOFF_VIEWS)
+
+signoff-lane: $(BUILD)/lane/final.gds
+	signoff run signoff/chk_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_lane
+
+signoff-top: $(BUILD)/top/final.gds $(LANE_SIGNOFF_VIEWS)
+	signoff run signoff/chk_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/chk_top
 
 # The bench configurations' expected REVISION, new to this release
 release-check:
