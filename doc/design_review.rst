@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. A reading of release 1.4's records and outputs before release 1.5 added the cases R8-1 to R8-3. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - editorial
      - The Latency section gives 56.
      - ``small_sizes`` on release 1.3: 56 holds the bound, 55 does not (run B7)
+   * - R8-1
+     - The released function stood in two places: rtl/ and tb/ held release 1.3, and eco/ patched them. An integrator who synthesised rtl/ got a design that takes ``MIN_SIZE`` and ``MAX_SIZE`` below 64, which loses the cut-latency bound and the rate (run B7).
+     - serious
+     - Release 1.5 applies the patches to rtl/ and tb/ with ``REVISION`` 0x05, lays out both levels from rtl/, and takes release 1.4's patches, scripts and checksums out of the tree (they stay at commit 1ad9888).
+     - ``make sim`` (17 of 17, ``small_sizes`` and ``size_limits`` among them) and sign-off of both levels on rtl/ (runs B8, L18, T60)
+   * - R8-2
+     - The bench held the expected ``ID`` as a constant, so a bench that must stay unchanged through a later release could not follow that release's ``REVISION``, and nothing kept a release from reusing an earlier value.
+     - minor
+     - Each configuration that runs the bench defines ``CHK_EXPECTED_REVISION``, which the RTL never reads; a run without it fails. ``make release-check`` compares the configurations with each other and with every release's value in runs/release.rst.
+     - run B8: no value stops at 0 ns; 4 fails ``identity``, ``ring`` and ``resets`` on the RTL and ``identity`` on T60's final top netlist; ``make release-check`` fails on a reused value and on a configuration that disagrees
+   * - R8-3
+     - The top's own sign-off read hold at FF about 9 ps more optimistic than the flat run (+9.9 against +1.0 ps, T55 and F7), and setup at SS at the output ports 19.7 ps more optimistic. The flat run counted the port budgets from a lane register, since its mean clock arrival took in the lanes' registers, and the lanes' views came from the layout tool's extraction (5% more capacitance than sign-off's), which put 4.3 ps of hold and 8.1 ps of clock-to-output into the views.
+     - serious
+     - The flat run counts from the register that the top's sign-off counts from and reads sign-off's sequential views; the views that the top's sign-off, the strip's views and the hand-off read are written from the lane's sign-off extraction. The lanes' views carry the memories' doubled derate, because at their pins they stay up to 2.5% of an arc from the lanes' cells. The flat check compares both on every endpoint and fails where the top's own is more than 2 ps more optimistic.
+     - the flat check's comparison: 42 items fail on release 1.4's outputs (F9), 18 on release 1.5's before the lanes' views were derated (F11), none after it (F12)

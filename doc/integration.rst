@@ -782,8 +782,8 @@ The items below are open or were left unchecked, each in the record of the run n
 
    * - Weakness
      - Run
-   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540. Release 1.2 was read with five draws at the lane (about 58 windows) and three at the top (about 171); the other windows are unchecked, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample; the lane's grid now leaves those vias out.
-     - T5, L9, L12, T17, C1 to C6
+   * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540, favouring windows with many wire segments. On release 1.5's GDS files 29 lane draws left 13 of 102 dense window cells unread, all over the gear memories, and 3 top draws left 22 of 96, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample in release 1.2.
+     - C52 to C85, M12
    * - The lane's drop is within its 0.5% share by 0.06% (0.44% of VSS and VDD, beside the FIFO memory), and every power and drop figure rests on the memories' typical views.
      - L18
    * - The lane's global route keeps its margin at the counted shares for one placement of three on release 1.5's netlist: seeds 1 and 2 leave one gcell edge one track over the shares, seed 3, the flow's, none, and a density of 0.58 overflowed on release 1.2's. All three route in detail to no violation. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.

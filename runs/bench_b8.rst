@@ -33,6 +33,8 @@ Run B8 built the bench of commit af7f3e6 three ways and ran it on the RTL, and o
      - ``identity``
      - failed: ``ID after power-up ( read of 0006) reads 43484b05, expected 43484b04``
 
+The release's own top netlist, from run M12's sign-off, passes ``identity`` with 5 in its ``gatesim/final`` bench as well.
+
 ``make release-check`` compares the value of every configuration with make's and with each release's ``REVISION`` in runs/release.rst (Revisions), and runs first in ``make signoff`` and in CI. It was seen to fail twice: with make's value set to 4 (``REVISION 0x04 was already given to release 1.4 (1ad9888)``), and with a copy of design.json that defines 4 while make gives 5 (``expects REVISION 0x04, make expects 0x05``).
 
 ``small_sizes`` stays in the bench list of ``make sim`` and as an extra bench of the top's sign-off, so coverage and mutants run it. On the released RTL it gives a worst cut latency of 12 or 13 cycles and 8 bytes a cycle on every lane at the sizes 9, 32 and 55 that it first writes, because each of those writes is refused and the sizes stay at 64.

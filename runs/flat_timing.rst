@@ -352,3 +352,137 @@ Run F3: the layouts of release 1.1
 Run F3 is the flat timing of run M4, ``make signoff`` on a clean checkout of commit a427464, on the layouts with the spare cells and the identity register. The check of commit e549109 had failed in run M3 on the parasitics items alone: the report listed 970 drivers without parasitics, 962 of them the outputs of spare gates and 8 the outputs of the unused revision tie cells, none of which drives a load. The check now counts a listed driver whose net reaches no input pin as an open output and leaves it out of the judged count, and says how many it left out. A session with half of the lane's SS extraction cut away still counted 35,252 drivers without parasitics beside the 970 open outputs, so the item still fails on missing wires.
 
 F3 ended ``flat: 411 passed, 0 failed``. Each level's three corner files were again equal byte for byte. The strip's worst setup at SS was +40.0 ps, inside each lane copy, and its worst hold +4.6 ps at FF, at the top's own registers, against +9.7 ps at the top's sign-off with the lanes' views. The table of every mode and corner is in the release record (runs/release.rst), and the places of the spare groups had at least +60.1 ps of setup at SS (each resolve loop).
+
+The top's own sign-off against the flat run (runs F9 to F11)
+------------------------------------------------------------
+
+At FF the top's own sign-off of release 1.4 read +9.9 ps of hold (+11.3 ps on paths from input ports), and the flat run of the same netlists and extractions read +1.0 ps at the top's own registers. The worst flat path runs from ``s1_axis_tlast`` to the ``D`` pin of ``u_ingress1.last_history[0]`` with +1.01 ps, and the same endpoint has +11.26 ps in the top's sign-off (func, FF, ``sta.tsv``). Both runs time the same data path (40.29 ps from the port) against the same capture (required time 187.61 ps). They differ only in the clock arrival that the input delay counts from.
+
+Cause
+~~~~~
+
+The port budgets count from the register nearest the mean clock arrival over the registers that the session sees. The top's sign-off sees each lane as a macro, so its mean is over the top's 1,556 registers on ``clk``. The flat run saw all 12,704, of which 11,148 are in the lanes, and the lanes' registers see the clock 12 to 21 ps earlier than the top's. The flat run therefore counted from a register inside ``u_lane1``:
+
+.. csv-table::
+   :header: "Corner", "Mean, top (ps)", "Mean, lanes (ps)", "Mean, all (ps)", "Reference, top's sign-off", "Reference, flat run"
+
+   "SS", "282.08", "260.71", "263.33", "``u_counters.bytes[80]`` (282.08)", "``u_lane3/u_regs.gear_stage_q[30]`` (263.32)"
+   "TT", "206.11", "189.99", "191.96", "``u_ingress3.skid_tdata[10]`` (206.11)", "``u_lane1/gear_capture[227]`` (191.96)"
+   "FF", "161.96", "149.86", "151.34", "``u_ingress3.skid_tdata[9]`` (161.96)", "``u_lane1/u_prefix.g_carry[4].carry_q[42]`` (151.35)"
+
+On ``ring_clk`` the two means lie within 0.5 ps at every corner. At FF the early arrival at the top's reference is 151.70 ps and at the flat run's 141.45 ps, which is the whole 10.25 ps at ``last_history[0]``. At SS the output budgets count from the late arrivals, which differ by 19.69 ps. The top's registers on port paths lie within 4.6 ps of the top's mean at every corner, and within 22.3 ps of the strip's mean at SS. The lanes' registers on the scan ports lie 25.9 ps from the top's mean at SS, which sign-off cannot see.
+
+Two further differences stood behind the port budgets:
+
+- The lanes' timing views were written from the layout tool's own extraction, while the top's sign-off extracts the top afresh and the flat run reads the lane's sign-off extraction. Summed over the lane's 16,628 nets the two extractions differ by 5.4% in capacitance and 1.5% in resistance. At FF the view's hold check at ``u_lane0/scan_in[1]`` was 4.30 ps short, and at SS the view's clock-to-output at ``scan_out[0]`` 8.13 ps fast.
+- The flat sessions read the kit's sequential views, whose clock gate arcs carry ``when`` conditions. With them the timer loses the gated clock of ``u_bist_seq`` in shift mode, so 169 endpoints per check in shift were timed by sign-off alone, and the flat run counted from ``u_ingress2.lane_tdata[9]`` instead of ``u_ingress3.skid_tdata[9]``. In bist the four ports ``scan_out[5]``, ``[15]``, ``[25]`` and ``[35]`` were timed by sign-off alone too, and they are timed in both runs with sign-off's views. Why these four was not looked into.
+
+No flat path runs from a lane's input pin to one of its output pins in any mode or corner.
+
+Fix
+~~~
+
+The flat run now stops each lane's clocks at their first cells while it reads the constraints, so that its mean is over the top's own registers and it counts from the same register as the top's sign-off. It reads the sequential views that the top's sign-off reads. The views that the top's sign-off reads are written from the lane's sign-off extraction (``LANE_VIEW_SPEF``, into ``build/lane/signoff_views``), after the lane's sign-off, and so are the lane views and the strip's views of the hand-off. The layout's own views, which the top's layout reads, still take the layout tool's extraction.
+
+The strip-wide mean was not kept. No session that reads the lanes' views can see their registers, neither the top's sign-off nor a chip's, so that mean would leave the flat run counting from a point that nobody else uses. Balancing the top's tree to the lanes' would need a new layout and holds at one corner only, since the gap grows from 10.6 ps at FF to 18.8 ps at SS.
+
+Comparison
+~~~~~~~~~~
+
+The flat check now reads the top's sign-off slacks of each mode and corner (``timing/MODE/CORNER/sta.tsv``), compares them endpoint by endpoint with the flat slacks, and fails where the top's own is more than 2.0 ps above the flat run's. The classes are the top's own registers, its input and output ports, paths into a lane, out of a lane, from lane to lane and through a lane. A lane pin is compared with the worst flat path through it, because the pin's own slack leaves out the common clock's credit. An endpoint timed on one side only, an unread line, an empty class or a reference register that differs is a failure. Each session takes about a minute longer for the paths through the lane pins.
+
+Run F9 ran the check with the flat-side fix on release 1.4's sign-off folders (L16, T55): 531 passed, 42 failed, each failure in the classes into and out of the lanes, where the views' extraction still differed. Run F10 ran it with a scratch copy of T55's folder whose ``sta.tsv`` files came from a session that times the top as its sign-off does, with the lane's views written from L16's sign-off extraction; that session gave the released ``sta.tsv`` slacks to 0.001 ps with the released views. F10 gave 573 passed, 0 failed. Worst of sign-off minus flat slack in func, in ps (bist and shift lie within 0.9 ps of func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold FF, release 1.4
+     - Hold FF, F9
+     - Hold FF, F10
+     - Setup SS, release 1.4
+     - Setup SS, F9
+     - Setup SS, F10
+   * - Top registers
+     - +9.1
+     - 0.0
+     - +0.1
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Top inputs
+     - +10.3
+     - 0.0
+     - 0.0
+     - -0.2
+     - 0.0
+     - 0.0
+   * - Top outputs
+     - +0.4
+     - 0.0
+     - 0.0
+     - +19.7
+     - 0.0
+     - 0.0
+   * - Into lanes
+     - +14.6
+     - +4.3
+     - -0.5
+     - +1.8
+     - +6.3
+     - +1.1
+   * - Out of lanes
+     - +7.6
+     - +5.5
+     - +1.5
+     - +27.8
+     - +8.1
+     - -0.5
+   * - Lane to lane
+     - +1.9
+     - +1.9
+     - +0.6
+     - -3.6
+     - -3.6
+     - -0.3
+   * - Through lanes
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+
+The release 1.4 column compares the released flat run (F7) with the released sign-off (T55). The top-register row's +9.1 ps is the reference again: the flat run's worst path to that register starts at the port ``m_axis_tready``. Into the lanes, 10.25 ps of the +14.6 ps is the reference and 4.30 ps the view's hold check at ``u_lane0/scan_in[1]``; out of the lanes at SS, about 19.7 ps of the +27.8 ps is the reference and 8.13 ps the view's clock-to-output.
+
+The check was seen to fail on two one-off copies cut to func at FF. With one endpoint removed from ``sta.tsv`` and one number garbled it reported ``1 endpoints timed on one side only`` and ``1 lines ... unread`` (53 passed, 7 failed). With the lanes' clocks not stopped it reported ``FAIL reference/func/FF clk`` naming ``u_lane1/u_prefix.g_carry[4].carry_q[42]/CLK`` and ``top inputs ... 10.26 ps`` (52 passed, 8 failed).
+
+Release 1.5 (runs F11 and F12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run F11 ran the check on release 1.5's sign-off runs L18 and T60, whose lane views come from L18's extraction. The reference registers matched, the top's own classes agreed within 0.8 ps and the paths into the lanes within 1.0 ps, but 18 of 162 comparison items failed (555 passed), all out of the lanes or from lane to lane, 2.10 to 3.83 ps over, none in the top's own classes:
+
+.. code-block:: none
+
+   FAIL setup/func/FF out of lanes: sign-off 542.58 ps, flat 538.75 ps at u_bist_seq.cycles[8]$_SDFFE_PP0P_/D, worst of 53 endpoints, top minus flat 3.83 ps
+   FAIL hold/func/FF out of lanes: sign-off 43.39 ps, flat 41.25 ps at u_arbiter.skid_tdata[58]$_DFFE_PP_/D, worst of 74 endpoints, top minus flat 2.14 ps
+   FAIL hold/func/SS lane to lane: sign-off 174.85 ps, flat 172.59 ps at u_lane1/ring_in_data[13], worst of 53 endpoints, top minus flat 2.25 ps
+   flat: 555 passed, 18 failed
+
+The two paths at FF, timed both ways in sessions of their own, show where the rest lies. At ``skid_tdata[58]`` the top's clock buffer ``clkbuf_leaf_1_clk`` reaches ``u_lane1/clk`` 0.95 ps later in the top's timing, because the view gives the lane's clock pin its whole net as one load where the flat run sees the net's resistance, and the view's early arc from ``clk`` to ``desc_tdata[58]`` (132.61 ps) is 1.44 ps longer than the lane's cells and wires between the same points. At ``cycles[8]`` the lane's output buffer drives 21.6 fF of wire across the lane's edge. The view ends its arc at the pin with a slew of 38.9 ps and the top then times its part of the wire, while the flat run times the whole net from the buffer, so the next gate's input is 3.5 ps later there. Both are errors of the view as a model at the lane's pins, up to 2.5% of an arc (3.83 ps of 151 ps, before derates), and the view writer has no setting for either.
+
+The top's constraints now give the lanes' views the doubled cell derate that the memories' typical-only views carry (0.90 early, 1.10 late), and the flat run, which times the lanes' cells, skips it. Timed again with it, the two paths read 36.41 ps of hold and 535.03 ps of setup in the top's timing, 4.84 ps and 3.72 ps below the flat run. The fix at the cause, a buffer at each of the lane's pins so that no wire of the lane crosses its edge with a long run, would need a new lane layout and was not made in this release.
+
+Run F12 is the flat timing of ``make signoff`` on the release's layouts (M12's build, commit e44a723), with the lanes' views derated: ``flat: 573 passed, 0 failed``. The reference registers match in every mode and corner, and the largest difference of the top's own sign-off over the flat run on any endpoint is 1.2 ps (setup at TT into ``u_lane0/scan_in[1]``). The flat run reads hold +9.4 ps at FF at the top's own registers, as the top's sign-off does, +10.0 ps inside each lane copy, and setup +57.5 ps at SS inside each lane copy and +85.1 ps at the top's own registers.
+
+.. code-block:: none
+
+   PASS reference/func/FF clk: flat run u_counters.forced[64]$_SDFFE_PP0P_/CLK, top's sign-off u_counters.forced[64]$_SDFFE_PP0P_/CLK
+   PASS hold/func/FF top inputs: sign-off 12.47 ps, flat 12.47 ps at u_ingress0.skid_tdata[18]$_DFFE_PP_/D, worst of 762 endpoints, top minus flat 0.00 ps
+   PASS setup/func/TT into lanes: sign-off 392.85 ps, flat 391.62 ps at u_lane0/scan_in[1], worst of 369 endpoints, top minus flat 1.23 ps
+   flat: 573 passed, 0 failed
+
+Not checked
+~~~~~~~~~~~
+
+The lanes' scan registers lie 25.9 ps from the top's mean at SS in release 1.4, inside the 30 ps that sign-off allows for the top's registers on port paths, but sign-off cannot see them and no check holds them there. The memories' views are typical only, so every path through a memory is an estimate.

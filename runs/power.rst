@@ -1,5 +1,5 @@
-Power of the strip at the sustained workload (runs P1 and P2)
-============================================================
+Power of the strip at the sustained workload (runs P1 to P3)
+===========================================================
 
 The strip holds four copies of the lane (``u_lane0`` to ``u_lane3``) under the top. Each lane has eight gear memories (``fakeram_256x64``) and one descriptor FIFO memory (``fakeregfile_128x64``), and clk runs at 889 ps with ring_clk at 10 ns. Sign-off's power check gives 195.7 mW for the strip at the sustained workload in release 1.5 (run T60), and that figure is split here by component. The memory figures rest on the kit's typical-only memory views, with nothing added to them, so every memory figure below is an estimate.
 
@@ -101,7 +101,7 @@ The split
      -
      - 195.74
 
-The sum is within 0.001% of sign-off's figure at both levels. The clock network with every clock pin (tree buffers, clock gates, register and memory clock pins) takes 145.8 mW, 74% of the strip, and the memories' clock pins alone take 121.0 mW. Run P1 on release 1.4 gave 198.926 mW for the strip and 48.616 mW a lane, also within 0.001% of sign-off's, with 146.1 mW in the clock network; release 1.5's new layouts take 3.2 mW less, 1.9 mW of it in the lanes' combinational cells. The memories' other input pins carry no internal power in the timer, and their write-data and address nets are counted with the cells that drive them.
+The sum is within 0.001% of sign-off's figure at both levels. The clock network with every clock pin (tree buffers, clock gates, register and memory clock pins) takes 145.8 mW, 74% of the strip, and the memories' clock pins alone take 121.0 mW. Run P3 split the release's own layouts the same way, M12's sign-off folders, whose top differs from T60's by the repair that the lanes' derate brought: 195.779 mW for the strip, equal to that sign-off's figure, with 145.7 mW in the clock network and the same memory figures. Run P1 on release 1.4 gave 198.926 mW for the strip and 48.616 mW a lane, also within 0.001% of sign-off's, with 146.1 mW in the clock network; release 1.5's new layouts take 3.2 mW less, 1.9 mW of it in the lanes' combinational cells. The memories' other input pins carry no internal power in the timer, and their write-data and address nets are counted with the cells that drive them.
 
 .. list-table:: Leakage by threshold class, run P2 (mW)
    :header-rows: 1
