@@ -1,5 +1,5 @@
-Releases 1.4, 1.3, 1.2, 1.1 and 1.0 (runs M3 to M9, V3 to V14, H2 to H8)
-=========================================================================
+Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 (runs M3 to M12, V3 to V16, H2 to H9)
+===============================================================================
 
 Revisions
 ---------
@@ -26,6 +26,125 @@ Each release's ``REVISION`` is the value that the ID register reads. A new relea
    * - 1.4
      - 1ad9888
      - 0x04
+   * - 1.5
+     - e44a723
+     - 0x05
+
+Release 1.5
+-----------
+
+Release 1.5 is commit e44a723. Later commits change only documents and run records. It takes release 1.4's function into rtl/ and tb/, the size floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, with ``REVISION`` 0x05, and lays out both levels again from rtl/ with the floorplans, grids, pin orders, spare groups, strap rules and counted shares of release 1.3. Release 1.4's patches, change scripts, base checksums and change configurations apply only to release 1.3's base, so they left the tree and stay at commit 1ad9888. Nothing else in the function changed. The bench takes the ``REVISION`` that it expects from the configuration that runs it (run B8, runs/bench_b8.rst), and ``make release-check`` refuses a value that an earlier release had (Revisions above).
+
+The layouts
+~~~~~~~~~~~
+
+The lane places with seed 3 from this release: on the new netlist seeds 1 and 2 each leave one gcell edge one track over the held-back shares, and seed 3 none (K51 to K53). The top keeps seed 2, and none of release 1.3's four top placements routes globally without an edge over the shares at the middle of the spine, so the top's flow reports the count and lets the detailed route judge; every placement of both levels routes in detail to no violation (T56 to T59, runs/band.rst). The spare groups are whole again, group 12's AO21 among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane (L18)
+     - Top with its four lanes (T60)
+   * - Cells at synthesis, placed
+     - 12,725, 15,664
+     - 6,812, 8,727
+   * - Setup at SS, hold at FF
+     - +21.4 ps, +10.0 ps
+     - +65.9 ps, +9.3 ps (+9.3 ps at T56, with the layout's views)
+   * - Drop, VDD and VSS (estimates)
+     - 0.44%, 0.44% (at most 0.5%)
+     - 1.25%, 1.17% (at most 2.0%)
+   * - Power at the sustained workload (estimates)
+     - 47.8 mW
+     - 195.7 mW for the strip
+   * - SLVT share
+     - 14.3%
+     - 3.2% (strip 12.9%); in M12's top, 2.3% (strip 12.8%)
+   * - Coverage, mutants
+     - 99.5% and 99.5%; 30 of 30 and 20 of 20
+     - 99.7% and 99.4%; 28 of 30 and 19 of 20 (survivors 9, 17 and 90 as before)
+
+Lane run L17 failed sign-off on its ``record`` check alone, because the new layout's cell area and wire length lay more than 2% below release 1.4's recorded figures, and L18 signed the same layout off with ``--record``. T56 signed off the top with the lanes' layout views, and T60, with the lanes' views written from L18's extraction, is the top's recorded sign-off.
+
+Views and flat timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's own sign-off read hold at FF 9 to 10 ps more optimistic than the flat run in release 1.4 (T55 against F7). The flat run counted the port budgets from a lane register and read the kit's sequential views, and the lanes' views came from the layout tool's extraction. The flat run now counts from the top's sign-off's register and reads sign-off's views, the lanes' views for the top's sign-off, the strip's views and the hand-off come from the lane's sign-off extraction, and the flat check compares both runs on every endpoint (F9 and F10 on release 1.4, runs/flat_timing.rst). On release 1.5's layouts the views still read up to 3.8 ps optimistic at the lanes' pins (F11), so the top's constraints now derate the lanes' views as they derate the memories' typical-only views. With that derate the flat check passed on the release's layouts, 573 items, the largest difference 1.2 ps (run F12).
+
+DRC coverage
+~~~~~~~~~~~~
+
+Sign-off's drc reads a draw of windows each run, as in release 1.3 (DRC coverage below), and flow/drc_tiles.py places each drawn window on its cell and on its majority 10 um tile. runs/drc_windows_1_5.csv lists every window of every draw on the release's GDS files. Every draw passed with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws on the release's GDS
+     - Window cells drawn
+     - Cells with a tenth of the densest cell's wire, drawn
+     - 10 um tiles with a tenth of the densest tile's wire, read whole
+   * - Lane (GDS sha256 bf62fef5)
+     - 29: L18's and C52 to C79 (seeds 2 to 29)
+     - 91 of 110
+     - 89 of 102
+     - 73 of 101
+   * - Top (GDS sha256 d0fad4a7)
+     - 3: M12's, C84 and C85 (seeds 3 and 2)
+     - 205 of 540
+     - 74 of 96
+     - 28 of 50
+
+The lane's draws found new dense cells quickly at first and then seldom: the last nine drew two more. Its 13 unread dense cells all lie over the gear memories (c3r3, c4r1, c4r3, c4r4, c5r2, c7r1, c7r3, c9r1, c9r3, c9r4, c11r2, c11r3 and c13r3), where long straight wires give few segments, so the draw seldom picks them. The top was drawn three times on its release GDS, against 23 draws in release 1.3, so its 22 unread dense cells are mostly a matter of draws not run: the spine's west and middle (c2r6, c4r6, c7r5, c9r6), the cells over the lanes where the top's input-port wires run on M7 (c16r7 to c17r10), and the channel (c22r0). Five further top draws (T60's and C80 to C83, seeds 2 to 5) ran on T56's GDS, the same netlist before the lanes' derate moved the top's repair, and read 80 of its 96 dense cells with no violation; they are not counted for the release's GDS. doc/images/drc_coverage_lane_1_5.png and doc/images/drc_coverage_top_1_5.png map what was read.
+
+.. image:: ../doc/images/drc_coverage_lane_1_5.png
+   :alt: DRC coverage of the lane, release 1.5
+
+.. image:: ../doc/images/drc_coverage_top_1_5.png
+   :alt: DRC coverage of the top, release 1.5
+
+Power
+~~~~~
+
+Run P2 split the strip's 195.742 mW at the sustained workload by component (T60 and L18), and run P3 the release's own 195.779 mW (M12), each equal to sign-off's figure: 74% in the clock network with every clock pin, 121.0 mW in the memories' clock pins, and 24.2 mW in the FIFO memories' clock pins, which the workload never writes or reads (runs/power.rst).
+
+Release run
+~~~~~~~~~~~
+
+Run M12 ran ``make THREADS=8 signoff`` once on a clean checkout of commit 252b099, with an empty build folder. ``release-check``, ``lane-layout``, ``signoff-lane`` (SIGNOFF PASS) and ``top-layout`` passed. ``signoff-top`` failed because make had not written the lanes' sign-off views (``there is no file build/lane/signoff_views/chk_lane_SS.lib``): their list was defined after the rule that needs it, so the rule's prerequisites were empty, and the project's own build had the views only because they had been written by hand there. The flat timing failed with it, and the own checks passed. Commit e44a723 moves the list ahead of the rule. In M12's build, whose layouts and lane sign-off e44a723 leaves as they are, make then ran ``signoff-top``, ``top-flat-timing`` and ``own-checks`` (run M12b):
+
+.. code-block:: none
+
+   signoff: signoff-top FAILED   (M12, make's missing views)
+   SIGNOFF FAIL chk_top (not signed off): 29 passed; failed: record   (M12b)
+       fail setup_slack_ns: 0.085075, recorded as 0.065946 (within 0.0178)
+       fail wire_length_um: 1.1871e+05, recorded as 1.16e+05 (within 2.32e+03)
+   flat: 573 passed, 0 failed   (F12)
+   own-checks: 4 passed, 0 failed
+
+M12's lane and top final DEF and GDS files are the release's. Its lane equals L17's byte for byte (GDS sha256 bf62fef5). Its top is T61's layout (GDS sha256 d0fad4a7), which differs from T56's because the top's layout reads the lanes' derate. ``signoff run --release`` gave SIGNOFF PASS on the lane (run V15, on the project's build, whose lane files equal M12's).
+
+The top's sign-off of M12b passed every check but ``record``, which compared the new layout with T60's recorded figures: the release's top, repaired with the lanes' derate, has 19.1 ps more setup slack and 2.3% more wire than T60's. Run T65, a ``--record`` sign-off of M12's top, had not ended when these records were written, so runs/signoff.csv still holds T60's figures for the top. ``signoff run --release`` on the top was not run on the release's layout: V16 was stopped when M12 was found to lack the lanes' views, and V17, with ``--release --record`` together, was refused by the command, so the top's release bar is open.
+
+Run H9 ran ``make THREADS=4 HANDOFF_RUN=H9 handoff`` on M12's build in 175 s: 27 views built and each read back once (``handoff: 27 views of run H9 at commit e44a723``), the lanes' and the strip's timing views and both levels' parasitics among them from sign-off's extraction.
+
+The release's checksums (sha256 of M12's build):
+
+.. code-block:: none
+
+   bad24d5f77cd0bced387dd5fcecb61b77a521821a3aa501d25659c25f657da7a  lane/final.def
+   bf62fef578d011092edcbf405f375fc5813bdded9ff76907fc20bc5b11c21b13  lane/final.gds
+   f95d775c2c26794a9edbb0c300e9170013e0d0d38d349456532b7c64b3ad0c9a  lane/final.v
+   f3664112839037ef8a53fdc0dc455c299e357a677a5da08f1e2a233293e674a1  top/final.def
+   d0fad4a721cba8938cc213b57a706733a0595ceeeb7c1059c024fad0d526c638  top/final.gds
+   244b7c04d4dc1440fdf6f8305e05498f556370a07c9a4b286ffeecf9951a3907  top/final.v
+   c16004f9410a7cacaebef4a06e067e4fd51a5872a5558252efbf9bd99722f961  lane/views/chk_lane.lef
+   d0da15235a8a5638773c95987580740bb8615c750de961060a58eb92e7aa0fe9  lane/signoff_views/chk_lane_SS.lib
+   43223176812772e7234ac6436d5f3376a9edb8dafee9df9c831e0835f8e49fee  lane/signoff_views/chk_lane_TT.lib
+   521b3b87da504ab24b2413ba8542b454e38bcc8907c214c7e00579c880c4342f  lane/signoff_views/chk_lane_FF.lib
+   b846c4637d4338144253910568f470f9288d839c6e95782676d9ad73d0394e6c  signoff/chk_lane/layout/final.v
+   ffcc3c5e300bf5ee5a78b43c3b7f4086d244a66d6c5c413ba6a0c8b4d4e05cd9  signoff/chk_top/layout/final.v
 
 Release 1.4
 -----------

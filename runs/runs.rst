@@ -1095,6 +1095,72 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 2,457
      - `release.rst`_
+   * - M12
+     - 252b099
+     - both
+     - make signoff from a clean checkout: release-check, both layouts and the lane's sign-off passed; the top's sign-off failed, make having written no lanes' sign-off views, and the flat timing with it; own checks 4 passed
+     - \-
+     - \-
+     - \-
+     - 5 (top)
+     - 0
+     - \-
+     - `release.rst`_
+   * - M12b, F12
+     - e44a723
+     - both
+     - in M12's build: the top's sign-off, 29 passed and record failed against T60's figures (setup +85.1 ps, wire 2.3% longer); flat timing with the comparison (F12): 573 passed, 0 failed, the largest difference 1.2 ps; own checks 4 passed
+     - +85.1 (flat +57.5)
+     - 0
+     - +9.4 (flat +9.4)
+     - 5
+     - 0
+     - 1,282
+     - `release.rst`_
+   * - T65
+     - e44a723
+     - top
+     - sign-off of M12's top with --record, not finished at this commit; runs/signoff.csv keeps T60's top figures
+     - +85.1
+     - 0
+     - +9.4
+     - 5
+     - 0
+     - 1,282
+     - `release.rst`_
+   * - C80 to C85
+     - e44a723
+     - top
+     - sign-off's drc with seeds 2 to 5 on T56's GDS (C80 to C83) and 3 and 2 on M12's (C84, C85), each PASS; with M12's draw 74 of the release GDS's 96 dense window cells read
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `release.rst`_
+   * - P3, H9
+     - e44a723
+     - both
+     - power split on M12's sign-off runs, 195.779 mW, equal to sign-off's (P3); make handoff on M12's build, 27 views read back (H9)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - V16, V17
+     - e44a723
+     - top
+     - signoff run --release on M12's build: V16 stopped when M12 lacked the lanes' views, V17 (--release with --record) refused by the command; not run on the release's layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
