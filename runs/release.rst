@@ -125,7 +125,7 @@ Run M12 ran ``make THREADS=8 signoff`` once on a clean checkout of commit 252b09
 
 M12's lane and top final DEF and GDS files are the release's. Its lane equals L17's byte for byte (GDS sha256 bf62fef5). Its top is T61's layout (GDS sha256 d0fad4a7), which differs from T56's because the top's layout reads the lanes' derate. ``signoff run --release`` gave SIGNOFF PASS on the lane (run V15, on the project's build, whose lane files equal M12's).
 
-The top's sign-off of M12b passed every check but ``record``, which compared the new layout with T60's recorded figures: the release's top, repaired with the lanes' derate, has 19.1 ps more setup slack and 2.3% more wire than T60's. Run T65, a ``--record`` sign-off of M12's top, had not ended when these records were written, so runs/signoff.csv still holds T60's figures for the top. ``signoff run --release`` on the top was not run on the release's layout: V16 was stopped when M12 was found to lack the lanes' views, and V17, with ``--release --record`` together, was refused by the command, so the top's release bar is open.
+The top's sign-off of M12b passed every check but ``record``, which compared the new layout with T60's recorded figures: the release's top, repaired with the lanes' derate, has 19.1 ps more setup slack and 2.3% more wire than T60's. Run T65 signed M12's top off with ``--record`` in M12's checkout at e44a723: ``SIGNOFF PASS chk_top: 29 passed``, setup +85.1 ps, hold +9.4 ps, 195.8 mW, and runs/signoff.csv now holds its figures. ``signoff run --release`` on the top was not run on the release's layout: V16 was stopped when M12 was found to lack the lanes' views, and V17, with ``--release --record`` together, was refused by the command, so the top's release bar is open.
 
 Run H9 ran ``make THREADS=4 HANDOFF_RUN=H9 handoff`` on M12's build in 175 s: 27 views built and each read back once (``handoff: 27 views of run H9 at commit e44a723``), the lanes' and the strip's timing views and both levels' parasitics among them from sign-off's extraction.
 

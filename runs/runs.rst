@@ -1120,7 +1120,7 @@ One row per run that decided something. A run's name is a letter for its kind an
    * - T65
      - e44a723
      - top
-     - sign-off of M12's top with --record, not finished at this commit; runs/signoff.csv keeps T60's top figures
+     - sign-off of M12's top with --record: PASS, its figures recorded
      - +85.1
      - 0
      - +9.4
