@@ -15,9 +15,11 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Macro power is taken from the memories' own views, with nothing added. At 1.125 GHz
-# their clock energy alone gives about 3.0 mW per fakeram_256x64 and 6.1 mW per
-# fakeregfile_128x64, above the 2.0 mW and 1.5 mW that the specification gives for full rate.
+# Macro power for the drop: each memory counts at least the specification's full-rate figure,
+# 2.0 mW per fakeram_256x64 and 1.5 mW per fakeregfile_128x64. With free-running clocks the
+# memories' own views give more at the workload (about 3.0 and 6.1 mW from clock energy alone);
+# a memory whose clock is gated may read less there, and the implementation's configuration then
+# adds the specification's figure to it (power.macro_mw), which the power figure also carries.
 
 # core clock, 1.125 GHz in the functional and memory BIST modes
 [[timing.clock]]
