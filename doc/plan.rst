@@ -210,7 +210,145 @@ A start clears the result of the previous run in the sequencer and in every lane
 Clocks
 ------
 
-``clk`` enters at the middle of the north edge and its root buffer sits at the middle of the spine, with the four lane clock pins symmetric about it. Inside a lane the macros' clock pins join the register tree. ``ring_clk`` enters on the west edge and runs along the spine. It is asynchronous to ``clk``, and every crossing goes through a two-flop synchroniser (``chk_sync``) or is data held stable under a synchronised handshake. Clock gates are ASAP7 ICG cells behind the wrapper ``chk_clock_gate``, with the test enable tied to ``test_mode``. Only the BIST logic is gated. The sequencer's gate is open in reset, at a start and while a run is busy, and a March engine's gate is open in reset, while ``mbist_mode`` is 1 and while its run is busy. In functional mode the BIST logic therefore takes no clock edge once reset has ended.
+``clk`` enters at the middle of the north edge and its root buffer sits at the middle of the spine, with the four lane clock pins symmetric about it. Inside a lane the gear macros' clock pins join the register tree, and the FIFO macro's two clock pins join it through their own gates. ``ring_clk`` enters on the west edge and runs along the spine. It is asynchronous to ``clk``, and every crossing goes through a two-flop synchroniser (``chk_sync``) or is data held stable under a synchronised handshake.
+
+Clock gates are ASAP7 ICG cells (``ICGx1_ASAP7_75t_L``) behind the wrapper ``chk_clock_gate``. Synthesis infers no gate and the kit has no enable flop, so clock power is saved only where the RTL instantiates a gate. Because the flops take their reset only through D, a gate's enable is the OR of every condition that loads its group: the load enable, the group's synchronous reset and any clear. Each gated register keeps its load enable in front of D as well, so a gate held open changes no register. The ICG latches its enable while the clock is low, so the rising edge that it passes is the one at which the enable is high, exactly as for a load enable, and every gated register holds the same value in every cycle as it would on ``clk``. The test enable of the two BIST gates is ``test_mode``, and that of every other gate is ``scan_en``. Nothing on ``ring_clk`` is gated, and neither are the gear macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Level
+     - Group and flops
+     - Enable
+     - Functional mode
+     - Memory BIST
+   * - ``u_fifo.u_write_gate``
+     - lane
+     - FIFO macro pin ``wclk``
+     - the macro's ``wen_in``, after the collar
+     - open for a descriptor written into the FIFO
+     - open for a March write below address 128
+   * - ``u_fifo.u_read_gate``
+     - lane
+     - FIFO macro pin ``rclk``
+     - the macro's ``ren_in``, after the collar
+     - open for a fetch from the FIFO
+     - open for a March read below address 128
+   * - ``u_regs.u_size_gate``
+     - lane
+     - ``min_size_q``, ``normal_size_q``, ``max_size_q`` and ``gear_read_select_q``, 55
+     - ``register_write | ~rst_n``
+     - open for every write to the lane's register space, refused or not
+     - as in functional mode
+   * - ``u_regs.u_strict_gate``
+     - lane
+     - ``mask_strict_q``, 64
+     - ``register_write | ~rst_n``
+     - as ``u_size_gate``
+     - as in functional mode
+   * - ``u_regs.u_loose_gate``
+     - lane
+     - ``mask_loose_q``, 64
+     - ``register_write | ~rst_n``
+     - as ``u_size_gate``
+     - as in functional mode
+   * - ``u_regs.u_stage_gate``
+     - lane
+     - ``gear_stage_q``, 32
+     - ``register_write | ~rst_n``
+     - as ``u_size_gate``
+     - as in functional mode
+   * - ``u_queue.u_out_data_gate``
+     - lane
+     - ``out_data``, 64
+     - ``out_from_fifo | mbist_mode | out_from_hold | out_from_first``
+     - open when the output register takes a descriptor
+     - open at every edge, to capture each FIFO read
+   * - ``u_queue.u_hold_gate``
+     - lane
+     - ``hold``, 59
+     - ``both_wait | tail_valid``
+     - open when the hold register takes a descriptor
+     - closed, because the lane takes no beats
+   * - ``u_station.u_hold_gate``
+     - lane and top
+     - ``rdata_hold`` and ``error_hold``, 33
+     - ``core_done``
+     - open at the core side's answer to a ring access
+     - as in functional mode
+   * - ``u_bist.u_clock_gate``
+     - lane
+     - March engine, 40
+     - ``mbist_mode | busy | ~rst_n``
+     - closed once reset has ended
+     - open at every edge
+   * - ``u_counters.g_stream[s].u_count_gate``, one for each stream
+     - top
+     - ``chunk_count``, ``forced_count`` and ``file_count`` of the stream, 96
+     - ``chunk_step[s] | ~rst_n | clear[s]``
+     - open for a descriptor of the stream sent on ``m_axis`` and for a clear
+     - open for a clear
+   * - ``u_counters.g_stream[s].u_upper_gate``, one for each stream
+     - top
+     - bits 47:7 of the stream's byte count, 41
+     - ``carry[s] | ~rst_n | clear[s]``
+     - open when bits 6:0, which stay on ``clk``, carry out, at most once in 16 cycles
+     - open for a clear
+   * - ``u_regs.u_bytes_high_gate``
+     - top
+     - ``bytes_high``, 64
+     - ``(access & ~core_write & bytes_low) | ~rst_n``
+     - open for a read of any stream's ``BYTES_LO``
+     - as in functional mode
+   * - ``u_bist_seq.u_clock_gate``
+     - top
+     - BIST sequencer, 63
+     - ``start | busy | ~rst_n``
+     - closed once reset has ended
+     - open at a start and while a run is busy
+
+Every enable uses the module's own core reset, which is the synchronised ``rst_n`` in the top and the lane's registered copy of it in a lane. The new gates hold back the clock of 371 flops and both FIFO clock pins in a lane, and of 645 flops in the top. The count gate leaves out ``forced_step`` and ``file_step`` because the three step flops load together at every edge, so a forced or last step is always a chunk step. That holds from the first edge after power-up, which falls inside the reset.
+
+The test controls and the resets act on the gates as follows. The pipeline gates are those of the FIFO, the queue and the stations, whose groups have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - BIST gates
+     - Register and counter gates
+     - Pipeline gates
+   * - Scan shift
+     - open, through ``test_mode``
+     - open, through ``scan_en``
+     - open, through ``scan_en``
+   * - Scan capture
+     - open, through ``test_mode``
+     - follow their enables
+     - follow their enables
+   * - ``rst_n``, alone or with ``ring_rst_n``
+     - open
+     - open at every edge
+     - closed from the second edge of the module's reset, which clears the valid flags and the March engine behind the enables, except the output word's gate, which stays open while ``mbist_mode`` is 1
+   * - ``ring_rst_n`` alone
+     - as in the current mode
+     - counter gates as in the current mode, the others closed apart from a core access already in flight
+     - FIFO and queue gates as in the current mode, station gates closed apart from a core access already in flight
+   * - First edge after ``rst_n`` ends
+     - the sequencer's gate closed until a start, the engine's gate open only in memory BIST
+     - the last edge with the module's reset low loads the reset values, and later edges pass only with a load
+     - closed until the first descriptor, the first March operation or, for a station, the first ring access, except the output word's gate, which stays open in memory BIST
+   * - First edge after ``ring_rst_n`` ends
+     - no change
+     - no change
+     - no change
+   * - First edge after a mode change
+     - open, because the controls change only under both resets (Test controls)
+     - open, for the same reason
+     - as under ``rst_n``, and entering memory BIST opens the output word's gate from the first edge with ``mbist_mode`` at 1
+
+Leaving scan, the register and counter gates stay open through the four edges with ``test_mode`` still high, because the bypassed reset is asserted, so their groups are cleared as before. The pipeline groups have no reset and keep what scan left in them, as they did without gates.
 
 The spare flops are clocked like the logic beside them: the two groups at the lane's ring station (``u_station``) and the three at the top's ring root on ``ring_clk``, every other group on ``clk``. The two lane groups at the lane registers (``u_regs``) are on ``clk`` because they serve the core side of the station's handshake. The ring root has no group on ``clk``, so a fix on the core side of the top's station takes its flop from a group at the counters. Every spare flop hangs on the ungated part of its clock's tree, never behind a ``chk_clock_gate``, and a fix controls when it loads through the AO22 in front of D. Their D is tied low, so in functional operation they load 0, and they drive nothing but their scan chain. Because each one is a sink of its clock's tree from the start, a fix that uses it needs no change to the tree. The revision tie cells carry no state and take no clock.
 
