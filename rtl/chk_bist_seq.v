@@ -18,10 +18,10 @@ module chk_bist_seq (
     // The enable takes reset too, so the gated flops still see a synchronous reset.
     wire gated_clk;
     chk_clock_gate u_clock_gate (
-        .clk       (clk),
-        .enable    (start | busy | ~rst_n),
-        .test_mode (test_mode),
-        .gated_clk (gated_clk)
+        .clk         (clk),
+        .enable      (start | busy | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (gated_clk)
     );
 
     // Wait for each lane to drop the done of its previous run

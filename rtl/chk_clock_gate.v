@@ -3,14 +3,14 @@
 module chk_clock_gate (
     input  clk,
     input  enable,
-    input  test_mode,
+    input  test_enable,
     output gated_clk
 );
 
     ICGx1_ASAP7_75t_L u_icg (
         .CLK (clk),
         .ENA (enable),
-        .SE  (test_mode),
+        .SE  (test_enable),
         .GCLK(gated_clk)
     );
 

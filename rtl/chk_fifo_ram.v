@@ -2,6 +2,7 @@
 
 module chk_fifo_ram (
     input         clk,
+    input         scan_en,
     input         mbist_mode,
     input         func_ren,
     input  [6:0]  func_raddr,
@@ -26,6 +27,24 @@ module chk_fifo_ram (
     wire [63:0] wdata = mbist_mode ? bist_wdata : func_wdata;
     wire [63:0] wmask = mbist_mode ? bist_wmask : func_wmask;
 
+    // Clock each port only for its own access
+    wire wclk;
+    wire rclk;
+
+    chk_clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (wen),
+        .test_enable(scan_en),
+        .gated_clk  (wclk)
+    );
+
+    chk_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (ren),
+        .test_enable(scan_en),
+        .gated_clk  (rclk)
+    );
+
     fakeregfile_128x64 u_macro (
         .rdata_out(rdata),
         .raddr_in (raddr),
@@ -34,8 +53,8 @@ module chk_fifo_ram (
         .wmask_in (wmask),
         .wen_in   (wen),
         .ren_in   (ren),
-        .wclk     (clk),
-        .rclk     (clk)
+        .wclk     (wclk),
+        .rclk     (rclk)
     );
 
 endmodule

@@ -31,9 +31,9 @@ module chk_lane #(
 
     input         test_mode,
     input         mbist_mode,
+    input         scan_en,
     // Scan chains are stitched in layout
     // verilator lint_off UNUSEDSIGNAL
-    input         scan_en,
     input  [9:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
     output [9:0]  scan_out
@@ -169,6 +169,7 @@ module chk_lane #(
         .out_valid (ring_out_valid),
         .out_data  (ring_out_data),
         .clk       (clk),
+        .scan_en   (scan_en),
         .core_rst_n(core_reset_n),
         .core_req  (core_req),
         .core_write(core_write),
@@ -183,6 +184,7 @@ module chk_lane #(
         .HASH_WIDTH(W)
     ) u_regs (
         .clk           (clk),
+        .scan_en       (scan_en),
         .rst_n         (core_reset_n),
         .core_req      (core_req),
         .core_write    (core_write),
@@ -447,6 +449,7 @@ module chk_lane #(
 
     chk_lane_queue u_queue (
         .clk         (clk),
+        .scan_en     (scan_en),
         .rst_n       (core_reset_n),
         .mbist_mode  (mbist_mode),
         .first_valid (first_valid),
@@ -472,6 +475,7 @@ module chk_lane #(
 
     chk_fifo_ram u_fifo (
         .clk       (clk),
+        .scan_en   (scan_en),
         .mbist_mode(mbist_mode),
         .func_ren  (fifo_ren),
         .func_raddr(fifo_raddr),

@@ -44,10 +44,10 @@ module chk_lane_bist (
     wire bist_clk;
 
     chk_clock_gate u_clock_gate (
-        .clk      (clk),
-        .enable   (mbist_mode | busy | ~rst_n),
-        .test_mode(test_mode),
-        .gated_clk(bist_clk)
+        .clk        (clk),
+        .enable     (mbist_mode | busy | ~rst_n),
+        .test_enable(test_mode),
+        .gated_clk  (bist_clk)
     );
 
     // Elements: w0 | up r0,w1 | up r1,w0 | down r0,w1 | down r1,w0 | r0

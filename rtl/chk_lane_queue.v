@@ -2,6 +2,7 @@
 
 module chk_lane_queue (
     input         clk,
+    input         scan_en,
     input         rst_n,
     input         mbist_mode,
     input         first_valid,
@@ -64,6 +65,24 @@ module chk_lane_queue (
     assign fifo_ren = read;
     assign fifo_raddr = read_pointer;
 
+    // Gate the output word and the hold register with their loads
+    wire out_data_clk;
+    wire hold_clk;
+
+    chk_clock_gate u_out_data_gate (
+        .clk        (clk),
+        .enable     (out_from_fifo | mbist_mode | out_from_hold | out_from_first),
+        .test_enable(scan_en),
+        .gated_clk  (out_data_clk)
+    );
+
+    chk_clock_gate u_hold_gate (
+        .clk        (clk),
+        .enable     (both_wait | tail_valid),
+        .test_enable(scan_en),
+        .gated_clk  (hold_clk)
+    );
+
     // Output register
     // In memory BIST it captures every FIFO read for the compare.
     always @(posedge clk) begin
@@ -72,7 +91,9 @@ module chk_lane_queue (
         end else if (out_free) begin
             out_valid <= out_from_fifo | out_from_hold | out_from_first;
         end
+    end
 
+    always @(posedge out_data_clk) begin
         if (out_from_fifo || mbist_mode) begin
             out_data <= fifo_rdata;
         end else if (out_from_hold) begin
@@ -89,7 +110,9 @@ module chk_lane_queue (
         end else begin
             hold_valid <= tail_valid | both_wait;
         end
+    end
 
+    always @(posedge hold_clk) begin
         if (both_wait) begin
             hold <= first_fields;
         end else if (tail_valid) begin

@@ -4,6 +4,7 @@ module chk_lane_regs #(
     parameter HASH_WIDTH = 64
 ) (
     input                   clk,
+    input                   scan_en,
     input                   rst_n,
     input                   core_req,
     input                   core_write,
@@ -71,27 +72,93 @@ module chk_lane_regs #(
     wire       size_offset = (offset == MIN_SIZE) | (offset == MAX_SIZE);
     wire       size_refused = register_write & size_offset & (core_wdata[16:0] < SIZE_FLOOR);
 
-    // Writes
-    always @(posedge clk) begin
+    // Gate each group with every condition that loads it
+    // The flops reset through D, so each enable takes the reset as well as the write.
+    wire load = register_write | ~rst_n;
+    wire size_clk;
+    wire strict_clk;
+    wire loose_clk;
+    wire stage_clk;
+
+    chk_clock_gate u_size_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (size_clk)
+    );
+
+    chk_clock_gate u_strict_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (strict_clk)
+    );
+
+    chk_clock_gate u_loose_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (loose_clk)
+    );
+
+    chk_clock_gate u_stage_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (stage_clk)
+    );
+
+    // Write sizes and gear read select
+    always @(posedge size_clk) begin
         if (!rst_n) begin
             min_size_q <= 17'd2048;
             normal_size_q <= 17'd8192;
             max_size_q <= 17'd65536;
-            mask_strict_q <= STRICT_RESET[W-1:0];
-            mask_loose_q <= LOOSE_RESET[W-1:0];
-            gear_stage_q <= 32'd0;
             gear_read_select_q <= 4'd0;
         end else if (register_write && !size_refused) begin
             case (offset)
                 MIN_SIZE: min_size_q <= core_wdata[16:0];
                 NORMAL_SIZE: normal_size_q <= core_wdata[16:0];
                 MAX_SIZE: max_size_q <= core_wdata[16:0];
+                GEAR_READ_SEL: gear_read_select_q <= core_wdata[3:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Write strict mask
+    always @(posedge strict_clk) begin
+        if (!rst_n) begin
+            mask_strict_q <= STRICT_RESET[W-1:0];
+        end else if (register_write && !size_refused) begin
+            case (offset)
                 MASK_STRICT_LO: mask_strict_q[31:0] <= core_wdata;
                 MASK_STRICT_HI: mask_strict_q[W-1:32] <= core_wdata[W-33:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Write loose mask
+    always @(posedge loose_clk) begin
+        if (!rst_n) begin
+            mask_loose_q <= LOOSE_RESET[W-1:0];
+        end else if (register_write && !size_refused) begin
+            case (offset)
                 MASK_LOOSE_LO: mask_loose_q[31:0] <= core_wdata;
                 MASK_LOOSE_HI: mask_loose_q[W-1:32] <= core_wdata[W-33:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // Write gear staging word
+    always @(posedge stage_clk) begin
+        if (!rst_n) begin
+            gear_stage_q <= 32'd0;
+        end else if (register_write && !size_refused) begin
+            case (offset)
                 GEAR_STAGE: gear_stage_q <= core_wdata;
-                GEAR_READ_SEL: gear_read_select_q <= core_wdata[3:0];
                 default: ;
             endcase
         end

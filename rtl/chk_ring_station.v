@@ -11,6 +11,7 @@ module chk_ring_station #(
     output [15:0] out_data,
 
     input         clk,
+    input         scan_en,
     input         core_rst_n,
     output        core_req,
     output        core_write,
@@ -218,7 +219,19 @@ module chk_ring_station #(
                 acknowledge <= 1'b0;
             end
         end
+    end
 
+    // Hold the result, clocked only at the answer
+    wire hold_clk;
+
+    chk_clock_gate u_hold_gate (
+        .clk        (clk),
+        .enable     (core_done),
+        .test_enable(scan_en),
+        .gated_clk  (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
         if (core_done) begin
             rdata_hold <= core_rdata;
             error_hold <= core_error;

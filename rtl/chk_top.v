@@ -286,6 +286,7 @@ module chk_top (
 
     chk_counters u_counters (
         .clk            (clk),
+        .scan_en        (scan_en),
         .rst_n          (core_rst_n),
         .accepted_bytes (accepted_bytes),
         .m_axis_tvalid  (m_axis_tvalid),
@@ -357,6 +358,7 @@ module chk_top (
         .out_valid  (ring_valid[0]),
         .out_data   (ring_data[15:0]),
         .clk        (clk),
+        .scan_en    (scan_en),
         .core_rst_n (core_rst_n),
         .core_req   (core_req),
         .core_write (core_write),
@@ -369,6 +371,7 @@ module chk_top (
 
     chk_top_regs u_regs (
         .clk           (clk),
+        .scan_en       (scan_en),
         .rst_n         (core_rst_n),
         .mbist_mode    (mbist_mode),
         .core_req      (core_req),

@@ -4,6 +4,7 @@
 
 module chk_top_regs (
     input              clk,
+    input              scan_en,
     input              rst_n,
     input              mbist_mode,
     input              core_req,
@@ -52,9 +53,19 @@ module chk_top_regs (
     assign bist_start = access & core_write & bist_control & bist_allowed;
 
     // Keep the high bytes of the last BYTES_LO read
+    // The gate opens for a read of any stream's BYTES_LO and for the reset.
     reg [63:0] bytes_high;
     integer    index;
-    always @(posedge clk) begin
+    wire       bytes_high_clk;
+
+    chk_clock_gate u_bytes_high_gate (
+        .clk        (clk),
+        .enable     ((access & ~core_write & bytes_low) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (bytes_high_clk)
+    );
+
+    always @(posedge bytes_high_clk) begin
         for (index = 0; index < 4; index = index + 1) begin
             if (!rst_n)
                 bytes_high[16 * index +: 16] <= 16'd0;
