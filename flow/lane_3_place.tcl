@@ -50,11 +50,18 @@ set band_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $band
 $band_blockage setMaxDensity $band_cell_density
 
 # Place the repair buffers
-# The spare groups are held at their places, which detailed placement then legalizes.
+# The spare groups are held at their places, which detailed placement then legalizes. So are
+# the port buffers: left free, one scan output's buffer went 135 um towards its chain's end,
+# and the top then saw 410 ps edges from the lane's view of that port.
 hold_spare_cells LOCKED
+hold_port_buffers LOCKED
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 hold_spare_cells PLACED
+hold_port_buffers PLACED
 odb::dbBlockage_destroy $band_blockage
+
+# Move each clock gate beside what it clocks
+place_clock_gates $macro_halo
 estimate_parasitics -placement
 
 # Repair setup against ideal clocks

@@ -27,5 +27,6 @@ check_macros
 check_supplies
 check_constraints
 check_spare_cells 4_detail
+report_clock_gate_spans 4_detail
 report_stage 4_detail
 save_stage 4_detail

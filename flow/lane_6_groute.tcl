@@ -22,6 +22,7 @@ clear_route_markers
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $build_dir/6_groute_congestion.rpt
 estimate_parasitics -global_routing
+report_route_overflow 6_groute_before_repair
 report_stage 6_groute_before_repair
 
 # Repair on the routed estimates and route the changes again
@@ -36,7 +37,7 @@ global_route -end_incremental -congestion_report_file $build_dir/6_groute_conges
 
 # Check and report
 estimate_parasitics -global_routing
-check_route_overflow
+report_route_overflow 6_groute
 check_scan_enable
 check_macros
 check_supplies

@@ -108,6 +108,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_slew 60
 set macro_clock_pins {clk wclk rclk}
+set clock_gate_pattern ICG*
+# The FIFO clocks each port only in the cycles that use it, so both pins must stay behind
+# their gates whatever the tree builder does.
+set gated_macro_clock_pins {u_fifo.u_macro/wclk u_fifo.u_macro/rclk}
+
+# Clock reports
+# The FIFO's read data into the queue's output register, the lane's descriptor output
+set fifo_read_pins {u_fifo.u_macro/rdata_out*}
+set output_register_cells {u_queue.out_data*}
 
 # Abstract
 set abstract_layers {M1 M2 M3 M4 M5 M6}

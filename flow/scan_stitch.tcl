@@ -13,6 +13,9 @@ foreach inst [$block getInsts] {
     dict lappend domains [lindex $clocks 0] [list [$inst getName] $x $y]
 }
 
+# Note the flops behind clock gates
+set gated_flops [dict filter [clock_sinks] script {pin entry} { expr {[lindex $entry 1 0] eq "gate"} }]
+
 # Mark crossing endpoints, which must not end a chain
 # A chain that ended on a synchronizer's first stage would carry that stage's metastable
 # value straight to the scan output.
@@ -51,7 +54,9 @@ foreach {clock count} $scan_chains {
         set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
         lappend chains $port_index $order
         set spares [lsearch -all -inline $order spare_*]
-        puts "scan: chain $port_index on $clock, [llength $order] flops, [llength $spares] of them spare[expr {[llength $spares] ? " ([join $spares {, }])" : ""}]"
+        set gated [llength [lmap flop $order { if {[dict exists $gated_flops $flop/CLK]} { set flop } else continue }]]
+        puts "scan: chain $port_index on $clock, [llength $order] flops, $gated behind clock gates,\
+            [llength $spares] of them spare[expr {[llength $spares] ? " ([join $spares {, }])" : ""}]"
         incr port_index
     }
 }

@@ -38,6 +38,9 @@ keep_spare_flops 1
 hold_spare_cells LOCKED
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 hold_spare_cells PLACED
+
+# Move each clock gate beside what it clocks
+place_clock_gates $lane_halo
 estimate_parasitics -placement
 
 # Repair again what the placement moved apart

@@ -29,6 +29,7 @@ check_macros
 check_supplies
 check_top_setup
 check_spare_cells 4_detail
+report_clock_gate_spans 4_detail
 report_stage 4_detail
 report_worst_paths 4_detail 10
 save_stage 4_detail

@@ -17,6 +17,12 @@ set_upper_layer_rc
 set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Note the clock source of every register pin, for this stage and the final one
+set clock_sources [clock_sinks]
+set file [open $build_dir/clock_sources.txt w]
+puts $file $clock_sources
+close $file
+
 # Build the trees of clk and ring_clk
 set_max_transition -clock_path $clock_max_slew [all_clocks]
 keep_spare_flops 0
@@ -43,12 +49,14 @@ check_placement
 
 # Check and report
 estimate_parasitics -placement
+check_clock_gates $clock_sources
 check_top_scan_enable
 check_macros
 check_supplies
 check_top_setup
 check_electrical 5_cts
 report_clock_tree 5_cts
+report_gated_clocks 5_cts
 check_spare_cells 5_cts
 report_lane_clocks 5_cts
 report_stage 5_cts

@@ -22,8 +22,16 @@ puts "final: $build_dir/final.def, final.v and final_logic.v"
 # Extract and time both corners
 extract_wires $build_dir/final.spef
 check_top_setup
+
+# Check the clock gates against the pins that they drove before the tree
+set file [open $build_dir/clock_sources.txt]
+check_clock_gates [read $file]
+close $file
+
+# Report
 check_spare_cells final
 report_clock_tree final
+report_gated_clocks final
 report_lane_clocks final
 report_stage final
 report_worst_paths final 10

@@ -112,6 +112,7 @@ proc check_top_scan_enable {} {
     }
     if {$worst > $scan_enable_fanout} { stage_fail "scan_en has a net of $worst loads, more than $scan_enable_fanout" }
     puts "scan: scan_en buffered, at most $worst loads a net"
+    check_gate_test_enables
 }
 
 # Where the tree's first buffer after a clock port stands
@@ -145,18 +146,4 @@ proc check_electrical {stage {fail 1}} {
     if {$fail && [tcl::mathop::+ {*}[dict values $counts]]} {
         stage_fail "$stage breaks electrical limits, see $build_dir/${stage}_electrical.txt"
     }
-}
-
-# Count the gcell edges over the held-back shares
-# The count is reported, not fatal: on release 1.5's netlist each of release 1.3's four
-# placements left one to four spine edges one or two tracks over the shares, none over the
-# router's own capacity, and each routed in detail without a violation (runs T56 to T59).
-proc report_route_overflow {stage} {
-    global build_dir
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-    set file [open $build_dir/${stage}_overflow.txt w]
-    puts $file "$stage: $count gcell edges over the held-back shares"
-    close $file
-    puts "route: $stage: $count gcell edges over the held-back shares"
 }

@@ -100,6 +100,8 @@ if {[info exists ::env(TOP_PLACE_DENSITY)]} { set place_density $::env(TOP_PLACE
 if {[info exists ::env(TOP_PLACE_SEED)]} { set place_seed $::env(TOP_PLACE_SEED) }
 
 # Clock tree
+# The top holds no memories.
+set gated_macro_clock_pins {}
 # The tree builder balances the top's flops against the lanes' pins plus the insertion delay
 # of their views. Without a bound on skew it took ring_clk from its west port to the middle
 # and back, 380 ps to the top's ring registers against 170 ps to the lanes' pins. With 30 ps

@@ -99,6 +99,8 @@ reason = "the layout flow swaps the flops for scan flops and stitches the chains
 workload = "test=workload +ring_period_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The FIFO's clocks are gated, so the full-rate figure of the specification is added to it.
+macro_mw.fakeregfile_128x64 = 1.5
 
 # Crossings between clk and ring_clk, all inside the ring station
 [[crossing]]
