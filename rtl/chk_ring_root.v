@@ -26,7 +26,7 @@ module chk_ring_root (
     // changes the bit here too, so that the RTL and the netlists stay equal.
     localparam [15:0] ID_ADDRESS = 16'h0006;
     localparam [23:0] BLOCK = 24'h43484B;
-    localparam [7:0]  REVISION = 8'h05;
+    localparam [7:0]  REVISION = 8'h06;
 
     reg        waiting;
     reg [1:0]  flit;
