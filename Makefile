@@ -14,6 +14,8 @@ help:
 	@echo "make lint        lint the RTL"
 	@echo "make model       regenerate the test cases from the reference model"
 	@echo "make sim         run every testbench run in the simulator"
+	@echo "make sim-gates   run the clock gate tests in the simulator"
+	@echo "make check-gates hold each clock gate shut in turn; every one must fail a gate test"
 	@echo "make lane-place  lane: synthesis, floorplan, global and detailed placement"
 	@echo "make top-place   top: synthesis, floorplan and placement with the lane's abstract"
 	@echo "make ci          what CI runs"

@@ -412,6 +412,18 @@ module scan_shift_tb;
               $sformatf("m_axis_tvalid high or unknown at %0d clk edges", descriptors));
     endtask
 
+    // Release both resets for an even round's shift, and assert them again before scan is left
+    // In test mode the top takes its resets straight from the ports, so a clock gate whose
+    // enable holds the top's reset stays open through a shift under reset whatever its test
+    // enable. With the resets released its enable follows the shifted data, and a gate that
+    // scan_en does not open drops shift cycles.
+    task automatic free_resets(bit free);
+        @(negedge clk);
+        rst_n = free;
+        ring_rst_n = free;
+        $display("scan_shift: both resets %s for the shift at %0t ps", free ? "released" : "asserted", $time);
+    endtask
+
     // Enter shift mode again, asserting both resets before the controls change
     task automatic enter_scan();
         @(negedge clk);
@@ -448,10 +460,13 @@ module scan_shift_tb;
         cycles = longest + 2 * WINDOW;
         if (cycles > MAX_SHIFT) $fatal(1, "the longest chain holds %0d flops", longest);
 
-        // Start in shift mode with both resets asserted, then repeat shift, exit and read-back
+        // Start in shift mode with both resets asserted, then repeat shift, exit and read-back,
+        // shifting with the resets released in even rounds
         for (int round = 1; round <= rounds; round++) begin
             if (round > 1) enter_scan();
+            if (round % 2 == 0) free_resets(1'b1);
             shift_chains(round);
+            if (round % 2 == 0) free_resets(1'b0);
             leave_scan(round);
             read_registers(round);
         end
