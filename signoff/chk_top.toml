@@ -62,3 +62,26 @@ files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["CHK_EXPECTED_REVISION=6"]
 plusargs = ["+test=small_sizes"]
+
+# The clock gate tests: the FIFO filled to full and drained in every lane, BIST over all 36
+# memories, and resets in mid-fill (tests/gates, also in make sim-gates)
+[[extra_bench]]
+top = "chk_gates_tb"
+files = ["tb/chk_tb_pkg.sv", "tests/gates/chk_gates_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=6"]
+plusargs = ["+test=fill"]
+
+[[extra_bench]]
+top = "chk_gates_tb"
+files = ["tb/chk_tb_pkg.sv", "tests/gates/chk_gates_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=6"]
+plusargs = ["+test=bist"]
+
+[[extra_bench]]
+top = "chk_gates_tb"
+files = ["tb/chk_tb_pkg.sv", "tests/gates/chk_gates_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["CHK_EXPECTED_REVISION=6"]
+plusargs = ["+test=resets"]
