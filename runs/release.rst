@@ -146,6 +146,21 @@ The release's checksums (sha256 of M12's build):
    b846c4637d4338144253910568f470f9288d839c6e95782676d9ad73d0394e6c  signoff/chk_lane/layout/final.v
    ffcc3c5e300bf5ee5a78b43c3b7f4086d244a66d6c5c413ba6a0c8b4d4e05cd9  signoff/chk_top/layout/final.v
 
+Release 1.5 on its own layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 was judged as a release on both levels later, before any change of release 1.6, in a checkout and build folder of its own. Run M13 ran ``make THREADS=8 signoff`` once on a clean checkout of commit dcd2c71 (release 1.5's design, with the lock's copy of the lane's limits, whose new comment changed no limit) with an empty build folder, in 68 minutes:
+
+.. code-block:: none
+
+   signoff: release-check passed
+   SIGNOFF PASS chk_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: 573 passed, 0 failed
+   own-checks: 4 passed, 0 failed
+
+The top's sign-off passed its ``record`` check against T65's figures. All twelve files of the release's checksums above came out byte for byte the same in M13's build, so M13 rebuilt exactly the layouts that L18, T65 and H9 judged. In that build ``signoff run --release`` gave SIGNOFF PASS on the lane (run V18, 29 passed, 14 minutes) and on the top (run V19, 30 passed, 15 minutes).
+
 Release 1.4
 -----------
 

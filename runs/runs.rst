@@ -1161,6 +1161,39 @@ One row per run that decided something. A run's name is a letter for its kind an
      - \-
      - \-
      - `release.rst`_
+   * - M13
+     - dcd2c71
+     - both
+     - make signoff from a clean checkout of release 1.5 with the lock's copies, empty build: release-check, both sign-offs (the top's record check against T65), flat (573 passed) and own checks (4) passed; the twelve release checksums equal
+     - +21.4 (top +85.1)
+     - 0
+     - +10.0 (top +9.4)
+     - 0 (top 5)
+     - 0
+     - 2,457 (top 1,282)
+     - `release.rst`_
+   * - V18
+     - dcd2c71
+     - lane
+     - signoff run --release in M13's build: PASS, 29 passed
+     - +21.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,457
+     - `release.rst`_
+   * - V19
+     - dcd2c71
+     - top
+     - signoff run --release in M13's build: PASS, 30 passed
+     - +85.1
+     - 0
+     - +9.4
+     - 5
+     - 0
+     - 1,282
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
