@@ -61,6 +61,20 @@ def read_signoff(run):
     return facts
 
 
+# Figures that the lane's configuration adds to its memories, by cell
+def read_macro_mw(path):
+    if not path:
+        return {}
+    import tomllib
+    with open(need(path), "rb") as handle:
+        config = tomllib.load(handle)
+    figures = config.get("power", {}).get("macro_mw", {})
+    for cell, figure in figures.items():
+        if not isinstance(figure, (int, float)):
+            raise SplitError(f"{path}: power.macro_mw.{cell} is not a number")
+    return {cell: float(figure) for cell, figure in figures.items()}
+
+
 # The lane copy whose nets the lane's activity run counts
 def read_lane_copy(run):
     with open(need(os.path.join(run, "activity", "flat.sv"))) as handle:
@@ -263,6 +277,7 @@ def main():
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--script", default="checks/power_split.tcl")
     parser.add_argument("--seconds", type=int, default=1800)
+    parser.add_argument("--lane-config", help="the lane's sign-off configuration, for power.macro_mw")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -326,6 +341,15 @@ def main():
         if copies == 0:
             raise SplitError(f"the top holds no {PARTITION_CELL}")
         strip_total = top_total + copies * lane_total
+
+        # Sign-off adds the configuration's macro figure to each instance of that memory
+        added = 0.0
+        for cell, figure in read_macro_mw(args.lane_config).items():
+            count = sum(1 for i in levels["lane"]["instances"] if i["cell"] == cell)
+            if not count:
+                raise SplitError(f"power.macro_mw names {cell}, which the lane does not hold")
+            added += count * figure / 1e3
+            say(f"sign-off adds {figure} mW to each of the lane's {count} {cell}")
         mw = 1e3
         say()
         say(f"split at {args.corner}, run {top['workload']}, lane figures from {lane_copy}, {copies} lanes")
@@ -354,7 +378,12 @@ def main():
 
         # Compare with sign-off's own figures
         say()
-        for label, ours, theirs in (("lane", lane_total * mw, lane["total_mw"]), ("strip", strip_total * mw, top["total_mw"])):
+        if added:
+            say(f"without the addition: lane {lane_total * mw:.3f} mW, strip {strip_total * mw:.3f} mW")
+            say(f"with the addition: lane {(lane_total + added) * mw:.3f} mW, "
+                f"strip {(strip_total + copies * added) * mw:.3f} mW")
+        for label, ours, theirs in (("lane", (lane_total + added) * mw, lane["total_mw"]),
+                                    ("strip", (strip_total + copies * added) * mw, top["total_mw"])):
             distance = 100.0 * (ours - theirs) / theirs
             verdict = abs(distance) <= args.tolerance
             say(f"{label}: {ours:.3f} mW against sign-off's {theirs:.3f} mW, {distance:+.3f} % "

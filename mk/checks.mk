@@ -202,4 +202,5 @@ power-split:
 	@checks/run_check.sh power_split $(POWER_SPLIT)/power_split.log $(POWER_SPLIT_SECONDS) \
 	    python3 checks/power_split.py --top $(TOP_SIGNOFF) --lane $(LANE_SIGNOFF) --out $(POWER_SPLIT) \
 	    --bench $(POWER_SPLIT)/bench/verilator/V$(BENCH_TOP) --nldm $(CHECK_PLATFORM)/lib/NLDM \
-	    --period-ns $(BENCH_PERIOD_NS) --tolerance $(POWER_SPLIT_TOLERANCE) --seconds $(POWER_SPLIT_SECONDS)
+	    --period-ns $(BENCH_PERIOD_NS) --tolerance $(POWER_SPLIT_TOLERANCE) --seconds $(POWER_SPLIT_SECONDS) \
+	    --lane-config signoff/chk_lane.impl.toml
