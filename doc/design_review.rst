@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. A reading of release 1.4's records and outputs before release 1.5 added the cases R8-1 to R8-3. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. A reading of release 1.4's records and outputs before release 1.5 added the cases R8-1 to R8-3. A reading of release 1.6's plan for clock gates against release 1.5's RTL and flow added the cases R9-1 to R9-3, and found sound that a FIFO gate after the BIST collar keeps BIST's clocks, that the FIFO model holds its read data while its read enable is low, that a test enable on ``scan_en`` opens every gate in shift, and that no flop is added, so the chains stay within 400. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The flat run counts from the register that the top's sign-off counts from and reads sign-off's sequential views; the views that the top's sign-off, the strip's views and the hand-off read are written from the lane's sign-off extraction. The lanes' views carry the memories' doubled derate, because at their pins they stay up to 2.5% of an arc from the lanes' cells. The flat check compares both on every endpoint and fails where the top's own is more than 2 ps more optimistic.
      - the flat check's comparison: 42 items fail on release 1.4's outputs (F9), 18 on release 1.5's before the lanes' views were derated (F11), none after it (F12)
+   * - R9-1
+     - A register group gated by its load enable alone loses its synchronous reset and clears, because the kit's flops take reset only through D. The lane's size and mask registers would keep a ring write through ``rst_n`` (``MIN_SIZE`` would read 0x1_0040 instead of 2048), the top's counters would miss reset and the ring's clear, and four-state and random-start runs would leave sizes unknown.
+     - serious
+     - Each gate's enable is the OR of the load enable, the group's own reset and any clear (specification, Clocks, which states the rule once and lists each gate).
+     - the locked bench's reset checks (``make sim``, 17 of 17), ``make sim-fourstate``, ``make sim-random-start``, ``make check-xreset``, the gate bench's ``resets`` run, and ``make check-gates`` (51 of 51 gates caught when held shut)
+   * - R9-2
+     - The lane's clock tree stage took every memory clock pin off its net and hung it on a copy of the nearest leaf buffer of ``clk``, following buffers only, so a gated FIFO pin would end on the ungated clock: the gates would drive nothing, equivalence would fail and the FIFO's 24.2 mW would stay.
+     - serious
+     - The stage keeps a gated memory pin on its gate and hangs the gate on the tree, and a check at the end of the stage and in the final stage fails where a pin or register that was gated before the stage ends on the ungated clock.
+     - the check failed on the stage as it stood (four faults, both FIFO pins on the ungated clock), and passes on every layout since; the equivalence check of the routed lane, which failed with the FIFO's pins put back on ``clk``; the FIFO's clock edges in the workload (run P4)
+   * - R9-3
+     - Gating the gear memories' write data or clock would bring back the 64 wires that release 1.2 took off the macro row for about 0.03 mW, because their enable is high in 99.99% of the cycles.
+     - minor
+     - The gear memories stay as they are (specification, Clocks).
+     - not applicable

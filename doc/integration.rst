@@ -266,6 +266,19 @@ To leave shift, the bypassed resets must first clear every flop, the synchronise
 
 Until the resets end, no port accepts a transfer and no response or register write appears.
 
+Clock gates
+-----------
+
+From release 1.6 the FIFO memory's two clock pins and 371 flops of each lane, and 645 flops of the top, are clocked through gates (specification, Clocks, which lists each gate with its enable). Every gate is the kit's ``ICGx1_ASAP7_75t_L`` inside ``chk_clock_gate``, and the new gates take ``scan_en`` as their test enable, so in shift every gate is open and the chains see every flop. In capture the gates follow their enables, as the flops' own load enables do.
+
+The layout treats the gates as follows:
+
+- Global placement puts the gated registers on the gate's own clock while it runs and back behind their gates after it, so that each register stands by the logic it serves. Each gate is then moved to the centroid of what it clocks.
+- The tree builder builds each gated subtree through its gate. In the lane, the stage that hangs the memories' clock pins on the register tree keeps a gated pin on its gate: the gate takes the input of the buffer that drives the nearest leaf, and a copy of that leaf beside the gate drives the pin. A check at the end of the tree stage and in the final stage fails where a pin or register that was gated before the stage ends on the ungated clock.
+- Each level's log reports the insertion delay and skew at the memories and at the gated and ungated registers at SS and FF, the largest clock slew of the tree at each corner, the worst enable paths into the gates and, in the lane, the FIFO's read data into the output register at SS (files ``*_gates.txt`` and ``*_fifo_read.txt`` of each build).
+
+An integrator who adds a gate must make its enable the OR of every condition that loads its group, reset and clear included, because the flops take reset only through D. ``make check-gates`` holds every gate of the RTL shut in turn and fails where no test notices, and ``make sim-gates`` runs the gate bench (tests/gates).
+
 Bring-up
 --------
 
