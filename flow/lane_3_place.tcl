@@ -14,7 +14,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells
+fold_gated_registers
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+unfold_gated_registers
 
 # Add the spare cells beside their modules
 insert_spare_cells
@@ -55,7 +57,9 @@ $band_blockage setMaxDensity $band_cell_density
 # and the top then saw 410 ps edges from the lane's view of that port.
 hold_spare_cells LOCKED
 hold_port_buffers LOCKED
+fold_gated_registers
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+unfold_gated_registers
 hold_spare_cells PLACED
 hold_port_buffers PLACED
 odb::dbBlockage_destroy $band_blockage

@@ -123,6 +123,8 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
+clear_rail_ends $macro_halo $strong_driver_pattern
+detailed_placement
 check_placement
 
 # Time the tree and move the port budgets to the mean arrival

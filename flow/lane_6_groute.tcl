@@ -27,6 +27,8 @@ report_stage 6_groute_before_repair
 
 # Repair on the routed estimates and route the changes again
 global_route -start_incremental
+clear_rail_ends $macro_halo $strong_driver_pattern
+detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

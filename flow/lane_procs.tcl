@@ -309,6 +309,101 @@ proc check_clock_gates {before} {
         every gate on a clock port"
 }
 
+# Hang the gated registers on their gate's own clock while the cells are placed
+# A gate's output net pulls its whole group together, apart from the logic that each register
+# serves. On the top the four per-stream counter groups then spread along the spine and pushed
+# the arbiter aside, and 29 to 635 gcell edges of the spine went over the shares, where release
+# 1.5 left 1 to 5. Placed on the parent clock, as before the gates, the registers stand where
+# their logic wants them. Memory pins stay on their gates.
+proc fold_gated_registers {} {
+    global folded_registers
+    set folded_registers {}
+    foreach gate [clock_gates] {
+        set output [$gate findITerm GCLK]
+        set gated_net [$output getNet]
+        set clock_net [[$gate findITerm CLK] getNet]
+        if {$gated_net eq "NULL" || $clock_net eq "NULL"} { stage_fail "clock gate [$gate getName] is not connected" }
+        set moved 0
+        foreach iterm [$gated_net getITerms] {
+            if {$iterm eq $output || ![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            $iterm disconnect
+            $iterm connect $clock_net
+            lappend folded_registers [list $iterm $gated_net]
+            incr moved
+        }
+    }
+    puts "clock gates: [llength $folded_registers] gated registers on their gates' clock while placed"
+}
+
+proc unfold_gated_registers {} {
+    global folded_registers
+    foreach entry $folded_registers {
+        lassign $entry iterm gated_net
+        $iterm disconnect
+        $iterm connect $gated_net
+    }
+    puts "clock gates: [llength $folded_registers] gated registers back on their gates"
+    set folded_registers {}
+}
+
+# Move strong drivers off the rail ends beside the macros
+# A row that starts at a macro's keep-out feeds its rails from the first M5 strap past the
+# keep-out alone, so a cluster of strong buffers there drew the supply 0.51 to 0.58% down on
+# three placements of release 1.6's lane, where the share is 0.5%. Each such cell moves just
+# past that strap, and detailed placement then legalizes it. Port buffers keep their places,
+# which the port budgets count on.
+proc clear_rail_ends {halo pattern} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {round($halo * $dbu)}]
+    set straps {}
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set straps [lsort -integer -unique $straps]
+    if {![llength $straps]} { stage_fail "no M5 straps on VDD" }
+    set zones {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $margin}]
+        set right [expr {[$box xMax] + $margin}]
+        set inner_left [tcl::mathfunc::max {*}[concat [list -1] [lmap x $straps { expr {$x < $left ? $x : -1} }]]]
+        set inner_right [tcl::mathfunc::min {*}[concat [list 1e12] [lmap x $straps { expr {$x > $right ? $x : 1e12} }]]]
+        set reach [expr {3 * $dbu}]
+        if {$inner_left >= 0 && $left - $inner_left < $reach} { lappend zones [list $inner_left $left [$box yMin] [$box yMax] -1] }
+        if {$inner_right < 1e12 && $inner_right - $right < $reach} { lappend zones [list $right $inner_right [$box yMin] [$box yMax] 1] }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp $pattern [$master getName]]} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set port_buffer 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[llength [$net getBTerms]]} { set port_buffer 1 }
+        }
+        if {$port_buffer} continue
+        set box [$inst getBBox]
+        foreach zone $zones {
+            lassign $zone x0 x1 y0 y1 side
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            set width [$master getWidth]
+            set x [expr {$side > 0 ? $x1 + $dbu / 4 : $x0 - $width - $dbu / 4}]
+            $inst setLocation $x [$box yMin]
+            incr moved
+            break
+        }
+    }
+    puts "rails: $moved strong drivers moved off [llength $zones] rail ends beside the macros"
+}
+
 # Move each clock gate to the centroid of what it clocks, before detailed placement
 # A sink inside a macro's keep-out draws the gate to the keep-out's nearest edge.
 proc place_clock_gates {halo} {

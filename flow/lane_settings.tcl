@@ -47,6 +47,8 @@ set core_top [expr {$die_height - $core_margin}]
 set channel_width 8.0
 # The keep-out leaves the macros' M4 pins and supply stripes free of cells.
 set macro_halo 1.0
+# Buffers and inverters of drive 4 and more, kept off the rail ends beside the macros
+set strong_driver_pattern {^(BUF|INV)x([4-9]|[1-9][0-9])}
 # The grid keeps its M4-M5 vias this far from the FIFO's west edge, where its pins are.
 set fifo_pin_clearance 0.15
 set port_window 60.0

@@ -16,7 +16,9 @@ set_upper_layer_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the cells
+fold_gated_registers
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+unfold_gated_registers
 
 # Add the spare cells beside their modules
 insert_spare_cells
@@ -36,7 +38,9 @@ keep_spare_flops 1
 # Place the repair buffers
 # The spare groups are held at their places, which detailed placement then legalizes.
 hold_spare_cells LOCKED
+fold_gated_registers
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+unfold_gated_registers
 hold_spare_cells PLACED
 
 # Move each clock gate beside what it clocks
