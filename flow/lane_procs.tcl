@@ -485,10 +485,10 @@ proc check_gate_test_enables {} {
             }
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|INV)} $master]} {
+            if {![regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
                 stage_fail "the test enable of clock gate [$gate getName] comes from [$inst getName] ($master), not from a port through buffers"
             }
-            if {[string match INV* $master]} { incr inversions }
+            if {[regexp {^(INV|CKINVDC)} $master]} { incr inversions }
             set net NULL
             foreach pin [$inst getITerms] {
                 if {[$pin isInputSignal]} { set net [$pin getNet] }

@@ -4,19 +4,19 @@ chk_lane,bench_bytes_per_cycle,32
 chk_lane,bench_cut_latency_cycles,11
 chk_lane,bench_workload_end_ns,56733
 chk_lane,bench_workload_start_ns,42168
-chk_lane,cell_area_um2,2457.21
+chk_lane,cell_area_um2,2424.57
 chk_lane,core_area_um2,10587.2
 chk_lane,die_area_um2,10702.9
-chk_lane,excepted_endpoints,2430
+chk_lane,excepted_endpoints,2454
 chk_lane,exceptions,21
-chk_lane,hold_slack_ns,0.010023
+chk_lane,hold_slack_ns,0.007789
 chk_lane,max_delays_ns,5.889
 chk_lane,period_ns,0.889
-chk_lane,power_mw,47.8288
-chk_lane,setup_slack_ns,0.021427
-chk_lane,synth_cells,12725
-chk_lane,timed_endpoints,19560
-chk_lane,wire_length_um,214285
+chk_lane,power_mw,42.9307
+chk_lane,setup_slack_ns,0.002538
+chk_lane,synth_cells,12726
+chk_lane,timed_endpoints,19586
+chk_lane,wire_length_um,240125
 chk_lane_1_4,bench_bist_cycles,2566
 chk_lane_1_4,bench_bytes_per_cycle,32
 chk_lane_1_4,bench_cut_latency_cycles,11
