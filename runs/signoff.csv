@@ -40,19 +40,19 @@ chk_top,bench_bytes_per_cycle,32
 chk_top,bench_cut_latency_cycles,11
 chk_top,bench_workload_end_ns,56733
 chk_top,bench_workload_start_ns,42168
-chk_top,cell_area_um2,1281.67
+chk_top,cell_area_um2,1291.83
 chk_top,core_area_um2,4518.75
 chk_top,die_area_um2,49468.4
-chk_top,excepted_endpoints,4398
+chk_top,excepted_endpoints,4452
 chk_top,exceptions,29
-chk_top,hold_slack_ns,0.009449
+chk_top,hold_slack_ns,0.009641
 chk_top,max_delays_ns,5.889
 chk_top,period_ns,0.889
-chk_top,power_mw,195.779
-chk_top,setup_slack_ns,0.085075
-chk_top,synth_cells,6812
-chk_top,timed_endpoints,12181
-chk_top,wire_length_um,118713
+chk_top,power_mw,174.948
+chk_top,setup_slack_ns,0.062884
+chk_top,synth_cells,6820
+chk_top,timed_endpoints,12211
+chk_top,wire_length_um,119536
 chk_top_1_4,bench_bist_cycles,2566
 chk_top_1_4,bench_bytes_per_cycle,32
 chk_top_1_4,bench_cut_latency_cycles,11
