@@ -195,6 +195,8 @@ The static drop is budgeted per rail at 2.0% in the top and 0.5% in each lane, a
 
 Run I3 took the top's own cells, about 5 mW, without placing them.
 
+In a lane the drop peaks at the ends of the rows beside the gear memories. There a row's rails reach only the first M5 strap past the memory's keep-out, so a cluster of strong buffers at a row end draws the rail down. From release 1.6 the layout moves buffers and inverters of drive 4 and more off those rail ends, before the clock tree is timed and before global route's repair. Without the moves, the gated netlist's placements reached 0.50 to 0.58% (runs L19, Q1 to Q3), and with them 0.39 to 0.44% (Q4 to Q6, L20). A fix that adds strong cells beside a memory should be followed by sign-off's ``ir`` check.
+
 Clocks, resets and test controls
 --------------------------------
 
@@ -797,12 +799,16 @@ The items below are open or were left unchecked, each in the record of the run n
      - Run
    * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540, favouring windows with many wire segments. On release 1.5's GDS files 29 lane draws left 13 of 102 dense window cells unread, all over the gear memories, and 3 top draws left 22 of 96, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample in release 1.2.
      - C52 to C85, M12
-   * - The lane's drop is within its 0.5% share by 0.06% (0.44% of VSS and VDD, beside the FIFO memory), and every power and drop figure rests on the memories' typical views.
-     - L18
-   * - The lane's global route keeps its margin at the counted shares for one placement of three on release 1.5's netlist: seeds 1 and 2 leave one gcell edge one track over the shares, seed 3, the flow's, none, and a density of 0.58 overflowed on release 1.2's. All three route in detail to no violation. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
-     - K46 to K53
-   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - T37 to T44, T56 to T64
+   * - The lane's drop is within its 0.5% share by 0.06% (0.44% of VDD at a row end beside gear memory 7), and only because the layout moves strong drivers off those row ends. Every power and drop figure rests on the memories' typical views.
+     - L19, Q1 to Q6, L20
+   * - The lane's setup slack at SS is +2.5 ps (+21.4 ps in release 1.5), and its wire 12% longer. Every placement of the gated netlist gave 5 to 8% more half-perimeter wire than release 1.5's, and the cause was not found. The power target is met by 1.05 mW, and part of the longer wire's switching power stands in that figure.
+     - L20, Q1 to Q6
+   * - The lane's global route no longer keeps its margin at the counted shares. On release 1.6's netlist the flow's layout leaves 23 gcell edges one track over them and the probes 2 to 14, where release 1.5's seed 3 left none. The release's layout routes in detail to no violation, and the other seeds were not routed in detail. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
+     - K46 to K53, Q1 to Q6, L20
+   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. On release 1.6's netlist the release's top leaves 30 edges over the shares and routes in detail to no violation (T66). The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T37 to T44, T56 to T64, T66
+   * - The held byte word's clock gate (``u_regs.u_bytes_high_gate``) held shut from the end of reset changes no port in any test, because no run reaches 2^32 bytes on a stream, so it is caught only through its unknown start value. Scan capture with the gates (``scan_en`` 0, ``test_mode`` 1) is not simulated.
+     - check-gates
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
    * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.

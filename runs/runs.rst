@@ -1194,6 +1194,105 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 1,282
      - `release.rst`_
+   * - L19
+     - 7604c0c
+     - lane
+     - sign-off of the first gated layout (no fold, no rail-end moves): FAIL on ir (VSS 0.50071% at a clock buffer beside gear 4) and record (power, wire); power 43.23 mW with the FIFO addition
+     - +28.3
+     - 0
+     - +6.4
+     - 5
+     - 0
+     - 2,477.5
+     - `release.rst`_
+   * - Q1
+     - 613f55f before
+     - lane
+     - fold, seed 3, sign-off power and ir only: drop VDD 0.506% beside gear 7, FAIL; 43.31 mW
+     - +8.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - 9
+     - 0
+     - \-
+     - `release.rst`_
+   * - Q2
+     - 613f55f before
+     - lane
+     - fold, seed 1, power and ir only: drop VSS 0.506% beside gear 7, FAIL; 42.90 mW
+     - +10.5 (flow)
+     - 0
+     - +10.1 (flow)
+     - 2
+     - 0
+     - \-
+     - `release.rst`_
+   * - Q3
+     - 613f55f before
+     - lane
+     - fold, seed 2, power and ir only: drop VDD 0.58% beside gear 7, FAIL; 43.38 mW
+     - +6.8 (flow)
+     - 0
+     - +9.3 (flow)
+     - 14
+     - 0
+     - \-
+     - `release.rst`_
+   * - Q4
+     - 613f55f before
+     - lane
+     - strong drivers moved off the rail ends after repair, port buffers too: drop 0.39%; setup missed by 1.1 ps at an input port
+     - -1.1
+     - -1.1
+     - +9.0
+     - 14
+     - 0
+     - \-
+     - `release.rst`_
+   * - Q5
+     - 613f55f before
+     - lane
+     - as Q4 with port buffers kept: drop 0.40%; setup missed by 1.1 ps at another input port
+     - -1.1
+     - -1.1
+     - +9.2
+     - 12
+     - 0
+     - \-
+     - `release.rst`_
+   * - Q6
+     - 613f55f
+     - lane
+     - moves before the tree's timing and before global route's repair: drop 0.44%, slack and electrical pass
+     - +2.5
+     - 0
+     - +7.8
+     - 23
+     - 0
+     - \-
+     - `release.rst`_
+   * - L20
+     - 613f55f
+     - lane
+     - sign-off with --record of the release's lane: PASS, 28 passed; 42.93 mW (41.43 mW without the FIFO addition), drop 0.44%
+     - +2.5
+     - 0
+     - +7.8
+     - 23
+     - 0
+     - 2,424.6
+     - `release.rst`_
+   * - T66
+     - 7fd2011
+     - top
+     - sign-off with --record of the release's top: PASS, 29 passed; 174.95 mW for the strip (168.95 mW without the additions), drop 1.12%
+     - +62.9
+     - 0
+     - +9.6
+     - 30
+     - 0
+     - 1,291.8
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
