@@ -509,9 +509,9 @@ Power
 
 The lane grid is M1 rails, M5 straps over the macros (whose supply pins are M4 stripes) and M6 straps, and the lane's supply pins are its M6 straps. The top adds M7 straps over the spine, the channel and the lanes. Over a lane they stand in pairs at both of its ends, beside its middle and every 5.36 um between, and land on the lane's M6 pins. M8 and M9 carry only the supplies, as 2 um straps 1 um apart. In the spine the lanes' M5 straps go on, every 2.7 um with a stack to the rails at each rail, and they must stand clear of the lanes' port pins. Laid out from the die's edge, they stood on the tracks of 26 pins of each mirrored east lane, most of them descriptor pins, and of 9 pins of each west lane. Each half of the spine therefore shifts its straps by the least common step that keeps every pin's M5 track and its landing on M4 a spacing away from the straps and their stacks, and each pair near the pins moves by at most 0.08 um more to sit in the gap that the lane leaves at its own straps. The west half moves 0.052 um west and the east half 1.240 um east. Each spine strap joins every second rail of its net, and the next strap of that net the others, so that the stacks' landings take half as many M4 tracks across the spine at each strap and every rail is still joined every 5.4 um. Each net has 18 bumps, 50 um apart in columns about the middle of the strip, and the two nets take turns every 25 um down a column. A 16 um pad is drawn on M9 under each bump, and sign-off feeds the net at nine points of each pad (Static drop of the top, The new grid). The 2.5% static drop per rail is shared as 0.5% inside a lane and 2.0% in the top, because the two drops add. Sign-off analyses the drop at the 0.7 V supply, where the shares are 3.5 mV and 14 mV; at the slow corner's 0.63 V the same shares are 3.15 mV and 12.6 mV. The top's share includes the drop along the lanes' M6 supply pins between the top's M7 straps.
 
-The requirements give 2.0 mW for each gear macro and 1.5 mW for each FIFO macro at full rate. The kit's memory views give more than that at 1.125 GHz from their clock energy alone, about 3.0 mW for each ``fakeram_256x64`` and 6.1 mW for each ``fakeregfile_128x64``. The power and drop analysis therefore takes the views' own figures and adds nothing to them, which loads the grid with about 35% more current than the required figures would. These views are typical only, so every memory power figure, and every drop that rests on it, is an estimate.
+The requirements give 2.0 mW for each gear macro and 1.5 mW for each FIFO macro at full rate. The kit's memory views give more than that at 1.125 GHz from their clock energy alone, about 3.0 mW for each ``fakeram_256x64`` and 6.1 mW for each ``fakeregfile_128x64``. The power and drop analysis counts each memory with at least the required figure. A gear memory, read in almost every cycle, takes its view's own figure. The FIFO memory's clocks are gated (Clocks), so at the sustained workload its view gives little more than leakage, and the lane's sign-off configuration adds the required 1.5 mW to each FIFO memory. Power figures are given with and without that addition, and the strip's power target of 170 mW at the workload is judged without it. These views are typical only, so every memory power figure, and every drop that rests on it, is an estimate.
 
-A gear macro is enabled only for an edge that reads or writes it: the E2 edge of a beat, the access edge of a gear write (all eight macros) or of a gear read (the selected macro alone), or a March operation. The FIFO macro is written only for a descriptor that enters it and read only to fetch one. A bubble therefore leaves every macro idle. A macro enabled, or a clock gate left open (Clocks), against these rules changes no port, only the power.
+A gear macro is enabled only for an edge that reads or writes it: the E2 edge of a beat, the access edge of a gear write (all eight macros) or of a gear read (the selected macro alone), or a March operation. The FIFO macro is written only for a descriptor that enters it and read only to fetch one, and its write and read clocks run only for those edges. A bubble therefore leaves every macro idle. A macro enabled, or a clock gate left open (Clocks), against these rules changes no port, only the power.
 
 The spare cells add little power. The gates and tie cells add leakage only, because their inputs are held low and their outputs are open. The spare flops are clocked, so each also draws one flop's clock power at every edge and adds one sink to its clock tree. No figure has been taken yet. The spares' share will be measured at sign-off in the power report.
 
