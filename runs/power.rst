@@ -3,6 +3,69 @@ Power of the strip at the sustained workload (runs P1 to P3)
 
 The strip holds four copies of the lane (``u_lane0`` to ``u_lane3``) under the top. Each lane has eight gear memories (``fakeram_256x64``) and one descriptor FIFO memory (``fakeregfile_128x64``), and clk runs at 889 ps with ring_clk at 10 ns. Sign-off's power check gives 195.7 mW for the strip at the sustained workload in release 1.5 (run T60), and that figure is split here by component. The memory figures rest on the kit's typical-only memory views, with nothing added to them, so every memory figure below is an estimate.
 
+Release 1.6 gates the FIFO memory's clocks and 371 flops of each lane and 645 of the top (specification, Clocks), and the strip draws 168.95 mW at the workload (run P4 on the sign-off runs T66 and L20), 26.8 mW below release 1.5 and 1.05 mW under the target of 170 mW. Sign-off's own figure is 174.95 mW, because the lane's configuration adds the specification's 1.5 mW to each FIFO memory, and the split below gives both. The earlier sections describe release 1.5's baseline.
+
+Release 1.6 against release 1.5
+-------------------------------
+
+Run P4 split T66 and L20 exactly as P2 split T60 and L18, with ``make power-split``, which now reads the lane configuration's ``power.macro_mw`` and compares its sum with sign-off's figure after adding it. Both sums lie within 0.001% of sign-off's.
+
+.. list-table:: Strip power at TT by component, runs P2 and P4 (mW, estimates)
+   :header-rows: 1
+
+   * - Component
+     - Release 1.5 (P2)
+     - Release 1.6 (P4)
+     - Change
+   * - Gear memories, clock pins
+     - 96.828
+     - 96.828
+     - 0
+   * - Gear memories, switching and leakage
+     - 5.340
+     - 6.350
+     - +1.010
+   * - FIFO memories, clock pins
+     - 24.207
+     - 0.000
+     - -24.207
+   * - FIFO memories, leakage
+     - 0.516
+     - 0.516
+     - 0
+   * - Clock tree buffers
+     - 7.851
+     - 6.925
+     - -0.926
+   * - Clock gates
+     - 0.002
+     - 0.026
+     - +0.024
+   * - Register clock pins
+     - 16.878
+     - 13.667
+     - -3.211
+   * - Sequential cells, without their clock pins
+     - 14.824
+     - 15.913
+     - +1.089
+   * - Combinational cells
+     - 29.297
+     - 28.725
+     - -0.572
+   * - Strip
+     - 195.742
+     - 168.948
+     - -26.794
+   * - Strip with the FIFO memories' addition (4 x 1.5 mW)
+     - \-
+     - 174.948
+     -
+
+The bench counted no edge on either clock pin of any FIFO memory in the window (16,384 cycles, every lane), where release 1.5 counted 16,384 on each, and the gear memories' counts are unchanged. A lane draws 41.43 mW, 42.93 mW with the addition (47.83 mW in release 1.5), and the top's own cells 3.23 mW (4.43 mW). The clock network with every clock pin takes 117.4 mW, 69% of the strip (145.8 mW, 74%).
+
+The gated registers' clock pins and the smaller trees saved 4.1 mW, about what the baseline's estimate of 5.1 mW for every quiet register promised for the groups that were gated. The gear memories' output switching and the sequential cells' data pins rose by 2.1 mW together. The lane's wire is 12% longer than release 1.5's on every placement of the gated netlist (run record of release 1.6), and these components carry it. The gates' own power is 0.026 mW.
+
 How the split measures
 ----------------------
 

@@ -1293,6 +1293,17 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 1,291.8
      - `release.rst`_
+   * - P4
+     - f85fa38
+     - both
+     - make power-split on T66 and L20: strip 168.948 mW without the FIFO memories' addition, 174.948 mW with it, equal to sign-off's; no FIFO clock edge in the workload
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
