@@ -854,4 +854,6 @@ In runs B3, M2, T53 and T60 sign-off's mutant check caught 28 of 30 mutants (93.
      - the macro reads in every cycle without a beat
      - Only the macro's pins and its power change. A bubble's read reaches the capture register, but a beat or a gear read takes that register at the edge after its own macro access, and the hash state and the descriptors load only with a valid beat. The ``ring`` run reads every macro while the idle streams carry new data in every cycle, which a read on a bubble takes as its address, and the reads stay right. Sign-off's analysis did not finish, and the equivalence checker compares macros at their pins, so it cannot prove the mutant equal.
 
+In release 1.6 (T66) the top caught 29 of 30 mutants (96.7%) and 19 of 20 in control (95%): ``chk_bist_seq.v:47`` and ``chk_gear_ram.v:18`` survive as above, one of ``chk_counters.v:30`` was set aside by sign-off's analysis, and the one mutant of the clock gate wrapper drawn, the held byte word's gate clock stuck at 1, was caught. The lane caught 30 of 30 and 20 of 20 (L20).
+
 Checkers for the last two, bound into the clock gate cell and the gear macro model, passed on the RTL but were refused by sign-off's design check because they reach inside the design. The specification states the rules that these two mutants break, a gate closed while its BIST logic is idle (Clocks) and a macro enabled only for an edge that uses it (Power), and a breach of either changes no port.

@@ -1,5 +1,5 @@
-Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 (runs M3 to M12, V3 to V16, H2 to H9)
-===============================================================================
+Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 (runs M3 to M14, V3 to V21, H2 to H10)
+=====================================================================================
 
 Revisions
 ---------
@@ -29,6 +29,102 @@ Each release's ``REVISION`` is the value that the ID register reads. A new relea
    * - 1.5
      - e44a723
      - 0x05
+
+Release 1.6
+-----------
+
+Release 1.6 is commit f85fa38. Later commits change only documents and run records. It recovers clock power at the sustained workload without a change of function: the descriptor FIFO memory's write and read clocks run only for an access, and 371 flops of each lane and 645 of the top are clocked through gates that open only when their group loads, resets or clears (specification, Clocks). ``REVISION`` is 0x06. The testbench is held as release 1.5 has it (the lock's copy), and the new tests stand in files of their own (tests/gates, ``make sim-gates``, ``make check-gates``). Both levels are laid out again with release 1.5's floorplans, grids, pin orders, spare groups, strap rules and counted shares.
+
+Power
+~~~~~
+
+Sign-off's power check on the release's layouts gives 174.95 mW for the strip (run T66), of which 6.0 mW is the specification's 1.5 mW that the lane's configuration adds to each gated FIFO memory, so the strip draws 168.95 mW without it, against 195.78 mW in release 1.5 (T65) and the target of 170 mW. A lane draws 42.93 mW with the addition and 41.43 mW without it (L20, 47.83 mW in L18). runs/power.rst splits both (run P4). Every power and drop figure rests on the memories' typical views and is an estimate.
+
+The layouts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane (L20)
+     - Top with its four lanes (T66)
+   * - Cells at synthesis
+     - 12,726
+     - 6,820
+   * - Setup at SS, hold at FF
+     - +2.5 ps, +7.8 ps
+     - +62.9 ps, +9.6 ps
+   * - Drop, VDD and VSS (estimates)
+     - 0.44%, 0.39% (at most 0.5%)
+     - 1.12%, 1.05% (at most 2.0%)
+   * - Power at the sustained workload (estimates)
+     - 42.93 mW, 41.43 mW without the FIFO's addition
+     - 174.95 mW for the strip, 168.95 mW without the additions
+   * - Wire length
+     - 240,125 um (214,280 um in L18)
+     - 119,536 um
+   * - Coverage, lines and branches
+     - 99.5% and 96.1%
+     - 99.7% and 97.9%
+   * - Mutants, all and control
+     - 30 of 30 and 20 of 20
+     - 29 of 30 and 19 of 20
+
+Several figures moved by more than the record's 2% against release 1.5, and the run record says why. Power fell by the gates. The lane's setup slack fell from +21.4 to +2.5 ps and its wire grew by 12%: on the gated netlist every placement tried, seeds 1 to 3 with and without the gated registers folded onto the parent clock, gave 5 to 8% more half-perimeter wire than release 1.5's (about 205,000 to 210,000 um against 193,600 um), as release 1.4's netlist did (210,100 um). The cause was not found. The gate-to-sink and enable reports are in each build (``*_gates.txt``).
+
+Two layout changes came with the gates. Global placement sees each gated register on its gate's clock, because the gates' output nets otherwise pulled each group together: on the top the four per-stream counter groups spread along the spine and 29 to 635 spine edges went over the shares, against 3 to 211 with the registers folded. The lane's drop at first reached 0.50 to 0.58% on every placement (L19, Q1 to Q3), at the ends of the rows beside the gear memories, where a row's rails reach only the first M5 strap past the memory's keep-out, and where clusters of strong buffers stood. The flow now moves strong buffers and inverters off those rail ends before the tree's timing and before global route's repair, and the drop fell to 0.39 to 0.44% (Q4 to Q6, L20). Moved after the repairs, the buffers cost 1.1 ps of setup at two input ports (Q4, Q5), so the moves come before them.
+
+Clocks
+~~~~~~
+
+The tree builder builds each gated subtree through its gate, and the checks at the end of the tree stage and in the final stage found every gated pin and register behind its gate on both levels. The lane's stage that hangs the memories' clock pins on the register tree failed that check as it stood, with both FIFO pins on the ungated clock (review case R9-2). The final stage's reports (runs/excerpts/release_1_6_clocks.txt), late arrivals at the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS
+     - Lane, release 1.5
+     - Lane, release 1.6
+     - Top, release 1.5
+     - Top, release 1.6
+   * - FIFO memory's clock pins
+     - 196.6 ps
+     - 201.0 ps, through its gate
+     - \-
+     - \-
+   * - Ungated registers, spread
+     - 183.3 to 194.3 ps, 11.1 ps
+     - 197.1 to 217.1 ps, 20.1 ps
+     - 280.9 to 287.7 ps, 6.8 ps
+     - 266.7 to 274.8 ps, 8.1 ps
+   * - Gated registers, spread
+     - 40 (BIST), 3.8 ps
+     - 411, 33.2 ps
+     - 63 (BIST), 1.4 ps
+     - 708, 26.6 ps
+   * - Worst clock slew, SS and FF
+     - 66.2 and 33.1 ps
+     - 66.9 and 54.6 ps
+     - 50.5 and 35.8 ps
+     - 62.5 and 48.6 ps
+   * - Worst gate enable, setup at SS and hold at FF
+     - \-
+     - 218.8 and 88.4 ps
+     - \-
+     - 121.0 and 85.4 ps
+
+The FIFO memory sits one gate later on the tree than the flops beside it: its read clock leaves a leaf buffer's input through the gate and a copy of the leaf. Its read data reaches the lane's output register with 493.0 ps of slack at SS (486.9 ps in release 1.5). Hung on a copy of the leaf with a buffer behind it, the gate clocked the FIFO 38 ps later, and hold repair then put 229 more buffers on its inputs.
+
+Margins
+~~~~~~~
+
+The lane's global route leaves 23 gcell edges one track over the held-back shares at the flow's seed 3 (2 to 14 on the probes Q1 to Q5), and the top's 30 at its seed 2, against 0 and 5 in release 1.5. Every such layout routes in detail to no violation. The other seeds of both levels were not routed in detail on the release's netlists.
+
+DRC coverage
+~~~~~~~~~~~~
+
+Only sign-off's own draws of L20, T66 and the release build ran on the release's GDS files, 36 of the lane's 110 windows and 108 of the top's 540 each, and every draw passed. The dense window cells left unread were not counted for this release.
 
 Release 1.5
 -----------
