@@ -29,6 +29,9 @@ Each release's ``REVISION`` is the value that the ID register reads. A new relea
    * - 1.5
      - e44a723
      - 0x05
+   * - 1.6
+     - f85fa38
+     - 0x06
 
 Release 1.6
 -----------
