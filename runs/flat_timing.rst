@@ -486,3 +486,9 @@ Not checked
 ~~~~~~~~~~~
 
 The lanes' scan registers lie 25.9 ps from the top's mean at SS in release 1.4, inside the 30 ps that sign-off allows for the top's registers on port paths, but sign-off cannot see them and no check holds them there. The memories' views are typical only, so every path through a memory is an estimate.
+
+Release 1.6 (run F13)
+---------------------
+
+Run F13 is the flat timing of release 1.6's layouts, with the top's sign-off T66 and the lane's L20 (``make top-flat-timing`` in the project's build at commit f85fa38): ``flat: 573 passed, 0 failed``, in 1,771 s on 4 threads a session. The largest difference of the top's own sign-off over the flat run on any endpoint is 1.04 ps (setup at TT into ``u_lane1/in_tdata[4]``). The flat run reads setup +13.7 ps at SS inside each lane copy and +62.9 ps at the top's own registers, and hold +7.8 ps at FF inside each lane copy and +9.6 ps at the top's own registers, as the two sign-offs do. The lane's own sign-off reads +2.5 ps of setup, at its input port budgets, which the strip's real drivers beat.
+

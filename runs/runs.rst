@@ -1304,6 +1304,17 @@ One row per run that decided something. A run's name is a letter for its kind an
      - \-
      - \-
      - `power.rst`_
+   * - F13
+     - f85fa38
+     - both
+     - flat timing of T66 and L20 with the comparison: 573 passed, 0 failed, the largest difference 1.04 ps
+     - +13.7 (lane copies), +62.9 (top)
+     - 0
+     - +7.8 (lane copies), +9.6 (top)
+     - \-
+     - \-
+     - \-
+     - `flat_timing.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
