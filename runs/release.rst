@@ -122,7 +122,7 @@ The FIFO memory sits one gate later on the tree than the flops beside it: its re
 Margins
 ~~~~~~~
 
-The lane's global route leaves 23 gcell edges one track over the held-back shares at the flow's seed 3 (2 to 14 on the probes Q1 to Q5), and the top's 30 at its seed 2, against 0 and 5 in release 1.5. Every such layout routes in detail to no violation. The other seeds of both levels were not routed in detail on the release's netlists.
+The lane's global route leaves 23 gcell edges one track over the held-back shares at the flow's seed 3 (2 to 14 on the probes Q1 to Q5, with other flow settings), against none in release 1.5. The top's four placements on the release's lane leave 30 (seed 2, the flow's, T66), 65, 277 and 118 edges over (seeds 1, 3 and 4, runs T67 to T69), against 1 to 5 in release 1.5, and all four route in detail to no violation. The lane's other seeds were not routed on the release's flow. The spine has lost its margin at the counted shares on this netlist, and the cause was not found: the top's cells are not denser there than in release 1.5, and folding the gated registers onto the clock for placement took the count at seed 2 from 635 down to 30.
 
 DRC coverage
 ~~~~~~~~~~~~

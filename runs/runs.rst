@@ -1315,6 +1315,39 @@ One row per run that decided something. A run's name is a letter for its kind an
      - \-
      - \-
      - `flat_timing.rst`_
+   * - T67
+     - f85fa38
+     - top
+     - top placement seed 1 on the release's lane, routed in detail
+     - \-
+     - \-
+     - \-
+     - 65
+     - 0
+     - \-
+     - `release.rst`_
+   * - T68
+     - f85fa38
+     - top
+     - top placement seed 3 on the release's lane, routed in detail
+     - \-
+     - \-
+     - \-
+     - 277
+     - 0
+     - \-
+     - `release.rst`_
+   * - T69
+     - f85fa38
+     - top
+     - top placement seed 4 on the release's lane, routed in detail
+     - \-
+     - \-
+     - \-
+     - 118
+     - 0
+     - \-
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
