@@ -805,8 +805,8 @@ The items below are open or were left unchecked, each in the record of the run n
      - L20, Q1 to Q6
    * - The lane's global route no longer keeps its margin at the counted shares. On release 1.6's netlist the flow's layout leaves 23 gcell edges one track over them and the probes 2 to 14, where release 1.5's seed 3 left none. The release's layout routes in detail to no violation, and the other seeds were not routed in detail. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
      - K46 to K53, Q1 to Q6, L20
-   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. On release 1.6's netlist the release's top leaves 30 edges over the shares and routes in detail to no violation (T66). The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - T37 to T44, T56 to T64, T66
+   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. On release 1.6's netlist the release's top leaves 30 edges over the shares and its other three placements 65 to 277, and all four route in detail to no violation (T66 to T69). The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T37 to T44, T56 to T64, T66 to T69
    * - The held byte word's clock gate (``u_regs.u_bytes_high_gate``) held shut from the end of reset changes no port in any test, because no run reaches 2^32 bytes on a stream, so it is caught only through its unknown start value. Scan capture with the gates (``scan_en`` 0, ``test_mode`` 1) is not simulated.
      - check-gates
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
