@@ -129,6 +129,43 @@ DRC coverage
 
 Only sign-off's own draws of L20, T66 and the release build ran on the release's GDS files, 36 of the lane's 110 windows and 108 of the top's 540 each, and every draw passed. The dense window cells left unread were not counted for this release.
 
+The release build
+~~~~~~~~~~~~~~~~~
+
+Run M14 ran ``make THREADS=8 signoff`` once on a clean checkout of commit f85fa38 with an empty build folder:
+
+.. code-block:: none
+
+   signoff: release-check passed
+   SIGNOFF PASS chk_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chk_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat: 573 passed, 0 failed
+   scan_shift: 366 passed, 0 failed
+   reset_xcheck: 11 passed, 0 failed
+   slvt_share: 3 passed, 0 failed     (lane 8.1%, top 1.8%, strip 7.3%)
+   bist_gl: 37 passed, 0 failed
+   own-checks: 4 passed, 0 failed
+   signoff: 7 passed, 0 failed        (76 minutes)
+
+Its sign-off netlists of both levels are the same files, byte for byte, as those that L20 and T66 signed off with ``--record``, and its lane equals the layout of Q6, made with 6 threads instead of 8. In M14's build ``signoff run --release`` gave SIGNOFF PASS on the lane (run V20, 29 passed, 19 minutes) and @@V21@@ on the top (run V21). @@H10@@
+
+The release's checksums (sha256 of M14's build):
+
+.. code-block:: none
+
+   b6fc90a2108b6f0e1cad95eff23fcf27a1a38253960f9e4e532582731575e4cf  lane/final.def
+   919e8ce49de2781606fdb1938151d769d8cfdf5b054cc623d9296c3404b3abd7  lane/final.gds
+   47c25c7bdbf396b0b4ee94fc5a3ef0133a03ea0c6720feb30479580e5c4be11f  lane/final.v
+   b15c5bdd1a31964e4ae465998452b1869de4ed6e4bf8165b401577ffcbbf8475  top/final.def
+   6e30533b66d0dfd00048ebe24d6ffe9916651b40dfa0f9ff195b51588466a4c4  top/final.gds
+   ed606a48da7e12fd32f5f84c03cfc7707d7fba36deff96a677b477c76c67ee05  top/final.v
+   c16004f9410a7cacaebef4a06e067e4fd51a5872a5558252efbf9bd99722f961  lane/views/chk_lane.lef
+   305fa58d422845bee412790c60fd9a05b608f9e45ea2b5ca4a6e41725e8bf6a8  lane/signoff_views/chk_lane_SS.lib
+   cf29c6072ae887a4e018655c1a8b09fd9160fcda4f2e54fcc12f461b00c99bcb  lane/signoff_views/chk_lane_TT.lib
+   d1698463745259bc6d73af74910600b0cb8a2f8cc8a656ff2963a3dc663efcb3  lane/signoff_views/chk_lane_FF.lib
+   2930f7afb46384da9b60d3882e398a15e45678777939f6743548d4ca2d760a0a  signoff/chk_lane/layout/final.v
+   049332b424a2e48534d2728a5d7f318128c6e7f8444463c273756867ff0e6793  signoff/chk_top/layout/final.v
+
 Release 1.5
 -----------
 

@@ -1348,6 +1348,28 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - \-
      - `release.rst`_
+   * - M14
+     - f85fa38
+     - both
+     - make signoff from a clean checkout, empty build, 76 minutes: release-check, both layouts, both sign-offs (record checks against L20 and T66), flat (573 passed) and own checks (4) passed; its sign-off netlists equal L20's and T66's
+     - +2.5 (top +62.9)
+     - 0
+     - +7.8 (top +9.6)
+     - 23 (top 30)
+     - 0
+     - 2,424.6 (top 1,291.8)
+     - `release.rst`_
+   * - V20
+     - f85fa38
+     - lane
+     - signoff run --release in M14's build: PASS, 29 passed
+     - +2.5
+     - 0
+     - +7.8
+     - 23
+     - 0
+     - 2,424.6
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
