@@ -147,7 +147,7 @@ Run M14 ran ``make THREADS=8 signoff`` once on a clean checkout of commit f85fa3
    own-checks: 4 passed, 0 failed
    signoff: 7 passed, 0 failed        (76 minutes)
 
-Its sign-off netlists of both levels are the same files, byte for byte, as those that L20 and T66 signed off with ``--record``, and its lane equals the layout of Q6, made with 6 threads instead of 8. In M14's build ``signoff run --release`` gave SIGNOFF PASS on the lane (run V20, 29 passed, 19 minutes) and @@V21@@ on the top (run V21). @@H10@@
+Its sign-off netlists of both levels are the same files, byte for byte, as those that L20 and T66 signed off with ``--record``, and its lane equals the layout of Q6, made with 6 threads instead of 8. In M14's build ``signoff run --release`` gave SIGNOFF PASS on the lane (run V20, 29 passed, 19 minutes) and on the top (run V21, 30 passed, 19 minutes). Run H10 ran ``make THREADS=8 HANDOFF_RUN=H10 handoff`` in M14's build in 154 s: 27 views built and each read back once (``handoff: 27 views of run H10 at commit f85fa38``).
 
 The release's checksums (sha256 of M14's build):
 

@@ -1370,6 +1370,28 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 2,424.6
      - `release.rst`_
+   * - H10
+     - f85fa38
+     - both
+     - make handoff in M14's build: 27 views built and read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - V21
+     - f85fa38
+     - top
+     - signoff run --release in M14's build: PASS, 30 passed
+     - +62.9
+     - 0
+     - +9.6
+     - 30
+     - 0
+     - 1,291.8
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
