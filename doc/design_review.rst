@@ -225,7 +225,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R6-5
      - A reset during the access had no stated outcome.
      - serious
-     - The outcome is that of a request in flight (specification, Resets): it gets no response, and its write may or may not take effect. The interface (Lane registers) adds that the entry holds its old or its new value in all eight macros, and when ``rst_n`` alone answers the write.
+     - The outcome is that of a request in flight (interface, Register ring). The interface (Lane registers) adds that the entry holds its old or its new value in all eight macros, and when ``rst_n`` alone answers the write.
      - ``gear_reset``: each reset alone and both together in every cycle from 8 before to 3 after a gear write's access cycle, found at the ports, at two ring clock rates in traffic; every macro is read back after each reset
    * - R6-6
      - The ingress port path now has a select in front of the input register.

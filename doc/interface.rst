@@ -87,7 +87,7 @@ All ingress and descriptor ports follow AXI4-Stream: a transfer happens at a ris
 Ingress
 ~~~~~~~
 
-``sN_axis_tready`` is high when the stream's ingress stage can take a beat, the core domain is out of reset, ``mbist_mode`` is 0 and the file-end throttle allows the beat. The throttle refuses a beat with ``tlast`` high while a beat with ``tlast`` high was accepted on the same stream in any of the three previous cycles. So at most one file ends on each stream in any four cycles, and ``tready`` follows ``tlast`` within the cycle. A beat without ``tlast`` is never refused by the throttle, so files of 32 bytes or more run without gaps.
+``sN_axis_tready`` is high when the stream's ingress stage can take a beat, the core domain is out of reset, ``mbist_mode`` is 0 and the file-end throttle allows the beat. The throttle refuses a beat with ``tlast`` high while a beat with ``tlast`` high was accepted on the same stream in any of the three previous cycles. So at most one file ends on each stream in any four cycles, and ``tready`` follows ``tlast`` within the cycle. A beat without ``tlast`` is never refused by the throttle, so files of 32 bytes or more run without gaps. A gear access to a lane lowers its stream's ``sN_axis_tready`` for at most one cycle.
 
 ``tkeep`` must be ``8'hFF`` on every beat without ``tlast``, and a run of ones from bit 0 (``8'h00``, ``8'h01``, ``8'h03`` to ``8'hFF``) on a beat with ``tlast``. Other patterns are accepted and handled as follows, and set the lane's sticky ``STATUS.PROTOCOL_ERROR`` bit:
 
@@ -141,7 +141,7 @@ Descriptors of one stream leave in the order of their chunks. The order between 
 Register ring
 ~~~~~~~~~~~~~
 
-A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring_req_ready`` are high. ``ring_req_ready`` then stays low until the response, so exactly one request is in flight. The response is one cycle of ``ring_rsp_valid`` with ``ring_rsp_rdata`` (0 for a write) and ``ring_rsp_error``. Its latency depends on the station and on the handshake into the core domain (about 10 ``ring_clk`` cycles for a lane register) and is not specified.
+A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring_req_ready`` are high. ``ring_req_ready`` then stays low until the response, so exactly one request is in flight. ``ring_req_ready`` is high again in the cycle of the response. The response is one cycle of ``ring_rsp_valid`` with ``ring_rsp_rdata`` (0 for a write) and ``ring_rsp_error``. Its latency depends on the station and on the handshake into the core domain (about 25 ``ring_clk`` cycles for a register of the top or a lane, 58 for a broadcast write) and is not specified.
 
 ``ring_req_addr[15:12]`` selects the station and ``ring_req_addr[11:0]`` a 32-bit register in it:
 
@@ -159,11 +159,11 @@ A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring
    * - 5 to 14
      - none: the response has ``error`` set
 
-``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. An unmapped register offset reads 0 and ignores writes, without error. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
+``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. An unmapped register offset reads 0 and ignores writes, without error. A write to a read-only register is ignored, without ``error``. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
 
 A lane refuses a write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 64. The register keeps its value, and the response has ``error`` set. Sent to address 15, such a write is refused by every lane, so its response has ``error`` set too. Bits 31:17 of the write data play no part, so 0x0001_0005 is taken as 65,541 and 0x0002_0005 is refused. ``NORMAL_SIZE`` takes every value. Release 1.3 and earlier refused only values below 9.
 
-``ring_req_ready`` is low while ``ring_rst_n`` or its synchronised copy is asserted, and ``ring_rsp_valid`` stays low. A request in flight when ``ring_rst_n`` is asserted gets no response, and its write may or may not have taken effect.
+``ring_req_ready`` and ``ring_rsp_valid`` are low during ``ring_rst_n`` as given in the Newtown-CHK specification, Resets. A request in flight when ``ring_rst_n`` is asserted gets no response, unless it is answered in the first three ``ring_clk`` cycles after the fall; such a response is correct. Without a response, its write may or may not have taken effect.
 
 Top registers
 -------------
@@ -185,7 +185,7 @@ Top registers
      - ``BIST_CTRL``
      - WO
      - 
-     - writing 1 to bit 0 starts memory BIST; refused with ``error`` unless ``mbist_mode`` is 1 and no BIST is running
+     - writing 1 to bit 0 starts memory BIST; refused with ``error`` unless ``mbist_mode`` is 1 and no BIST is running; reads 0; a write with bit 0 clear does nothing
    * - 0x002
      - ``BIST_STATUS``
      - RO
@@ -215,7 +215,7 @@ Top registers
      - ``BYTES_LO[s]``
      - RO, W clears
      - 0
-     - bytes accepted on stream s, bits 31:0; the read also copies bits 47:32 to ``BYTES_HI[s]``
+     - bytes accepted on stream s, as taken by the ``tkeep`` rules (Ingress), bits 31:0; the read also copies bits 47:32 to ``BYTES_HI[s]``
    * - 0x011 + 8s
      - ``BYTES_HI[s]``
      - RO
@@ -237,11 +237,13 @@ Top registers
      - 0
      - of those, descriptors with ``last`` set
 
+Bits that a table does not list read 0 and ignore writes.
+
 Fail bit 9l + m belongs to lane l, macro m: m = 0 to 7 are gear macros 1 to 8, m = 8 is the descriptor FIFO.
 
 A write of any value to ``BYTES_LO[s]`` clears the four counters of stream s. The counters wrap. A read samples a counter at one ``clk`` edge: it includes every beat accepted, or descriptor sent, before that edge, and none after it. A clear and an increment at the same edge give 0.
 
-Every top register but ``ID`` lives in the core domain and is reached through the top's station, so a ring access to it while that domain is in reset returns ``error``. ``ID`` is the exception. The ring root answers a request to ring address 0x0006 itself, in the ``ring_clk`` domain, and sends no frame round the ring. A read returns the value in the table without ``error``. A write is ignored and answered with data 0 and no ``error``. You can therefore read ``ID`` in the first ring access after ``ring_rst_n`` is released, and while the core domain is in reset. No reset or access changes its value. ``REVISION`` changes only with the layout, and each later layout gives it a new value, whether it changes the metal alone or the base layers too.
+Every top register but ``ID`` lives in the core domain and is reached through the top's station, so a ring access to it while that domain is in reset returns ``error``. ``ID`` is the exception. The ring root answers a request to ring address 0x0006 itself, in the ``ring_clk`` domain, and sends no frame round the ring. A read returns the value in the table without ``error``. You can therefore read ``ID`` in the first ring access after ``ring_rst_n`` is released, and while the core domain is in reset. No reset or access changes its value. ``REVISION`` changes only with the layout, and each later layout gives it a new value, whether it changes the metal alone or the base layers too.
 
 Lane registers
 --------------
@@ -295,7 +297,7 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 ``PROTOCOL_ERROR`` (sticky, write 1 to clear; a new error at the same edge as the clear wins); 23:16 FIFO level, 0 to 129, counting the word read ahead into the macro's read register (read only)
+     - 0 ``PROTOCOL_ERROR``, set two cycles after the beat is accepted, later by the cycles that the beat waits in the top's ingress (sticky, write 1 to clear; a new error at the same edge as the clear wins); 23:16 FIFO level, 0 to 129, counting the word read ahead into the macro's read register (read only)
    * - 0x00C
      - ``GEAR_STAGE``
      - RW
@@ -312,13 +314,13 @@ Each lane has its own copy. Addresses 1 to 4 reach one lane; address 15 writes a
      - 
      - write: entry i of all eight gear macros becomes ``{wdata, GEAR_STAGE}``; read: the half of entry i of the macro that ``GEAR_READ_SEL`` selects
 
-The size and mask registers and ``GEAR_STAGE`` return to their reset values when the lane's core domain is reset. The gear tables are not cleared by any reset, and their contents after power-up are undefined until written.
+The size and mask registers, ``GEAR_STAGE`` and ``GEAR_READ_SEL`` return to their reset values when the lane's core domain is reset. The gear tables are not cleared by any reset, and their contents after power-up are undefined until written.
 
-A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. The edge falls after the ``ring_clk`` edge that accepts the request and before the one that gives its response, and the ports do not show where. A beat enters the resolve loop five cycles after the ingress accepts it, so a beat accepted 6 or more cycles before the request is accepted uses the old value, and a beat accepted 5 or fewer cycles before the response, or after it, uses the new one. A broadcast write switches each lane at its own edge inside the window of the whole broadcast. Each register switches at one edge, but a change that spans several registers (the two halves of a mask, or a mask and a size) is mixed for the beats between their accesses. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A beat that cuts under the new value moves every later cut of its file, so a test that changes sizes or masks under traffic cannot accept either value beat by beat. It must find, for each lane and each write, one edge in the window that gives exactly the descriptors seen.
+A register write takes effect at one ``clk`` edge, between two beats: every beat that enters the resolve loop after that edge uses the new value, and every beat before it the old one. The edge falls after the ``ring_clk`` edge that accepts the request and before the ``ring_clk`` edge at which the response is sampled, and the ports do not show where. A beat enters the resolve loop five cycles after the ingress accepts it, so a beat accepted 6 or more cycles before the request is accepted uses the old value, and a beat accepted 5 or fewer cycles before the response, or after it, uses the new one. Under backpressure, up to two accepted beats wait in the top's ingress until the lane takes them, and such a beat counts from the cycle in which the lane takes it. A broadcast write switches each lane at its own edge inside the window of the whole broadcast. Each register switches at one edge, but a change that spans several registers (the two halves of a mask, or a mask and a size) is mixed for the beats between their accesses. The value of a size or mask register in the cycle of a ring access is therefore defined for each beat. A beat that cuts under the new value moves every later cut of its file, so a test that changes sizes or masks under traffic cannot accept either value beat by beat. It must find, for each lane and each write, one edge in the window that gives exactly the descriptors seen.
 
-A gear table access (read or write of ``GEAR[i]``) lowers ``in_tready`` of the lane for one cycle and uses the macros in the following cycle, when no beat is waiting for them. Every beat accepted by the lane before that cycle looks up the old entry, and every beat after it the new one. At the top ports, a beat accepted on ``sN_axis`` at least 16 cycles after the write's response sees the new entry, and a beat accepted before the request was sent sees the old one.
+A gear table access (read or write of ``GEAR[i]``) lowers ``in_tready`` of the lane for one cycle and uses the macros in the following cycle, when no beat is waiting for them. Every beat accepted by the lane before that cycle looks up the old entry, and every beat after it the new one. At the top ports, a beat accepted on ``sN_axis`` at least 16 cycles after the write's response sees the new entry, and a beat accepted before the request was sent sees the old one, unless it still waits in the top's ingress when the access takes the macros (up to two beats, under backpressure).
 
-A reset that meets a gear write leaves entry i either as it was or holding ``{wdata, GEAR_STAGE}``, the same in all eight macros, and changes no other entry. Which of the two it holds depends on where the reset falls against the access and is not specified. A write cut by ``rst_n`` alone is answered, with ``error`` unless the access finished before the reset reached the lane's ring station, and a write answered without ``error`` has taken effect. A write in flight when ``ring_rst_n`` is asserted, alone or with ``rst_n``, gets no response. A gear access offered once the last of the resets has ended is served normally.
+A reset that meets a gear write leaves entry i either as it was or holding ``{wdata, GEAR_STAGE}``, the same in all eight macros, and changes no other entry. Which of the two it holds depends on where the reset falls against the access and is not specified. A write cut by ``rst_n`` alone is answered, with ``error`` unless the access finished before the reset reached the lane's ring station, and a write answered without ``error`` has taken effect. A write in flight when ``ring_rst_n`` is asserted, alone or with ``rst_n``, has the outcome given under Register ring. A gear access offered once the last of the resets has ended is served normally.
 
 BIST registers are not in the lane: each lane reports ``bist_done`` and ``bist_fail[8:0]`` to the top.
 
@@ -441,7 +443,7 @@ Order of events on shared resources
    * - Register write and a beat in the resolve loop
      - the write takes effect at one edge; beats are wholly before or after it
    * - Reset during a gear write
-     - entry i holds its old or its new value, the same in all eight macros; no response once ``ring_rst_n`` is asserted (Lane registers)
+     - entry i holds its old or its new value, the same in all eight macros; the response is given under Lane registers
    * - Counter read and increment in one cycle
      - the read returns the value before that edge's increment
    * - Counter clear and increment in one cycle

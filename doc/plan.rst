@@ -120,7 +120,7 @@ Latency
 
 The cut latency runs from the edge that accepts the beat holding a cut's last byte to the edge after which its descriptor is valid on ``m_axis``. Uncontended it is 8, the register at E8. A beat's second descriptor goes through the hold register and the FIFO and reaches ``m_axis`` three cycles after the first. A descriptor written to the FIFO at an edge is read at the next one and loads the output register at the edge after, when that register is free.
 
-The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk closed by a cut has at least 64 bytes, because the lane registers refuse a ``MIN_SIZE`` or ``MAX_SIZE`` below 64, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. In general a stream makes at most 2 + floor((w - 1) / 4) descriptors in any w consecutive beats, because a cut that does not end a file needs 64 bytes since its chunk began and a file end needs 4 cycles since the last one. Four streams therefore make at most w + 7 descriptors in w cycles against an output of one a cycle, so none waits more than 7 cycles behind the 8 of the pipeline, and no descriptor takes more than 15 cycles in any traffic without backpressure, one inside the bound of 16.
+The worst contention follows from three limits. A lane delivers at most one descriptor every two cycles (the ready latency of the descriptor port). A chunk closed by a cut has at least 64 bytes, because the lane registers refuse a ``MIN_SIZE`` or ``MAX_SIZE`` below 64, so each stream makes at most one such cut in any 8 beats. The throttle lets each stream end at most one file in any 4 cycles, and a file closes two chunks only in its last beat, which needs at least 65 bytes, so at least 9 beats. The largest burst is therefore a ``tlast`` beat with a cut on all four streams at the same edge: 8 descriptors that reach the lanes' output stages at E7 and E8 (the tails from the hold register through the FIFO) and leave at E8 to E15 in round-robin order, the last one 15 cycles after its beat. A stream's next file end is accepted 4 or more cycles later and makes one descriptor (a file under 65 bytes has no second chunk), which waits behind the burst and leaves by E19, 15 cycles after its own beat. In general a stream makes at most 2 + floor((w - 1) / 4) descriptors in any w consecutive beats, because a cut that does not end a file needs 64 bytes since its chunk began and a file end needs 4 cycles since the last one. Four streams therefore make at most w + 7 descriptors in w cycles against an output of one a cycle, so none waits more than 7 cycles behind the 8 of the pipeline, and no descriptor takes more than 15 cycles in any traffic without backpressure, one inside the bound of 16. After backpressure the bound applies again to beats accepted once ``m_axis_tvalid`` has been low for three consecutive cycles with ``m_axis_tready`` high.
 
 The bound holds for every setting that the lane registers accept. The count above needs a least chunk of 56 bytes, where a file that closes two chunks still spans 8 beats, and the rate of 8 bytes a cycle (Throughput) needs the same. On release 1.3, which took such sizes, the bench's ``small_sizes`` kept both at 56 and lost both at 55, where four streams make 8 descriptors in 7 cycles (run B7). The floor is 64, the lower end of the intended range. It leaves a margin over that size, and a value below it is one whose bits 16:6 are all zero. Release 1.3 and earlier accepted ``MIN_SIZE`` and ``MAX_SIZE`` from 9, and such small sizes fill the queues without any error. Four lanes that cut every 9 bytes make about 3.6 descriptors a cycle, while each lane's descriptor port passes one every two cycles and ``m_axis`` one a cycle, so ``in_tready`` falls and the streams lose both the latency bound and the rate.
 
@@ -152,7 +152,7 @@ Both resets are active low and asynchronous at the top's ports. Every flip-flop 
      - Survives
    * - ``rst_n``
      - 64 ``clk`` cycles and 4 ``ring_clk`` cycles
-     - ingress, lane pipelines, hash, counts, FIFO pointers, hold and output registers, arbiter, ``m_axis`` stage, per-stream counters, BIST sequencer and March engines, lane size, mask and staging registers, ``PROTOCOL_ERROR``, the core side of every ring handshake
+     - ingress, lane pipelines, hash, counts, FIFO pointers, hold and output registers, arbiter, ``m_axis`` stage, per-stream counters, BIST sequencer and March engines, lane size, mask and staging registers, ``GEAR_READ_SEL``, ``PROTOCOL_ERROR``, the core side of every ring handshake
      - gear tables and the whole ring domain
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles and 16 ``clk`` cycles
@@ -161,9 +161,9 @@ Both resets are active low and asynchronous at the top's ports. Every flip-flop 
 
 The minimum lengths come from the slowest path that each reset must clear. A core reset must be seen by the ring side of every station through its synchroniser (three ``ring_clk`` cycles) so that a handshake in flight is abandoned, and the station's dropped request must reach the core side (three ``clk`` cycles) before the core domain leaves reset. A ring reset must clear the request level and then let the core side see it fall and drop its acknowledge.
 
-During ``rst_n``, and from at most three cycles after it falls, ``sN_axis_tready`` and ``m_axis_tvalid`` are low. Beats accepted in those first cycles, and every descriptor not yet sent, are discarded. A ring access to a core register returns ``error``. After ``rst_n`` rises, ``sN_axis_tready`` rises within 6 cycles, and a beat offered from the first cycle is accepted then and handled normally; its file starts a new file on the stream.
+During ``rst_n``, and from at most three cycles after it falls, ``sN_axis_tready`` and ``m_axis_tvalid`` are low. Transfers can still happen at the first three rising edges of ``clk`` after the fall, and none later. Beats accepted in those first cycles, and every descriptor not yet sent, are discarded. A ring access to a core register returns ``error``. After ``rst_n`` rises, ``sN_axis_tready`` rises within 6 cycles, so a beat offered from the first cycle is accepted by the seventh rising edge of ``clk``. Such a beat is handled normally, and its file starts a new file on the stream.
 
-During ``ring_rst_n``, and from at most three ``ring_clk`` cycles after it falls, ``ring_req_ready`` and ``ring_rsp_valid`` are low. A request in flight gets no response, and its write may or may not have taken effect. After ``ring_rst_n`` rises, ``ring_req_ready`` rises within 4 ``ring_clk`` cycles, and a request offered from the first cycle is served normally. Traffic on the streams is not affected.
+During ``ring_rst_n``, and from at most three ``ring_clk`` cycles after it falls, ``ring_req_ready`` and ``ring_rsp_valid`` are low. Transfers can still happen at the first three rising edges of ``ring_clk`` after the fall, and none later. A request in flight has the outcome given in the Newtown-CHK interface, Register ring. After ``ring_rst_n`` rises, ``ring_req_ready`` rises within 4 ``ring_clk`` cycles, so a request offered from the first cycle is taken by the fifth rising edge of ``ring_clk`` and served normally. Traffic on the streams is not affected.
 
 When both resets are asserted together, each clears what it clears alone, and the releases may come in either order.
 
