@@ -159,7 +159,7 @@ A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring
    * - 5 to 14
      - none: the response has ``error`` set
 
-``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. An unmapped register offset reads 0 and ignores writes, without error. A write to a read-only register is ignored, without ``error``. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
+``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. A request meets ``rst_n`` when ``rst_n`` is low at the edge that takes it and one ``ring_clk`` cycle later, or falls after that edge and reaches the station before the access completes. Such a request is answered with ``error`` and makes no access, whatever the length of the reset, and this holds for each lane of a broadcast. A request taken within one ``ring_clk`` cycle before ``rst_n`` rises may instead be served as one taken after it. An unmapped register offset reads 0 and ignores writes, without error. A write to a read-only register is ignored, without ``error``. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
 
 A lane refuses a write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 64. The register keeps its value, and the response has ``error`` set. Sent to address 15, such a write is refused by every lane, so its response has ``error`` set too. Bits 31:17 of the write data play no part, so 0x0001_0005 is taken as 65,541 and 0x0002_0005 is refused. ``NORMAL_SIZE`` takes every value. Release 1.3 and earlier refused only values below 9.
 
@@ -415,7 +415,7 @@ The ring is a daisy chain of 16-bit flits on ``ring_clk``, from the top's root t
      - hops: stations still to pass before the target
    * - 0
      - 7:0
-     - 0
+     - stamp: the root's count of ``ring_clk`` cycles at the take, modulo 256 (a request); 0 (a response)
    * - 1
      - 15:0
      - address
@@ -426,7 +426,7 @@ The ring is a daisy chain of 16-bit flits on ``ring_clk``, from the top's root t
      - 15:0
      - data bits 31:16
 
-The root sends a request with hops equal to ``addr[15:12]``. A station passes a frame on, one register per flit, and decrements hops in flit 0 of each request that is not for it. A station serves a request whose hops is 0 (a lane also serves every broadcast): it takes the whole frame, makes the access through its handshake into the core domain, and sends on a response frame (kind 3, read data in flits 2 and 3, error set as above). A lane sends a broadcast on as a request, with its own error ORed into bit 12. Only one frame is on the ring at a time, and a request to ``ID`` sends none (Top registers). The root completes the request with the frame that comes back: a response gives its data and error; a broadcast request gives its error bit and data 0; any other request gives ``error``.
+The root sends a request with hops equal to ``addr[15:12]``. A station passes a frame on, one register per flit, and decrements hops in flit 0 of each request that is not for it. A station serves a request whose hops is 0 (a lane also serves every broadcast): it takes the whole frame, makes the access through its handshake into the core domain, and sends on a response frame (kind 3, read data in flits 2 and 3, error set as above). A lane sends a broadcast on as a request, with its own error ORed into bit 12 and the stamp it came with. Every station counts ``ring_clk`` cycles as the root does, from the end of the ring reset, so the stamp tells it how long ago the request was taken. A station makes no access for a request, and answers it with ``error``, if its synchroniser has shown the core domain in reset at the second ``ring_clk`` edge after the take or later. A frame stays on the ring for well under 256 cycles. Only one frame is on the ring at a time, and a request to ``ID`` sends none (Top registers). The root completes the request with the frame that comes back: a response gives its data and error; a broadcast request gives its error bit and data 0; any other request gives ``error``.
 
 Order of events on shared resources
 -----------------------------------

@@ -136,7 +136,7 @@ Register ring
 
 The ring root converts each request from the west-edge ports into a frame of four 16-bit flits on ``ring_clk`` (Newtown-CHK interface, Ring frame) and answers on ``ring_rsp_*`` when the frame comes back. Only one frame is on the ring at a time. A request to the identity register ``ID`` sends no frame, because the root answers it itself (Spare cells and revision).
 
-Registers used by the core domain (sizes, masks, gear tables, counters, BIST) live in the core domain. A station reaches them through a four-phase request and acknowledge handshake: the request level crosses into ``clk`` through a two-flop synchroniser, the core side makes the access at one edge and raises the acknowledge, which crosses back the same way. The address, write data and read data are held stable while they cross, so they need no synchroniser of their own. Each station also synchronises the reset state of its core domain into ``ring_clk``: while the core domain is in reset, or if it enters reset before the acknowledge, the station answers with ``error``.
+Registers used by the core domain (sizes, masks, gear tables, counters, BIST) live in the core domain. A station reaches them through a four-phase request and acknowledge handshake: the request level crosses into ``clk`` through a two-flop synchroniser, the core side makes the access at one edge and raises the acknowledge, which crosses back the same way. The address, write data and read data are held stable while they cross, so they need no synchroniser of their own. Each station also synchronises the reset state of its core domain into ``ring_clk``: while the core domain is in reset, or if it enters reset before the acknowledge, the station answers with ``error``. A reset of minimum length can also begin and end while the frame is still on its way to the station. The root therefore stamps each request frame with its count of ``ring_clk`` cycles, which every station keeps too from the end of the ring reset (a lane starts one cycle later, behind its edge register, and adds that cycle back). Each station also counts the cycles since its synchroniser last showed the core domain in reset, and cuts the request, with ``error`` and no access, if the reset was seen at the second edge after the take or later. The samples before that edge still show the reset as it stood before the take, behind the top's synchroniser, the lane's edge register and the station's own, so a request offered after the reset ends is served normally.
 
 Resets
 ------

@@ -4,7 +4,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff signoff-lane signoff-top release-check
 
-RELEASE := 1.6
+RELEASE := 1.7
 
 # The release's revision, both levels to GDS, sign-off of the lane and then the top, then the project's own checks
 # Each step runs even when an earlier one fails, so that one run lists every miss.

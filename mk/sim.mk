@@ -11,7 +11,7 @@ BENCH_RUN_SECONDS := 300
 BENCH_RANDOM_SEED ?= 1
 
 # The ID's revision that every run expects, set here and in each sign-off configuration
-BENCH_EXPECTED_REVISION ?= 6
+BENCH_EXPECTED_REVISION ?= 7
 BENCH_DEFINES = CHK_EXPECTED_REVISION=$(BENCH_EXPECTED_REVISION)
 
 # One word a run: its plusargs without the plus signs, joined by commas

@@ -160,7 +160,8 @@ module chk_lane #(
     reg  [511:0] gear_capture;
 
     chk_ring_station #(
-        .SERVES_BROADCAST(1)
+        .SERVES_BROADCAST(1),
+        .TIME_LAG        (1)
     ) u_station (
         .ring_clk  (ring_clk),
         .ring_rst_n(ring_reset_n),

@@ -26,19 +26,20 @@ module chk_ring_root (
     // changes the bit here too, so that the RTL and the netlists stay equal.
     localparam [15:0] ID_ADDRESS = 16'h0006;
     localparam [23:0] BLOCK = 24'h43484B;
-    localparam [7:0]  REVISION = 8'h06;
+    localparam [7:0]  REVISION = 8'h07;
 
     reg        waiting;
     reg [1:0]  flit;
     reg [63:0] frame;
     reg        write;
+    reg [7:0]  ring_time;
 
     wire accept = req_valid & req_ready;
     wire broadcast = req_addr[15:12] == 4'hF;
     wire refuse = broadcast & ~req_write;
     wire receive = waiting & in_valid;
     wire identity = req_addr == ID_ADDRESS;
-    wire [15:0] header = {req_write ? KIND_WRITE : KIND_READ, broadcast, 1'b0, req_addr[15:12], 8'h00};
+    wire [15:0] header = {req_write ? KIND_WRITE : KIND_READ, broadcast, 1'b0, req_addr[15:12], ring_time};
 
     // Take each revision bit from its own pair of tie cells
     wire [7:0] revision;
@@ -61,6 +62,15 @@ module chk_ring_root (
     wire        arrived_error = arrived[12];
 
     assign out_data = frame[15:0];
+
+    // Stamp each request with the ring_clk count, which every station keeps too
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_time <= 8'h00;
+        end else begin
+            ring_time <= ring_time + 8'd1;
+        end
+    end
 
     // Sequence one request at a time
     always @(posedge ring_clk) begin

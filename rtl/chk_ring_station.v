@@ -1,7 +1,8 @@
 // Register ring station
 
 module chk_ring_station #(
-    parameter SERVES_BROADCAST = 0
+    parameter SERVES_BROADCAST = 0,
+    parameter TIME_LAG = 0
 ) (
     input         ring_clk,
     input         ring_rst_n,
@@ -32,6 +33,11 @@ module chk_ring_station #(
     localparam RELEASE = 3'd3;
     localparam SEND = 3'd4;
 
+    // A core reset seen at the second ring_clk edge after the take, or later, cuts the
+    // request. The samples before it still show the reset as it stood before the take,
+    // behind the top's synchroniser, the lane's edge register and this station's own.
+    localparam [8:0] RESET_SAMPLE_DELAY = 9'd3;
+
     reg  [2:0]  state;
     reg  [1:0]  in_flit;
     reg  [1:0]  send_flit;
@@ -39,6 +45,9 @@ module chk_ring_station #(
     reg         frame_broadcast;
     reg         frame_error;
     reg  [3:0]  frame_hops;
+    reg  [7:0]  frame_stamp;
+    reg  [7:0]  ring_time;
+    reg  [7:0]  reset_age;
     reg  [15:0] frame_addr;
     reg  [31:0] frame_data;
     reg         request;
@@ -89,13 +98,21 @@ module chk_ring_station #(
     wire       serve = in_first & in_request & (in_broadcast ? serve_broadcast : (in_hops == 4'd0));
     wire       decrement = in_first & in_request & ~serve;
 
+    // Age of the frame from the root's stamp
+    // This station's count starts TIME_LAG cycles after the root's, when the ring reset ends.
+    wire [7:0] frame_age = ring_time + TIME_LAG[7:0] - 8'd1 - frame_stamp;
+
+    // Cut the request if the core domain was seen in reset since its take
+    wire       reset_seen = ({1'b0, reset_age} + RESET_SAMPLE_DELAY) <= {1'b0, frame_age};
+    wire       core_cut = ~core_ready_ring | reset_seen;
+
     // Select response flit
     reg  [15:0] send_data;
     wire [1:0]  send_kind = frame_broadcast ? KIND_WRITE : KIND_RESPONSE;
 
     always @(*) begin
         case (send_flit)
-            2'd0: send_data = {send_kind, frame_broadcast, frame_error, frame_hops, 8'h00};
+            2'd0: send_data = {send_kind, frame_broadcast, frame_error, frame_hops, frame_broadcast ? frame_stamp : 8'h00};
             2'd1: send_data = frame_addr;
             2'd2: send_data = frame_data[15:0];
             default: send_data = frame_data[31:16];
@@ -108,6 +125,26 @@ module chk_ring_station #(
             in_flit <= 2'd0;
         end else begin
             in_flit <= in_flit + 2'd1;
+        end
+    end
+
+    // Count ring_clk cycles from the end of the ring reset, as the root does
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_time <= 8'h00;
+        end else begin
+            ring_time <= ring_time + 8'd1;
+        end
+    end
+
+    // Count the cycles since the core domain was last seen in reset
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            reset_age <= 8'hFF;
+        end else if (!core_ready_ring) begin
+            reset_age <= 8'h00;
+        end else if (!(&reset_age)) begin
+            reset_age <= reset_age + 8'd1;
         end
     end
 
@@ -133,7 +170,7 @@ module chk_ring_station #(
                 end
                 REQUEST: begin
                     out_valid_q <= 1'b0;
-                    if (!core_ready_ring) begin
+                    if (core_cut) begin
                         request <= 1'b0;
                         state <= RELEASE;
                     end else if (!request) begin
@@ -170,6 +207,7 @@ module chk_ring_station #(
         end
 
         if (serve) begin
+            frame_stamp <= in_data[7:0];
             frame_write <= (in_kind == KIND_WRITE);
             frame_broadcast <= in_broadcast;
             frame_error <= in_data[12];
@@ -190,7 +228,7 @@ module chk_ring_station #(
 
         // Take the result
         // A broadcast keeps its write data, because it is passed on as a request.
-        if (state == REQUEST && !core_ready_ring) begin
+        if (state == REQUEST && core_cut) begin
             frame_error <= 1'b1;
             if (!frame_broadcast) begin
                 frame_data <= 32'd0;

@@ -26,7 +26,7 @@ lib = { slow = "$lane_views/chk_lane_SS.lib", typical = "$lane_views/chk_lane_TT
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=random", "+seed=3"]
 
 # The identity register, read through the ring in and out of both resets
@@ -35,7 +35,7 @@ plusargs = ["+test=random", "+seed=3"]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=identity"]
 
 # Resets on a gear write's access cycle, and register writes under traffic
@@ -45,14 +45,14 @@ plusargs = ["+test=identity"]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=gear_reset"]
 
 [[extra_bench]]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=register_switch"]
 
 # Sizes below the floor are refused, after which the streams keep the latency bound and the rate
@@ -60,7 +60,7 @@ plusargs = ["+test=register_switch"]
 top = "chk_tb"
 files = ["tb/chk_tb_pkg.sv", "tb/chk_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=small_sizes"]
 
 # The clock gate tests: the FIFO filled to full and drained in every lane, BIST over all 36
@@ -69,19 +69,19 @@ plusargs = ["+test=small_sizes"]
 top = "chk_gates_tb"
 files = ["tb/chk_tb_pkg.sv", "tests/gates/chk_gates_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=fill"]
 
 [[extra_bench]]
 top = "chk_gates_tb"
 files = ["tb/chk_tb_pkg.sv", "tests/gates/chk_gates_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=bist"]
 
 [[extra_bench]]
 top = "chk_gates_tb"
 files = ["tb/chk_tb_pkg.sv", "tests/gates/chk_gates_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=6"]
+defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=resets"]
