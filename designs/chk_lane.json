@@ -65,7 +65,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "defines": [
-      "CHK_EXPECTED_REVISION=6"
+      "CHK_EXPECTED_REVISION=7"
     ],
     "plusargs": [
       "+test=workload",
