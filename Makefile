@@ -16,6 +16,7 @@ help:
 	@echo "make sim         run every testbench run in the simulator"
 	@echo "make sim-gates   run the clock gate tests in the simulator"
 	@echo "make check-gates hold each clock gate shut in turn; every one must fail a gate test"
+	@echo "make sim-ring-reset  ring accesses across a core reset, in the simulator"
 	@echo "make lane-place  lane: synthesis, floorplan, global and detailed placement"
 	@echo "make top-place   top: synthesis, floorplan and placement with the lane's abstract"
 	@echo "make ci          what CI runs"

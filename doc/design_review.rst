@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. A reading of release 1.4's records and outputs before release 1.5 added the cases R8-1 to R8-3. A reading of release 1.6's plan for clock gates against release 1.5's RTL and flow added the cases R9-1 to R9-3, and found sound that a FIFO gate after the BIST collar keeps BIST's clocks, that the FIFO model holds its read data while its read enable is low, that a test enable on ``scan_en`` opens every gate in shift, and that no flop is added, so the chains stay within 400. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second reading of the plan later added the case R2-1, and the review of the 4:1 outline and its power grid added the cases R3-1 to R3-8, worked on the Floorplan, Power and Sizes sections and the requirements alone. The review of the spare cells and revision added the cases R4-1 to R4-9, worked on the specification's Spare cells and revision, Clocks, Scan, Power, Floorplan and Register ring sections, the interface's Register ring section and ``ID`` register, and the requirements alone. The review of a pipeline stage proposed for release 1.2 (match registers for the mask tests at a new stage E6, each byte's hash formed beside its gear macro) added the cases R5-1 to R5-11, worked on the changed Lane pipeline, Descriptor queue, Latency and Floorplan text, the interface's register timing and ``ID``, and the requirements alone. The stage was not taken, because it made the lane's routing worse (run record of the band, K22 to K25), so the cases that concern it are closed with it, and the others are fixed in the release text. The review of the gear write data carried on the ingress wires (specification, Gear table access), worked on that section, the pipeline table and the Floorplan paragraph and the requirements alone, added the cases R6-1 to R6-13. The review of release 1.4's floor of 64 for ``MIN_SIZE`` and ``MAX_SIZE``, worked on the changed Cut rules, Descriptor queue, Latency and Throughput text, the interface's Register ring, Top registers and Lane registers sections, the RTL patch and the requirements, added the cases R7-1 to R7-8. Its reviewer also ran its own cases on a patched copy of the RTL: refused and taken writes at 63, 64, 0x0001_0005, 0x0002_003F and 0xFFFF_FFFF through one lane and through address 15, 60 four-stream runs with 253 refused writes under traffic in which every descriptor followed the rules with unchanged sizes, and 40 runs of the aligned cut-and-tail burst at the floor, whose worst latency was 15. A reading of release 1.4's records and outputs before release 1.5 added the cases R8-1 to R8-3. A reading of release 1.6's plan for clock gates against release 1.5's RTL and flow added the cases R9-1 to R9-3, and found sound that a FIFO gate after the BIST collar keeps BIST's clocks, that the FIFO model holds its read data while its read enable is low, that a test enable on ``scan_en`` opens every gate in shift, and that no flop is added, so the chains stay within 400. A fault found in release 1.6 at the ring's reset rules added the case R10-1. Each row gives the failing case, the fix now in the specification, and the bench run (``+test=NAME``, see the testbench's run list) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The gear memories stay as they are (specification, Clocks).
      - not applicable
+   * - R10-1
+     - A ring request in flight when ``rst_n`` is asserted for its minimum length is served after the release, without ``error``, with the registers that the reset cleared. A lane station looked at the core reset only while it waited on its handshake, and its view of a 57.6 ns reset, about six ``ring_clk`` cycles, can begin and end before the frame reaches it. A gear write then leaves ``{wdata, 0}``, size and ``GEAR_STAGE`` writes outlive the reset, reads return reset values, and later lanes of a broadcast keep the write.
+     - serious
+     - The root stamps each request with its ``ring_clk`` count, which every station keeps too, and a station cuts a request, with ``error`` and no access, if it has seen the core domain in reset at the second ``ring_clk`` edge after the take or later (specification, Register ring; interface, Register ring and Ring frame).
+     - ``make sim-ring-reset``: every station and access, and each kind of broadcast write, with the reset's fall swept from 47 ns before the take to past the response, and requests offered just after the release; 21 of its 42 runs failed on release 1.6's RTL. Three of its runs are extra benches of the top's sign-off.

@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := lint model-check release-check ci-bench sim-gates check-gates check-gates-selftest lane-ci top-place top-check ci-early-lane ci-early-top check-scan ci-bist check-xreset check-slvt
+CI_STEPS := lint model-check release-check ci-bench sim-gates sim-ring-reset check-gates check-gates-selftest lane-ci top-place top-check ci-early-lane ci-early-top check-scan ci-bist check-xreset check-slvt
 
 .PHONY: ci ci-bench ci-early-lane ci-early-top ci-bist
 
