@@ -1392,6 +1392,61 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 1,291.8
      - `release.rst`_
+   * - B9
+     - 3296c14
+     - top
+     - make sim-ring-reset of this commit's bench on release 1.6's RTL (b832f28), in the four-state simulator: 21 of 42 runs fail, every in-flight run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - B10
+     - after e9582ed
+     - top
+     - make sim-ring-reset and sim-ring-reset-verilator on release 1.7's RTL: 42 of 42 runs pass in each simulator, 151 s of runs in the four-state simulator
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `release.rst`_
+   * - L21
+     - e9582ed
+     - lane
+     - sign-off with --record of the release's lane: PASS, 28 passed; 42.56 mW (41.06 mW without the FIFO addition), drop 0.47%
+     - +12.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,447.4
+     - `release.rst`_
+   * - T70
+     - after e9582ed
+     - top
+     - sign-off with --record of the release's top: FAIL on coverage and mutants only, because each plusarg of the new extra benches became a run of its own; timing, drop and power passed
+     - +78.2
+     - 0
+     - +0.8
+     - 3
+     - 0
+     - 1,313.1
+     - `release.rst`_
+   * - T71
+     - after 3296c14
+     - top
+     - sign-off with --record of the release's top, the ring reset runs as three extra benches: PASS, 29 passed; 173.36 mW for the strip (167.36 mW without the additions), drop 1.11%
+     - +78.2
+     - 0
+     - +0.8
+     - 3
+     - 0
+     - 1,313.1
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst

@@ -4,19 +4,19 @@ chk_lane,bench_bytes_per_cycle,32
 chk_lane,bench_cut_latency_cycles,11
 chk_lane,bench_workload_end_ns,56733
 chk_lane,bench_workload_start_ns,42168
-chk_lane,cell_area_um2,2424.57
+chk_lane,cell_area_um2,2447.37
 chk_lane,core_area_um2,10587.2
 chk_lane,die_area_um2,10702.9
 chk_lane,excepted_endpoints,2454
 chk_lane,exceptions,21
-chk_lane,hold_slack_ns,0.007789
+chk_lane,hold_slack_ns,0.00803
 chk_lane,max_delays_ns,5.889
 chk_lane,period_ns,0.889
-chk_lane,power_mw,42.9307
-chk_lane,setup_slack_ns,0.002538
-chk_lane,synth_cells,12726
-chk_lane,timed_endpoints,19586
-chk_lane,wire_length_um,240125
+chk_lane,power_mw,42.5644
+chk_lane,setup_slack_ns,0.012402
+chk_lane,synth_cells,12902
+chk_lane,timed_endpoints,19730
+chk_lane,wire_length_um,231735
 chk_lane_1_4,bench_bist_cycles,2566
 chk_lane_1_4,bench_bytes_per_cycle,32
 chk_lane_1_4,bench_cut_latency_cycles,11
@@ -40,19 +40,19 @@ chk_top,bench_bytes_per_cycle,32
 chk_top,bench_cut_latency_cycles,11
 chk_top,bench_workload_end_ns,56733
 chk_top,bench_workload_start_ns,42168
-chk_top,cell_area_um2,1291.83
+chk_top,cell_area_um2,1313.09
 chk_top,core_area_um2,4518.75
 chk_top,die_area_um2,49468.4
 chk_top,excepted_endpoints,4452
 chk_top,exceptions,29
-chk_top,hold_slack_ns,0.009641
+chk_top,hold_slack_ns,0.000829
 chk_top,max_delays_ns,5.889
 chk_top,period_ns,0.889
-chk_top,power_mw,174.948
-chk_top,setup_slack_ns,0.062884
-chk_top,synth_cells,6820
-chk_top,timed_endpoints,12211
-chk_top,wire_length_um,119536
+chk_top,power_mw,173.361
+chk_top,setup_slack_ns,0.078163
+chk_top,synth_cells,6970
+chk_top,timed_endpoints,12403
+chk_top,wire_length_um,115400
 chk_top_1_4,bench_bist_cycles,2566
 chk_top_1_4,bench_bytes_per_cycle,32
 chk_top_1_4,bench_cut_latency_cycles,11

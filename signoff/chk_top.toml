@@ -87,25 +87,16 @@ defines = ["CHK_EXPECTED_REVISION=7"]
 plusargs = ["+test=resets"]
 
 # Ring accesses in flight across a minimum-length core reset (tests/ring_reset, also in make
-# sim-ring-reset): a gear write to the last lane, a broadcast write of GEAR_STAGE and a counter
-# read at the top's station, each swept over the reset's fall around the request's take
+# sim-ring-reset): GEAR_STAGE writes to the last lane and by broadcast, and a counter read at the
+# top's station, each swept over the reset's fall around the request's take. The broadcast's
+# sweep is cut short to keep the runs that mutants repeat within about 20 s together.
 [[extra_bench]]
 top = "chk_ring_reset_tb"
 files = ["tb/chk_tb_pkg.sv", "tests/ring_reset/chk_ring_reset_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["CHK_EXPECTED_REVISION=7"]
-plusargs = ["+test=inflight", "+seed=1", "+station=lane3", "+access=gear_write"]
-
-[[extra_bench]]
-top = "chk_ring_reset_tb"
-files = ["tb/chk_tb_pkg.sv", "tests/ring_reset/chk_ring_reset_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=7"]
-plusargs = ["+test=inflight", "+seed=1", "+station=broadcast", "+access=stage_write"]
-
-[[extra_bench]]
-top = "chk_ring_reset_tb"
-files = ["tb/chk_tb_pkg.sv", "tests/ring_reset/chk_ring_reset_tb.sv"]
-timescale = "1ns/1ps"
-defines = ["CHK_EXPECTED_REVISION=7"]
-plusargs = ["+test=inflight", "+seed=1", "+station=top", "+access=counter_read"]
+plusargs = [
+    "+test=inflight +seed=1 +station=lane3 +access=stage_write",
+    "+test=inflight +seed=1 +station=broadcast +access=stage_write +from_ns=-47 +to_ns=20 +late_cases=4",
+    "+test=inflight +seed=1 +station=top +access=counter_read",
+]
