@@ -727,7 +727,7 @@ A group is 15 spare cells placed beside one module's logic. Each copy of the lan
 
 That is 240 spare cells in each lane and 150 at the top, 1,110 in the strip. The groups' positions in the release 1.1 layouts are listed in the run record of the spare cells (runs/eco_readiness.rst), and the global placement stage prints each group's place (``spares:`` lines in its log); from release 1.2 the groups are fixed once detailed placement has legalized them. In the lane they stand in the logic column at the inner end, between x 168 and 200 um, and at the top in the spine, from the ring root at its west end to the counters at x 309 um. Every spare's instance name begins with ``spare_`` and carries its group and function (for example ``spare_g03_nand2_1``). In a session on a level's database, ``get_cells spare_*`` lists them, and you take the group nearest the logic that you mend from the cells' locations. The inputs of a group's gates and its flop's D are on the net of the group's own tie cell, and the gates' outputs are open. The flop is clocked and stands on a scan chain.
 
-The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell, in release 1.3 bits 0 and 1, in release 1.4 bit 2 alone, in release 1.5 (0x05) bits 0 and 2, and in release 1.6 (0x06) bits 1 and 2.
+The 16 revision tie cells are found by the pattern ``*g_revision*u_tie_*`` (for example ``u_ring_root.g_revision[3].u_bit.u_tie_high``). Bit i of ``REVISION`` is the output of ``g_revision[i]``, which is wired to the H pin of its ``u_tie_high`` for a 1 and to the L pin of its ``u_tie_low`` for a 0. In release 1.2 (``REVISION`` 0x02) bit 1 alone is on its high cell, in release 1.3 bits 0 and 1, in release 1.4 bit 2 alone, in release 1.5 (0x05) bits 0 and 2, in release 1.6 (0x06) bits 1 and 2, and in release 1.7 (0x07) bits 0, 1 and 2.
 
 Making the change
 ~~~~~~~~~~~~~~~~~
@@ -799,16 +799,22 @@ The items below are open or were left unchecked, each in the record of the run n
      - Run
    * - Sign-off's DRC reads a sample of windows each run: 36 of the lane's 110 and 108 of the top's 540, favouring windows with many wire segments. On release 1.5's GDS files 29 lane draws left 13 of 102 dense window cells unread, all over the gear memories, and 3 top draws left 22 of 96, and a full run of the kit's deck did not finish in 30 minutes on the lane. An M4 spacing fault beside the FIFO's pins was found only in the top's sample in release 1.2.
      - C52 to C85, M12
-   * - The lane's drop is within its 0.5% share by 0.06% (0.44% of VDD at a row end beside gear memory 7), and only because the layout moves strong drivers off those row ends. Every power and drop figure rests on the memories' typical views.
-     - L19, Q1 to Q6, L20
-   * - The lane's setup slack at SS is +2.5 ps (+21.4 ps in release 1.5), and its wire 12% longer. Every placement of the gated netlist gave 5 to 8% more half-perimeter wire than release 1.5's, and the cause was not found. The power target is met by 1.05 mW, and part of the longer wire's switching power stands in that figure.
-     - L20, Q1 to Q6
-   * - The lane's global route no longer keeps its margin at the counted shares. On release 1.6's netlist the flow's layout leaves 23 gcell edges one track over them and the probes 2 to 14, where release 1.5's seed 3 left none. The release's layout routes in detail to no violation, and the other seeds were not routed in detail. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
-     - K46 to K53, Q1 to Q6, L20
-   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. On release 1.6's netlist the release's top leaves 30 edges over the shares and its other three placements 65 to 277, and all four route in detail to no violation (T66 to T69). The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
-     - T37 to T44, T56 to T64, T66 to T69
+   * - The lane's drop is within its 0.5% share by 0.03% (0.47% of VDD in release 1.7), and only because the layout moves strong drivers off the row ends beside the gear memories. Every power and drop figure rests on the memories' typical views.
+     - L19, Q1 to Q6, L20, L21
+   * - The lane's setup slack at SS is +12.4 ps in release 1.7 (+2.5 ps in release 1.6, +21.4 ps in release 1.5), and its wire is 8% longer than release 1.5's (231,730 um against 214,280 um). Every placement of release 1.6's gated netlist gave 5 to 8% more half-perimeter wire than release 1.5's, and the cause was not found.
+     - L20, Q1 to Q6, L21
+   * - The lane's global route kept no margin at the counted shares on release 1.6's netlist: 23 gcell edges one track over them, and 2 to 14 on the probes, where release 1.5's seed 3 left none. Release 1.7's layout leaves none over again (L21), and its other seeds were not routed. A change of data flow or density needs the shares counted again with ``flow/lane_capacity.tcl``.
+     - K46 to K53, Q1 to Q6, L20, L21
+   * - The spine's middle, which every net between the two halves crosses, is its place with the least room. On release 1.5's netlist and constraints one of release 1.3's four placements (seed 1) routes globally without an edge over the counted shares, and the others, the flow's seed 2 among them, leave 1 to 5 edges one or two tracks over, none over the router's own capacity, so the top's flow reports the count and lets the detailed route judge; all four route in detail to no violation. On release 1.6's netlist the release's top leaves 30 edges over the shares and its other three placements 65 to 277, and all four route in detail to no violation (T66 to T69). Release 1.7's top leaves 3 (T71), and its other seeds were not routed. The layer adjustments hold back the largest region's share everywhere, because the router takes a region adjustment at a box's first row and column as more than the share. Late fixes are best made on the routed database, by the ECO stage or with the spare cells.
+     - T37 to T44, T56 to T64, T66 to T69, T71
    * - The held byte word's clock gate (``u_regs.u_bytes_high_gate``) held shut from the end of reset changes no port in any test, because no run reaches 2^32 bytes on a stream, so it is caught only through its unknown start value. Scan capture with the gates (``scan_en`` 0, ``test_mode`` 1) is not simulated.
      - check-gates
+   * - The top's hold slack at FF is +0.8 ps in release 1.7 (+9.6 ps in release 1.6), on the stream inputs ``s0_axis_tdata`` into the ingress skid register, whose clock arrives 18 ps after the mean arrival that the port budgets count from. The layout's own timing read +10.1 ps there, so the layout's hold margin did not cover the difference.
+     - T71
+   * - A request taken by the ring while ``rst_n`` is low, up to about 7 ns before it rises, may be served as one taken after the reset, because a station judges the reset by its synchroniser's sample one ``ring_clk`` cycle after the take. The stamps rest on the ring reset's release reaching every station a fixed number of cycles after the root (one more in a lane), and on no frame staying on the ring for 256 cycles. A frame that enters a lane from outside the top, as in the bench's stand-alone lane, has a stamp of 0 and an arbitrary age there.
+     - B10
+   * - The ring reset tests cannot see whether a register write answered without ``error`` took effect when the reset clears that register afterwards, read back only the target lane after a single-lane access, reach the top's station only with a ``CHUNKS`` read, run without stream traffic, and sweep one clock phase per case with one seed.
+     - B10
    * - The strip's width over height, 3.921, lies 0.001 inside its range.
      - W6
    * - The kit's extraction rules hold one process corner, so the flat timing's SS, TT and FF extraction files are equal and its corners differ only in the cells' views.
@@ -854,6 +860,6 @@ In runs B3, M2, T53 and T60 sign-off's mutant check caught 28 of 30 mutants (93.
      - the macro reads in every cycle without a beat
      - Only the macro's pins and its power change. A bubble's read reaches the capture register, but a beat or a gear read takes that register at the edge after its own macro access, and the hash state and the descriptors load only with a valid beat. The ``ring`` run reads every macro while the idle streams carry new data in every cycle, which a read on a bubble takes as its address, and the reads stay right. Sign-off's analysis did not finish, and the equivalence checker compares macros at their pins, so it cannot prove the mutant equal.
 
-In release 1.6 (T66) the top caught 29 of 30 mutants (96.7%) and 19 of 20 in control (95%): ``chk_bist_seq.v:47`` and ``chk_gear_ram.v:18`` survive as above, one of ``chk_counters.v:30`` was set aside by sign-off's analysis, and the one mutant of the clock gate wrapper drawn, the held byte word's gate clock stuck at 1, was caught. The lane caught 30 of 30 and 20 of 20 (L20).
+In release 1.7 (T71) the top caught 29 of 30 mutants (96.7%; 93.3% with the design's own bench alone) and 19 of 20 in control (95%): ``chk_bist_seq.v:47`` and ``chk_gear_ram.v:18`` survive as above. The lane caught 30 of 30 and 20 of 20 (L21).
 
 Checkers for the last two, bound into the clock gate cell and the gear macro model, passed on the RTL but were refused by sign-off's design check because they reach inside the design. The specification states the rules that these two mutants break, a gate closed while its BIST logic is idle (Clocks) and a macro enabled only for an edge that uses it (Power), and a breach of either changes no port.

@@ -209,8 +209,8 @@ Top registers
    * - 0x006
      - ``ID``
      - RO
-     - 0x4348_4B06
-     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x06 in release 1.6 (runs/release.rst, Revisions, lists every release's value)
+     - 0x4348_4B07
+     - 31:8 ``BLOCK``, 0x43484B ("CHK"); 7:0 ``REVISION``, set in the metal, 0x07 in release 1.7 (runs/release.rst, Revisions, lists every release's value)
    * - 0x010 + 8s
      - ``BYTES_LO[s]``
      - RO, W clears
