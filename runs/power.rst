@@ -1,9 +1,11 @@
-Power of the strip at the sustained workload (runs P1 to P4)
+Power of the strip at the sustained workload (runs P1 to P5)
 ============================================================
 
 The strip holds four copies of the lane (``u_lane0`` to ``u_lane3``) under the top. Each lane has eight gear memories (``fakeram_256x64``) and one descriptor FIFO memory (``fakeregfile_128x64``), and clk runs at 889 ps with ring_clk at 10 ns. Sign-off's power check gives 195.7 mW for the strip at the sustained workload in release 1.5 (run T60), and that figure is split here by component. The memory figures rest on the kit's typical-only memory views, with nothing added to them, so every memory figure below is an estimate.
 
 Release 1.6 gates the FIFO memory's clocks and 371 flops of each lane and 645 of the top (specification, Clocks), and the strip draws 168.95 mW at the workload (run P4 on the sign-off runs T66 and L20), 26.8 mW below release 1.5 and 1.05 mW under the target of 170 mW. Sign-off's own figure is 174.95 mW, because the lane's configuration adds the specification's 1.5 mW to each FIFO memory, and the split below gives both. The earlier sections describe release 1.5's baseline.
+
+Release 1.7 changes only the register ring, and run P5 split its sign-off runs T71 and L21 the same way: the strip draws 167.36 mW without the FIFO memories' addition and 173.36 mW with it, both equal to sign-off's within 0.001%. A lane draws 41.06 mW (41.43 mW in release 1.6) and the top's own cells 3.10 mW (3.23 mW). The lane's combinational cells take 6.74 mW and its sequential cells 3.84 mW, and no FIFO clock edge was counted in the window. The clock network with every clock pin takes 117.5 mW.
 
 Release 1.6 against release 1.5
 -------------------------------

@@ -1447,6 +1447,17 @@ One row per run that decided something. A run's name is a letter for its kind an
      - 0
      - 1,313.1
      - `release.rst`_
+   * - P5
+     - a6975fa
+     - both
+     - make power-split on T71 and L21: strip 167.361 mW without the FIFO memories' addition, 173.361 mW with it, equal to sign-off's; no FIFO clock edge in the workload
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `power.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
