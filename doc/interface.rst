@@ -159,7 +159,7 @@ A request is taken at a ``ring_clk`` edge at which ``ring_req_valid`` and ``ring
    * - 5 to 14
      - none: the response has ``error`` set
 
-``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. A request meets ``rst_n`` when ``rst_n`` is low at the edge that takes it and one ``ring_clk`` cycle later, or falls after that edge and reaches the station before the access completes. Such a request is answered with ``error`` and makes no access, whatever the length of the reset, and this holds for each lane of a broadcast. A request taken within one ``ring_clk`` cycle before ``rst_n`` rises may instead be served as one taken after it. An unmapped register offset reads 0 and ignores writes, without error. A write to a read-only register is ignored, without ``error``. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
+``ring_rsp_error`` is set when the station does not exist, when a read is sent to address 15, when the core domain behind the register is in reset (or enters reset before the access completes), for a refused BIST start and for a refused size write. A request meets ``rst_n`` when ``rst_n`` is low at the edge that takes it and one ``ring_clk`` cycle later, or falls after that edge and reaches the station before the access completes. Such a request is answered with ``error``, whatever the length of the reset, and makes no access once its station has seen the reset, so no write of it takes effect after the reset. This holds for each lane of a broadcast. A request taken within one ``ring_clk`` cycle before ``rst_n`` rises may instead be served as one taken after it. An unmapped register offset reads 0 and ignores writes, without error. A write to a read-only register is ignored, without ``error``. A write to address 15 is done by each lane in turn, and its error is the OR of the lanes' errors. A gear access while ``mbist_mode`` is 1 completes without error, but its write is lost and its read data is undefined.
 
 A lane refuses a write to ``MIN_SIZE`` or ``MAX_SIZE`` whose bits 16:0 are below 64. The register keeps its value, and the response has ``error`` set. Sent to address 15, such a write is refused by every lane, so its response has ``error`` set too. Bits 31:17 of the write data play no part, so 0x0001_0005 is taken as 65,541 and 0x0002_0005 is refused. ``NORMAL_SIZE`` takes every value. Release 1.3 and earlier refused only values below 9.
 

@@ -492,3 +492,7 @@ Release 1.6 (run F13)
 
 Run F13 is the flat timing of release 1.6's layouts, with the top's sign-off T66 and the lane's L20 (``make top-flat-timing`` in the project's build at commit f85fa38): ``flat: 573 passed, 0 failed``, in 1,771 s on 4 threads a session. The largest difference of the top's own sign-off over the flat run on any endpoint is 1.04 ps (setup at TT into ``u_lane1/in_tdata[4]``). The flat run reads setup +13.7 ps at SS inside each lane copy and +62.9 ps at the top's own registers, and hold +7.8 ps at FF inside each lane copy and +9.6 ps at the top's own registers, as the two sign-offs do. The lane's own sign-off reads +2.5 ps of setup, at its input port budgets, which the strip's real drivers beat.
 
+Release 1.7 (run F14)
+---------------------
+
+Run F14 is the flat timing step of the release build M15 at commit a6975fa, whose layouts and sign-off netlists equal those of T71 and L21 byte for byte: ``flat: 573 passed, 0 failed``, in 2,109 s of sessions while other runs shared the machine. The largest difference of the top's own sign-off over the flat run is 0.91 ps (setup at TT into ``u_lane0/ring_rst_n``). The flat run reads setup +24.8 ps at SS inside each lane copy and +78.2 ps at the top's own registers, and hold +8.5 ps at FF inside each lane copy and +0.8 ps at the top's own registers (``s0_axis_tdata[52]`` into ``u_ingress0.skid_tdata[52]``), as the top's sign-off does. The lane's own sign-off reads +12.4 ps of setup, at its input port budgets, which the strip's real drivers beat.

@@ -1458,6 +1458,50 @@ One row per run that decided something. A run's name is a letter for its kind an
      - \-
      - \-
      - `power.rst`_
+   * - M15
+     - a6975fa
+     - both
+     - make signoff from a clean checkout, empty build, 108 minutes beside CI and P5: release-check, both layouts, both sign-offs (record checks against L21 and T71), flat (573 passed) and own checks (4) passed; its sign-off netlists equal L21's and T71's
+     - +12.4 (top +78.2)
+     - 0
+     - +8.0 (top +0.8)
+     - 0 (top 3)
+     - 0
+     - 2,447.4 (top 1,313.1)
+     - `release.rst`_
+   * - F14
+     - a6975fa
+     - both
+     - flat timing of M15's build (the layouts of T71 and L21) with the comparison: 573 passed, 0 failed, the largest difference 0.91 ps
+     - +24.8 (lane copies), +78.2 (top)
+     - 0
+     - +8.5 (lane copies), +0.8 (top)
+     - \-
+     - \-
+     - \-
+     - `flat_timing.rst`_
+   * - V22
+     - a6975fa
+     - lane
+     - signoff run --release in M15's build: PASS, 29 passed, 23 minutes
+     - +12.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,447.4
+     - `release.rst`_
+   * - V23
+     - a6975fa
+     - top
+     - signoff run --release in M15's build: PASS, 30 passed, 28 minutes
+     - +78.2
+     - 0
+     - +0.8
+     - 3
+     - 0
+     - 1,313.1
+     - `release.rst`_
 
 .. _top_signoff.rst: top_signoff.rst
 .. _lane_signoff.rst: lane_signoff.rst
